@@ -1,0 +1,183 @@
+============================
+Escallonia-GLT Design Review
+============================
+
+1 Result
+========
+
+The plan was reviewed against the requirements before design work began.
+Each fault below was shown with a concrete case, and the plan was changed as
+stated. The plan as changed was reviewed again, and that review found the
+three cases of section 3, whose fixes are adopted in the Escallonia-GLT
+Specification.
+
+The last column names the testbench run, RTL assertion or flow run that must
+show each fault gone. The table records the review and its fixes, not the
+results of those runs.
+
+
+2 First review
+==============
+
+The twelve findings of the first review are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 9 31 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 1
+     - At 96 lanes each page bit needs a 16:1 select, both NAND ports need
+       gearboxes, a slice can hold cells of two chunks, and a half group
+       reaches the output register after 6 cycles. Removing 32 lanes saves
+       about 2,400 cells per direction and adds about 5,000.
+     - serious
+     - LANES is fixed at 128, and elaboration rejects any other value with
+       the reason.
+     - trial synthesis, latency assertion
+   * - 2
+     - With a two-entry ``pg_out`` buffer, ``pg_out_tready`` falls while a
+       read is in flight. The beat in flight fills the buffer, and the read
+       data that follows, valid for one cycle only, is lost.
+     - serious
+     - Three entries, and a read is issued only when an entry is free,
+       counting the read in flight.
+     - pgout_window
+   * - 3
+     - A core reset at beat 20 makes the block take beat 21 as beat 0, and
+       framing by count stays 21 beats off for every later chunk. An early
+       last flag on beat 59 does the same with an offset of 4.
+     - serious
+     - Framing follows the last flag, and the beat after a last flag starts
+       a chunk. Misframed chunks are flagged and counted, and since case 13
+       they are dropped.
+     - framing, reset_core
+   * - 4
+     - ``rst_n`` falls in mid-cycle and an asynchronously asserted reset
+       clears the input buffer on the next edge, while the registered
+       ``pg_in_tready`` is still high. The source counts a beat that is
+       lost. ``rp_ack`` behaves the same at ``reg_rst_n``.
+     - serious
+     - The reset synchronizer synchronizes assertion too, and the ready
+       outputs and ``rp_ack`` are cleared one edge before the logic enters
+       reset.
+     - reset_core, reset_reg, reset_both
+   * - 5
+     - ``nd_out_ready`` is low for 20 cycles, so the lane and read-schedule
+       clock gates are closed. A two-edge reset then misses the valid bits,
+       beat counter and slot ownership, and a stale beat leaves after
+       release.
+     - moderate
+     - Every clock-gate enable is forced on while its domain is in reset.
+     - reset_length
+   * - 6
+     - Chunk n's beats 60 to 63 reach the output register at W+128 to W+131,
+       but chunk n+2 takes their slot back at W+127. A sideband word held per
+       slot gives those beats chunk n+2's channel and tag. In the read
+       direction three words are live at once.
+     - moderate
+     - The program direction swaps the word with the active map and carries
+       it with each beat. The read direction carries it with each beat and
+       stores it with the slot, as corrected by case 14.
+     - sideband, workload
+   * - 7
+     - The farthest sinks lie 356 um from the clock pin, and with RVT
+       buffers and clock gates the path takes about 393 ps, 413 ps with the
+       derate, against 350 ps.
+     - moderate
+     - Every clock buffer and clock gate is LVT, a path has at most eight
+       stages, and the trunk runs on M6 and M7.
+     - first clock tree
+   * - 8
+     - The budgets left out 110 ps of clock-to-output, 30 ps of setup and
+       the 5% derates. Register to register leaves about 675 ps, not 740 ps,
+       and the page-side and NAND-side input budgets are about 365 and
+       485 ps, not 410 and 530 ps.
+     - moderate
+     - The budgets are derived again with these terms.
+     - first placement
+   * - 9
+     - The supply budget held only the 26 mW of the macros and counted the
+       page buffers twice, since their Liberty already charges 3 mW each.
+       The cells add about 30 mW, so a grid drawn for 26 mW would show about
+       6.5% of drop.
+     - moderate
+     - The grid is sized for about 60 mW, sign-off adds 1 mW to each map
+       store only, and the map-store clocks are gated to their accesses.
+     - first full sign-off
+   * - 10
+     - A hold cell driving a 5 fF SRAM input reaches about 133 ps of
+       transition at SS, over the 100 ps limit.
+     - moderate
+     - The cell at each SRAM pin is a BUFx2-class buffer, with any hold
+       delay ahead of it.
+     - first full sign-off
+   * - 11
+     - B0 freezes the clock tree and holds every net to 80 ps, so a tree
+       built to the A0 limit of 100 ps could not be mended in B0.
+     - moderate
+     - The A0 tree is built to at most 80 ps at the slow corner.
+     - first clock tree, first full sign-off
+   * - 12
+     - The read-direction estimate appeared to cover only two of the three
+       529-bit delay stages.
+     - moderate
+     - None needed. The stages are clock-gated, so their 1,587 flip-flops
+       need no enable multiplexers and cost about 1,600 cells, which the
+       estimate holds. The shadow map stays, because a stall between fetch
+       and swap needs it.
+     - trial synthesis
+
+
+3 Second review
+===============
+
+The three cases of the second review are listed below. All three fixes are
+adopted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 9 31 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 13
+     - The core alone is reset after beat 40 of program chunk A, and the
+       buffer manager holds beat 41. Once the direction is enabled again, the
+       block takes beat 41 as beat 0 and samples its sideband, and the last
+       flag on its beat 22 closes the chunk early. The reader would still
+       send 64 beats of level codes with a normal last flag, so garbage could
+       be programmed into NAND.
+     - serious
+     - A slot is handed to its reader only if the last flag arrived on beat
+       63. Otherwise the chunk is dropped, the writer reuses the slot and the
+       error is recorded. The whole chunk is buffered before reading starts,
+       so no latency is added.
+     - framing, reset_core, slot-ownership assertion
+   * - 14
+     - Each read beat carries its own sideband word through the delay
+       registers, and the first page-buffer write comes no earlier than i0+6,
+       when the word beside the lane result is that of beat 1 or later. The
+       slot therefore stores a later beat's channel and tag.
+     - serious
+     - A first-beat marker travels with the beat, a holding register at the
+       lane output captures that beat's word, and the writer stores the
+       register with the slot on its first write.
+     - sideband
+   * - 15
+     - Firmware loads set 37 and writes MAP_CMD, and ``reg_rst_n`` alone is
+       asserted before ``rp_ack``. The master holds ``rp_req``, so the same
+       MAP_CMD is taken after the reset, and with MAP_SEL and MAP_DATA
+       cleared it writes zeros to set 0 and marks it valid.
+     - serious
+     - MAP_SEL, MAP_DATA_LO and MAP_DATA_HI are cleared by neither reset,
+       and the reset table of the specification says that they keep their
+       contents.
+     - reset_reg, reset_length

@@ -1,0 +1,391 @@
+========================================
+Escallonia-GLT Interface Specification
+========================================
+
+1 Overview
+==========
+
+Escallonia-GLT takes program pages from the buffer manager on ``pg_in`` and
+sends level codes to the channel sequencers on ``nd_out``. In the other
+direction it takes level codes on ``nd_in`` and returns pages on ``pg_out``.
+The four streams run on ``clk``. Firmware loads the forward and inverse maps
+and reads the block's status through a request/acknowledge register port on
+``reg_clk``. This document gives what can be seen at these ports, and the
+design behind it is in the Escallonia-GLT Specification.
+
+
+2 Ports
+=======
+
+Every port of ``glt`` is listed below. "Core reset" means ``rst_n`` and its
+synchronizer, and "register reset" means ``reg_rst_n`` and its synchronizer
+(section 8).
+
+==================  ===  =====  ========  =====================================================
+Port                Dir  Width  Clock     Behaviour
+==================  ===  =====  ========  =====================================================
+clk                 in   1                core clock, 1.125 GHz
+rst_n               in   1      async     core reset, active low
+reg_clk             in   1                register-port clock, 200 MHz
+reg_rst_n           in   1      async     register reset, active low
+pg_in_tdata         in   512    clk       sampled on transfers only
+pg_in_tvalid        in   1      clk
+pg_in_tready        out  1      clk       low in core reset, then low until PROG_EN is set
+pg_in_tlast         in   1      clk       sampled on transfers only
+pg_in_tuser         in   16     clk       sampled on a chunk's first beat only
+pg_out_tdata        out  512    clk       undefined while ``pg_out_tvalid`` is low
+pg_out_tvalid       out  1      clk       low in core reset
+pg_out_tready       in   1      clk
+pg_out_tlast        out  1      clk       low in core reset
+pg_out_tuser        out  16     clk       undefined while ``pg_out_tvalid`` is low
+nd_out_data         out  512    clk       undefined while ``nd_out_valid`` is low
+nd_out_valid        out  1      clk       low in core reset
+nd_out_ready        in   1      clk
+nd_out_last         out  1      clk       low in core reset
+nd_out_user         out  16     clk       undefined while ``nd_out_valid`` is low
+nd_in_data          in   512    clk       sampled on transfers only
+nd_in_valid         in   1      clk
+nd_in_ready         out  1      clk       low in core reset, then low until READ_EN is set
+nd_in_last          in   1      clk       sampled on transfers only
+nd_in_user          in   16     clk       sampled on a chunk's first beat only
+rp_req              in   1      reg_clk
+rp_we               in   1      reg_clk   held with ``rp_req``
+rp_addr             in   8      reg_clk   held with ``rp_req``
+rp_wdata            in   32     reg_clk   held with ``rp_req``
+rp_ack              out  1      reg_clk   low in register reset
+rp_rdata            out  32     reg_clk   0 while ``rp_ack`` is low
+scan_en             in   1                0 in functional mode
+scan_in             in   33     see note  ignored in functional mode
+scan_out            out  33     see note  0 until scan insertion
+==================  ===  =====  ========  =====================================================
+
+Scan chains 0 to 31 shift on ``clk`` and chain 32 on ``reg_clk``, and in
+shift mode both clocks run at 10 ns with both resets held high. After scan
+insertion ``scan_out`` shows the last flip-flop of each chain and carries no
+meaning in functional mode. Every output is driven from a flip-flop.
+
+
+3 Pin order
+===========
+
+The ports are placed on the edges listed below. The positions are fixed with
+the outline at RTL freeze and delivered in the block's LEF.
+
+===========  ==============  ======================================================
+Edge         Half            Ports
+===========  ==============  ======================================================
+north        west            ``pg_in_*``
+north        east            ``pg_out_*``
+south        west            ``nd_out_*``
+south        east            ``nd_in_*``
+west         middle          clk, rst_n, reg_clk, reg_rst_n, ``rp_*``
+east         whole           ``scan_*``
+===========  ==============  ======================================================
+
+On the north and south edges every bus is placed in ascending bit order from
+west to east. Within each half, the data bits come first from the west,
+followed by the user bits, then valid, ready and last. On the west edge
+``clk`` is at the middle, with ``rst_n`` to its north and ``reg_clk`` and
+``reg_rst_n`` to its south. The ``rp_`` inputs lie north of ``rst_n`` and the
+``rp_`` outputs south of ``reg_rst_n``, each bus in ascending bit order from
+north to south. On the east edge ``scan_en`` is at the north end, followed
+southwards by ``scan_in`` and then ``scan_out``, each in ascending bit order.
+
+
+4 Streams
+=========
+
+4.1 Transfers
+-------------
+
+A beat is transferred on a rising edge of ``clk`` at which valid and ready are
+both high. Each stream has data, valid, ready, last and user signals and no
+others, and all 512 data bits are valid on every beat. The block's ready
+outputs are registered and do not depend on valid in the same cycle. Once the
+block raises an output's valid, valid, data, last and user stay unchanged
+until the beat is transferred, except under a core reset (section 8). Sources
+must follow the same rule.
+
+4.2 Data relation
+-----------------
+
+A chunk is 64 beats. The beat, cell and sideband layouts are those of the
+Escallonia-GLT Specification, section 3. For cell c of a chunk (0 to 8,191),
+page bit p is bit c mod 512 of page-side beat 16p + c / 512 (integer
+division), and the level code is bits 4j+3 to 4j of NAND-side beat k, where
+c = 128k + j. The streams then relate as follows.
+
+* On ``nd_out`` the level code of cell c is entry t of the chunk's forward
+  set, where t is the cell's page tuple from ``pg_in``.
+* On ``pg_out`` the page tuple of cell c is entry m of the chunk's inverse
+  set, where m is the cell's level code from ``nd_in``.
+* The chunk's set is named by bits 6:0 of the user word of its first input
+  beat, and that whole word is the output's user word on all 64 beats.
+* The output's last flag is high on beat 63 only.
+
+Chunks leave each direction in the order they arrived.
+
+4.3 Throughput and latency
+--------------------------
+
+With the source always valid and the sink always ready, each direction
+transfers one beat per ``clk`` cycle with no idle cycle between chunks, also
+when every chunk names a different set. If beat 0 of a program chunk is
+accepted on edge a, beat 0 of its level codes is offered on ``nd_out`` from
+edge a+69. If beat 0 of a read chunk is accepted on edge i0, beat 0 of its
+pages is offered on ``pg_out`` from edge i0+72. Both figures hold at full rate
+and follow from the schedules of the specification.
+
+A sink that holds its ready low stops the direction without loss. The
+direction's input then keeps accepting until the writer has filled its slot
+and waits for the reader, and its ready stays low until the slot is free.
+
+4.4 Framing
+-----------
+
+Framing follows the last flag. The outcomes are given below for both
+directions (``pg_in`` and ``nd_in``).
+
+================================  ==============================================================
+Input                             Outcome
+================================  ==============================================================
+last on beat 63                   chunk delivered, chunk counter incremented when its last
+                                  output beat is taken
+last on beat k, k < 63            chunk dropped, next beat starts a chunk
+no last on beat 63                chunk dropped, later beats accepted (ready high) and discarded
+                                  up to and including the next beat with last, the beat after
+                                  it starts a chunk
+================================  ==============================================================
+
+A dropped chunk produces no output beat. It sets the direction's
+frame-error bit in STATUS and increments its frame-error counter, once per
+chunk.
+
+A first beat on ``nd_in`` is accepted only after the previous chunk's inverse
+map has been swapped in, at least four cycles after the previous first beat.
+Chunks of 64 beats never wait for this. A run of misframed chunks of three
+beats or fewer is slowed by it.
+
+4.5 Enables
+-----------
+
+PROG_EN and READ_EN are sampled when the input is at a chunk boundary, with
+beat 0 about to be accepted. While disabled at a boundary the input's ready is
+low. A chunk whose first beat has been accepted is taken to its end and
+delivered, and chunks already buffered are delivered. Clearing an enable
+therefore takes effect at the next chunk boundary of the input, and setting it
+takes effect at once if the input waits at a boundary.
+
+
+5 Register port
+===============
+
+The master raises ``rp_req`` with ``rp_we``, ``rp_addr`` and ``rp_wdata`` and
+holds all four stable until ``rp_ack``. ``rp_ack`` is high for one
+``reg_clk`` cycle, with ``rp_rdata`` carrying the read data, or 0 for a
+write. ``rp_rdata`` is 0 while ``rp_ack`` is low. A ``rp_req`` still high in
+the cycle after ``rp_ack`` is a new request.
+
+Accesses to ID, MAP_SEL, MAP_DATA_LO, MAP_DATA_HI and unused addresses are
+answered in the ``reg_clk`` domain, with ``rp_ack`` within two cycles of
+``rp_req``. Accesses to CONTROL, STATUS, MAP_CMD and the counters, reads and
+writes alike, pass through a four-phase handshake into the core. While the
+core is out of reset, ``rp_ack`` follows within 16 ``reg_clk`` cycles.
+
+
+6 Registers
+===========
+
+``rp_addr`` is a word address, and each register is 32 bits wide. Unused bits
+read 0 and writes to them are ignored. The register map is given below.
+
+=====  ==================  ======  =======  =============  ==================================================
+Addr   Name                Access  Domain   Reset          Contents
+=====  ==================  ======  =======  =============  ==================================================
+0x00   ID                  RO      reg_clk  constant       0x474C5480
+0x01   CONTROL             RW      clk      0 (core)       bit 0 PROG_EN, bit 1 READ_EN
+0x02   STATUS              RW1C    clk      0 (core)       bit 0 PROG_FRAME_ERR, bit 1 PROG_MAP_INVALID,
+                                                           bit 2 READ_FRAME_ERR, bit 3 READ_MAP_INVALID
+0x03   MAP_SEL             RW      reg_clk  not reset      bit 7 DIR, bits 6:0 SET
+0x04   MAP_DATA_LO         RW      reg_clk  not reset      map word bits 31:0
+0x05   MAP_DATA_HI         RW      reg_clk  not reset      map word bits 63:32
+0x06   MAP_CMD             W       clk      none           bit 0 WRITE, bit 1 READ, reads 0
+0x07   PROG_CHUNKS         RO      clk      0 (core)       chunks delivered on ``nd_out``
+0x08   READ_CHUNKS         RO      clk      0 (core)       chunks delivered on ``pg_out``
+0x09   PROG_FRAME_ERRORS   RO      clk      0 (core)       misframed program chunks
+0x0A   READ_FRAME_ERRORS   RO      clk      0 (core)       misframed read chunks
+other  none                RO      reg_clk  none           reads 0, writes ignored
+=====  ==================  ======  =======  =============  ==================================================
+
+The fields behave as follows.
+
+* PROG_EN and READ_EN enable the program and read inputs (section 4.5).
+* A STATUS bit is set by its event and cleared by writing 1 to it. The
+  frame-error bits are set by dropped chunks (section 4.4) and the map-invalid
+  bits by chunks that name an invalid set (section 9).
+* MAP_SEL.DIR selects the forward (program) map store when 0 and the inverse
+  (read) map store when 1, and MAP_SEL.SET selects the set.
+* A MAP_CMD write with WRITE set stores {MAP_DATA_HI, MAP_DATA_LO} into the
+  selected set and sets its valid bit. With READ set and WRITE clear it loads
+  the selected set into MAP_DATA_LO and MAP_DATA_HI before ``rp_ack``. With
+  both set it writes, and with neither it changes nothing.
+* A chunk counter increments when the last beat of a delivered chunk is taken
+  by the sink. The counters wrap at 2^32.
+* Writes to read-only registers change nothing.
+
+MAP_SEL, MAP_DATA_LO and MAP_DATA_HI are cleared by neither reset. They are
+undefined after power-up until written.
+
+
+7 Map sets
+==========
+
+A map set is a 64-bit word of sixteen 4-bit entries, with entry e in bits
+4e+3 to 4e. Entry e of a forward set is the level code of page tuple e, where
+the tuple is {page 3, page 2, page 1, page 0} with page 0 in bit 0. Entry e of
+an inverse set is the page tuple of level code e. Each direction has 128
+sets, at the address given by the set index. The word 0xFEDCBA9876543210, for
+example, maps every value to itself.
+
+Firmware loads a set with four register writes:
+
+1. MAP_SEL with DIR and SET,
+2. MAP_DATA_LO with bits 31:0 of the word,
+3. MAP_DATA_HI with bits 63:32,
+4. MAP_CMD with WRITE set.
+
+The set is written and marked valid before the ``rp_ack`` of the MAP_CMD
+write. To read a set back, firmware writes MAP_SEL, writes MAP_CMD with READ
+set and then reads MAP_DATA_LO and MAP_DATA_HI. A core reset clears every
+valid bit and keeps the stored words, so after a core reset each set in use
+must be written again before chunks name it, or those chunks are flagged.
+
+
+8 Resets
+========
+
+8.1 Timing at the ports
+-----------------------
+
+Both resets are asynchronous and active low, and either may be asserted and
+released at any phase. Each must be held low for at least 20 ns, which is
+4 ``reg_clk`` cycles and 23 ``clk`` cycles, with both clocks running. The
+edges below are counted on ``clk`` from the core reset for the streams and on
+``reg_clk`` from the register reset for the register port. Edge 0 is the first
+edge that samples the reset low, and edge b the first that samples it high
+again. Each can move by one edge, because the synchronizer's first stage may
+miss a change that falls in its sampling window.
+
+============  ===============================================================
+Edge          Seen at the ports
+============  ===============================================================
+2             last edge on which an input beat can be taken or ``rp_ack``
+              seen high
+3             the domain's state takes its reset values, and an output beat
+              seen on this edge completes
+3 to b+3      no input beat is taken and ``rp_ack`` is low
+4 to b+3      ``nd_out_valid`` and ``pg_out_tvalid`` are low (core reset)
+b+3           state is normal again, and input ready and ``rp_ack`` can be
+              set, to be seen high from edge b+4
+============  ===============================================================
+
+A request or beat presented in the first cycle after a reset is taken as soon
+as the port is ready, subject to the enables, which the core reset clears.
+
+
+8.2 Effect of each reset
+------------------------
+
+The effect of each reset alone is given below.
+
+==============  ===================================================================================
+Reset           Effect at the ports and registers
+==============  ===================================================================================
+core reset      Both directions are emptied. Chunks in the block are lost, and a beat that an output
+                offered and the sink had not taken is withdrawn, so that output's chunk ends without
+                a last flag. CONTROL, STATUS, the counters and the map-valid bits are cleared, so both
+                inputs stay not ready until CONTROL is written. The map words are kept. The register
+                port keeps working, and an access to the core waits (section 9).
+register reset  ``rp_ack`` is low. An access in flight is abandoned and its request is taken
+                again after the reset (section 9). MAP_SEL, MAP_DATA_LO and MAP_DATA_HI keep their
+                contents. The streams, CONTROL, STATUS, the counters and the map stores are not
+                affected.
+both            Both of the above.
+==============  ===================================================================================
+
+After a core reset the next beat on each input starts a chunk, so an input
+that resumes in mid-chunk produces one misframed chunk, which is dropped and
+counted, and then realigns at the next last flag.
+
+
+9 Requests that meet
+====================
+
+Where two requests can meet on one address or resource, the outcome, or the
+fact that the order is free, is given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Requests
+     - Outcome
+   * - Map write and a chunk that names the same set
+     - The datapath fetch has priority at the map store. A write whose
+       ``rp_ack`` comes before the chunk's first beat is accepted is used by
+       the chunk. A write requested after the chunk's last beat has left is
+       not. For a write in between the order is free, and the chunk uses
+       either the old word with its old valid state or the new word, never a
+       mix.
+   * - Map read and a datapath fetch
+     - The fetch goes first and the read waits for a cycle without a fetch.
+       The read returns the stored word and does not affect the datapath.
+   * - Register access and a run of fetches
+     - Fetches in one direction are at least four cycles apart, so a
+       register access to a map store waits for one cycle at most, even
+       while misframed chunks arrive back to back.
+   * - Register access and a core reset
+     - An access that the core has not yet performed waits and is performed
+       after the reset, followed by ``rp_ack``. An access that the core
+       performed just before the reset either completes with that result,
+       and may then be acknowledged while the reset is still asserted, or is
+       performed again after the reset. In the first case the reset undoes
+       its effect on CONTROL, STATUS, the counters and the valid bits. Every
+       access is idempotent, so a repeat is harmless. Firmware must write
+       CONTROL and the sets in use after a core reset.
+   * - Register reset during an access
+     - The register side abandons the access and gives no ``rp_ack`` for it.
+       The core finishes an access it has taken and returns to idle when it
+       sees the request low. The master still holds ``rp_req``, so the same
+       request is taken again after the reset and may be performed a second
+       time. MAP_SEL, MAP_DATA_LO and MAP_DATA_HI are kept, so a repeated
+       MAP_CMD write writes the word that firmware loaded into the set that
+       it selected.
+       A write to a ``reg_clk`` register can take effect on the edge at which
+       the reset begins without an ``rp_ack``, and its repeat writes the same
+       value.
+   * - Page-buffer writer and reader on one slot
+     - The reader starts a slot in the cycle after the writer's last write to
+       it, and the writer starts a slot in the cycle after the reader's last
+       read of it. The side that arrives first waits. A waiting program
+       writer holds ``pg_in_tready`` low, and a waiting read writer holds
+       ``nd_in_ready`` low. A dropped chunk's slot stays with the writer.
+   * - Enable changed in mid-chunk
+     - The change takes effect at the next chunk boundary of the input
+       (section 4.5). For a boundary that falls between ``rp_req`` and
+       ``rp_ack`` of the CONTROL write the order is free, and either value
+       applies.
+   * - Chunk that names an invalid set
+     - The chunk is processed with the stored word and delivered normally,
+       and its direction's map-invalid bit in STATUS is set. A misframed read
+       chunk that names an invalid set may also set the bit, although the
+       chunk is dropped, because the read direction checks the bit at the
+       fetch. A misframed program chunk does not set it.
+   * - STATUS event and a write of 1 to the same bit
+     - The bit stays set.
+   * - Counter read and an increment
+     - The order is free. The value read lies between the counts at the rise
+       of ``rp_req`` and at ``rp_ack``.
+   * - Misframed chunk
+     - The chunk is dropped and counted (section 4.4). Chunks before and
+       after it are not affected.

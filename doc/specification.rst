@@ -1,0 +1,804 @@
+============================
+Escallonia-GLT Specification
+============================
+
+1 Design
+========
+
+Escallonia-GLT converts QLC data between the page view of the buffer manager
+and the cell view of the channel sequencers in a 16-channel SSD controller.
+One instance serves every channel. In the program direction the block takes
+the four 1 KB logical pages of a chunk, gathers the four bits of each of the
+chunk's 8,192 cells and maps each 4-bit page tuple through the chunk's Gray
+map to a 4-bit level code. In the read direction it maps each level code back
+to its page tuple through the inverse map and returns the four pages in order.
+Both directions run at the same time and share only the register port, through
+which firmware loads the maps.
+
+The block is one flat level with top module ``glt``, built in ASAP7 for a
+1.125 GHz core clock. It holds about 52,000 placed cells (estimate) and ten
+SRAMs, four 64x256 page-buffer macros and one 128x64 map store per direction.
+The two directions have no timing path between them, so a partition boundary
+would add budgets and save no run time.
+
+Each direction processes LANES cells per cycle. LANES is a parameter of
+``glt`` and is fixed at 128, which is 512 bits per cycle or 72 GB/s per
+direction. The requirements allow 96 to 128 lanes, but every value below 128
+makes the block larger. At 96 lanes a lane takes cells at 16 different offsets
+of a 512-cell group, so each page bit needs a 16:1 select in place of 4:1.
+Both NAND-side ports then need gearboxes, a 96-cell slice can hold cells of
+two chunks (8,192 mod 96 = 32) and so needs two maps at once, and a half
+group reaches the output register 6 cycles after its last read, over the
+latency limit of section 14.2. Removing 32 lanes saves about 2,400 cells per
+direction and the additions cost about 5,000 (estimates). Elaboration
+therefore stops on any other value, with the reason in its message.
+
+
+2 Interfaces
+============
+
+The block has two page-side streams on the north edge, two NAND-side links on
+the south edge, a register port with its clocks and resets on the west edge
+and the scan ports on the east edge. The ports are listed below by group. The
+Escallonia-GLT Interface Specification gives each port's clock, reset
+behaviour and handshake.
+
+=================  ====================  ========  ======================  =====================================
+Group              Ports                 Width     Edge                    Function
+=================  ====================  ========  ======================  =====================================
+``pg_in_*``        tdata, tvalid,        512, 1,   north, west half        program pages from the buffer
+                   tready, tlast, tuser  1, 1, 16                          manager (AXI4-Stream, tready out)
+``pg_out_*``       tdata, tvalid,        512, 1,   north, east half        read pages to the buffer manager
+                   tready, tlast, tuser  1, 1, 16                          (AXI4-Stream, tready in)
+``nd_out_*``       data, valid, ready,   512, 1,   south, west half        level codes to the channel
+                   last, user            1, 1, 16                          sequencers (ready in)
+``nd_in_*``        data, valid, ready,   512, 1,   south, east half        level codes from the channel
+                   last, user            1, 1, 16                          sequencers (ready out)
+clocks, resets     clk, rst_n, reg_clk,  1 each    west                    core clock and reset, register-port
+                   reg_rst_n                                               clock and reset
+``rp_*`` inputs    req, we, addr, wdata  1, 1,     west                    register request
+                                         8, 32
+``rp_*`` outputs   ack, rdata            1, 32     west                    register acknowledge and read data
+``scan_*``         en, in, out           1, 33,    east                    scan shift
+                                         33
+=================  ====================  ========  ======================  =====================================
+
+Every output is driven from a flip-flop, and no input reaches an output
+through logic alone.
+
+
+3 Data formats
+==============
+
+3.1 Chunk and beat
+------------------
+
+A chunk is 64 beats on every interface. On the page side, beats 16p to 16p+15
+carry page p, and bit i of beat 16p+b is the page-p bit of cell 512b+i. On
+the NAND side, beat k carries cells 128k to 128k+127, and cell 128k+j
+occupies bits 4j+3 to 4j. The last flag is high on beat 63 and low on the
+others.
+
+3.2 Cell and page tuple
+-----------------------
+
+A cell's page tuple is {page 3, page 2, page 1, page 0}, with page 0 in bit 0.
+The program direction sends the level code ``forward[tuple]`` for each cell,
+and the read direction returns the tuple ``inverse[level]``.
+
+3.3 Map set
+-----------
+
+A map set is one 64-bit word of sixteen 4-bit entries, with entry e in bits
+4e+3 to 4e. A forward set gives the level code of page tuple e, and an inverse
+set gives the page tuple of level code e. TLC, MLC and pSLC sets use a subset
+of the levels and repeat entries over the page bits that the mode leaves
+unused, so a chunk always carries four pages. Each direction's map store holds
+128 sets, addressed by the set index.
+
+3.4 Sideband
+------------
+
+The 16-bit sideband word travels beside the data. Its fields are given below.
+
+======  ================  =====================================================
+Bits    Field             Use in the block
+======  ================  =====================================================
+6:0     map set index     selects the chunk's forward or inverse map
+10:7    channel           returned unchanged
+15:11   chunk tag         returned unchanged
+======  ================  =====================================================
+
+The word is taken from the chunk's first beat and the other beats' words are
+ignored. The block returns it on all 64 beats of the same chunk on the other
+side, so ``nd_out_user`` carries the first ``pg_in_tuser`` of the chunk and
+``pg_out_tuser`` the first ``nd_in_user``.
+
+
+4 Units
+=======
+
+Each unit below is instantiated once per direction, except the register port,
+which serves both.
+
+==========================  ==================================  =============================================
+Unit                        Modules                             Contents
+==========================  ==================================  =============================================
+page buffer                 glt_pgbuf, glt_sram_64x256          four fakeram7_64x256 forming two chunk slots
+staging and crossbar        glt_stage_prog, glt_stage_read      2,048-bit staging bank with quarter selects
+                                                                (program) or quarter load enables (read)
+lookup lanes                glt_lanes, glt_lane                 128 lanes, each a 16-entry 4-bit lookup
+map store                   glt_mapstore, glt_sram_128x64       one fakeram7_128x64, shadow map, eight active
+                                                                copies, 128 valid bits
+chunk sequencer             glt_seq_prog, glt_seq_read          beat counters, slot ownership, page-buffer
+                                                                schedule, map fetch and swap, framing, stalls
+register port               glt_regport, glt_cmd_cdc            reg_clk registers, core-domain registers and
+                                                                the handshake between them
+wrappers                    glt_clock_gate, glt_sync,           clock gate, two-stage synchronizer, reset
+                            glt_reset_sync, glt_skid            synchronizer, two- or three-entry buffer
+==========================  ==================================  =============================================
+
+The top ``glt`` holds the core reset synchronizer and the instances
+``u_prog`` (``glt_prog``), ``u_read`` (``glt_read``) and ``u_regport``
+(``glt_regport``).
+
+4.1 Page buffer
+---------------
+
+Slot 0 is macros PB0 and PB1, and slot 1 is PB2 and PB3. PB0 and PB2 are the
+even macros, PB1 and PB3 the odd ones. The word address is {page, beat}, six
+bits. The writer and the reader use different slots in every cycle, and the
+slot-ownership assertion in ``glt_pgbuf`` checks it. Read data is valid only
+in the cycle after the read, as in the SRAM model. Section 7 gives the
+schedules.
+
+4.2 Staging and crossbar
+------------------------
+
+The staging bank holds one group, beat g of all four pages (cells 512g to
+512g+511). Lane j of quarter q takes bit 128q+j of each page word, so each
+page bit feeds its lane through a 4:1 quarter select. Each lane therefore
+reads 16 staging bits, and the bank as a whole feeds all 128 lanes.
+
+4.3 Lookup lanes
+----------------
+
+A lane selects one of sixteen entries of the active map with its 4-bit index
+and registers the result. The active map is held in eight copies, and lane j
+reads copy j/16, so each map bit drives 16 lanes. Synthesis must keep the
+copies as separate registers. The program and read directions use the same
+lane module.
+
+4.4 Map store
+-------------
+
+The map store holds its sets in one SRAM behind a clock gate that opens only
+in access cycles. A fetch reads the chunk's set into the 64-bit shadow
+register, and a swap loads all eight active copies from the shadow on one
+edge. Each set has a valid bit, cleared by the core reset and set by a
+register write to the set. Section 8 gives fetch, swap and visibility.
+
+4.5 Chunk sequencer
+-------------------
+
+The sequencer counts beats on the input and output, owns the slot exchange,
+issues the page-buffer reads and writes of section 7, strobes map fetches and
+swaps, checks framing (section 9) and stops the pipeline when an output is
+full. Stalls act through clock-gate enables driven from registered state.
+
+4.6 Register port
+-----------------
+
+The register port holds ID, MAP_SEL, MAP_DATA_LO and MAP_DATA_HI in the
+``reg_clk`` domain and CONTROL, STATUS and the counters in the ``clk``
+domain. Map commands go to the map stores in the ``clk`` domain. Accesses to
+the core cross through ``glt_cmd_cdc``, a four-phase level handshake (section
+11.2). The core holds its response word in a register that no reset clears,
+because the register side can take the response after a core reset has begun
+(section 11.4).
+
+4.7 Wrappers
+------------
+
+The wrappers hold every kit cell and every crossing, as listed below.
+
+==================  ============================================================
+Wrapper             Contents
+==================  ============================================================
+glt_clock_gate      ICGx2_ASAP7_75t_L (LVT), enable and test enable
+glt_sync            two flip-flops without reset
+glt_reset_sync      three flip-flops without asynchronous path (section 11.3)
+glt_skid            valid/ready buffer of two or three entries, registered
+                    ready and valid, data from the head entry
+glt_sram_64x256     fakeram7_64x256
+glt_sram_128x64     fakeram7_128x64
+==================  ============================================================
+
+
+5 Program-direction pipeline
+============================
+
+The stages below are counted from the edge t at which a page-buffer macro
+samples a read address.
+
+======  ==============================  ================================================
+Edge    Register                        Work in the cycle before the edge
+======  ==============================  ================================================
+t       page-buffer read                address and chip enable from the sequencer
+t+1     staging bank                    read data through the slot select
+t+2     lane result                     4:1 quarter select per page bit and 16:1 map
+                                        lookup per level bit
+t+3     NAND-side output register       head of the output buffer, drives ``nd_out_*``
+======  ==============================  ================================================
+
+Each 256-bit read serves two beats, so the second of them waits one cycle in
+staging. The last read of a cell therefore reaches the output register 3 or 4
+cycles later. On the write side the head of the input buffer drives the
+page-buffer data pins through the parity swap, so a beat accepted on edge a is
+written on edge a+1.
+
+``nd_out_ready`` is registered before use. When the output buffer fills, the
+lane stage stops first and the read schedule after it. A staging half is
+refilled only after both of its beats have left, so no read is issued whose
+data could not be held. The sideband word is held beside the active map,
+swapped with it and carried with each beat into the output register.
+
+The latency assertion in ``glt_prog`` checks the limit of section 14.2
+without added logic, for every cell while the output is not stalled.
+
+
+6 Read-direction pipeline
+=========================
+
+A first beat starts the fetch of its inverse map, and every beat reaches the
+lane input three edges after it is accepted, which is the fetch's latency.
+The edges below count from the edge i0 at which a chunk's first beat enters
+the input buffer.
+
+======  =================================  ===============================  ===================================
+Edge    Map path                           Data path                        Sideband
+======  =================================  ===============================  ===================================
+i0      set index registered               input buffer                     word and first-beat marker
+                                                                            enter with the beat
+i0+1    map store samples the index        delay register 1
+i0+2    shadow captures the read word      delay register 2
+i0+3    active copies load from shadow     delay register 3 (lane input)
+i0+4                                       lane result                      holding register captures the
+                                                                            first beat's word
+i0+5                                       staging quarter 0
+i0+7                                       first page-buffer write          word stored with the slot
+======  =================================  ===============================  ===================================
+
+The edges hold while no stage is stalled, and a stall holds the delay
+registers together. Beat k of the chunk reaches the lane result at i0+4+k and
+its staging quarter at i0+5+k. The four low halves of a group are written on the two edges after
+its quarter 1 is staged, and the four high halves on the two edges after its
+quarter 3. The writes of group g fall on edges i0+7+4g to i0+10+4g, so the
+chunk's last write is at i0+70.
+
+Every beat carries its sideband word and a first-beat marker through the
+delay registers and the lanes. The holding register captures the word only
+for the marked beat, because at i0+7 the word beside the lane result belongs
+to beat 3. The writer stores the holding register with the slot on the slot's
+first write. The reader takes one 512-bit page beat per cycle from the other
+slot into a three-entry ``pg_out`` buffer and issues a read only when an entry
+is free, counting the read still in flight. With two entries a beat would be
+lost when ``pg_out_tready`` falls while a read is in flight, because the read
+data is valid for one cycle only.
+
+
+7 Page buffers
+==============
+
+7.1 Slots and parity swap
+-------------------------
+
+The low half of page p beat b is stored in the even macro of the slot when p
+is even and in the odd macro when p is odd. The high half goes to the other
+macro, at the same address {p, b}. The writer of the program direction and the
+reader of the read direction move one 512-bit page beat per cycle, a half to
+each macro of the slot.
+
+7.2 Four-cycle schedule
+-----------------------
+
+The program reader fetches group g in the four cycles below, and the read
+writer stores it in the same order. The parity swap lets both macros of a
+slot serve in every cycle.
+
+=====  ============  ============  ==============================================
+Cycle  Even macro    Odd macro     Staging after the cycle (program direction)
+=====  ============  ============  ==============================================
+0      page 0 low    page 1 low
+1      page 2 low    page 3 low    low halves complete, quarters 0 and 1 ready
+2      page 1 high   page 0 high
+3      page 3 high   page 2 high   high halves complete, quarters 2 and 3 ready
+=====  ============  ============  ==============================================
+
+Beat 4g+q of the NAND side is quarter q of group g. A half of the staging
+bank is refilled on the edge after its second beat leaves it, so one
+2,048-bit bank holds the group at full rate. In the read direction quarter q
+loads staging bits 128q to 128q+127 of every page.
+
+7.3 Slot exchange
+-----------------
+
+The writer owns one slot and the reader the other. The reader starts a slot in
+the cycle after the writer's last write to it, and the writer starts a slot in
+the cycle after the reader's last read of it. A side that arrives first
+waits. A waiting program writer holds ``pg_in_tready`` low, and a waiting
+read writer stops the lanes and the delay registers, which holds
+``nd_in_ready`` low. At full rate every macro is accessed in every cycle and
+the slots change hands with no idle cycle. A chunk dropped for framing is
+never handed to the reader, and the writer reuses its slot (section 9).
+
+
+8 Map stores and map changes
+============================
+
+8.1 Fetch and swap
+------------------
+
+A fetch strobe is registered, the map store samples its address on the next
+edge and the shadow captures the read word on the edge after. The word and
+its valid bit are read together.
+
+In the program direction the set index and the sideband word are stored with
+the slot on the chunk's first beat. The fetch for the next chunk to be read is
+issued once that chunk's first beat has been written and the previous swap
+has taken place, so it has most of a chunk, about 60 cycles, to complete. If
+that chunk is then dropped, the fetch is repeated for the chunk that replaces
+it in the slot. The swap falls on the edge at which the lane result takes the
+last beat of the previous chunk, so the chunk's first beat is looked up with
+its own map and no bubble is added.
+
+In the read direction the fetch and swap follow section 6. The shadow keeps
+its word until the swap, because a first beat is not accepted while the
+shadow holds a word that has not been swapped in. Only chunks of three beats
+or fewer, which are misframed, can meet this wait. In both directions
+successive fetches are at least four cycles apart.
+
+8.2 Register accesses
+---------------------
+
+A datapath fetch has priority at the map store. A register access to the
+store waits for a cycle without a fetch, at most one cycle, so a map write
+never delays a chunk.
+A register write stores the 64-bit word and sets the set's valid bit in the
+same cycle.
+
+8.3 Visibility
+--------------
+
+A chunk uses its set as read by its fetch. A map write acknowledged on
+``rp_ack`` before a chunk's first beat is accepted is used by that chunk, and
+a write requested after the chunk's last beat has left the block is not. A
+write in between gives the chunk the old or the new word, never a mix.
+
+8.4 Invalid sets
+----------------
+
+A chunk that names a set whose valid bit is clear is processed with the stored
+word and sets the direction's map-invalid bit in STATUS. The program direction
+sets the bit at the chunk's swap. The read direction sets it at the fetch, so
+a misframed read chunk can set it too.
+
+
+9 Framing and errors
+====================
+
+Framing follows the last flag, in both directions. A chunk is delivered only
+if its last flag arrives on beat 63 and on no earlier beat. The whole chunk is
+buffered before it is read, so this rule adds no latency. The misframed cases
+are handled as follows.
+
+* A last flag before beat 63 closes the chunk. The chunk is dropped, its slot
+  is reused by the writer and never handed to the reader, and the next beat
+  starts a new chunk.
+* A beat 63 without the last flag drops the chunk. Further beats are accepted
+  and discarded, with ready high, up to and including the next beat with the
+  last flag, and the beat after it starts a new chunk.
+
+A dropped chunk produces no output beat and is not counted as a chunk. Each
+dropped chunk sets the direction's frame-error bit in STATUS and increments
+its frame-error counter once. Because a last flag always ends a chunk, the
+stream realigns after any framing error or one-sided reset.
+
+The enables PROG_EN and READ_EN are sampled at the input's chunk boundary,
+when beat 0 is about to be accepted. While the direction is disabled at a
+boundary, its input's ready is low. A chunk whose first beat was accepted is
+taken to its end and delivered, as are chunks already buffered. The discard
+of beats after a missing last flag continues while disabled.
+
+
+10 Registers
+============
+
+``rp_addr`` is a word address, and every register is 32 bits wide. Unused bits
+read 0. The register map is given below.
+
+=====  ==================  ======  =======  =============  ==================================================
+Addr   Name                Access  Domain   Reset          Contents
+=====  ==================  ======  =======  =============  ==================================================
+0x00   ID                  RO      reg_clk  constant       0x474C5480
+0x01   CONTROL             RW      clk      0 (core)       bit 0 PROG_EN, bit 1 READ_EN
+0x02   STATUS              RW1C    clk      0 (core)       bit 0 PROG_FRAME_ERR, bit 1 PROG_MAP_INVALID,
+                                                           bit 2 READ_FRAME_ERR, bit 3 READ_MAP_INVALID
+0x03   MAP_SEL             RW      reg_clk  not reset      bit 7 DIR, bits 6:0 SET
+0x04   MAP_DATA_LO         RW      reg_clk  not reset      map word bits 31:0
+0x05   MAP_DATA_HI         RW      reg_clk  not reset      map word bits 63:32
+0x06   MAP_CMD             W       clk      none           bit 0 WRITE, bit 1 READ, reads 0
+0x07   PROG_CHUNKS         RO      clk      0 (core)       chunks delivered on ``nd_out``
+0x08   READ_CHUNKS         RO      clk      0 (core)       chunks delivered on ``pg_out``
+0x09   PROG_FRAME_ERRORS   RO      clk      0 (core)       misframed program chunks
+0x0A   READ_FRAME_ERRORS   RO      clk      0 (core)       misframed read chunks
+other  none                RO      reg_clk  none           reads 0, writes ignored
+=====  ==================  ======  =======  =============  ==================================================
+
+The fields behave as follows.
+
+* MAP_SEL.DIR selects the forward (program) map store when 0 and the inverse
+  (read) map store when 1, and MAP_SEL.SET selects the set.
+* A MAP_CMD write with WRITE set stores MAP_DATA_HI and MAP_DATA_LO into the
+  selected set and sets its valid bit. With READ set and WRITE clear it loads
+  the selected set into MAP_DATA_LO and MAP_DATA_HI before ``rp_ack``. With
+  both set it writes. With neither it changes nothing but still passes
+  through the core.
+* A chunk counter increments when the last beat of a delivered chunk is taken
+  by the sink. Every counter wraps at 2^32.
+* A STATUS bit that is set in the same cycle as a write of 1 clears it stays
+  set, so no event is lost.
+* Writes to read-only registers are ignored. For ID and the unused addresses
+  they are answered in the ``reg_clk`` domain, and for the counters they pass
+  through the core and change nothing.
+
+MAP_SEL, MAP_DATA_LO and MAP_DATA_HI are cleared by neither reset, so a map
+command that is repeated after a register-port reset acts on the set that
+firmware selected. Their contents are undefined after power-up until
+written.
+
+
+11 Clocks and resets
+====================
+
+11.1 Clocks
+-----------
+
+The two clocks are listed below. They are asynchronous to each other, and
+there are no generated clocks.
+
+=========  ==========  ==========  =======================================
+Clock      Frequency   Period      Domain
+=========  ==========  ==========  =======================================
+clk        1.125 GHz   888.8 ps    both datapaths, CONTROL, STATUS,
+                                   counters, map stores
+reg_clk    200 MHz     5 ns        ``rp_*``, ID, MAP_SEL, MAP_DATA_LO,
+                                   MAP_DATA_HI
+=========  ==========  ==========  =======================================
+
+In shift mode both clocks run at 10 ns (section 12).
+
+11.2 Crossings
+--------------
+
+Only the register port crosses between the clocks. The register side raises a
+request level, which ``glt_sync`` brings into ``clk``. The core performs the
+access, raises an acknowledge level with the response word beside it, and
+``glt_sync`` brings it back into ``reg_clk``. The register side takes the
+response and lowers its request, the core lowers its acknowledge when it sees
+the request low, and the register side gives ``rp_ack`` once it sees the
+acknowledge low. A new core access starts only while the synchronized
+acknowledge is low. The address, write data and response are held stable
+while they are read across, and the constraints bound them to one period of
+the receiving clock with no hold check, since at least two receiving edges
+pass before the synchronized level that qualifies them.
+
+11.3 Reset synchronizers
+------------------------
+
+``rst_n`` and ``reg_rst_n`` are active low and asynchronous. Each passes
+through a ``glt_reset_sync`` of three flip-flops in its own domain (s0 takes
+the inverted input, s1 takes s0, s2 takes s1), which synchronizes both
+assertion and release. The domain's logic uses s2 as a synchronous reset, so
+every flip-flop can be a scan flip-flop. The ready outputs and ``rp_ack`` are
+held low while s1 or s2 is high. They fall one edge before the logic enters
+reset and rise no earlier than one edge after it leaves. Every clock-gate
+enable is forced on while its domain's s2 is high, so gated registers see the
+reset. Only control state is reset, and datapath registers are qualified by
+valid bits.
+
+Each reset can be asserted alone, and its effects are given below.
+
+================  ==============================================================================
+Reset             Effect
+================  ==============================================================================
+rst_n alone       Both datapaths are emptied and buffered chunks are lost. The input ready and
+                  output valid signals are low. CONTROL, STATUS, the counters and the
+                  map-valid bits are cleared, and the map store contents are kept. A register
+                  access that needs the core waits and completes after the reset. The
+                  ``reg_clk`` registers are not affected.
+reg_rst_n alone   ``rp_ack`` and ``rp_rdata`` are low. A handshake in flight is abandoned on
+                  the register side, the core returns to idle, and the master's held request
+                  is taken again after the reset. MAP_SEL, MAP_DATA_LO and MAP_DATA_HI keep
+                  their contents. Traffic and the core registers are not affected.
+both              Both of the above. Map store contents, MAP_SEL, MAP_DATA_LO and MAP_DATA_HI
+                  are kept.
+================  ==============================================================================
+
+11.4 Minimum reset length
+-------------------------
+
+``rst_n`` and ``reg_rst_n`` must each be held low for at least 20 ns, with
+both clocks running, and may be asserted and released at any phase. This is
+4 ``reg_clk`` cycles and 23 ``clk`` cycles (20 / 0.8888 = 22.5). The figure
+covers the two needs derived below, and one length serves both resets.
+
+*Register-port reset.* Edges are counted from the first ``reg_clk`` edge that
+samples the reset low (edge 0). s1 rises after edge 1, so ``rp_ack`` is low
+from edge 2. s2 rises after edge 2, so the request to the core falls on edge 3.
+The core sees the fall through its two-stage synchronizer and lowers its
+acknowledge within four ``clk`` edges (3.6 ns), before edge 4. The register
+side's synchronizer shows the acknowledge low from edge 6. The register
+logic first acts again on edge b+3, where b is the first edge that samples the
+reset high, so b must be at least 3. Three edges must therefore sample the
+reset low, and since an edge can be lost to the synchronizer's sampling window
+at each end, that takes 4 periods, which is 20 ns.
+
+*Core reset.* The core's registers need a single edge of reset, because every
+clock-gate enable is forced on. The handshake needs more. A core reset can
+clear the core's acknowledge just after the register side has sampled it high.
+That side lowers its request within two ``reg_clk`` edges (10 ns), and the fall
+takes three ``clk`` edges (2.7 ns) to pass the core's synchronizer. A core
+that left reset earlier would answer the old request a second time, and the
+register side could take that answer for its next request. The core must
+therefore stay in reset for 12.7 ns, which needs about 14.5 ns of ``rst_n``
+with one ``clk`` cycle lost at each end. 20 ns covers it.
+
+
+12 Test modes and scan
+======================
+
+The block has two modes, set as follows.
+
+=====  ========  ===================  =================  ==========================================
+Mode   scan_en   Clocks               Resets             Clock gates
+=====  ========  ===================  =================  ==========================================
+func   0         clk 888.8 ps,        as driven          enabled by function
+                 reg_clk 5 ns
+shift  1         both 10 ns           both held high     opened by ``scan_en`` on the test enable
+=====  ========  ===================  =================  ==========================================
+
+Every flip-flop is a scan flip-flop, which the synchronous resets allow,
+since no ASAP7 scan flip-flop has an asynchronous reset. Flip-flops are
+swapped after the floorplan and stitched by location after global placement
+into 33 chains. Chains 0 to 31 are on ``clk`` and chain 32 on ``reg_clk``, so
+no chain crosses domains and no lockup latch is needed. No chain ends on a
+synchronizer's first stage. With the flip-flop count of section 14.3 a
+``clk`` chain holds about 390 (estimate), and a pattern shifts in about 3.9 us at
+100 MHz. The scan ports are present in the RTL, with ``scan_out`` tied low
+until insertion.
+
+
+13 Floorplan
+============
+
+The outline below is derived from the estimate of section 14.3 and is to be
+fixed at RTL freeze, when the trial synthesis gives the cell area.
+
+13.1 Outline
+------------
+
+The core is a 1.6:1 rectangle, wider than tall, at 46% utilization, counting
+cells and macros over the core area.
+
+=====================  ==============================================  ===========
+Quantity               Arithmetic                                      Value
+=====================  ==============================================  ===========
+page-buffer macros     8 x 33.25 x 46.8 um                             12,449 um2
+map stores             2 x 16.72 x 21.6 um                             722 um2
+standard cells         estimate, section 14.3                          8,000 um2
+core area              (12,449 + 722 + 8,000) / 0.46                   46,024 um2
+core width             sqrt(46,024 x 1.6)                              271.4 um
+core height            271.4 / 1.6                                     169.6 um
+=====================  ==============================================  ===========
+
+13.2 Placement
+--------------
+
+The west half carries the program direction and the east half the read
+direction, each flowing north to south or back. The regions are listed
+below.
+
+====================  =====================================================================
+Region                Contents
+====================  =====================================================================
+north, west half      ``pg_in`` pins, input buffer, program PB0 to PB3 as a 2 by 2 cluster,
+                      staging bank in and below the cluster's channel
+south, west half      program lanes in ascending order under their ``nd_out`` pins, output
+                      buffer along the edge, forward map store at the middle of the lane row
+south, east half      ``nd_in`` pins, input buffer, inverse map store at the middle of the
+                      band, delay registers and lanes
+north, east half      staging bank above the read cluster, read PB0 to PB3 as a 2 by 2
+                      cluster, ``pg_out`` buffer along the edge
+west edge, middle     ``clk`` and ``reg_clk`` entry, register port and handshake
+east edge             scan ports
+====================  =====================================================================
+
+The macro pins lie on one long side, on M4. In each cluster the even macros
+form the left column, mirrored (MY) so that their pins face a central vertical
+channel, and the odd macros form the right column in R0, with slot 0 as the
+upper row. The channel starts at 20 um, and global routing decides its final
+width. A cluster then takes 2 x 33.25 + 20 = 86.5 um by 2 x 46.8 = 93.6 um of
+its 135.7 um by 169.6 um half. Signal routes may cross the macros on M5 to M7,
+above their M1 to M4 obstructions.
+
+Each half edge on the north and south carries 531 pins of one stream. Spread
+over 135.7 um they lie about 0.26 um apart, more than five M5 tracks (0.048 um
+pitch), so the edges are not pin-limited. The pin order is given in the
+Escallonia-GLT Interface Specification, section 3.
+
+13.3 Clock and power grid
+-------------------------
+
+The clock enters at the middle of the west edge and reaches the centre of the
+core on a trunk on M6 and M7. SRAM clock pins hang on the register tree. The
+grid uses M1 and M2 follow-pin rails, M5 vertical and M6 horizontal straps, M5
+straps over each SRAM's M4 rails and M7 straps that carry the supply pins.
+Nothing is routed above M7. The straps are sized for the current of section
+14.4.
+
+
+14 Budgets
+==========
+
+14.1 Timing
+-----------
+
+Timing is closed at SS, 0.63 V and 100 C, with 27 ps of setup uncertainty,
+5% derates on cells, nets and the unshared clock path, and 10% on the SRAMs,
+which have only a typical view. The terms of the budgets are listed below.
+
+====================================  ============================  ======================
+Term                                  Arithmetic                    Value
+====================================  ============================  ======================
+flip-flop clock to output             110 ps x 1.05                 115.5 ps (estimate)
+flip-flop setup                                                     30 ps (estimate)
+SRAM clock to output                  218 ps x 1.1                  240 ps (typical model)
+SRAM setup                            50 ps x 1.1                   55 ps (typical model)
+unshared clock path derate            5% of about 150 ps            7.5 ps (estimate)
+port clock derate                     5% of 350 ps insertion        17.5 ps
+====================================  ============================  ======================
+
+Each budget below is what remains of the period for logic and wire. The
+column "as timed" includes the 5% data derate, and the last column is the
+delay before derate, which a designer compares with library figures. Port
+budgets count from the mean clock arrival at the registers, so a port path
+bears the derate of the whole insertion delay.
+
+=================================  ===========================================  ========  ============
+Path                               Arithmetic (ps)                              As timed  Before derate
+=================================  ===========================================  ========  ============
+register to register               888.8 - 27 - 115.5 - 30 - 7.5                709 ps    675 ps
+same, LVT flip-flops (90 ps)       888.8 - 27 - 94.5 - 30 - 7.5                 730 ps    695 ps
+page buffer to staging             888.8 - 27 - 240 - 30 - 7.5                  584 ps    557 ps
+register to SRAM input             888.8 - 27 - 115.5 - 55 - 7.5                684 ps    651 ps
+page-side input                    888.8 - 450 - 27 - 30 - 17.5                 364 ps    347 ps
+NAND-side input                    888.8 - 330 - 27 - 30 - 17.5                 484 ps    461 ps
+page-side output                   888.8 - 450 - 27 - 115.5 - 17.5              279 ps    266 ps
+NAND-side output                   888.8 - 330 - 27 - 115.5 - 17.5              399 ps    380 ps
+register-port input                5000 - 2000 - 27 - 30 - 17.5                 2.93 ns   2.79 ns
+=================================  ===========================================  ========  ============
+
+The page-buffer path carries the slot select and up to 150 um of buffered
+wire. An SRAM clock that arrives early shortens the register-to-SRAM budget by
+as much. Outputs come straight from flip-flops placed at their pins, so the
+output budgets hold wire only.
+
+Hold is judged at FF with 5 ps of uncertainty in A0 and 10 ps in B0. An SRAM
+input needs 50 ps of hold, 55 ps with the derate, against about 45 ps of
+arrival (estimate), so each of the 2,258 SRAM input pins (8 x 264 + 2 x 73)
+needs one or two added cells. An SRAM input loads 5 fF, and a hold cell
+driving it reaches about 133 ps of transition at SS, over the limit. The cell
+at each SRAM pin is therefore a BUFx2-class buffer, with any hold delay ahead
+of it.
+
+14.2 Latency and throughput
+---------------------------
+
+The requirements allow 5 cycles from the last of a cell's four page-buffer
+reads to the NAND-side output register. The pipeline of section 5 takes 3
+cycles for quarters 0 and 2 and 4 cycles for quarters 1 and 3, which leaves
+one spare cycle. The spare cycle is kept for a fan-out stage, and spending it
+needs a run record.
+
+At full rate each direction moves one 512-bit beat per cycle, with no idle
+cycle at chunk boundaries or map changes. The bench figures
+``prog_lane_use_pct`` and ``read_lane_use_pct`` must reach 100, and
+``prog_bits_per_cycle`` and ``read_bits_per_cycle`` at least 364.1, which is
+51.2 GB/s x 8 / 1.125 GHz. A lane-use figure is 100 times the cells delivered
+in the measured window over 128 times the window's cycles. The window runs
+from the first to the last output beat of at least 16 back-to-back chunks with
+a map change at every boundary, with both sources always valid and both sinks
+always ready.
+
+14.3 Area
+---------
+
+The cell estimate at 128 lanes, before placement, is given below.
+
+===================================================  =========  =========
+Unit                                                 Program    Read
+===================================================  =========  =========
+input and output buffers of 529-bit entries          3,200      4,000
+page-buffer data, address and read-select paths      700        2,800
+staging bank with its selects                        5,400      2,100
+lanes, 128 of about 75 cells, with result registers  10,000     10,000
+map shadow, active copies, valid bits, fetch         900        900
+delay registers (3 clock-gated stages of 529 bits)              1,600
+sequencer, counters and clock gates                  700        700
+total                                                20,900     22,100
+===================================================  =========  =========
+
+With about 1,000 cells of register port the block has about 44,000 cells
+before placement, about 12,700 of them flip-flops. The delay registers need no
+enable multiplexers because they are clock-gated, which is why 1,587
+flip-flops cost about 1,600 cells. Placement adds about 4,500 hold buffers at
+the SRAM inputs (two for each input pin), which leaves about 3,500 for
+repair within the expected 52,000 placed cells. Cell area is about
+8,000 um2. The SRAM hold buffers take about 3.5% of cell area against the
+limit of 8%, and SLVT cells may be at most 25% of the cells. Every figure in
+this section is an estimate until the trial synthesis and first placement
+report it.
+
+14.4 Power and grid
+-------------------
+
+The supply budget takes 3 mW for each page-buffer macro and 1 mW for each
+map store, as the requirements assume. It is given below.
+
+================================  ====================================  ==========
+Consumer                          Arithmetic                            Power
+================================  ====================================  ==========
+page buffers                      8 x 2.69 pJ x 1.125 GHz               24.2 mW
+map stores                        2 x 1 mW                              2 mW
+standard cells                    estimate, of which the flip-flop      30 mW
+                                  clock pins take about 11 mW
+total                                                                   56 mW
+================================  ====================================  ==========
+
+The page buffers' Liberty charges 2.69 pJ per cycle on the clock pin, which
+already gives about 3 mW each at full rate, so sign-off adds power only for
+the map stores. Their clocks are gated to their accesses, and 1 mW is added to
+each. The grid is sized for about 60 mW, which is 60 / 0.7 = 86 mA, with at
+most 3% of 0.7 V, 21 mV, of static drop on each rail. A grid drawn for the
+26 mW of the macros alone would show about 3% x 56 / 26 = 6.5%. The page-buffer
+figure rests on the typical-only model and the cell figure on the estimate of
+section 14.3, so the total is an estimate until the workload run gives the
+activity.
+
+14.5 Clock tree
+---------------
+
+The insertion delay must not exceed 350 ps at the slow corner. The farthest
+sinks lie about 271.4 + 84.8 = 356 um from the clock pin at the middle of the
+west edge. With RVT buffers and clock gates the path takes about 393 ps, or
+413 ps with the late derate (estimates), which is over the limit. LVT cells
+are about 22% faster and give 307 to 322 ps, so every clock buffer and clock
+gate is LVT and a path has at most eight stages. Because B0 freezes the tree
+and holds every net to 80 ps of transition, the A0 tree is built to at most
+80 ps at the slow corner.
+
+14.6 B0 headroom
+----------------
+
+B0 is a script on the routed A0 database. It applies the B0 hold uncertainty
+and transition limit (sections 14.1 and 14.5), with the clock tree, macros,
+flip-flops and pins frozen and no flip-flop added. It may add, resize
+or move at most 3% of instances, 0.03 x 52,000 = 1,560, and setup WNS at SS
+must stay non-negative. The SRAM input pins of section 14.1 alone exceed
+that count, so A0 cannot leave its hold fixes at the A0 uncertainty. The A0
+repair is therefore run to the B0 hold uncertainty and transition limit,
+while A0 is signed off at its own limits. Placement density keeps
+whitespace beside the SRAM input pins for any later buffer. The first routed
+A0 reports the endpoints within 5 ps of hold and the nets between 80 and
+100 ps, and that count must stay well below 1,560.
