@@ -1,0 +1,58 @@
+# ----------------------------------------------------------------------------
+# setup.tcl
+# Common kit, corner and design setup of every layout stage
+# ----------------------------------------------------------------------------
+
+set build       $::env(BUILD)
+set design_name glt
+set sdc_file    constraints/glt_flow.sdc
+
+source [file join [file dirname [info script]] libraries.tcl]
+
+if {[info exists ::env(THREADS)]} {
+  set_thread_count $::env(THREADS)
+}
+
+# ----------------------------------------------------------------------------
+# Kit
+# ----------------------------------------------------------------------------
+
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+  read_lef $lef
+}
+
+# Repair works at the slow corner for setup and at the fast one for hold.
+define_corners slow fast
+foreach corner {slow fast} {
+  foreach library [concat $cell_libraries($corner) $macro_libraries] {
+    read_liberty -corner $corner $library
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------------
+
+# Loads the netlist (a .v file) or a saved stage (a .odb file), then reads
+# the constraints and the wire values, which need the design's layers.
+proc load_design {source} {
+  if {[file extension $source] eq ".v"} {
+    read_verilog $source
+    link_design $::design_name
+  } else {
+    read_db $source
+  }
+  read_sdc $::sdc_file
+  load_rc
+}
+
+proc load_rc {} {
+  source [file join $::platform_dir setRC.tcl]
+
+  # The kit's clock value is a routed mean of 51 ohm/um. The tree runs on M5
+  # and above, at about 19 ohm/um, so it is estimated on M5.
+  set_wire_rc -clock -layer M5
+}
+
+set_dont_use $dont_use_cells
