@@ -1,0 +1,21 @@
+// ----------------------------------------------------------------------------
+// glt_clock_gate.sv
+// Integrated clock gate wrapper
+// ----------------------------------------------------------------------------
+
+module glt_clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_enable,
+  output logic gated_clk
+);
+
+  // LVT gate keeps the clock tree inside its insertion budget
+  ICGx2_ASAP7_75t_L u_icg (
+    .CLK  (clk),
+    .ENA  (enable),
+    .SE   (test_enable),
+    .GCLK (gated_clk)
+  );
+
+endmodule
