@@ -23,12 +23,28 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.8888, "target_ns": 0.8888},
-    {"port": "reg_clk", "period_ns": 5.0, "target_ns": 5.0}
+    {
+      "port": "clk",
+      "period_ns": 0.8888,
+      "target_ns": 0.8888
+    },
+    {
+      "port": "reg_clk",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "reg_rst_n", "active": "low", "sync": false}
+    {
+      "port": "reg_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "glt_tb",
@@ -39,30 +55,43 @@
       "tb/glt_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 30,
     "plusargs": [
       "+test=workload",
-      "+test=stalls",
-      "+test=outbuf",
+      "+test=stalls +seed=1",
+      "+test=stalls +seed=2",
+      "+test=pgout_window",
       "+test=framing",
       "+test=sideband",
       "+test=maps",
-      "+test=enables",
       "+test=reset_core",
       "+test=reset_reg",
       "+test=reset_both",
+      "+test=reset_length",
       "+test=latency"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/glt_model.py",
-  "macros": ["fakeram7_64x256", "fakeram7_128x64"],
+  "macros": [
+    "fakeram7_64x256",
+    "fakeram7_128x64"
+  ],
   "platform": "asap7",
   "flow": {
     "config": "flow/setup.tcl",
-    "sdc": ["constraints/glt_flow.sdc", "constraints/glt_func.sdc"]
+    "sdc": [
+      "constraints/glt_flow.sdc",
+      "constraints/glt_func.sdc"
+    ]
   },
   "goal": null,
-  "lineage": {"kind": "own", "documents": []}
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
