@@ -19,13 +19,16 @@ FLOW_SETUP        := flow/setup.tcl flow/libraries.tcl
 FLOORPLAN_SCRIPTS := flow/floorplan.tcl flow/pdn.tcl
 PLACE_SCRIPTS     := flow/place.tcl flow/scan_swap.tcl flow/scan_stitch.tcl
 
+PYTHON_EXE ?= python3
+KLAYOUT_VERSION := $(shell $(PYTHON_EXE) -c 'import klayout.db; print("klayout", klayout.db.__version__)' 2>/dev/null)
+
 export BUILD THREADS
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place cts netlist equivalence early bench tests \
-        floorplan-check ci signoff clean FORCE
+.PHONY: all synth floorplan place cts route finish gds views picture netlist \
+        equivalence early bench tests floorplan-check ci signoff clean FORCE
 
-all: place
+all: views
 
 # ----------------------------------------------------------------------------
 # Content stamps
@@ -112,6 +115,90 @@ $(BUILD)/4_cts.odb: $(BUILD)/4_cts.stamp
 	@test -f $@
 
 # ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+route: $(BUILD)/5_route.odb
+
+$(BUILD)/5_route.stamp: $(BUILD)/4_cts.odb FORCE
+	$(call stamp,$(PNR_VERSION) threads $(THREADS),$< flow/route.tcl $(FLOW_SETUP) $(SDC_FLOW))
+
+$(BUILD)/5_route.odb: $(BUILD)/5_route.stamp
+	$(call run_layout,flow/route.tcl) > $(BUILD)/5_route.log 2>&1 \
+	  || { tail -n 20 $(BUILD)/5_route.log; exit 1; }
+	@test -f $@
+
+# ----------------------------------------------------------------------------
+# Final database, DEF and netlist
+# ----------------------------------------------------------------------------
+
+finish: $(BUILD)/6_final.def
+
+$(BUILD)/6_final.stamp: $(BUILD)/5_route.odb FORCE
+	$(call stamp,$(PNR_VERSION) threads $(THREADS),$< flow/finish.tcl $(FLOW_SETUP) $(SDC_FLOW))
+
+$(BUILD)/6_final.odb: $(BUILD)/6_final.stamp
+	$(call run_layout,flow/finish.tcl) > $(BUILD)/6_final.log 2>&1 \
+	  || { tail -n 20 $(BUILD)/6_final.log; exit 1; }
+	@test -f $@
+
+$(BUILD)/6_final.def $(BUILD)/6_final.v: $(BUILD)/6_final.odb
+	@test -f $@
+
+# ----------------------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------------------
+
+gds: $(BUILD)/6_final.gds
+
+$(BUILD)/6_final_gds.stamp: $(BUILD)/6_final.def FORCE
+	$(call stamp,$(KLAYOUT_VERSION),$< flow/gds.py)
+
+$(BUILD)/6_final.gds: $(BUILD)/6_final_gds.stamp
+	$(PYTHON_EXE) flow/gds.py --def $(BUILD)/6_final.def --top $(DESIGN) --out $@ > $(BUILD)/6_final_gds.log 2>&1 \
+	  || { tail -n 20 $(BUILD)/6_final_gds.log; exit 1; }
+	@tail -n 2 $(BUILD)/6_final_gds.log
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+# Each corner's Liberty is written in a session of its own, since a session
+# with both corners loaded gives the fast view the slow clock-to-output. The
+# functional constraints' session also writes the abstract and the netlist.
+VIEWS := $(BUILD)/views
+
+views: $(VIEWS)/$(DESIGN)_slow.lib $(VIEWS)/$(DESIGN)_fast.lib \
+       $(VIEWS)/$(DESIGN)_func.sdc $(VIEWS)/$(DESIGN)_shift.sdc $(BUILD)/6_final.gds
+
+$(VIEWS)/views.stamp: $(BUILD)/6_final.odb FORCE
+	$(call stamp,$(PNR_VERSION) threads $(THREADS),$< flow/views.tcl flow/libraries.tcl constraints/glt_func.sdc constraints/glt_shift.sdc)
+
+write_view = VIEW=$(1) $(call run_layout,flow/views.tcl) > $(VIEWS)/$(1).log 2>&1 \
+	  || { tail -n 20 $(VIEWS)/$(1).log; exit 1; }
+
+$(VIEWS)/$(DESIGN)_%.lib: $(VIEWS)/views.stamp
+	$(call write_view,$*)
+	@test -f $@
+
+$(VIEWS)/$(DESIGN)_%.sdc: $(VIEWS)/views.stamp
+	$(call write_view,$*)
+	@test -f $@
+
+# ----------------------------------------------------------------------------
+# Layout picture
+# ----------------------------------------------------------------------------
+
+# doc/layout.png is made here and committed. OpenROAD draws it, since the
+# router draws no pictures.
+OPENROAD ?= openroad
+
+picture: $(BUILD)/6_final.def
+	IMAGE_DEF=$< IMAGE_PNG=doc/layout.png IMAGE_WIDTH=500 QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -no_splash -exit flow/image.tcl > $(BUILD)/picture.log 2>&1 \
+	  || { tail -n 20 $(BUILD)/picture.log; exit 1; }
+
+# ----------------------------------------------------------------------------
 # Equivalence of the placed netlist with the RTL
 # ----------------------------------------------------------------------------
 
@@ -155,9 +242,13 @@ tests:
 floorplan-check: $(BUILD)/3_place.def
 	python3 checks/floorplan_check.py
 
-# Every level from a clean build to GDS, then the whole sign-off
+# Every stage to GDS, the whole sign-off, then the project's own checks. The
+# own checks run even when sign-off fails, and either failure fails the
+# target. The sign-off line holds no $(MAKE), so that make -n only prints it.
 signoff: $(BUILD)/6_final.def $(BUILD)/6_final.gds
-	signoff run $(SIGNOFF_CONFIG) $(call signoff_out,full)
+	signoff run $(SIGNOFF_CONFIG) $(call signoff_out,full); echo $$? > $(BUILD)/signoff.status
+	$(MAKE) --no-print-directory own-checks
+	@test "$$(cat $(BUILD)/signoff.status)" = 0 || { echo "sign-off failed"; exit 1; }
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -199,3 +290,11 @@ ci:
 
 clean:
 	rm -rf $(BUILD)
+
+# ----------------------------------------------------------------------------
+# Own checks
+# ----------------------------------------------------------------------------
+
+# The checks of targets that sign-off does not measure, with the target
+# own-checks. Included last, so that the default goal stays all.
+-include checks/checks.mk
