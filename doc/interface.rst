@@ -89,7 +89,8 @@ followed by the user bits, then valid, ready and last. On the west edge
 ``reg_rst_n`` to its south. The ``rp_`` inputs lie north of ``rst_n`` and the
 ``rp_`` outputs south of ``reg_rst_n``, each bus in ascending bit order from
 north to south. On the east edge ``scan_en`` is at the north end, followed
-southwards by ``scan_in`` and then ``scan_out``, each in ascending bit order.
+southwards by the pairs ``scan_in[i]`` and ``scan_out[i]`` for i from 0 to 32,
+so that each chain starts and ends beside its own band of flip-flops.
 
 
 4 Streams
