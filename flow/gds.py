@@ -14,20 +14,20 @@ import klayout.db as db
 # Kit
 # ----------------------------------------------------------------------------
 
-PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")
-FLAVOURS = ["L", "R", "SL"]
-MACROS = ["fakeram7_64x256", "fakeram7_128x64"]
+PLATFORM   = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")
+FLAVOURS   = ["L", "R", "SL"]
+MACROS     = ["fakeram7_64x256", "fakeram7_128x64"]
 
 TECHNOLOGY = os.path.join(PLATFORM, "KLayout", "asap7.lyt")
-TECH_LEF = os.path.join(PLATFORM, "lef", "asap7_tech_1x_201209.lef")
-CELL_LEFS = [os.path.join(PLATFORM, "lef", f"asap7sc7p5t_28_{flavour}_1x_220121a.lef") for flavour in FLAVOURS]
+TECH_LEF   = os.path.join(PLATFORM, "lef", "asap7_tech_1x_201209.lef")
+CELL_LEFS  = [os.path.join(PLATFORM, "lef", f"asap7sc7p5t_28_{flavour}_1x_220121a.lef") for flavour in FLAVOURS]
 MACRO_LEFS = [os.path.join(PLATFORM, "lef", f"{macro}.lef") for macro in MACROS]
-CELL_GDS = [os.path.join(PLATFORM, "gds", f"asap7sc7p5t_28_{flavour}_220121a.gds") for flavour in FLAVOURS]
+CELL_GDS   = [os.path.join(PLATFORM, "gds", f"asap7sc7p5t_28_{flavour}_220121a.gds") for flavour in FLAVOURS]
 
 # The SRAMs come as LEF abstracts only, so their cells stay empty.
 EMPTY_ALLOWED = re.compile(r"^fakeram7_")
 
-PIN_DATATYPE = 251
+PIN_DATATYPE   = 251
 DRAWN_DATATYPE = 0
 
 
@@ -50,7 +50,6 @@ def main():
     options = technology.load_layout_options
     config = options.lefdef_config
     config.lef_files = [TECH_LEF] + CELL_LEFS + MACRO_LEFS
-    config.paths_relative_to_cwd = True
     options.lefdef_config = config
 
     layout = db.Layout()
@@ -101,8 +100,8 @@ def main():
     # ------------------------------------------------------------------------
 
     # The DEF's port shapes are streamed on the pin datatype alone. They are
-    # copied to the drawn metal of their layer, so that the deck sees metal
-    # under each port.
+    # copied to the drawn metal of their layer, so that each port's whole
+    # shape is metal to the deck, as it is to the router.
     copied = 0
     for index in result.layer_indexes():
         info = result.get_info(index)
@@ -118,7 +117,7 @@ def main():
     print(f"gds: {copied} port shapes copied to drawn metal")
 
     result.write(args.out)
-    print(f"gds: wrote {args.out} with {result_top.child_instances()} instances")
+    print(f"gds: wrote {args.out}, {result_top.child_instances()} cell and via instances in {args.top}")
     return 1 if errors else 0
 
 

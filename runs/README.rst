@@ -1,0 +1,53 @@
+Runs of the glt flow
+====================
+
+The glt block is built by ``make`` from synthesis to GDS and hand-off views,
+at 8 threads, in ``build/glt``. This folder keeps a record of each run that
+decided something about the flow, and ``signoff.csv``, which
+``signoff run --record`` writes. It holds the figures of the first full
+sign-off, with the cell count and the power renewed on netlist B.
+
+1 Netlists
+----------
+
+The RTL changed while the layout was closed, so two synthesized netlists were
+laid out. They are named below by their cell count.
+
+=========  ===========  ===========  ================================
+Netlist    Cells        Registers    Runs
+=========  ===========  ===========  ================================
+A          48,676       13,765       trial synthesis to first sign-off
+B          50,304       13,765       second route, second sign-off
+=========  ===========  ===========  ================================
+
+2 Table of runs
+---------------
+
+Each run is listed below with the last stage it reached. Slacks are in ps at
+the slow corner for setup and at the fast corner for hold, by the router's
+own timing unless marked as sign-off's. Overflow counts the global-route
+edges over their adjusted capacity. Area is that of the cells and SRAMs in
+um2, against a core of 45,271 um2 for netlist A and 45,417 um2 for netlist B.
+
+======================  =======  ==============  =====  ======  ====  ========  ===  ======  ======================
+Run                     Netlist  Stage reached   WNS    TNS     Hold  Overflow  DRC  Area    Record
+======================  =======  ==============  =====  ======  ====  ========  ===  ======  ======================
+Trial synthesis         A        placement       -56.4  -4,763  n/a   n/a       n/a  23,776  ``synth_trial.rst``
+Placement checks        A        placement       n/a    n/a     n/a   n/a       n/a  23,776  ``place_checks.rst``
+Clock tree              A        clock tree      +1.6   0       +6.5  n/a       n/a  23,933  ``route_first.rst``
+First route             A        detailed route  +31.0  0       +8.6  19        0    24,095  ``route_first.rst``
+Slack and electrical    A        sign-off        +30.3  0       +9.2  n/a       n/a  24,095  ``route_first.rst``
+First full sign-off     A        sign-off        +30.3  0       +9.2  n/a       0    24,095  ``signoff_first.rst``
+Global route, flat 0.3  B        global route    +14.3  0       -0.2  213       n/a  24,000  ``route_first.rst``
+Global route, by layer  B        global route    +13.3  0       -6.7  69        n/a  24,000  ``route_first.rst``
+Second route            B        detailed route  +24.4  0       +5.9  23        0    24,153  ``signoff_first.rst``
+Netlist checks          B        sign-off        +23.5  0       +8.3  n/a       n/a  24,153  ``signoff_first.rst``
+Second full sign-off    B        sign-off        +23.5  0       +8.3  n/a       0    24,153  ``signoff_second.rst``
+Record renewal          B        sign-off        n/a    n/a     n/a   n/a       n/a  24,153  ``signoff_second.rst``
+======================  =======  ==============  =====  ======  ====  ========  ===  ======  ======================
+
+The sign-off rows give sign-off's own slacks, on its extraction. The DRC
+column counts the router's markers after detailed routing, and for the full
+sign-off the markers of the kit's deck beyond the rules that stock blocks
+break too. The clock tree row times estimated wires. Global route rows time
+the routes before repair.
