@@ -582,8 +582,9 @@ until insertion.
 13 Floorplan
 ============
 
-The outline below is derived from the estimate of section 14.3 and is to be
-fixed at RTL freeze, when the trial synthesis gives the cell area.
+The outline was derived from the estimate of section 14.3 and then fixed at
+RTL freeze from the synthesized netlist of that date. It does not change
+after RTL freeze.
 
 13.1 Outline
 ------------
@@ -600,6 +601,21 @@ standard cells         estimate, section 14.3                          8,000 um2
 core area              (12,449 + 722 + 8,000) / 0.46                   46,024 um2
 core width             sqrt(46,024 x 1.6)                              271.4 um
 core height            271.4 / 1.6                                     169.6 um
+=====================  ==============================================  ===========
+
+At RTL freeze the synthesized netlist held 50,304 cells of 7,742 um2 before
+the scan swap (run "second route" in the run records). The frozen outline
+follows from it, rounded to whole rows of 0.27 um and sites of 0.054 um.
+
+=====================  ==============================================  ===========
+Quantity               Arithmetic                                      Value
+=====================  ==============================================  ===========
+core area              (13,171 + 7,742) / 0.46                         45,463 um2
+core                   624 rows x 4,992 sites                          269.568 x 168.480 um
+core area, frozen      269.568 x 168.480                               45,417 um2
+utilization            20,913 / 45,417                                 46.05%
+die                    core with 8 rows (2.16 um) above and below and  276.480 x 172.800 um
+                       3.456 um at each side
 =====================  ==============================================  ===========
 
 13.2 Placement
@@ -749,6 +765,14 @@ repair within the expected 52,000 placed cells. Cell area is about
 limit of 8%, and SLVT cells may be at most 25% of the cells. Every figure in
 this section is an estimate until the trial synthesis and first placement
 report it.
+
+The trial synthesis counted 48,676 cells, 13,765 of them flip-flops, against
+the estimate of 44,000 and 12,700, and the netlist at RTL freeze 50,304 cells.
+Placement then grew the block to about 74,000 cells (run "first full
+sign-off" of the run records), against the 52,000 of the estimate. The
+difference lies in the repair buffers for slew and fanout on the wide
+datapath nets (about 16,000) and about 4,100 hold buffers, which take 3.1% of
+cell area. Every function stays, and no cell was added to reach a size.
 
 14.4 Power and grid
 -------------------

@@ -44,10 +44,12 @@ foreach inst [$block getInsts] {
   }
 }
 
-set core_area   [expr {($cell_area + $macro_area) / $core_utilization}]
-set core_rows   [expr {round(sqrt($core_area / $core_aspect) / $row_height)}]
+# The outline was fixed at RTL freeze, when 46% of cells and macros over the
+# core gave 624 rows of 4,992 sites (7,742 um2 of cells). Later netlists keep
+# it, and the floorplan check holds their utilization near 46%.
+set core_rows   624
+set core_sites  4992
 set core_height [expr {$core_rows * $row_height}]
-set core_sites  [expr {round($core_height * $core_aspect / $site_width)}]
 set core_width  [expr {$core_sites * $site_width}]
 
 # The side margins are chosen so that the die keeps the core's aspect ratio.
