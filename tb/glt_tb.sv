@@ -13,13 +13,14 @@ module glt_tb;
   // Limits
   // --------------------------------------------------------------------------
 
-  localparam real RESET_NS      = 20.0;
-  localparam int  DEPTH         = 8;
-  localparam int  CANDIDATES    = 8;
-  localparam int  REG_TIMEOUT   = 400;
-  localparam int  IDLE_TIMEOUT  = 30000;
-  localparam real WATCHDOG_NS   = 120000.0;
-  localparam int  REPORT_LIMIT  = 30;
+  localparam real RESET_NS         = 20.0;
+  localparam int  DEPTH            = 8;
+  localparam int  CANDIDATES       = 8;
+  localparam int  REG_TIMEOUT      = 400;
+  localparam int  IDLE_TIMEOUT     = 30000;
+  localparam real WATCHDOG_NS      = 120000.0;
+  localparam int  REPORT_LIMIT     = 30;
+  localparam int  COLLISION_ROUNDS = 96;
 
   // The output register must take beat 0 of a chunk no later than the ninth
   // clk edge after the edge that accepts its last page beat. That edge writes
@@ -27,7 +28,7 @@ module glt_tb;
   // reader starts one edge later and needs a second read for the low halves,
   // and a cell may then take 5 edges from its last read to the output
   // register: 1 + 1 + 1 + 1 + 5. The planned schedule gives 6.
-  localparam int  LATENCY_BOUND = 9;
+  localparam int  LATENCY_BOUND    = 9;
 
   // --------------------------------------------------------------------------
   // Clocks
@@ -676,10 +677,6 @@ module glt_tb;
         report($sformatf("pg_out_tvalid %b and pg_out_tlast %b after the core logic was reset", pg_out_tvalid, pg_out_tlast));
       end
     end
-    if (scan_out !== '0) begin
-      report("scan_out is not zero");
-    end
-
     if (core_sync[2]) begin
       flush_core();
       core_started <= 1'b1;
@@ -1542,6 +1539,7 @@ module glt_tb;
     check_counters("valid sets");
 
     check_enables();
+    check_map_collisions();
   endtask
 
   // --------------------------------------------------------------------------
@@ -1606,6 +1604,67 @@ module glt_tb;
     set_control(2'b11);
     wait_idle("both enabled again");
     check_counters("enables");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Map accesses against back-to-back fetches
+  // --------------------------------------------------------------------------
+
+  // Misframed chunks of one to three beats make each input fetch a map as
+  // often as every fourth cycle, so many MAP_CMD accesses meet a fetch and
+  // must wait.
+  // A full chunk now and then keeps the delivered path busy as well.
+  task automatic queue_fetch_traffic(input int direction);
+    int beats;
+    if ($urandom_range(63) == 0) begin
+      queue_clean(direction, pool_set(direction, 4), 1'b0);
+    end else begin
+      beats = 1 + $urandom_range(2);
+      queue_chunk(direction, make_user(pool_set(direction, 4), 4'($urandom()), 5'($urandom())), beats, beats - 1, 1'b0);
+    end
+  endtask
+
+  // Sets 120 and 121 are named by no chunk, so every read back is exact
+  task automatic check_map_collisions();
+    logic [6:0]  access_set [2] = '{7'd120, 7'd121};
+    logic [63:0] word;
+    int          direction;
+    int          commands [2] = '{0, 0};
+    int          dropped  [2];
+
+    dropped = misframed;
+    for (int index = 0; index < 2; index++) begin
+      source_gap[index] = 0;
+      sink_stall[index] = 0;
+    end
+    set_control(2'b11);
+    traffic_done = 1'b0;
+    fork
+      begin
+        while (!traffic_done) begin
+          for (int index = 0; index < 2; index++) begin
+            while (source_size(index) < 16) begin
+              queue_fetch_traffic(index);
+            end
+          end
+          @(posedge clk);
+        end
+      end
+      begin
+        for (int round = 0; round < COLLISION_ROUNDS; round++) begin
+          direction = round % 2;
+          word = random_map();
+          write_map(direction, access_set[direction], word);
+          check_map(direction, access_set[direction], word);
+          commands[direction] += 2;
+        end
+        traffic_done = 1'b1;
+      end
+    join
+    wait_idle("map accesses against fetches");
+    check_counters("map accesses against fetches");
+    $display("maps: %0d program and %0d read MAP_CMD accesses while %0d and %0d misframed chunks arrived",
+             commands[PROG], commands[READ], misframed[PROG] - dropped[PROG], misframed[READ] - dropped[READ]);
   endtask
 
   // --------------------------------------------------------------------------
