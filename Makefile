@@ -231,7 +231,7 @@ signoff_out = $(if $(SIGNOFF_OUT),--out $(SIGNOFF_OUT)/$(1))
 early: $(BUILD)/3_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $< $(call signoff_out,early)
 
-BENCH_CHECKS := lock,design,bench
+BENCH_CHECKS := lock,design,bench,coverage,mutants
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only $(BENCH_CHECKS) $(call signoff_out,bench)
