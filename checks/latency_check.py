@@ -17,13 +17,15 @@ BENCH_LINE = re.compile(r"^BENCH (PASS|FAIL.*)$", re.MULTILINE)
 # The broken copy delays the program lanes' valid by one stage, so every
 # beat reaches the output register a cycle past the planned schedule.
 BROKEN_FILE = "rtl/glt_seq_prog.sv"
+# Each site is matched with any spacing, so that realigned columns in the RTL
+# do not lose it.
 BROKEN_EDITS = [
-    ("  logic       stage3_valid;\n",
-     "  logic       stage3_valid;\n  logic       stage3_late;\n"),
-    ("      stage3_valid <= 1'b0;\n",
-     "      stage3_valid <= 1'b0;\n      stage3_late  <= 1'b0;\n"),
-    ("      lane_valid   <= stage3_valid;\n",
-     "      stage3_late  <= stage3_valid;\n      lane_valid   <= stage3_late;\n"),
+    (r"^(\s*)logic\s+stage3_valid;\n",
+     "\\1logic stage3_valid;\n\\1logic stage3_late;\n"),
+    (r"^(\s*)stage3_valid\s*<=\s*1'b0;\n",
+     "\\1stage3_valid <= 1'b0;\n\\1stage3_late <= 1'b0;\n"),
+    (r"^(\s*)lane_valid\s*<=\s*stage3_valid;\n",
+     "\\1stage3_late <= stage3_valid;\n\\1lane_valid <= stage3_late;\n"),
 ]
 
 
@@ -90,10 +92,10 @@ def instrument(text, name):
 
 
 def break_copy(text):
-    for old, new in BROKEN_EDITS:
-        if text.count(old) != 1:
-            raise CheckError(f"the broken copy's edit site '{old.strip()}' is not found once in {BROKEN_FILE}")
-        text = text.replace(old, new)
+    for pattern, replacement in BROKEN_EDITS:
+        text, count = re.subn(pattern, replacement, text, flags=re.MULTILINE)
+        if count != 1:
+            raise CheckError(f"the broken copy's edit site '{pattern}' is found {count} times in {BROKEN_FILE}")
     return text
 
 
