@@ -44,6 +44,7 @@ Second route            B        detailed route  +24.4  0       +5.9  23        
 Netlist checks          B        sign-off        +23.5  0       +8.3  n/a       n/a  24,153  ``signoff_first.rst``
 Second full sign-off    B        sign-off        +23.5  0       +8.3  n/a       0    24,153  ``signoff_second.rst``
 Record renewal          B        sign-off        n/a    n/a     n/a   n/a       n/a  24,153  ``signoff_second.rst``
+Third full sign-off     B        sign-off, PASS  +23.5  0       +8.3  n/a       0    24,153  ``signoff_third.rst``
 ======================  =======  ==============  =====  ======  ====  ========  ===  ======  ======================
 
 The sign-off rows give sign-off's own slacks, on its extraction. The DRC
