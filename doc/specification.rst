@@ -583,8 +583,10 @@ until insertion.
 ============
 
 The outline was derived from the estimate of section 14.3 and then fixed at
-RTL freeze from the synthesized netlist of that date. It does not change
-after RTL freeze.
+RTL freeze from the synthesized netlist of that date. RTL freeze is declared
+for revision A0: the outline does not change after it, and a later change
+of the RTL needs a reason from a report, a review or a failing test, named
+in its commit.
 
 13.1 Outline
 ------------
