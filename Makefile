@@ -247,6 +247,7 @@ floorplan-check: $(BUILD)/3_place.def
 # target. The sign-off line holds no $(MAKE), so that make -n only prints it.
 signoff: $(BUILD)/6_final.def $(BUILD)/6_final.gds
 	signoff run $(SIGNOFF_CONFIG) $(call signoff_out,full); echo $$? > $(BUILD)/signoff.status
+	signoff run $(B0_SIGNOFF_CONFIG) $(call signoff_out,full_b0) || echo 1 > $(BUILD)/signoff.status
 	$(MAKE) --no-print-directory own-checks
 	@test "$$(cat $(BUILD)/signoff.status)" = 0 || { echo "sign-off failed"; exit 1; }
 
@@ -298,3 +299,43 @@ clean:
 # The checks of targets that sign-off does not measure, with the target
 # own-checks. Included last, so that the default goal stays all.
 -include checks/checks.mk
+
+# ----------------------------------------------------------------------------
+# B0 revision
+# ----------------------------------------------------------------------------
+
+# B0 is an ECO on the routed A0 database, with its own constraints and
+# sign-off. The signoff target takes it too, after A0, and its status file
+# then holds the result of both revisions.
+B0_BUILD          := build/$(DESIGN)_b0
+B0_SIGNOFF_CONFIG := signoff/$(DESIGN)_b0.toml
+SDC_B0            := constraints/glt_b0_func.sdc constraints/glt_func.sdc
+
+.PHONY: b0 signoff-b0
+
+b0: $(B0_BUILD)/6_final.def $(B0_BUILD)/6_final.gds
+
+$(B0_BUILD)/6_final.stamp: $(BUILD)/6_final.odb FORCE
+	$(call stamp,$(PNR_VERSION) threads $(THREADS),$< $(BUILD)/6_final.spef flow/eco_b0.tcl $(FLOW_SETUP) $(SDC_B0))
+
+$(B0_BUILD)/6_final.odb: $(B0_BUILD)/6_final.stamp
+	BUILD=$(B0_BUILD) START_DB=$(BUILD)/6_final.odb $(call run_layout,flow/eco_b0.tcl) > $(B0_BUILD)/6_final.log 2>&1 \
+	  || { tail -n 20 $(B0_BUILD)/6_final.log; exit 1; }
+	@grep -E '^eco: (cells|nets)' $(B0_BUILD)/6_final.log
+	@test -f $@
+
+$(B0_BUILD)/6_final.def $(B0_BUILD)/6_final.v: $(B0_BUILD)/6_final.odb
+	@test -f $@
+
+$(B0_BUILD)/6_final_gds.stamp: $(B0_BUILD)/6_final.def FORCE
+	$(call stamp,$(KLAYOUT_VERSION),$< flow/gds.py)
+
+$(B0_BUILD)/6_final.gds: $(B0_BUILD)/6_final_gds.stamp
+	$(PYTHON_EXE) flow/gds.py --def $(B0_BUILD)/6_final.def --top $(DESIGN) --out $@ > $(B0_BUILD)/6_final_gds.log 2>&1 \
+	  || { tail -n 20 $(B0_BUILD)/6_final_gds.log; exit 1; }
+	@tail -n 2 $(B0_BUILD)/6_final_gds.log
+
+signoff-b0: $(BUILD)/1_synth.v $(B0_BUILD)/6_final.def $(B0_BUILD)/6_final.gds
+	signoff run $(B0_SIGNOFF_CONFIG) $(call signoff_out,b0)
+
+signoff: $(B0_BUILD)/6_final.def $(B0_BUILD)/6_final.gds

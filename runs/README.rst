@@ -45,10 +45,13 @@ Netlist checks          B        sign-off        +23.5  0       +8.3  n/a       
 Second full sign-off    B        sign-off        +23.5  0       +8.3  n/a       0    24,153  ``signoff_second.rst``
 Record renewal          B        sign-off        n/a    n/a     n/a   n/a       n/a  24,153  ``signoff_second.rst``
 Third full sign-off     B        sign-off, PASS  +23.5  0       +8.3  n/a       0    24,153  ``signoff_third.rst``
+B0 ECO                  B        detailed route  +24.4  0       +2.1  n/a       0    24,153  ``b0_eco.rst``
+B0 full sign-off        B        sign-off, FAIL  +23.5  0       +4.4  n/a       0    24,153  ``b0_eco.rst``
 ======================  =======  ==============  =====  ======  ====  ========  ===  ======  ======================
 
-The sign-off rows give sign-off's own slacks, on its extraction. The DRC
-column counts the router's markers after detailed routing, and for the full
+The B0 rows are timed with the B0 constraints, whose hold uncertainty is
+10 ps. The sign-off rows give sign-off's own slacks, on its extraction. The
+DRC column counts the router's markers after detailed routing, and for the full
 sign-off the markers of the kit's deck beyond the rules that stock blocks
 break too. The clock tree row times estimated wires. Global route rows time
 the routes before repair.
