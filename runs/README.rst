@@ -47,6 +47,7 @@ Record renewal          B        sign-off        n/a    n/a     n/a   n/a       
 Third full sign-off     B        sign-off, PASS  +23.5  0       +8.3  n/a       0    24,153  ``signoff_third.rst``
 B0 ECO                  B        detailed route  +24.4  0       +2.1  n/a       0    24,153  ``b0_eco.rst``
 B0 full sign-off        B        sign-off, FAIL  +23.5  0       +4.4  n/a       0    24,153  ``b0_eco.rst``
+B0 record and sign-off  B        sign-off, PASS  +23.5  0       +4.4  n/a       0    24,153  ``b0_eco.rst``
 ======================  =======  ==============  =====  ======  ====  ========  ===  ======  ======================
 
 The B0 rows are timed with the B0 constraints, whose hold uncertainty is

@@ -141,6 +141,16 @@ its hold slack 2.3 ps above the router's. The slew margin of the ECO thus
 covers a real difference between the two extractions, while hold had room
 to spare.
 
+After this run, ``signoff run signoff/glt_b0.toml --record`` with the
+checks that give the main figures (bench, size, placement, slack,
+constrained, exceptions, routing, power) wrote the B0 rows of
+``runs/signoff.csv``, and the pending row was removed. The whole run was
+then repeated on the same layout and ended in::
+
+   SIGNOFF PASS glt_b0: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Its figures equal those of the table above.
+
 5 Not checked
 -------------
 
