@@ -828,3 +828,7 @@ while A0 is signed off at its own limits. Placement density keeps
 whitespace beside the SRAM input pins for any later buffer. The first routed
 A0 reports the endpoints within 5 ps of hold and the nets between 80 and
 100 ps, and that count must stay well below 1,560.
+
+On the signed-off A0 layout the B0 ECO added 11 buffers, resized one and
+moved one, 12 of 74,165 cells against the 2,224 that 3% of the placed count
+allows (run "B0 record and sign-off" of the run records).
