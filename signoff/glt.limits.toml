@@ -107,3 +107,13 @@ min    = 364.1
 [[goal]]
 figure = "bench_read_bits_per_cycle"
 min    = 364.1
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+
+# die of 276.480 x 172.800 um, fixed at RTL freeze from 46% utilization at 1.6:1
+[[goal]]
+figure = "die_area_um2"
+min    = 47775.0
+max    = 47777.0
