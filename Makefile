@@ -339,3 +339,10 @@ signoff-b0: $(BUILD)/1_synth.v $(B0_BUILD)/6_final.def $(B0_BUILD)/6_final.gds
 	signoff run $(B0_SIGNOFF_CONFIG) $(call signoff_out,b0)
 
 signoff: $(B0_BUILD)/6_final.def $(B0_BUILD)/6_final.gds
+
+# ----------------------------------------------------------------------------
+# Hand-off
+# ----------------------------------------------------------------------------
+
+# Views of both revisions, their hand-off folders and the release run
+-include flow/handoff.mk

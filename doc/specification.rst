@@ -820,8 +820,8 @@ and holds every net to 80 ps of transition, the A0 tree is built to at most
 B0 is a script on the routed A0 database. It applies the B0 hold uncertainty
 and transition limit (sections 14.1 and 14.5), with the clock tree, macros,
 flip-flops and pins frozen and no flip-flop added. It may add, resize
-or move at most 3% of instances, 0.03 x 52,000 = 1,560, and setup WNS at SS
-must stay non-negative. The SRAM input pins of section 14.1 alone exceed
+or move at most 3% of instances, 0.03 x 52,000 = 1,560 at the planned
+cell count, and setup WNS at SS must stay non-negative. The SRAM input pins of section 14.1 alone exceed
 that count, so A0 cannot leave its hold fixes at the A0 uncertainty. The A0
 repair is therefore run to the B0 hold uncertainty and transition limit,
 while A0 is signed off at its own limits. Placement density keeps
@@ -829,6 +829,20 @@ whitespace beside the SRAM input pins for any later buffer. The first routed
 A0 reports the endpoints within 5 ps of hold and the nets between 80 and
 100 ps, and that count must stay well below 1,560.
 
-On the signed-off A0 layout the B0 ECO added 11 buffers, resized one and
-moved one, 12 of 74,165 cells against the 2,224 that 3% of the placed count
-allows (run "B0 record and sign-off" of the run records).
+The bound is taken from the signed-off A0 layout (run "third full
+sign-off" of the run records), which holds 74,155 standard cells and ten
+SRAMs, besides 5,967 taps, 40,568 fillers and 76,270 decaps. The limit does
+not say whether taps, fillers and decaps are instances, so the stricter
+reading is taken. They do not count towards the instances that the 3% is
+taken of, and the ECO's own count of changes does include the fillers and
+decaps that it takes out and puts in. With or without the SRAMs the bound is
+0.03 x 74,155 = 2,224 cells. Sign-off judges it as a goal of the B0
+configuration, on the sum of the cells that its frozen check finds added,
+resized, moved and removed. A cell that is both resized and moved counts
+twice there. The frozen check does not count fillers, so the ECO script
+checks the count with fillers against the same bound and stops when it is
+exceeded.
+
+On the signed-off A0 layout the first B0 ECO added 11 buffers, resized one and
+moved one, 12 of 74,165 cells against the 2,224 allowed (run "B0 record and
+sign-off" of the run records).

@@ -6,12 +6,15 @@
 include = "signoff/glt_b0.limits.toml"
 design  = "design.json"
 
+[vars]
+b0 = "build/glt_b0"
+
 # B0 is an ECO on the A0 layout, so the A0 synthesized netlist stays the
 # reference of the equivalence check.
 [files]
 synth = "build/glt/1_synth.v"
-def   = "build/glt_b0/6_final.def"
-gds   = "build/glt_b0/6_final.gds"
+def   = "$b0/6_final.def"
+gds   = "$b0/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -126,3 +129,15 @@ start  = "build/glt/6_final.def"
 keep   = ["logic", "clock_tree", "placement", "ports", "pins", "pin_order", "outline"]
 except = ["input25204"]
 reason = "the NAND-side input buffer that hold repair resizes from BUFx2 to BUFx4, which legalization then moves by 1 um"
+
+# ----------------------------------------------------------------------------
+# ECO size
+# ----------------------------------------------------------------------------
+
+# At most 3% of the A0 instances may be added, resized, moved or removed,
+# counted without taps, fillers and decaps: 0.03 x 74,155 = 2,224. A cell
+# that is both resized and moved counts twice.
+[[goal]]
+figure = "b0_changed_cells"
+value  = "cells_added + cells_resized + cells_moved + cells_removed"
+max    = 2224
