@@ -163,27 +163,9 @@ $(BUILD)/6_final.gds: $(BUILD)/6_final_gds.stamp
 # Hand-off views
 # ----------------------------------------------------------------------------
 
-# Each corner's Liberty is written in a session of its own, since a session
-# with both corners loaded gives the fast view the slow clock-to-output. The
-# functional constraints' session also writes the abstract and the netlist.
-VIEWS := $(BUILD)/views
-
-views: $(VIEWS)/$(DESIGN)_slow.lib $(VIEWS)/$(DESIGN)_fast.lib \
-       $(VIEWS)/$(DESIGN)_func.sdc $(VIEWS)/$(DESIGN)_shift.sdc $(BUILD)/6_final.gds
-
-$(VIEWS)/views.stamp: $(BUILD)/6_final.odb FORCE
-	$(call stamp,$(PNR_VERSION) threads $(THREADS),$< flow/views.tcl flow/libraries.tcl constraints/glt_func.sdc constraints/glt_shift.sdc)
-
-write_view = VIEW=$(1) $(call run_layout,flow/views.tcl) > $(VIEWS)/$(1).log 2>&1 \
-	  || { tail -n 20 $(VIEWS)/$(1).log; exit 1; }
-
-$(VIEWS)/$(DESIGN)_%.lib: $(VIEWS)/views.stamp
-	$(call write_view,$*)
-	@test -f $@
-
-$(VIEWS)/$(DESIGN)_%.sdc: $(VIEWS)/views.stamp
-	$(call write_view,$*)
-	@test -f $@
+# The views of A0 and B0 come from the same rules in flow/handoff.mk, which
+# is included at the end, once the B0 build folder is known. views builds
+# those of A0, views-b0 those of B0.
 
 # ----------------------------------------------------------------------------
 # Layout picture
@@ -242,12 +224,15 @@ tests:
 floorplan-check: $(BUILD)/3_place.def
 	python3 checks/floorplan_check.py
 
-# Every stage to GDS, the whole sign-off, then the project's own checks. The
+# Every stage of both revisions to GDS, the whole sign-off of both at the
+# release bars, where nothing may be open, then the project's own checks. The
 # own checks run even when sign-off fails, and either failure fails the
-# target. The sign-off line holds no $(MAKE), so that make -n only prints it.
+# target. The sign-off lines hold no $(MAKE), so that make -n only prints them.
+SIGNOFF_BARS ?= --release
+
 signoff: $(BUILD)/6_final.def $(BUILD)/6_final.gds
-	signoff run $(SIGNOFF_CONFIG) $(call signoff_out,full); echo $$? > $(BUILD)/signoff.status
-	signoff run $(B0_SIGNOFF_CONFIG) $(call signoff_out,full_b0) || echo 1 > $(BUILD)/signoff.status
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_BARS) $(call signoff_out,full); echo $$? > $(BUILD)/signoff.status
+	signoff run $(B0_SIGNOFF_CONFIG) $(SIGNOFF_BARS) $(call signoff_out,full_b0) || echo 1 > $(BUILD)/signoff.status
 	$(MAKE) --no-print-directory own-checks
 	@test "$$(cat $(BUILD)/signoff.status)" = 0 || { echo "sign-off failed"; exit 1; }
 
@@ -344,5 +329,16 @@ signoff: $(B0_BUILD)/6_final.def $(B0_BUILD)/6_final.gds
 # Hand-off
 # ----------------------------------------------------------------------------
 
-# Views of both revisions, their hand-off folders and the release run
+# The pin order is made from the final DEFs that exist, so the target starts
+# no layout stage. It fails when the pins of A0 and B0 differ.
+PIN_ORDER_A0_RUN ?= third full sign-off
+PIN_ORDER_B0_RUN ?= B0 record and sign-off
+
+.PHONY: pin-order
+
+pin-order:
+	python3 flow/pin_order.py --a0 $(BUILD)/6_final.def --b0 $(B0_BUILD)/6_final.def \
+	  --a0-run "$(PIN_ORDER_A0_RUN)" --b0-run "$(PIN_ORDER_B0_RUN)" --out doc/pin_order.rst
+
+# Views of both revisions and their hand-off folders
 -include flow/handoff.mk

@@ -69,7 +69,9 @@ meaning in functional mode. Every output is driven from a flip-flop.
 ===========
 
 The ports are placed on the edges listed below. The positions are fixed with
-the outline at RTL freeze and delivered in the block's LEF.
+the outline at RTL freeze and delivered in the block's LEF. The
+Escallonia-GLT Pin Order, generated from the final DEF of each revision,
+gives every pin's layer and position and each bus's pitch.
 
 ===========  ==============  ======================================================
 Edge         Half            Ports

@@ -575,7 +575,9 @@ into 33 chains. Chains 0 to 31 are on ``clk`` and chain 32 on ``reg_clk``, so
 no chain crosses domains and no lockup latch is needed. No chain ends on a
 synchronizer's first stage. With the flip-flop count of section 14.3 a
 ``clk`` chain holds about 390 (estimate), and a pattern shifts in about 3.9 us at
-100 MHz. The scan ports are present in the RTL, with ``scan_out`` tied low
+100 MHz. The signed-off A0 layout has 12 ``clk`` chains of 427 and 20 of 426
+flip-flops and 121 on chain 32, so a pattern shifts in 4.27 us (own scan
+shift check of run "third full sign-off"). The scan ports are present in the RTL, with ``scan_out`` tied low
 until insertion.
 
 
@@ -652,7 +654,9 @@ above their M1 to M4 obstructions.
 
 Each half edge on the north and south carries 531 pins of one stream. Spread
 over 135.7 um they lie about 0.26 um apart, more than five M5 tracks (0.048 um
-pitch), so the edges are not pin-limited. The pin order is given in the
+pitch), so the edges are not pin-limited. On the signed-off layout the pins of
+a bus stand 0.240 um apart, exactly five tracks (Escallonia-GLT Pin Order,
+generated from the final DEF). The pin order is also given in the
 Escallonia-GLT Interface Specification, section 3.
 
 13.3 Clock and power grid

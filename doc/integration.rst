@@ -1,0 +1,578 @@
+================================
+Escallonia-GLT Integration Notes
+================================
+
+1 Block
+=======
+
+Escallonia-GLT is delivered as one flat hard block, ``glt``, built in ASAP7
+for a 1.125 GHz core clock. It contains ten SRAMs and about 74,000 placed
+standard cells, and it is delivered in two revisions. A0 is the routed
+layout signed off at the rules of the Escallonia-GLT Specification. B0 is an
+ECO on the A0 database that re-signs the same layout to the B0 hold and
+transition rules, with the clock tree, SRAMs, flip-flops, pins and outline
+frozen (section 8).
+
+Every figure below names the run that made it. Runs are named by the titles
+of their records. The revisions and the runs that signed them off are listed
+below.
+
+========  ======================  ==========================  ===============================
+Revision  Final layout            Sign-off run                Verdict
+========  ======================  ==========================  ===============================
+A0        ``build/glt``           "third full sign-off"       SIGNOFF PASS glt, 29 passed
+B0        ``build/glt_b0``        see section 8.4             see section 8.4
+========  ======================  ==========================  ===============================
+
+Figures without a revision are those of A0 and hold for B0 unless section
+8.4 gives another value. Figures that rest on the SRAMs' typical-only views
+are estimates (section 7).
+
+
+2 Outline and placement
+=======================
+
+2.1 Outline
+-----------
+
+The outline is fixed since RTL freeze (Escallonia-GLT Specification,
+section 13.1). Its figures are given below, from sign-off in run "third
+full sign-off" unless another source is named.
+
+=========================  =================================================  ======================================
+Quantity                   Value                                              Source
+=========================  =================================================  ======================================
+Die                        276.480 x 172.800 um (47,775.7 um2)                sign-off
+Origin                     die's lower-left corner at (0, 0)                  final DEF
+Core                       269.568 x 168.480 um (45,416.8 um2), from          sign-off, final DEF rows
+                           (3.456, 2.160) to (273.024, 170.640)
+Rows                       624 rows of 4,992 sites, 0.054 x 0.270 um          final DEF
+Placed cells, cell area    74,155 cells, 10,807.6 um2                         sign-off
+SRAM area                  13,171.1 um2                                       sign-off
+Utilization                46.05 % at the floorplan (cells and SRAMs),        own check, sign-off
+                           53.18 % routed (cells, taps and SRAMs)
+=========================  =================================================  ======================================
+
+2.2 SRAMs
+---------
+
+Each direction has a cluster of four page-buffer SRAMs in the north of its
+half of the block and a map store in the south. The west half holds the
+program direction and the east half the read direction. The SRAMs are
+placed as listed below, read from the final DEF of run "third full
+sign-off". Coordinates are the lower-left and upper-right corners in um, and
+FN is the mirror image about the vertical axis.
+
+=====================================  ===============  ======  ====================  ====================
+Instance                               SRAM             Orient  Lower left            Upper right
+=====================================  ===============  ======  ====================  ====================
+``u_prog.u_pgbuf.u_pb0.u_macro``       fakeram7_64x256  FN      (27.594, 110.160)     (60.844, 156.960)
+``u_prog.u_pgbuf.u_pb1.u_macro``       fakeram7_64x256  N       (80.838, 110.160)     (114.088, 156.960)
+``u_prog.u_pgbuf.u_pb2.u_macro``       fakeram7_64x256  FN      (27.594, 62.640)      (60.844, 109.440)
+``u_prog.u_pgbuf.u_pb3.u_macro``       fakeram7_64x256  N       (80.838, 62.640)      (114.088, 109.440)
+``u_prog.u_mapstore.u_store.u_macro``  fakeram7_128x64  N       (62.478, 28.080)      (79.198, 49.680)
+``u_read.u_pgbuf.u_pb0.u_macro``       fakeram7_64x256  FN      (162.378, 110.160)    (195.628, 156.960)
+``u_read.u_pgbuf.u_pb1.u_macro``       fakeram7_64x256  N       (215.622, 110.160)    (248.872, 156.960)
+``u_read.u_pgbuf.u_pb2.u_macro``       fakeram7_64x256  FN      (162.378, 62.640)     (195.628, 109.440)
+``u_read.u_pgbuf.u_pb3.u_macro``       fakeram7_64x256  N       (215.622, 62.640)     (248.872, 109.440)
+``u_read.u_mapstore.u_store.u_macro``  fakeram7_128x64  N       (197.262, 28.080)     (213.982, 49.680)
+=====================================  ===============  ======  ====================  ====================
+
+The SRAMs of a cluster face their pins into a 19.994 um channel between its
+two columns, the west column being mirrored. Every SRAM has a placement halo
+of 2.16 um (``flow/floorplan.tcl``), and no standard cell or tap lies closer
+to an SRAM than 2.160 um in the final DEF of run "third full sign-off". A
+strip 6 um wide beside each SRAM's pin side is held to 30 % placement
+density for the hold buffers at the SRAM inputs. These halos lie inside the
+block and ask nothing of the parent.
+
+2.3 Routing layers
+------------------
+
+The block uses the layers listed below. Signal wire lengths are sign-off's,
+from run "third full sign-off", and the directions are those of the kit's
+technology LEF.
+
+=====  ==========  ===============================================  ===========  ==============
+Layer  Direction   Use in the block                                 Signal wire  Parent above
+=====  ==========  ===============================================  ===========  ==============
+M1     vertical    cell pins, follow-pin rails                      0 um         no
+M2     horizontal  signal, follow-pin rails                         82,976 um    no
+M3     vertical    signal                                           170,370 um   no
+M4     horizontal  signal, west and east pins, SRAM pins and        108,401 um   no
+                   obstructions
+M5     vertical    signal, clock, north and south pins, straps      112,177 um   no
+M6     horizontal  signal, clock, straps                            76,933 um    no
+M7     vertical    signal, clock, straps with the supply pins       42,788 um    no
+M8     horizontal  none                                             0 um         yes
+M9     vertical    none                                             0 um         yes
+=====  ==========  ===============================================  ===========  ==============
+
+The clock is routed on M5 to M7 and signals on M2 to M7. Sign-off found no
+signal or supply net above M7, so the parent may route on M8 and M9 across
+the whole block.
+
+2.4 Keep-outs for the parent
+----------------------------
+
+The block's wires and straps use every layer from M1 to M7 across its area,
+so the parent must place no cell inside the outline and route nothing there
+on M1 to M7. Signal pins are reached from outside the die edge, on M5 at
+the north and south edges and on M4 at the west and east edges. The block
+sets no halo of its own around the outline. Its rows stop 2.160 um short of
+the north and south edges and 3.456 um short of the west and east edges, so
+that margin holds no cells.
+
+
+3 Pins and supplies
+===================
+
+3.1 Signal pins
+---------------
+
+The block has 2,270 signal pins on its four edges and two supply pins on
+its top face. The signal pins are summarized below by edge, from the final
+DEF of run "third full sign-off". Positions are pin centres along the edge
+in um, x on the north and south edges and y on the west and east edges.
+
+=====  =====  =====  =================================  ====================  ======================
+Edge   Layer  Pins   Ports, in order                    Span (um)             Pitch (um)
+=====  =====  =====  =================================  ====================  ======================
+north  M5     1,062  ``pg_in_*`` west half,             5.532 to 270.972      0.240 in each half
+                     ``pg_out_*`` east half
+south  M5     1,062  ``nd_out_*`` west half,            5.532 to 270.972      0.240 in each half
+                     ``nd_in_*`` east half
+west   M4     79     ``rp_*`` inputs, ``rst_n``,        108.492 to 68.172     0.480, and 1.920 on
+                     ``clk``, ``reg_clk``,                                    each side of ``clk``
+                     ``reg_rst_n``, ``rp_*`` outputs
+east   M4     67     ``scan_en``, then ``scan_in[i]``   167.196 to 5.628      2.448
+                     and ``scan_out[i]`` in pairs
+=====  =====  =====  =================================  ====================  ======================
+
+Every signal pin is a rectangle of 0.024 x 0.084 um that touches the die
+edge, its long side normal to the edge. The Escallonia-GLT Pin Order gives
+every pin in order with its position, and the edge, layer, bit order, first
+and last position and pitch of every bus. It also compares the pins of A0
+and B0, with the result given in section 8.4. The Escallonia-GLT Interface
+Specification, section 3, states the order that these pins follow.
+
+3.2 Supply pins and straps
+--------------------------
+
+The supplies are VDD and VSS, at a nominal 0.7 V. Their straps are listed
+below, as measured from the special nets of the final DEF of run "third
+full sign-off". Pitches are those between straps of one net.
+
+=====  ==========  ===========  ==========================  ===============================================
+Layer  Direction   Width (um)   Pitch (um)                  Extent (um)
+=====  ==========  ===========  ==========================  ===============================================
+M1     horizontal  0.018        0.540, one rail a row       x 3.456 to 273.024, every row
+M2     horizontal  0.018        0.540, over the M1 rails    x 3.456 to 273.024, every row
+M5     vertical    0.120        5.40, and 4.32 over SRAMs   y 2.137 to 170.663
+M6     horizontal  0.288        10.80                       x 4.476 to 269.796
+M7     vertical    0.544        21.60                       y 2.151 to 170.649, 13 straps a net,
+                                                            VDD at x 7.784 to 266.984,
+                                                            VSS at x 6.696 to 265.896
+=====  ==========  ===========  ==========================  ===============================================
+
+The 13 M7 straps of each net are its pin shapes, and a VSS strap lies
+1.088 um west of each VDD strap, centre to centre. The parent connects each
+net with horizontal M8 straps across the M7 straps, through V7 vias at the
+crossings, and feeds every one of the 13 straps of each net. No other layer
+carries a supply pin.
+
+3.3 Static drop
+---------------
+
+Sign-off in run "third full sign-off" took the drop at the power of the
+workload (section 3.4), with each net fed as an ideal supply over the whole
+of its 13 M7 pin shapes. The drop is given below against the
+specification's limit of 3 % of 0.7 V (21 mV) on each rail.
+
+=====  ================  ===================  ===================================  ======================
+Rail   Drop              Share of the 3 %     Worst point                          Left of 21 mV
+=====  ================  ===================  ===================================  ======================
+VDD    4.90 mV, 0.70 %   23 %                 ``_086048_`` at (224.613, 162.270)   16.1 mV, 2.30 %
+VSS    4.59 mV, 0.66 %   22 %                 ``clkbuf_5_12__f_clk`` at            16.4 mV, 2.34 %
+                                              (223.776, 162.540)
+=====  ================  ===================  ===================================  ======================
+
+Drops of the levels add, so the parent's grid from the chip's supply to the
+block's M7 straps, including the drop along the straps between the parent's
+M8 crossings, must stay within the last column if 3 % is to hold at the
+block's cells. The figure is taken at the workload's mean power. The layout
+flow's own estimate at a flat activity of 0.2 at the slow corner, with each
+map store charged its full clock energy at every cycle, gave 70.5 mW and
+3.16 % on VDD and 3.49 % on VSS, with the worst points at the map stores'
+pins (final stage of run "second route", in the record "First full
+sign-off", section 3). The drop at full rate has no sign-off figure.
+
+3.4 Power
+---------
+
+The power below was taken by sign-off in run "third full sign-off" on the
+testbench's workload run, in the functional mode at the typical corner,
+with activity from a simulation without cell delays. It is an estimate,
+because the SRAMs' power comes from their typical Liberty and the limits add
+1 mW to each map store.
+
+=========================  =========  ==================================================
+Part                       Power      Note
+=========================  =========  ==================================================
+Clock network              3.87 mW
+Sequential cells           10.58 mW
+Combinational cells        4.48 mW
+SRAMs                      8.61 mW    Liberty energy, and 1 mW added per map store
+Total                      27.54 mW   18.11 internal, 6.12 switching, 1.31 leakage,
+                                      2.00 added
+=========================  =========  ==================================================
+
+The workload run lasts 4,383.7 ns and takes 120.7 nJ. It first loads 32 map
+sets through the register port and then streams 16 chunks in each direction
+at full rate, so the total is a mean over both phases and lies below the
+power at full rate. Glitch power is left out. The Escallonia-GLT
+Specification, section 14.4, budgets about 56 mW at full rate (estimate),
+and the grid is sized for about 60 mW.
+
+
+4 Clocks
+========
+
+4.1 Clocks and modes
+--------------------
+
+The block has two clock inputs, asynchronous to each other, and no
+generated clock. Both are used in the two modes listed below. Each clock pin
+drives one BUFx16f_ASAP7_75t_L root buffer placed at the west edge, as read
+from the final DEF of run "third full sign-off".
+
+=========  ================  ========================  ========================  =====================
+Clock      Pin               func                      shift                     Uncertainty
+=========  ================  ========================  ========================  =====================
+clk        west, M4,         1.125 GHz (888.8 ps)      100 MHz (10 ns)           setup 27 ps, hold
+           y 86.412                                                              5 ps (A0), 10 ps (B0)
+reg_clk    west, M4,         200 MHz (5 ns)            100 MHz (10 ns)           as clk
+           y 84.492
+=========  ================  ========================  ========================  =====================
+
+In the shift mode ``clk`` and ``reg_clk`` are the scan shift clocks (section
+6). The only crossings between the clocks are the register port's
+synchronized handshake inside the block, so the parent needs no relation
+between them.
+
+4.2 Insertion delay
+-------------------
+
+Sign-off reports the mean arrival of each clock at the block's registers,
+counted from the clock pin, at every corner. The parent balances its spine
+to these figures, as if the block's clock pin were a sink with this
+insertion delay. They come from run "third full sign-off" and are the same
+in both modes.
+
+======  ==============  ===================  ==============  ===================
+Corner  clk, mean       clk, port registers  reg_clk, mean   reg_clk, port
+        arrival         from the mean        arrival         registers from
+                                                             the mean
+======  ==============  ===================  ==============  ===================
+SS      261.7 ps        15.9 ps              114.1 ps        1.1 ps
+TT      197.5 ps        12.2 ps              86.6 ps         1.1 ps
+FF      161.2 ps        10.9 ps              71.0 ps         1.1 ps
+======  ==============  ===================  ==============  ===================
+
+The third and fifth columns give how far the 4,846 ``clk`` and 115
+``reg_clk`` registers on port paths lie from the mean at most, against
+sign-off's limits of 44.4 ps and 250 ps, 5 % of each period. The project's
+own clock-tree check in the same run measured the ``clk`` insertion delay at
+SS over every sink as 249.4 to 282.6 ps, or 261.8 to 296.8 ps with the 5 %
+late derate, against 350 ps (Escallonia-GLT Specification, section 14.5).
+It measured at most 60.1 ps of clock transition at SS, 49.2 ps at TT and
+44.9 ps at FF, against 80 ps, and sign-off measured at most 39.3 ps at the
+register clock pins at TT, against 60 ps. Sign-off's clock skew figure is
+30.0 ps. B0 keeps the A0 clock tree.
+
+4.3 Port budgets
+----------------
+
+Every input and output delay of the constraints is set against the mean
+clock arrival at the block's registers, at each corner, through the
+procedure ``at_mean_arrival`` of the sign-off command, which the
+constraints source. The delays are listed
+below. The maximum is the time that the parent takes outside the block, and
+the minimum is 0 ps throughout. The last column gives what remains inside
+the block at SS, as the Escallonia-GLT Specification, section 14.1, derives
+it.
+
+=================================  ========  =======================  =======================  =========================
+Ports                              Clock     Input delay, max         Output delay, max        Inside the block
+=================================  ========  =======================  =======================  =========================
+``pg_*``                           clk       450 ps                   450 ps                   364 ps in, 279 ps out
+``nd_*``                           clk       330 ps                   330 ps                   484 ps in, 399 ps out
+``rp_*``                           reg_clk   2,000 ps (func),         2,000 ps (func),         2.93 ns in
+                                             4,000 ps (shift)         4,000 ps (shift)
+``scan_in[31:0]``,                 clk       355.5 ps (func),         355.5 ps (func),
+``scan_out[31:0]``                           4,000 ps (shift)         4,000 ps (shift)
+``scan_in[32]``, ``scan_out[32]``  reg_clk   2,000 ps (func),         2,000 ps (func),
+                                             4,000 ps (shift)         4,000 ps (shift)
+=================================  ========  =======================  =======================  =========================
+
+The page-side and NAND-side ports keep their functional budgets in the
+shift mode. An input budget of 450 ps runs from the instant at which the
+clock edge reaches the block's registers on average, not from the ``clk``
+pin. The parent meets it when its own interface registers are clocked at
+the block's mean arrival of section 4.2, and any difference between the two
+is skew that comes out of the budget. A late launch in the parent shortens
+the input budget, and an early capture in the parent shortens the output
+budget. Each port path bears the derate of the whole insertion delay, which
+the inside budgets include.
+
+Every input is timed as driven by a BUFx2_ASAP7_75t_L, the clock inputs
+included, and every output with a load of 5 fF. Data transitions are held
+to 100 ps in A0 and 80 ps in B0. In run "third full sign-off" the worst
+setup slack, +23.5 ps at SS, lies on an input path (``pg_in_tvalid``), the
+worst output setup slack is +132.0 ps (``pg_in_tready``), the worst input
+hold slack at FF is +8.3 ps (``nd_in_data[380]``) and the worst output hold
+slack at FF is +53.0 ps (``nd_out_data[288]``). Every output is driven
+from a flip-flop.
+
+``rst_n`` and ``reg_rst_n`` have no port budget. Each is bounded to one core
+period (888.8 ps) from its pin to its synchronizer, with no hold check.
+``scan_en`` is held constant in both modes (0 in func, 1 in shift), so its
+delay is not timed (section 6.1).
+
+
+5 Resets
+========
+
+Both resets are active low and asynchronous in assertion and release, and
+each passes through a three-stage synchronizer of its own domain. Their
+minimum length is given below (Escallonia-GLT Specification, section 11.4).
+
+=============  ========  ===================================  ===========================
+Reset          Domain    Minimum low time                     Condition
+=============  ========  ===================================  ===========================
+``rst_n``      clk       20 ns (23 ``clk`` cycles)            both clocks running
+``reg_rst_n``  reg_clk   20 ns (4 ``reg_clk`` cycles)         both clocks running
+=============  ========  ===================================  ===========================
+
+Either reset may be asserted alone, at any phase. What each does at the
+ports, edge by edge, is in the Escallonia-GLT Interface Specification,
+section 8. The testbench run at the minimum length passed in run "third
+full sign-off", and the project's own reset check in the same run found no
+unknown control output after both resets. In the shift mode both resets are
+held high.
+
+
+6 Scan
+======
+
+6.1 Ports and shift
+-------------------
+
+Every flip-flop is a scan flip-flop. The scan ports are ``scan_en``,
+``scan_in[32:0]`` and ``scan_out[32:0]``, all on the east edge. A pattern
+is shifted with ``scan_en`` at 1, both clocks at 10 ns (100 MHz) and both
+resets held high. Chains 0 to 31 shift on ``clk`` and chain 32 on
+``reg_clk``, so no chain crosses a clock domain and no lockup latch is
+needed. No mode of its own times a capture cycle. With ``scan_en`` at 0 the
+block is in its functional mode, which is timed at the functional clocks.
+
+``scan_en`` drives the scan enables and the test enables of the clock gates
+through a buffer tree whose delay no mode times. The tester must therefore
+let ``scan_en`` settle before the first shift edge and before capture.
+
+6.2 Chains
+----------
+
+The 33 chains are listed below by length and polarity, from the project's
+own scan shift check in run "third full sign-off". A chain inverts when
+``scan_out[i]`` shows the complement of the bit shifted into
+``scan_in[i]``, and is plain otherwise.
+
+================================================  ========  ============  =========
+Chains                                            Clock     Flip-flops    Polarity
+================================================  ========  ============  =========
+0, 2, 5, 8, 10, 13, 16, 18, 21, 24, 26, 29        clk       427 each      inverting
+1, 3, 4, 6, 7, 9, 11, 12, 14, 15, 17, 19, 20,     clk       426 each      plain
+22, 23, 25, 27, 28, 30, 31
+32                                                reg_clk   121           inverting
+================================================  ========  ============  =========
+
+The chains hold 13,765 flip-flops. A load of the longest chain takes 427
+shift cycles, 4.27 us at 100 MHz. The check shifted a pattern through every
+chain on the A0 final netlist for 870 cycles and compared 14,945 bits with
+none wrong or unknown. Shift timing in the same run met setup with
++5,074.7 ps at SS.
+
+
+7 What rests on the SRAMs' typical views
+========================================
+
+The SRAMs (fakeram7_64x256 and fakeram7_128x64) come with a typical Liberty
+view and a LEF abstract only. The figures and views below rest on them and
+are estimates.
+
+* Every timing path to, from or through an SRAM, at every corner. The
+  constraints derate the SRAMs by 10 % in place of 5 %. Every output is
+  driven from a flip-flop, so no output arc of the Liberty views passes
+  through an SRAM.
+* The hold margin at the SRAM inputs (Escallonia-GLT Specification, section
+  14.1), and the SRAMs' minimum period check, met with 731.8 ps to spare at
+  the map stores in run "third full sign-off".
+* The power of section 3.4, of which the SRAMs take 8.61 mW, and the static
+  drop of section 3.3, which follows from it.
+* The GDS, in which the SRAM cells are empty. DRC and LVS of the block took
+  them as black boxes by their LEF pins.
+
+
+8 B0 against A0
+===============
+
+8.1 Rules
+---------
+
+B0 keeps every A0 clock, port budget, exception and limit except the two
+rules below, which its constraints set over the A0 constraints. At most 3 %
+of the A0 instances may be added, resized or moved (Escallonia-GLT
+Specification, section 14.6).
+
+===========================  ========  ========
+Rule                         A0        B0
+===========================  ========  ========
+Hold uncertainty             5 ps      10 ps
+Data transition limit        100 ps    80 ps
+===========================  ========  ========
+
+8.2 ECO and frozen items
+------------------------
+
+The ECO loads the routed A0 database with the B0 constraints and repairs
+transition and hold. It adds buffers and resizes cells only, never adds or
+changes a flip-flop, and moves no cell but those that it adds or resizes.
+Only the nets on their pins are routed again. Sign-off of B0 compares the
+layout with the A0 final DEF and keeps logic, clock tree, placement, ports,
+pins, pin order and outline frozen, with the moved cell listed as an
+exception. The counts of each kind of change are in section 8.4, and the
+run record names every cell.
+
+The pins of B0 are compared with those of A0 in name, layer, shape,
+position and orientation by the Escallonia-GLT Pin Order, section 1.2,
+which reads the two final DEFs and does not rely on the frozen items. Its
+result is given in section 8.4.
+
+8.3 dont_touch marks
+--------------------
+
+The ECO marks every flip-flop, clock gate and SRAM and every cell and net of
+the clock network dont_touch (the counts are in section 8.4). The B0
+database keeps these marks, because the next stepping's ECO starts from
+this database under the same freeze of clock tree, flip-flops and SRAMs,
+and the marks make repair skip those cells without a script having to set
+them again. Anyone who must change a marked cell clears its mark first. The
+marks live in the database only, and the DEF, GDS and netlist carry none.
+
+8.4 B0 figures
+--------------
+
+The figures of B0 are collected below beside those of A0, so that they can
+be replaced together when B0 is laid out again. The A0 column comes from
+run "third full sign-off". The B0 column comes from run "B0 record and
+sign-off", except the row marked ECO, which comes from the log of run "B0
+ECO", the ECO that made the layout signed off there, and the last row, which
+comes from the Escallonia-GLT Pin Order.
+
+===========================================  ==============================  ==============================
+Figure                                       A0                              B0
+===========================================  ==============================  ==============================
+Final DEF, SHA-256 (first 12 digits)         f568b6d6f72d                    22e50823373a
+Sign-off verdict                             SIGNOFF PASS, 29 passed         SIGNOFF PASS, 30 passed
+Setup slack, func, SS                        +23.5 ps                        +23.5 ps
+Hold slack, func, FF                         +8.3 ps at 5 ps uncertainty,    +4.4 ps at 10 ps uncertainty,
+                                             ``nd_in_data[380]``             ``nd_in_data[355]``
+Output hold slack, func, FF                  +53.0 ps                        +48.0 ps
+Setup slack, shift, SS                       +5,074.7 ps                     +5,074.7 ps
+Worst data transition, SS                    81.1 ps (limit 100 ps)          79.5 ps (limit 80 ps)
+Mean clk arrival, SS, TT, FF                 261.7, 197.5, 161.2 ps          261.7, 197.5, 161.2 ps
+Port registers from the mean, clk, SS        15.9 ps                         15.9 ps
+Placed cells, cell area                      74,155, 10,807.6 um2            74,166, 10,808.4 um2
+Cells added, resized, moved, removed         none                            11, 1, 1, 0
+Nets routed again                            none                            24
+dont_touch marks (ECO)                       none                            14,522 cells, 749 nets
+Frozen items against A0                      not applicable                  8 of 8 pass
+Static drop, VDD and VSS                     0.70 %, 0.66 %                  0.70 %, 0.66 %
+Power on the workload, TT                    27.54 mW                        27.54 mW
+Pins against A0                              not applicable                  identical
+===========================================  ==============================  ==============================
+
+
+9 Hand-off views
+================
+
+9.1 Views
+---------
+
+Each revision is handed off as the views listed below. ``make views`` writes
+the A0 views and ``make views-b0`` those of B0, and ``make handoff`` gathers
+both revisions into hand-off folders. Each revision's timing views and
+constraints are written from that revision's own mode constraints. Each
+folder carries a manifest with the SHA-256 sum of every file and the commit
+that built it.
+
+=========================================  ==========================================================
+View                                       Form
+=========================================  ==========================================================
+Routed database                            the router's own database, readable by the router that
+                                           wrote it (``tools/README.rst``), in B0 with the
+                                           dont_touch marks of section 8.3
+Layout                                     DEF
+GDS                                        merged with the kit's cell layouts, SRAM cells empty
+Abstract                                   LEF
+Timing model, functional mode              Liberty, slow and fast corner
+Netlist                                    Verilog without taps, fillers and decaps
+Parasitics                                 SPEF, slow and fast corner
+Constraints                                SDC, func and shift mode
+=========================================  ==========================================================
+
+The arcs and pin figures of the Liberty views are recorded with run
+"hand-off views" and are not repeated here.
+
+9.2 Known limits
+----------------
+
+The views have the limits listed below.
+
+* The two SPEF corners are identical, because the kit has one set of RC
+  extraction rules. Sign-off saw 93.28 pF of wire capacitance at every
+  corner in run "third full sign-off".
+* The Liberty views model the functional mode only. The shift-mode budgets
+  of the scan ports are in the shift SDC alone.
+* The Liberty views are written from the functional constraints without
+  their driving cells, so that the parent's own drivers are counted once.
+* The SRAMs have typical views only, and their GDS cells are empty
+  (section 7).
+* The netlist has no physical cells, so a comparison with the GDS needs the
+  DEF's taps, fillers and decaps as well.
+* The database of each revision opens only in the router that wrote it.
+  Other tools read the DEF.
+
+
+10 Checks not run
+=================
+
+The checks below were not run for the block as delivered.
+
+* Timing of the parent and the block together, flat or on the block's
+  Liberty, and the parent's drop with the block's current.
+* Coupling from parent wires on M8 and M9 above the block, which the
+  block's extraction did not see.
+* The static drop at full rate (section 3.3).
+* The project's own checks (scan shift, reset, clock tree and cell mix) on
+  the B0 layout. They ran on A0 only, and B0 relies on its frozen items and
+  its sign-off.
+* A capture cycle in the scan shift simulation, and any timing of
+  ``scan_en``.
+* DRC over the whole die. The deck ran on 101 of the die's 504 windows, and
+  37,317 markers of 11 rules that stock blocks break too were not judged.
+  The kit has no antenna rules, and LVS traced the metal to the cells' pins
+  without extracting devices.
+* A comparison of the abstract LEF's pins with the DEF. The Escallonia-GLT
+  Pin Order is made from the DEF alone.

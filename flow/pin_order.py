@@ -1,0 +1,641 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------------
+# pin_order.py
+# Pin order document from the A0 and B0 DEFs
+# ----------------------------------------------------------------------------
+
+import argparse
+import hashlib
+import re
+import sys
+import textwrap
+
+# Positions closer than this (um) count as one pitch
+TOLERANCE = 0.0005
+
+EDGE_ORDER = ["north", "south", "west", "east", "top"]
+
+# North and south pins are listed west to east, west and east pins north to
+# south, as in the Escallonia-GLT Interface Specification.
+EDGE_DIRECTION = {
+    "north": ("west to east", 1),
+    "south": ("west to east", 1),
+    "west": ("north to south", -1),
+    "east": ("north to south", -1),
+}
+
+
+class ParseError(Exception):
+    pass
+
+
+# ----------------------------------------------------------------------------
+# DEF reading
+# ----------------------------------------------------------------------------
+
+TOKEN = re.compile(r'"[^"]*"|[();]|[^\s();]+')
+
+ORIENTATIONS = {
+    "N": lambda x, y: (x, y),
+    "S": lambda x, y: (-x, -y),
+    "W": lambda x, y: (-y, x),
+    "E": lambda x, y: (y, -x),
+    "FN": lambda x, y: (-x, y),
+    "FS": lambda x, y: (x, -y),
+    "FW": lambda x, y: (-y, -x),
+    "FE": lambda x, y: (y, x),
+}
+
+
+class Pin:
+    def __init__(self, name):
+        self.name = name
+        self.net = None
+        self.direction = None
+        self.use = None
+        self.special = False
+        self.ports = []
+
+    def record(self):
+        return {
+            "net": self.net,
+            "direction": self.direction,
+            "use": self.use,
+            "special": self.special,
+            "layers": [sorted({shape[0] for shape in port["shapes"]}) for port in self.ports],
+            "shapes": [port["shapes"] for port in self.ports],
+            "positions": [port["point"] for port in self.ports],
+            "orientation": [(port["status"], port["orient"]) for port in self.ports],
+        }
+
+    def absolute_shapes(self):
+        shapes = []
+        for port in self.ports:
+            transform = ORIENTATIONS[port["orient"]]
+            px, py = port["point"]
+            for layer, (x0, y0, x1, y1) in port["shapes"]:
+                ax0, ay0 = transform(x0, y0)
+                ax1, ay1 = transform(x1, y1)
+                shapes.append((layer, (px + min(ax0, ax1), py + min(ay0, ay1),
+                                       px + max(ax0, ax1), py + max(ay0, ay1))))
+        return shapes
+
+
+class Layout:
+    def __init__(self, path):
+        self.path = path
+        self.units = None
+        self.die = None
+        self.pins = {}
+        self.sha256 = None
+
+
+def number(token, context):
+    try:
+        return int(token)
+    except ValueError:
+        try:
+            return float(token)
+        except ValueError:
+            raise ParseError(f"{context}: '{token}' is not a number")
+
+
+def take_point(tokens, index, context):
+    if tokens[index:index + 1] != ["("] or tokens[index + 3:index + 4] != [")"]:
+        raise ParseError(f"{context}: expected ( x y ) at '{' '.join(tokens[index:index + 4])}'")
+    return (number(tokens[index + 1], context), number(tokens[index + 2], context)), index + 4
+
+
+def parse_pin(tokens):
+    if len(tokens) < 2 or tokens[0] != "-":
+        raise ParseError(f"pin statement does not start with '- NAME': '{' '.join(tokens[:6])}'")
+    pin = Pin(tokens[1])
+    context = f"pin {pin.name}"
+    port = None
+    index = 2
+    while index < len(tokens):
+        if tokens[index] != "+":
+            raise ParseError(f"{context}: expected '+' at '{' '.join(tokens[index:index + 4])}'")
+        keyword = tokens[index + 1] if index + 1 < len(tokens) else ""
+        index += 2
+
+        if keyword == "NET":
+            pin.net = tokens[index]
+            index += 1
+        elif keyword == "SPECIAL":
+            pin.special = True
+        elif keyword == "DIRECTION":
+            pin.direction = tokens[index]
+            index += 1
+        elif keyword == "USE":
+            pin.use = tokens[index]
+            index += 1
+        elif keyword == "PORT":
+            port = {"shapes": [], "point": None, "status": None, "orient": None}
+            pin.ports.append(port)
+        elif keyword == "LAYER":
+            if port is None:
+                port = {"shapes": [], "point": None, "status": None, "orient": None}
+                pin.ports.append(port)
+            layer = tokens[index]
+            index += 1
+            while tokens[index] in ("MASK", "SPACING", "DESIGNRULEWIDTH"):
+                index += 2
+            low, index = take_point(tokens, index, context)
+            high, index = take_point(tokens, index, context)
+            port["shapes"].append((layer, (low[0], low[1], high[0], high[1])))
+        elif keyword in ("FIXED", "PLACED", "COVER"):
+            if port is None:
+                raise ParseError(f"{context}: placement before any shape")
+            port["status"] = keyword
+            port["point"], index = take_point(tokens, index, context)
+            port["orient"] = tokens[index]
+            index += 1
+            if port["orient"] not in ORIENTATIONS:
+                raise ParseError(f"{context}: unknown orientation '{port['orient']}'")
+        else:
+            raise ParseError(f"{context}: keyword '+ {keyword}' is not read by this script")
+
+    if pin.net is None:
+        raise ParseError(f"{context}: no NET")
+    if not pin.ports:
+        raise ParseError(f"{context}: no shape")
+    for port in pin.ports:
+        if not port["shapes"]:
+            raise ParseError(f"{context}: a port without a shape")
+        if port["point"] is None:
+            raise ParseError(f"{context}: a port that is not placed")
+    return pin
+
+
+def read_def(path):
+    layout = Layout(path)
+    digest = hashlib.sha256()
+    section = None
+    declared = None
+    statement = []
+    try:
+        stream = open(path, "rb")
+    except OSError as error:
+        raise ParseError(f"{path}: {error.strerror}")
+
+    with stream:
+        for raw in stream:
+            digest.update(raw)
+            line = raw.decode("ascii", errors="replace")
+            if section is None:
+                words = line.split()
+                if words[:3] == ["UNITS", "DISTANCE", "MICRONS"]:
+                    layout.units = number(words[3], "UNITS")
+                elif words[:1] == ["DIEAREA"]:
+                    points = re.findall(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)", line)
+                    if len(points) != 2:
+                        raise ParseError(f"{path}: DIEAREA is not a rectangle: {line.strip()}")
+                    (x0, y0), (x1, y1) = [(int(x), int(y)) for x, y in points]
+                    layout.die = (min(x0, x1), min(y0, y1), max(x0, x1), max(y0, y1))
+                elif words[:1] == ["PINS"]:
+                    section = "PINS"
+                    declared = number(words[1], "PINS")
+                continue
+            if section == "PINS":
+                if line.split()[:2] == ["END", "PINS"]:
+                    section = "done"
+                    if statement:
+                        raise ParseError(f"{path}: unterminated pin statement before END PINS")
+                    continue
+                for token in TOKEN.findall(line):
+                    if token == ";":
+                        pin = parse_pin(statement)
+                        if pin.name in layout.pins:
+                            raise ParseError(f"{path}: pin {pin.name} is given twice")
+                        layout.pins[pin.name] = pin
+                        statement = []
+                    else:
+                        statement.append(token)
+
+    layout.sha256 = digest.hexdigest()
+    if layout.units is None:
+        raise ParseError(f"{path}: no UNITS DISTANCE MICRONS")
+    if layout.die is None:
+        raise ParseError(f"{path}: no DIEAREA")
+    if section != "done":
+        raise ParseError(f"{path}: no complete PINS section")
+    if declared != len(layout.pins):
+        raise ParseError(f"{path}: PINS declares {declared} pins, {len(layout.pins)} were read")
+    return layout
+
+
+# ----------------------------------------------------------------------------
+# Pin geometry
+# ----------------------------------------------------------------------------
+
+BIT = re.compile(r"^(.*)\[(\d+)\]$")
+
+
+def split_bit(name):
+    match = BIT.match(name)
+    if match:
+        return match.group(1), int(match.group(2))
+    return name, None
+
+
+def microns(value, layout):
+    return value / layout.units
+
+
+def place(layout):
+    x0, y0, x1, y1 = layout.die
+    placed = {}
+    for name, pin in layout.pins.items():
+        shapes = pin.absolute_shapes()
+        layers = sorted({layer for layer, _ in shapes})
+        bx0 = min(box[0] for _, box in shapes)
+        by0 = min(box[1] for _, box in shapes)
+        bx1 = max(box[2] for _, box in shapes)
+        by1 = max(box[3] for _, box in shapes)
+        edges = []
+        if by1 == y1:
+            edges.append("north")
+        if by0 == y0:
+            edges.append("south")
+        if bx0 == x0:
+            edges.append("west")
+        if bx1 == x1:
+            edges.append("east")
+        if len(edges) > 1:
+            raise ParseError(f"{layout.path}: pin {name} touches the {' and '.join(edges)} edges")
+        edge = edges[0] if edges else "top"
+        if edge == "top" and pin.use not in ("POWER", "GROUND"):
+            raise ParseError(f"{layout.path}: signal pin {name} touches no edge of the die")
+        if edge in ("north", "south"):
+            position = (bx0 + bx1) / 2
+        elif edge in ("west", "east"):
+            position = (by0 + by1) / 2
+        else:
+            position = None
+        placed[name] = {
+            "edge": edge,
+            "layer": "/".join(layers),
+            "position": None if position is None else microns(position, layout),
+            "size": (microns(bx1 - bx0, layout), microns(by1 - by0, layout)),
+            "shapes": shapes,
+            "direction": (pin.direction or "").lower(),
+            "use": (pin.use or "").lower(),
+        }
+
+    # The order along an edge is only defined if no two pins share a place.
+    for edge in EDGE_DIRECTION:
+        sequence = edge_sequence(placed, edge)
+        for first, second in zip(sequence, sequence[1:]):
+            if abs(placed[first]["position"] - placed[second]["position"]) < TOLERANCE:
+                raise ParseError(f"{layout.path}: pins {first} and {second} share position "
+                                 f"{placed[first]['position']:.3f} on the {edge} edge")
+    return placed
+
+
+def edge_sequence(placed, edge):
+    sign = EDGE_DIRECTION[edge][1]
+    names = [name for name, pin in placed.items() if pin["edge"] == edge]
+    return sorted(names, key=lambda name: sign * placed[name]["position"])
+
+
+# Runs of consecutive bits of one bus at a steady pitch
+def runs_of(sequence, placed):
+    runs = []
+    for name in sequence:
+        base, bit = split_bit(name)
+        pin = placed[name]
+        if runs:
+            run = runs[-1]
+            last = run["names"][-1]
+            last_base, last_bit = split_bit(last)
+            pitch = abs(pin["position"] - placed[last]["position"])
+            step = None if bit is None or last_bit is None else bit - last_bit
+            joins = (base == last_base and bit is not None and step in (1, -1)
+                     and pin["layer"] == run["layer"]
+                     and (run["step"] is None or step == run["step"])
+                     and (run["pitch"] is None or abs(pitch - run["pitch"]) < TOLERANCE))
+            if joins:
+                run["names"].append(name)
+                run["step"] = step
+                run["pitch"] = pitch
+                continue
+        runs.append({"names": [name], "layer": pin["layer"], "step": None, "pitch": None})
+    return runs
+
+
+def bus_table(placed):
+    buses = {}
+    for name, pin in placed.items():
+        base, bit = split_bit(name)
+        buses.setdefault(base, []).append((bit, name))
+    rows = []
+    for base, members in buses.items():
+        members.sort(key=lambda member: -1 if member[0] is None else member[0])
+        pins = [placed[name] for _, name in members]
+        edges = sorted({pin["edge"] for pin in pins})
+        layers = sorted({pin["layer"] for pin in pins})
+        directions = sorted({pin["direction"] for pin in pins})
+        row = {
+            "base": base,
+            "width": len(members),
+            "bits": (members[0][0], members[-1][0]),
+            "edge": edges[0] if len(edges) == 1 else "mixed",
+            "layer": layers[0] if len(layers) == 1 else "mixed",
+            "direction": directions[0] if len(directions) == 1 else "mixed",
+            "first": pins[0]["position"],
+            "last": pins[-1]["position"],
+            "order": "",
+            "pitch": "",
+        }
+        if len(members) > 1 and row["edge"] in EDGE_DIRECTION:
+            steps = [b["position"] - a["position"] for a, b in zip(pins, pins[1:])]
+            way, sign = EDGE_DIRECTION[row["edge"]]
+            if all(step * sign > 0 for step in steps):
+                row["order"] = way
+            elif all(step * sign < 0 for step in steps):
+                row["order"] = " to ".join(reversed(way.split(" to ")))
+            else:
+                row["order"] = "not monotonic"
+            sizes = [abs(step) for step in steps]
+            if max(sizes) - min(sizes) < TOLERANCE:
+                row["pitch"] = f"{sizes[0]:.3f}"
+            else:
+                row["pitch"] = f"{min(sizes):.3f} to {max(sizes):.3f}"
+        rows.append(row)
+    edge_rank = {edge: rank for rank, edge in enumerate(EDGE_ORDER + ["mixed"])}
+
+    def key(row):
+        sign = EDGE_DIRECTION.get(row["edge"], ("", 1))[1]
+        position = row["first"] if row["first"] is not None else 0.0
+        return (edge_rank[row["edge"]], sign * position, row["base"])
+
+    return sorted(rows, key=key)
+
+
+# ----------------------------------------------------------------------------
+# A0 against B0
+# ----------------------------------------------------------------------------
+
+ASPECTS = [
+    ("names", "pin names"),
+    ("layers", "layers"),
+    ("shapes", "shapes"),
+    ("positions", "positions"),
+    ("orientation", "orientation and placement status"),
+    ("connection", "net, direction and use"),
+]
+
+
+def points(values, units):
+    return ", ".join(f"({x / units:.3f}, {y / units:.3f})" for x, y in values)
+
+
+def compare(first, second):
+    differences = {aspect: [] for aspect, _ in ASPECTS}
+    for name in sorted(set(first.pins) | set(second.pins)):
+        if name not in first.pins or name not in second.pins:
+            side = "A0" if name in first.pins else "B0"
+            differences["names"].append((name, f"only in {side}"))
+            continue
+        a = first.pins[name].record()
+        b = second.pins[name].record()
+        if a["layers"] != b["layers"]:
+            differences["layers"].append((name, f"{a['layers']} against {b['layers']}"))
+        if a["shapes"] != b["shapes"]:
+            differences["shapes"].append((name, f"{a['shapes']} against {b['shapes']}"))
+        if a["positions"] != b["positions"]:
+            differences["positions"].append(
+                (name, f"{points(a['positions'], first.units)} against {points(b['positions'], second.units)}"))
+        if a["orientation"] != b["orientation"]:
+            differences["orientation"].append((name, f"{a['orientation']} against {b['orientation']}"))
+        connection_a = (a["net"], a["direction"], a["use"], a["special"])
+        connection_b = (b["net"], b["direction"], b["use"], b["special"])
+        if connection_a != connection_b:
+            differences["connection"].append((name, f"{connection_a} against {connection_b}"))
+    if first.units != second.units:
+        differences["positions"].append(("UNITS", f"{first.units} against {second.units}"))
+    if first.die != second.die:
+        differences["positions"].append(("DIEAREA", f"{first.die} against {second.die}"))
+    return differences
+
+
+# ----------------------------------------------------------------------------
+# Document
+# ----------------------------------------------------------------------------
+
+def table(header, rows):
+    columns = list(zip(*([header] + rows)))
+    widths = [max(len(str(cell)) for cell in column) for column in columns]
+    rule = "  ".join("=" * width for width in widths)
+    lines = [rule, "  ".join(str(cell).ljust(width) for cell, width in zip(header, widths)).rstrip(), rule]
+    for row in rows:
+        lines.append("  ".join(str(cell).ljust(width) for cell, width in zip(row, widths)).rstrip())
+    lines.append(rule)
+    return lines
+
+
+def heading(text, character):
+    return [text, character * len(text), ""]
+
+
+def paragraph(text):
+    return textwrap.wrap(text, width=78, break_on_hyphens=False) + [""]
+
+
+def run_name(label, run):
+    return f'{label} (run "{run}")' if run else label
+
+
+def bit_label(names):
+    base, first = split_bit(names[0])
+    if len(names) == 1:
+        return names[0]
+    _, last = split_bit(names[-1])
+    return f"{base}[{first}] to [{last}]"
+
+
+def write_document(path, a0, b0, placed, differences, runs):
+    a0_run, b0_run = runs
+    die_x0, die_y0, die_x1, die_y1 = (microns(value, a0) for value in a0.die)
+    signal = {name: pin for name, pin in placed.items() if pin["edge"] != "top"}
+    supply = {name: pin for name, pin in placed.items() if pin["edge"] == "top"}
+    identical = not any(differences.values())
+
+    lines = [
+        ".. Generated by flow/pin_order.py from",
+        f"   {a0.path} (A0, SHA-256 {a0.sha256}) and",
+        f"   {b0.path} (B0, SHA-256 {b0.sha256}).",
+        "   Change the script or its inputs and run it again, not this file.",
+        "",
+        "========================",
+        "Escallonia-GLT Pin Order",
+        "========================",
+        "",
+    ]
+
+    lines += heading("1 Pins", "=")
+    lines += paragraph(
+        f"The block ``glt`` has {len(signal):,} signal pins on the edges of its "
+        f"{die_x1 - die_x0:.3f} x {die_y1 - die_y0:.3f} um die and {len(supply)} supply "
+        "pins on its top face. The figures below are read from the final DEF of "
+        f"{run_name('A0', a0_run)}, with the die's lower-left corner at "
+        f"({die_x0:.3f}, {die_y0:.3f}). A position is the centre of a pin's shape "
+        "along its edge, in um, x on the north and south edges and y on the west "
+        "and east edges. Pins on the north and south edges are listed from west to "
+        "east, and pins on the west and east edges from north to south.")
+
+    lines += heading("1.1 Edges", "-")
+    lines += ["The pins of each edge are summarized below.", ""]
+    rows = []
+    for edge in EDGE_ORDER[:4]:
+        sequence = edge_sequence(placed, edge)
+        if not sequence:
+            continue
+        layers = sorted({placed[name]["layer"] for name in sequence})
+        sizes = sorted({"{:.3f} x {:.3f}".format(*placed[name]["size"]) for name in sequence})
+        rows.append([edge, ", ".join(layers), f"{len(sequence):,}", ", ".join(sizes),
+                     f"{placed[sequence[0]]['position']:.3f}", f"{placed[sequence[-1]]['position']:.3f}"])
+    lines += table(["Edge", "Layer", "Pins", "Shape (um, x by y)", "First (um)", "Last (um)"], rows)
+    lines.append("")
+
+    lines += heading("1.2 A0 and B0", "-")
+    lines += paragraph(
+        f"The pins of {run_name('A0', a0_run)} and {run_name('B0', b0_run)} were compared "
+        "pin by pin in name, layer, shape, position, orientation and connection, with "
+        "the result below.")
+    rows = []
+    for aspect, label in ASPECTS:
+        found = differences[aspect]
+        if not found:
+            rows.append([label, "identical"])
+        else:
+            rows.append([label, f"{len(found):,} {'pin differs' if len(found) == 1 else 'pins differ'}"])
+    lines += table(["Compared", "A0 against B0"], rows)
+    lines.append("")
+    if identical:
+        lines += paragraph(f"A0 and B0 have identical pins, all {len(placed):,} of them.")
+    else:
+        count = len({name for found in differences.values() for name, _ in found})
+        lines += paragraph(
+            f"A0 and B0 differ in {count:,} {'pin' if count == 1 else 'pins'}. The first differences are listed "
+            "below, and the order in the rest of this document is that of A0.")
+        rows = []
+        for aspect, label in ASPECTS:
+            for name, text in differences[aspect][:10]:
+                rows.append([name, label, text])
+        lines += table(["Pin", "Compared", "A0 against B0"], rows)
+        lines.append("")
+
+    lines += heading("2 Buses and ports", "=")
+    lines += paragraph(
+        "Every bus and single-bit port is listed below, by edge and from its first "
+        "pin. The bit order gives the way in which the bit index increases, and "
+        "first and last are the positions of the lowest and the highest bit.")
+    rows = []
+    for row in bus_table(signal):
+        name = row["base"] if row["bits"][0] is None else f"{row['base']}[{row['bits'][1]}:{row['bits'][0]}]"
+        last = "" if row["width"] == 1 else f"{row['last']:.3f}"
+        rows.append([name, row["direction"], row["edge"], row["layer"], row["order"],
+                     f"{row['first']:.3f}", last, row["pitch"]])
+    lines += table(["Port", "Dir", "Edge", "Layer", "Bit order", "First (um)", "Last (um)", "Pitch (um)"], rows)
+    lines.append("")
+
+    lines += heading("3 Order along each edge", "=")
+    lines += paragraph(
+        "The tables below give every pin in the order in which it is placed. Each "
+        "row is a run of consecutive bits of one bus at a steady pitch, or a single "
+        "pin, and the rows follow each other along the edge with no pin left out.")
+    for number_, edge in enumerate(EDGE_ORDER[:4], start=1):
+        sequence = edge_sequence(placed, edge)
+        if not sequence:
+            continue
+        way = EDGE_DIRECTION[edge][0]
+        lines += heading(f"3.{number_} {edge.capitalize()} edge", "-")
+        lines += paragraph(f"The {len(sequence):,} pins of the {edge} edge are listed from {way}.")
+        rows = []
+        index = 1
+        for run in runs_of(sequence, placed):
+            names = run["names"]
+            count = len(names)
+            span = f"{index}" if count == 1 else f"{index} to {index + count - 1}"
+            pitch = "" if run["pitch"] is None else f"{run['pitch']:.3f}"
+            last = "" if count == 1 else f"{placed[names[-1]]['position']:.3f}"
+            rows.append([span, bit_label(names), run["layer"], f"{placed[names[0]]['position']:.3f}", last, pitch])
+            index += count
+        lines += table(["Pins", "Ports", "Layer", "First (um)", "Last (um)", "Pitch (um)"], rows)
+        lines.append("")
+
+    lines += heading("4 Supply pins", "=")
+    lines += paragraph(
+        "The supply pins lie on the top face of the block, each as a set of "
+        "straps. Their shapes are summarized below, with x of the straps' centres.")
+    rows = []
+    for name, pin in sorted(supply.items()):
+        shapes = pin["shapes"]
+        widths = sorted({f"{microns(box[2] - box[0], a0):.3f}" for _, box in shapes})
+        centres = sorted(microns(box[0] + box[2], a0) / 2 for _, box in shapes)
+        steps = sorted({f"{b - a:.3f}" for a, b in zip(centres, centres[1:])})
+        low = min(microns(box[1], a0) for _, box in shapes)
+        high = max(microns(box[3], a0) for _, box in shapes)
+        rows.append([name, pin["use"], pin["layer"], f"{len(shapes)}", ", ".join(widths),
+                     f"{centres[0]:.3f}", f"{centres[-1]:.3f}", ", ".join(steps) or "",
+                     f"{low:.3f} to {high:.3f}"])
+    lines += table(["Pin", "Use", "Layer", "Straps", "Width (um)", "First x (um)", "Last x (um)",
+                    "Pitch (um)", "y (um)"], rows)
+    lines.append("")
+
+    with open(path, "w") as target:
+        target.write("\n".join(lines))
+
+
+# ----------------------------------------------------------------------------
+# Main
+# ----------------------------------------------------------------------------
+
+def main():
+    parser = argparse.ArgumentParser(description="Writes the pin order of glt and compares A0 with B0.")
+    parser.add_argument("--a0", required=True, help="final DEF of A0")
+    parser.add_argument("--b0", required=True, help="final DEF of B0")
+    parser.add_argument("--a0-run", default="", help="name of the run that signed the A0 DEF off")
+    parser.add_argument("--b0-run", default="", help="name of the run that signed the B0 DEF off")
+    parser.add_argument("--out", required=True, help="document to write")
+    args = parser.parse_args()
+
+    try:
+        a0 = read_def(args.a0)
+        b0 = read_def(args.b0)
+        placed = place(a0)
+        place(b0)
+    except ParseError as error:
+        print(f"FAIL pin_order: {error}")
+        return 2
+
+    differences = compare(a0, b0)
+    write_document(args.out, a0, b0, placed, differences, (args.a0_run, args.b0_run))
+
+    edges = {}
+    for pin in placed.values():
+        edges[pin["edge"]] = edges.get(pin["edge"], 0) + 1
+    summary = ", ".join(f"{edge} {edges[edge]}" for edge in EDGE_ORDER if edge in edges)
+    print(f"pin_order: A0 {len(a0.pins)} pins ({summary}), B0 {len(b0.pins)} pins")
+    print(f"pin_order: wrote {args.out}")
+
+    failed = False
+    for aspect, label in ASPECTS:
+        found = differences[aspect]
+        if found:
+            failed = True
+            for name, text in found[:5]:
+                print(f"FAIL pin_order: {label} of {name} differ: {text}")
+            if len(found) > 5:
+                print(f"FAIL pin_order: {label} differ in {len(found) - 5} more pins")
+    if failed:
+        print("FAIL pin_order: the pins of A0 and B0 differ")
+        return 1
+    print("PASS pin_order: the pins of A0 and B0 are identical")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
