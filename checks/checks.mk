@@ -5,27 +5,53 @@
 
 include tools/checks_tools.mk
 
-CHECKS_OUT    ?= $(BUILD)/checks
+# ----------------------------------------------------------------------------
+# Revisions
+# ----------------------------------------------------------------------------
+
+# REVISION picks the build folder that a single check reads: a0 reads BUILD
+# and b0 reads B0_BUILD. The Makefile sets B0_BUILD after it includes this
+# file, so every variable that names it is expanded late.
+REVISIONS := a0 b0
+REVISION  ?= a0
+
+ifeq ($(filter $(REVISION),$(REVISIONS)),)
+$(error REVISION is $(REVISION), not one of $(REVISIONS))
+endif
+
+is_b0          = $(filter b0,$(REVISION))
+revision_build = $(if $(is_b0),$(B0_BUILD),$(BUILD))
+
+A0_CHECKS_OUT ?= $(BUILD)/checks
+B0_CHECKS_OUT ?= $(B0_BUILD)/checks
+CHECKS_OUT    ?= $(if $(is_b0),$(B0_CHECKS_OUT),$(A0_CHECKS_OUT))
 CHECK_THREADS ?= 4
 
 # ----------------------------------------------------------------------------
 # Inputs
 # ----------------------------------------------------------------------------
 
-# Each check reads the latest result that the build folder holds: the final
-# netlist and DEF once they exist, else the placed netlist and the latest
-# saved stage. Parasitics are the stage's own SPEF where it has one.
-SCAN_NETLIST      ?= $(firstword $(wildcard $(BUILD)/6_final.v) $(BUILD)/3_place.v)
-LAYOUT_DESIGN     ?= $(firstword $(wildcard $(BUILD)/6_final.def) $(lastword $(sort $(wildcard $(BUILD)/[3-6]_*.odb))))
-LAYOUT_SPEF       ?= $(wildcard $(basename $(LAYOUT_DESIGN)).spef)
+# Each check reads the latest result that the revision's folder holds: the
+# final netlist and DEF once they exist, else the placed netlist and the
+# latest saved stage. A routed stage must have its own SPEF, and earlier
+# stages are timed on wires estimated from the placement.
+SCAN_NETLIST      ?= $(firstword $(wildcard $(revision_build)/6_final.v) $(revision_build)/3_place.v)
+LAYOUT_DESIGN     ?= $(firstword $(wildcard $(revision_build)/6_final.def) $(lastword $(sort $(wildcard $(revision_build)/[3-6]_*.odb))))
+LAYOUT_SPEF       ?= $(if $(filter 5_% 6_%,$(notdir $(LAYOUT_DESIGN))),$(basename $(LAYOUT_DESIGN)).spef)
 LATENCY_ASSERTION ?= a_read_to_output
 
-CLOCK_CORNERS := slow typical fast
-CLOCK_MODES   := func shift
+# B0 has no floorplan or placement of its own, so its final DEF is judged
+# alone.
+FLOORPLAN_INPUT = $(if $(is_b0),--final $(B0_BUILD)/6_final.def,--build $(BUILD))
+
+# Each revision's clock sessions read that revision's mode constraints.
+CLOCK_CORNERS     := slow typical fast
+CLOCK_MODES       := func shift
+CLOCK_CONSTRAINTS  = constraints/glt$(if $(is_b0),_b0)
 
 OWN_CHECKS := check-floorplan check-scan-shift check-reset check-latency check-clock-tree check-cell-mix
 
-.PHONY: own-checks $(OWN_CHECKS)
+.PHONY: own-checks $(addprefix own-checks-,$(REVISIONS)) $(OWN_CHECKS)
 
 # The layout sessions keep to the checks' thread budget.
 check-clock-tree check-cell-mix: THREADS = $(CHECK_THREADS)
@@ -34,13 +60,17 @@ check-clock-tree check-cell-mix: THREADS = $(CHECK_THREADS)
 # All checks
 # ----------------------------------------------------------------------------
 
-# Every check runs even after a failure, and one line per check sums up.
-own-checks:
+# own-checks runs both revisions, own-checks-a0 and own-checks-b0 one each.
+# Every check runs even after a failure, and one line per check and
+# revision sums up.
+own-checks $(addprefix own-checks-,$(REVISIONS)):
 	@summary=""; \
-	for check in $(OWN_CHECKS); do \
-	  echo "==== $$check"; \
-	  if $(MAKE) --no-print-directory $$check; then result=PASS; else result=FAIL; fi; \
-	  summary="$$summary$$check $$result\n"; \
+	for revision in $(or $(filter $(patsubst own-checks-%,%,$@),$(REVISIONS)),$(REVISIONS)); do \
+	  for check in $(OWN_CHECKS); do \
+	    echo "==== $$check $$revision"; \
+	    if $(MAKE) --no-print-directory $$check REVISION=$$revision; then result=PASS; else result=FAIL; fi; \
+	    summary="$$summary$$(printf '%-17s %s %s' $$check $$revision $$result)\n"; \
+	  done; \
 	done; \
 	echo "==== summary"; \
 	printf "$$summary"; \
@@ -54,9 +84,9 @@ own-checks:
 # ----------------------------------------------------------------------------
 
 # The script is run directly, not through floorplan-check, so that it reads
-# the placement that exists and never starts a layout stage.
+# the layout that exists and never starts a layout stage.
 check-floorplan:
-	@python3 checks/floorplan_check.py --build $(BUILD)
+	@python3 checks/floorplan_check.py $(FLOORPLAN_INPUT)
 
 # ----------------------------------------------------------------------------
 # Scan shift through every chain
@@ -74,6 +104,8 @@ check-scan-shift:
 # Control outputs after reset, four-state RTL
 # ----------------------------------------------------------------------------
 
+# The reset and latency checks read the RTL, which B0 shares with A0. They
+# run once for each revision, into that revision's folder.
 check-reset: RESET_DIR = $(CHECKS_OUT)/reset
 check-reset:
 	@mkdir -p $(RESET_DIR)
@@ -117,9 +149,10 @@ check-clock-tree:
 	  for mode in $(CLOCK_MODES); do \
 	    log=$(CLOCK_DIR)/$${corner}_$$mode.log; \
 	    CORNER=$$corner MODE=$$mode CHECK_DESIGN=$(LAYOUT_DESIGN) CHECK_SPEF=$(LAYOUT_SPEF) \
+	    CHECK_SDC=$(CLOCK_CONSTRAINTS)_$$mode.sdc \
 	      timeout 900 $(call run_layout,checks/clock_tree.tcl) > $$log 2>&1; \
 	    status=$$?; \
-	    grep -E '^(PASS|FAIL) clock_tree|^clock_tree .*(insertion|parasitics)' $$log \
+	    grep -E '^(PASS|FAIL) clock_tree|^clock_tree .*(insertion|parasitics|annotated)' $$log \
 	      || echo "FAIL clock_tree $$corner $$mode: the session ended without a result (exit $$status)"; \
 	    if [ $$status -ne 0 ] || ! grep -q '^PASS clock_tree' $$log; then failed=1; fi; \
 	  done; \
@@ -130,15 +163,31 @@ check-clock-tree:
 # SLVT and hold-buffer shares
 # ----------------------------------------------------------------------------
 
-# Hold buffers are counted in the logs of every stage up to the design's.
+# Hold buffers are counted in the logs of every stage up to the design's. B0
+# starts from the final A0 database, so its count takes every A0 stage log
+# and the ECO log. Its stamp must hold the hash of that A0 database, or the
+# A0 logs are not the history of the B0 layout.
 check-cell-mix: CELL_DIR = $(CHECKS_OUT)/cell_mix
 check-cell-mix:
 	@mkdir -p $(CELL_DIR)
-	@stage=$$(basename "$(LAYOUT_DESIGN)" | cut -c1); \
+	@stage=$(if $(is_b0),6,$$(basename "$(LAYOUT_DESIGN)" | cut -c1)); \
 	logs=""; \
 	for log in $(wildcard $(BUILD)/[3-6]_*.log); do \
 	  if [ "$$(basename $$log | cut -c1)" -le "$${stage:-0}" ] 2>/dev/null; then logs="$$logs $$log"; fi; \
 	done; \
+	if [ -n "$(is_b0)" ]; then \
+	  start=$$(sha256sum < $(BUILD)/6_final.odb | cut -d' ' -f1); \
+	  if ! grep -qs "^$$start " $(B0_BUILD)/6_final.stamp; then \
+	    echo "FAIL hold_buffers: $(B0_BUILD)/6_final.stamp does not hold the hash of $(BUILD)/6_final.odb"; \
+	    exit 1; \
+	  fi; \
+	  if [ ! -f $(B0_BUILD)/6_final.log ]; then \
+	    echo "FAIL hold_buffers: no ECO log $(B0_BUILD)/6_final.log"; \
+	    exit 1; \
+	  fi; \
+	  logs="$$logs $(B0_BUILD)/6_final.log"; \
+	fi; \
+	echo "cell_mix: hold buffers logged in$$logs"; \
 	LOGGED_HOLD_BUFFERS=$$($(call hold_buffers_logged,$$logs)) CHECK_DESIGN=$(LAYOUT_DESIGN) \
 	  timeout 900 $(call run_layout,checks/cell_mix.tcl) > $(CELL_DIR)/cell_mix.log 2>&1; \
 	status=$$?; \

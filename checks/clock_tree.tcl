@@ -8,6 +8,7 @@ source [file join [file dirname [info script]] .. flow libraries.tcl]
 set corner  $::env(CORNER)
 set mode    $::env(MODE)
 set design  $::env(CHECK_DESIGN)
+set sdc     $::env(CHECK_SDC)
 set spef    [expr {[info exists ::env(CHECK_SPEF)] ? $::env(CHECK_SPEF) : ""}]
 set label   "[dict get $corner_suffix $corner] $mode"
 
@@ -39,6 +40,10 @@ if {$spef ne "" && ![file isfile $spef]} {
   fail "no parasitics $spef"
   finish
 }
+if {![file isfile $sdc]} {
+  fail "no constraints $sdc"
+  finish
+}
 
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {
@@ -54,7 +59,7 @@ if {[file extension $design] eq ".def"} {
   read_db $design
 }
 
-read_sdc constraints/glt_$mode.sdc
+read_sdc $sdc
 set_propagated_clock [all_clocks]
 
 # Without extracted parasitics the wires are estimated from the placement,
@@ -68,7 +73,7 @@ if {$spef ne ""} {
   estimate_parasitics -placement
   set parasitics "estimated from the placement"
 }
-puts "clock_tree $label: [file tail $design], parasitics $parasitics"
+puts "clock_tree $label: [file tail $design], [file tail $sdc], parasitics $parasitics"
 
 # ----------------------------------------------------------------------------
 # Clock tree pins
@@ -141,6 +146,73 @@ foreach clock {clk reg_clk} {
   }
   dict set networks $clock [list $tree $sinks]
   puts "clock_tree $label: $clock reaches [llength $sinks] sinks through [llength $tree] tree pins"
+}
+
+# ----------------------------------------------------------------------------
+# Parasitics of every tree net
+# ----------------------------------------------------------------------------
+
+# A net that the SPEF leaves out is timed as an ideal wire, which hides its
+# delay and transition, so every driver on the tree must be annotated. The
+# report of the drivers without parasitics is read back, and each listed pin
+# is found again by name, since the report escapes brackets.
+proc unannotated_drivers {} {
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set text [sta::redirect_string_end]
+  set drivers {}
+  set expected 0
+  set sections 0
+  foreach line [split $text \n] {
+    if {[regexp {^Found (\d+) (partially )?unannotated drivers\.$} $line -> count]} {
+      incr expected $count
+      incr sections
+    } elseif {[regexp {^\s+(\S+)$} $line -> pin]} {
+      lappend drivers $pin
+    } elseif {[string trim $line] ne ""} {
+      error "unread line in the annotation report: $line"
+    }
+  }
+  if {$sections != 2 || [llength $drivers] != $expected} {
+    error "the annotation report lists [llength $drivers] drivers against $expected counted"
+  }
+  return $drivers
+}
+
+if {$spef ne ""} {
+  set tree_drivers [dict create clk 1 reg_clk 1]
+  dict for {clock network} $networks {
+    foreach iterm [lindex $network 0] {
+      if {[$iterm isOutputSignal]} {
+        dict set tree_drivers $iterm 1
+      }
+    }
+  }
+  if {[catch {unannotated_drivers} drivers]} {
+    fail $drivers
+    finish
+  }
+  set bare {}
+  foreach name $drivers {
+    if {[string first / $name] < 0} {
+      set key $name
+    } else {
+      set pin [get_pins -quiet $name]
+      if {[llength $pin] != 1} {
+        fail "pin $name of the annotation report not found"
+        finish
+      }
+      set key [sta::sta_to_db_pin $pin]
+    }
+    if {[dict exists $tree_drivers $key]} {
+      lappend bare $name
+    }
+  }
+  if {[llength $bare] > 0} {
+    fail "[llength $bare] clock tree nets have no parasitics in [file tail $spef], first driven by [lindex $bare 0]"
+    finish
+  }
+  puts "clock_tree $label: [dict size $tree_drivers] tree nets annotated, [llength $drivers] other drivers without parasitics"
 }
 
 # ----------------------------------------------------------------------------

@@ -344,11 +344,23 @@ def check_def_layers(report, design, label):
 # Floorplan
 # ----------------------------------------------------------------------------
 
-def check_outline(report, design, masters):
-    report.check("utilization")
+def check_outline(report, design, masters, floorplan=True):
+    if floorplan:
+        report.check("utilization")
     report.check("outline")
     x0, y0, x1, y1 = core_box(design, masters)
     width, height = x1 - x0, y1 - y0
+    die_width, die_height = design.die[2] - design.die[0], design.die[3] - design.die[1]
+    for label, (w, h) in (("core", (width, height)), ("die", (die_width, die_height))):
+        if abs(w / h - ASPECT) > ASPECT_TOLERANCE * ASPECT:
+            report.fail("outline", f"{label} {w:.3f} x {h:.3f} um is {w / h:.3f}:1, target {ASPECT}:1")
+
+    # Repair and hold buffers fill a routed layout, so its cell area says
+    # nothing about the utilization that the floorplan was drawn for.
+    if not floorplan:
+        print(f"floorplan: core {width:.3f} x {height:.3f} um, die {die_width:.3f} x {die_height:.3f} um, "
+              f"utilization not judged on a final layout")
+        return
     cell_area = macro_area = 0.0
     for name, (master_name, *_rest) in design.components.items():
         master = masters.get(master_name)
@@ -360,14 +372,10 @@ def check_outline(report, design, masters):
         elif not is_physical(master):
             cell_area += master.width * master.height
     utilization = (cell_area + macro_area) / (width * height)
-    print(f"floorplan: core {width:.3f} x {height:.3f} um, die {design.die[2] - design.die[0]:.3f} x "
-          f"{design.die[3] - design.die[1]:.3f} um, utilization {100 * utilization:.2f} %")
+    print(f"floorplan: core {width:.3f} x {height:.3f} um, die {die_width:.3f} x {die_height:.3f} um, "
+          f"utilization {100 * utilization:.2f} %")
     if abs(utilization - UTILIZATION) > UTILIZATION_TOLERANCE:
         report.fail("utilization", f"{100 * utilization:.2f} % at the floorplan, target {100 * UTILIZATION:.0f} %")
-    for label, (w, h) in (("core", (width, height)),
-                          ("die", (design.die[2] - design.die[0], design.die[3] - design.die[1]))):
-        if abs(w / h - ASPECT) > ASPECT_TOLERANCE * ASPECT:
-            report.fail("outline", f"{label} {w:.3f} x {h:.3f} um is {w / h:.3f}:1, target {ASPECT}:1")
 
 
 ORIENTATIONS = {"N": "R0", "S": "R180", "FN": "MY", "FS": "MX", "E": "R270", "W": "R90", "FE": "MX90", "FW": "MY90"}
@@ -434,15 +442,11 @@ def pin_edge(box, orient):
     return box[2] if orient == "FN" else box[0]
 
 
-def check_keepouts(report, floorplan, placed, masters, settings):
-    report.check("keepouts")
+def pin_strips(report, floorplan, masters, macros, settings):
+    """Partial blockage beside the pin edge of every macro at the floorplan."""
     halo = settings.get("macro_halo", 0.0)
     strip_width = settings.get("pin_strip_width", 0.0)
     strip_density = settings.get("pin_strip_density", 0.0)
-    macros = [name for name, entry in floorplan.components.items()
-              if masters.get(entry[0]) and masters[entry[0]].kind.startswith("BLOCK")]
-
-    # Partial blockage beside every pin edge at the floorplan
     strips = {}
     for name in macros:
         box = component_box(floorplan, masters, name)
@@ -461,12 +465,23 @@ def check_keepouts(report, floorplan, placed, masters, settings):
         if abs(rect[2] - rect[0] - strip_width) > 0.01 or abs(density - strip_density) > 0.01:
             report.fail("keepouts", f"{name} strip is {rect[2] - rect[0]:.2f} um at {density:.0f} %")
         strips[name] = rect
+    return strips
+
+
+def check_keepouts(report, floorplan, placed, masters, settings):
+    """Halos and pin strips. Without a floorplan DEF the halos are judged on the placed one alone."""
+    report.check("keepouts")
+    halo = settings.get("macro_halo", 0.0)
+    drawn = floorplan or placed
+    macros = [name for name, entry in drawn.components.items()
+              if masters.get(entry[0]) and masters[entry[0]].kind.startswith("BLOCK")]
+    strips = pin_strips(report, floorplan, masters, macros, settings) if floorplan else {}
 
     # Rows cut around macros, and no cell inside a halo
     for name in macros:
-        box = component_box(floorplan, masters, name)
+        box = component_box(drawn, masters, name)
         keepout = (box[0] - halo + 0.001, box[1] - halo + 0.001, box[2] + halo - 0.001, box[3] + halo - 0.001)
-        for row in floorplan.rows:
+        for row in drawn.rows:
             row_box = (row[1], row[2], row[1] + row[3] * row[4], row[2] + row_height(masters))
             if overlap(row_box, keepout) > 0:
                 report.fail("keepouts", f"row {row[0]} enters the halo of {name}")
@@ -476,6 +491,12 @@ def check_keepouts(report, floorplan, placed, masters, settings):
                 continue
             if overlap(component_box(placed, masters, other), keepout) > 0:
                 report.fail("keepouts", f"{other} lies within the halo of {name}")
+
+    # A routed layout holds no placement blockages, and its hold buffers are
+    # meant to fill the strips.
+    if floorplan is None:
+        print("keepouts: pin strips not judged on a final layout")
+        return
 
     # Whitespace left in the strips after placement
     fullest = 0.0
@@ -746,10 +767,11 @@ def check_scan(report, design, masters):
 # ----------------------------------------------------------------------------
 
 def main():
-    parser = argparse.ArgumentParser(description="Holds the placed layout to the floorplan and scan targets.")
+    parser = argparse.ArgumentParser(description="Holds the placed or final layout to the floorplan and scan targets.")
     parser.add_argument("--build", default="build/glt", help="folder of the stage results")
     parser.add_argument("--floorplan", help="floorplan DEF (default BUILD/2_floorplan.def)")
     parser.add_argument("--placed", help="placed DEF (default BUILD/3_place.def)")
+    parser.add_argument("--final", help="final DEF, judged alone, in place of the floorplan and placed DEFs")
     parser.add_argument("--flow", default="flow", help="folder of the flow scripts")
     arguments = parser.parse_args()
 
@@ -757,9 +779,12 @@ def main():
     platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lef")
     lefs = sorted(glob.glob(os.path.join(platform, "asap7sc7p5t_28_*_1x_220121a.lef")))
     lefs += [os.path.join(platform, name) for name in ("fakeram7_64x256.lef", "fakeram7_128x64.lef")]
-    floorplan_def = arguments.floorplan or os.path.join(arguments.build, "2_floorplan.def")
-    placed_def = arguments.placed or os.path.join(arguments.build, "3_place.def")
-    missing = [path for path in lefs + [floorplan_def, placed_def] if not os.path.isfile(path)]
+    if arguments.final:
+        layouts = [arguments.final]
+    else:
+        layouts = [arguments.floorplan or os.path.join(arguments.build, "2_floorplan.def"),
+                   arguments.placed or os.path.join(arguments.build, "3_place.def")]
+    missing = [path for path in lefs + layouts if not os.path.isfile(path)]
     if missing or len(lefs) < 5:
         report.fail("inputs", "missing " + ", ".join(missing or ["cell LEFs"]))
         return report.finish()
@@ -767,11 +792,17 @@ def main():
 
     masters = read_lef(lefs)
     settings = check_settings(report, arguments.flow)
-    floorplan = read_def(floorplan_def)
-    placed = read_def(placed_def)
-    check_def_layers(report, floorplan, "floorplan")
-    check_def_layers(report, placed, "placement")
-    check_outline(report, floorplan, masters)
+    if arguments.final:
+        floorplan = None
+        placed = read_def(arguments.final)
+        check_def_layers(report, placed, "final layout")
+        check_outline(report, placed, masters, floorplan=False)
+    else:
+        floorplan = read_def(layouts[0])
+        placed = read_def(layouts[1])
+        check_def_layers(report, floorplan, "floorplan")
+        check_def_layers(report, placed, "placement")
+        check_outline(report, floorplan, masters)
     check_macros(report, placed, masters, settings)
     check_keepouts(report, floorplan, placed, masters, settings)
     check_pins(report, placed)
