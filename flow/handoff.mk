@@ -1,0 +1,182 @@
+# ----------------------------------------------------------------------------
+# handoff.mk
+# Views, hand-off folders and read-back of A0 and B0
+# ----------------------------------------------------------------------------
+
+HANDOFF := build/handoff
+
+# B0's mode constraints source A0's, so every views stamp hashes A0's too.
+A0_MODE_SDC := constraints/glt_func.sdc constraints/glt_shift.sdc
+
+VIEW_NAMES := $(DESIGN).lef $(DESIGN).v $(DESIGN)_slow.lib $(DESIGN)_fast.lib \
+              $(DESIGN)_slow.spef $(DESIGN)_fast.spef $(DESIGN)_func.sdc $(DESIGN)_shift.sdc
+
+.PHONY: views-b0 handoff handoff-a0 handoff-b0 readback readback-a0 readback-b0 readback-negative
+
+# ----------------------------------------------------------------------------
+# Views
+# ----------------------------------------------------------------------------
+
+# Each corner's Liberty is written in a session of its own, since a session
+# with both corners loaded gives the fast view the slow clock-to-output. The
+# functional constraints' session also writes the abstract and the netlist.
+# The views do not depend on the thread count, so their stamp leaves it out.
+
+# $(1) build folder, $(2) view, $(3) functional SDC, $(4) shift SDC
+write_view = BUILD=$(1) VIEW=$(2) FUNC_SDC=$(3) SHIFT_SDC=$(4) $(call run_layout,flow/views.tcl) \
+	  > $(1)/views/$(2).log 2>&1 || { tail -n 20 $(1)/views/$(2).log; exit 1; }
+
+# $(1) build folder, $(2) functional SDC, $(3) shift SDC
+define revision_views
+$(1)/views/views.stamp: $(1)/6_final.odb FORCE
+	$$(call stamp,$$(PNR_VERSION),$(1)/6_final.odb flow/views.tcl flow/libraries.tcl $(sort $(2) $(3) $(A0_MODE_SDC)))
+
+$(1)/views/commit.txt: $(1)/views/views.stamp
+	{ git rev-parse HEAD; git status --porcelain; } > $$@
+
+$(1)/views/$(DESIGN)_slow.lib: $(1)/views/views.stamp
+	$$(call write_view,$(1),slow,$(2),$(3))
+	@test -f $$@
+
+$(1)/views/$(DESIGN)_fast.lib: $(1)/views/views.stamp
+	$$(call write_view,$(1),fast,$(2),$(3))
+	@test -f $$@
+
+$(1)/views/$(DESIGN)_func.sdc: $(1)/views/views.stamp
+	$$(call write_view,$(1),func,$(2),$(3))
+	@test -f $$@
+
+$(1)/views/$(DESIGN)_shift.sdc: $(1)/views/views.stamp
+	$$(call write_view,$(1),shift,$(2),$(3))
+	@test -f $$@
+
+$(1)/views/$(DESIGN)_slow.spef: $(1)/views/$(DESIGN)_slow.lib
+	@test -f $$@
+
+$(1)/views/$(DESIGN)_fast.spef: $(1)/views/$(DESIGN)_fast.lib
+	@test -f $$@
+
+$(1)/views/$(DESIGN).lef $(1)/views/$(DESIGN).v: $(1)/views/$(DESIGN)_func.sdc
+	@test -f $$@
+endef
+
+$(eval $(call revision_views,$(BUILD),constraints/glt_func.sdc,constraints/glt_shift.sdc))
+$(eval $(call revision_views,$(B0_BUILD),constraints/glt_b0_func.sdc,constraints/glt_b0_shift.sdc))
+
+views: $(addprefix $(BUILD)/views/,$(VIEW_NAMES) commit.txt) $(BUILD)/6_final.gds
+
+views-b0: $(addprefix $(B0_BUILD)/views/,$(VIEW_NAMES) commit.txt) $(B0_BUILD)/6_final.gds
+
+# ----------------------------------------------------------------------------
+# Hand-off folders
+# ----------------------------------------------------------------------------
+
+# A folder holds the database, DEF and GDS, the views, the interface, pin
+# order and map-store format, the read-back summary and the manifest. Its
+# files keep one name in both revisions, and the folder's name gives the
+# revision.
+HANDOFF_DOCS := doc/interface.rst doc/pin_order.rst doc/map_store.rst
+
+copy_file = @mkdir -p $(@D) && cp $< $@
+
+# $(1) revision, $(2) build folder, $(3) expected dont_touch marks
+define revision_handoff
+$(1)_FOLDER := $(HANDOFF)/$(DESIGN)_$(1)
+$(1)_FILES  := $$(addprefix $$($(1)_FOLDER)/,$(DESIGN).odb $(DESIGN).def $(DESIGN).gds $(VIEW_NAMES))
+
+$$($(1)_FOLDER)/$(DESIGN).odb: $(2)/6_final.odb
+	$$(copy_file)
+
+$$($(1)_FOLDER)/$(DESIGN).def: $(2)/6_final.def
+	$$(copy_file)
+
+$$($(1)_FOLDER)/$(DESIGN).gds: $(2)/6_final.gds
+	$$(copy_file)
+
+$$($(1)_FOLDER)/%: $(2)/views/%
+	$$(copy_file)
+
+$$($(1)_FOLDER)/%.rst: doc/%.rst
+	$$(copy_file)
+
+$(HANDOFF)/readback/$(DESIGN)_$(1).stamp: $$($(1)_FILES) FORCE
+	$$(call stamp,$$(PNR_VERSION) $$(KLAYOUT_VERSION) marks $(3),$$($(1)_FILES) flow/readback.tcl flow/readback.py flow/libraries.tcl)
+
+$$($(1)_FOLDER)/readback.txt: $(HANDOFF)/readback/$(DESIGN)_$(1).stamp
+	$$(call read_back,$$($(1)_FOLDER),$(HANDOFF)/readback/$(DESIGN)_$(1),$(1),$(3))
+	cp $(HANDOFF)/readback/$(DESIGN)_$(1)/readback.txt $$@
+
+$$($(1)_FOLDER)/manifest.txt: $$($(1)_FILES) $$(addprefix $$($(1)_FOLDER)/,$$(notdir $(HANDOFF_DOCS))) \
+                              $$($(1)_FOLDER)/readback.txt $(2)/views/commit.txt FORCE
+	$(PYTHON_EXE) flow/manifest.py --folder $$($(1)_FOLDER) --revision $(1) --source $(2) \
+	  --views-commit $(2)/views/commit.txt --out $$@
+
+handoff-$(1): $$($(1)_FOLDER)/manifest.txt
+readback-$(1): $$($(1)_FOLDER)/readback.txt
+endef
+
+$(eval $(call revision_handoff,a0,$(BUILD),none))
+$(eval $(call revision_handoff,b0,$(B0_BUILD),frozen))
+
+handoff: handoff-a0 handoff-b0
+
+readback: readback-a0 readback-b0
+
+# ----------------------------------------------------------------------------
+# Read-back
+# ----------------------------------------------------------------------------
+
+# Each view set is read in a fresh session with the kit's libraries, and
+# every corner's Liberty in a session of its own. A session's exit status and
+# time are kept beside its log, and the summary judges them all, so that one
+# failing session does not hide the others.
+READBACK_SESSIONS := layout:READBACK=layout \
+                     liberty_slow:READBACK=liberty,CORNER=slow \
+                     liberty_fast:READBACK=liberty,CORNER=fast \
+                     netlist_slow_func:READBACK=netlist,CORNER=slow,MODE=func \
+                     netlist_slow_shift:READBACK=netlist,CORNER=slow,MODE=shift \
+                     netlist_fast_func:READBACK=netlist,CORNER=fast,MODE=func \
+                     netlist_fast_shift:READBACK=netlist,CORNER=fast,MODE=shift \
+                     database:READBACK=database
+
+comma := ,
+
+session_name = $(word 1,$(subst :, ,$(1)))
+session_env  = $(subst $(comma), ,$(word 2,$(subst :, ,$(1))))
+
+# $(1) hand-off folder, $(2) session folder, $(3) session entry, $(4) marks
+read_session = start=$$(date +%s); \
+	  $(call session_env,$(3)) MARKS=$(4) HANDOFF_DIR=$(1) READBACK_DIR=$(2) \
+	    $(call run_layout,flow/readback.tcl) > $(2)/$(call session_name,$(3)).log 2>&1; \
+	  status=$$?; echo "$$status $$(( $$(date +%s) - start ))" > $(2)/$(call session_name,$(3)).status
+
+# $(1) hand-off folder, $(2) session folder, $(3) marks
+define read_sessions
+@rm -rf $(2) && mkdir -p $(2)
+$(foreach entry,$(READBACK_SESSIONS),@$(call read_session,$(1),$(2),$(entry),$(3))
+)
+endef
+
+# $(1) hand-off folder, $(2) session folder, $(3) revision
+summarize = $(PYTHON_EXE) flow/readback.py --folder $(1) --sessions $(2) --revision $(3) \
+	  --expect $(foreach entry,$(READBACK_SESSIONS),$(call session_name,$(entry))) \
+	  --design-json design.json --out $(2)/readback.txt
+
+# $(1) hand-off folder, $(2) session folder, $(3) revision, $(4) marks
+define read_back
+$(call read_sessions,$(1),$(2),$(4))
+$(call summarize,$(1),$(2),$(3))
+endef
+
+# The read-back must fail on an abstract that lacks a pin. The bad folder
+# links every A0 file but the LEF, which is copied without rp_ack.
+NEGATIVE := $(HANDOFF)/negative
+
+readback-negative: $(a0_FOLDER)/readback.txt
+	rm -rf $(NEGATIVE) && mkdir -p $(NEGATIVE)
+	ln -s $(abspath $(filter-out %.lef,$(a0_FILES))) $(NEGATIVE)/
+	awk '/^  PIN rp_ack$$/,/^  END rp_ack$$/ {next} {print}' $(a0_FOLDER)/$(DESIGN).lef > $(NEGATIVE)/$(DESIGN).lef
+	$(call read_sessions,$(NEGATIVE),$(HANDOFF)/readback/negative,none)
+	! $(call summarize,$(NEGATIVE),$(HANDOFF)/readback/negative,a0) > $(HANDOFF)/readback/negative/summary.log
+	grep -E '^  fail' $(HANDOFF)/readback/negative/readback.txt
+	grep -q -E '^  fail +layout +lef_pin_count ' $(HANDOFF)/readback/negative/readback.txt
