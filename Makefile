@@ -342,3 +342,13 @@ pin-order:
 
 # Views of both revisions and their hand-off folders
 -include flow/handoff.mk
+
+# ----------------------------------------------------------------------------
+# Release
+# ----------------------------------------------------------------------------
+
+# Both revisions to GDS and their hand-off folders, then the sign-off of both
+# at the release bars and the own checks of both revisions.
+.PHONY: release
+
+release: handoff signoff

@@ -99,6 +99,9 @@ $$($(1)_FOLDER)/%: $(2)/views/%
 $$($(1)_FOLDER)/%.rst: doc/%.rst
 	$$(copy_file)
 
+$$($(1)_FOLDER)/pin_order.rst: $(HANDOFF)/pin_order.rst
+	$$(copy_file)
+
 $(HANDOFF)/readback/$(DESIGN)_$(1).stamp: $$($(1)_FILES) FORCE
 	$$(call stamp,$$(PNR_VERSION) $$(KLAYOUT_VERSION) marks $(3),$$($(1)_FILES) flow/readback.tcl flow/readback.py flow/libraries.tcl)
 
@@ -117,6 +120,13 @@ endef
 
 $(eval $(call revision_handoff,a0,$(BUILD),none))
 $(eval $(call revision_handoff,b0,$(B0_BUILD),frozen))
+
+# The folders' pin order is made from the two final DEFs being handed off,
+# and stops the hand-off when their pins differ.
+$(HANDOFF)/pin_order.rst: $(BUILD)/6_final.def $(B0_BUILD)/6_final.def flow/pin_order.py
+	@mkdir -p $(@D)
+	python3 flow/pin_order.py --a0 $(BUILD)/6_final.def --b0 $(B0_BUILD)/6_final.def \
+	  --a0-run "$(PIN_ORDER_A0_RUN)" --b0-run "$(PIN_ORDER_B0_RUN)" --out $@
 
 handoff: handoff-a0 handoff-b0
 
