@@ -301,7 +301,7 @@ SDC_B0            := constraints/glt_b0_func.sdc constraints/glt_func.sdc
 b0: $(B0_BUILD)/6_final.def $(B0_BUILD)/6_final.gds
 
 $(B0_BUILD)/6_final.stamp: $(BUILD)/6_final.odb FORCE
-	$(call stamp,$(PNR_VERSION) threads $(THREADS),$< $(BUILD)/6_final.spef flow/eco_b0.tcl $(FLOW_SETUP) $(SDC_B0))
+	$(call stamp,$(PNR_VERSION) threads $(THREADS),$< $(BUILD)/6_final.spef flow/eco_b0.tcl tools/eco_hooks.tcl $(FLOW_SETUP) $(SDC_B0))
 
 $(B0_BUILD)/6_final.odb: $(B0_BUILD)/6_final.stamp
 	BUILD=$(B0_BUILD) START_DB=$(BUILD)/6_final.odb $(call run_layout,flow/eco_b0.tcl) > $(B0_BUILD)/6_final.log 2>&1 \

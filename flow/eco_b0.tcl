@@ -4,6 +4,7 @@
 # ----------------------------------------------------------------------------
 
 source flow/setup.tcl
+source tools/eco_hooks.tcl
 
 set start_db   $::env(START_DB)
 set start_spef [file rootname $start_db].spef
@@ -25,6 +26,7 @@ proc report_eco {title} {
   report_worst_slack -max
   report_worst_slack -min
   report_tns
+  report_check_types -max_slew
   report_check_types -max_slew -max_capacitance -max_fanout -violators
   report_checks -corner slow -path_delay max -group_path_count 3 -format end
   report_checks -corner fast -path_delay min -group_path_count 3 -format end
@@ -42,8 +44,9 @@ proc is_physical {master_name} {
   return [regexp {^(TAPCELL|FILLER|DECAP)} $master_name]
 }
 
-set start_cells   [dict create]
-set start_fillers {}
+set start_cells    [dict create]
+set start_fillers  {}
+set standard_cells 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set master_name [$master getName]
@@ -52,10 +55,13 @@ foreach inst [$block getInsts] {
   } elseif {![is_physical $master_name]} {
     dict set start_cells [$inst getName] \
       [list $master_name {*}[$inst getLocation] [$inst getPlacementStatus]]
+    if {![$master isBlock]} {
+      incr standard_cells
+    }
   }
 }
 set cell_count [dict size $start_cells]
-puts "eco: [llength $start_fillers] fillers and decaps, $cell_count cells"
+puts "eco: [llength $start_fillers] fillers and decaps, $cell_count cells, $standard_cells standard cells"
 
 # ----------------------------------------------------------------------------
 # Frozen objects
@@ -99,15 +105,15 @@ set_global_routing_layer_adjustment M4-M7 0.20
 
 global_route -start_incremental
 
-# Slew is repaired to 2% inside the limit and hold to 2 ps beyond the
-# uncertainty, since sign-off extracts the wires afresh and its figures have
-# differed from the router's by a picosecond or two. Ends that already meet
-# the margin get no padding, so that the ECO changes as few cells as it can.
-set slew_margin 2
-set hold_margin 2
+# On the first B0 layout, sign-off read up to 6.3 % more slew than the router
+# on pins from 60 ps up, and up to 3.3 ps less hold slack between registers.
+# Each margin covers that and keeps a reserve of about 1.2 ps, and ends that
+# already meet it get no padding.
+set slew_margin 7.5
+set hold_margin 4.5
 
 repair_design -slew_margin $slew_margin
-repair_timing -hold -hold_margin $hold_margin -hold_missed_only -skip_cell_moves
+eco_repair_hold $hold_margin
 
 # ----------------------------------------------------------------------------
 # Placement of new and resized cells
@@ -120,8 +126,12 @@ foreach filler $start_fillers {
   odb::dbInst_destroy [$block findInst [lindex $filler 0]]
 }
 
-set added   {}
-set resized {}
+# Hold repair makes room for a cell that it enlarges by shifting the cells
+# beside it, flip-flops included, because the fillers still fill the rows at
+# that point. Every A0 cell therefore goes back to its A0 location first.
+set added    {}
+set resized  {}
+set restored 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[is_physical [[$inst getMaster] getName]]} {
@@ -129,12 +139,20 @@ foreach inst [$block getInsts] {
   }
   if {![dict exists $start_cells $name]} {
     lappend added $name
-  } elseif {[lindex [dict get $start_cells $name] 0] ne [[$inst getMaster] getName]} {
+    continue
+  }
+  set start [dict get $start_cells $name]
+  if {[lrange $start 1 2] ne [$inst getLocation]} {
+    $inst setLocation {*}[lrange $start 1 2]
+    incr restored
+  }
+  if {[lindex $start 0] ne [[$inst getMaster] getName]} {
     lappend resized $name
   } elseif {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
   }
 }
+puts "eco: $restored cells shifted by repair are back at their A0 locations"
 set removed {}
 foreach name [dict keys $start_cells] {
   if {[$block findInst $name] eq "NULL"} {
@@ -197,6 +215,14 @@ foreach flavour {L R SL} {
   lappend filler_cells FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
 }
 filler_placement -prefix ECO_FILLER_ $filler_cells
+
+set fillers_added 0
+foreach inst [$block getInsts] {
+  if {[string match ECO_FILLER_* [$inst getName]]} {
+    incr fillers_added
+  }
+}
+
 global_connect
 check_placement -verbose
 
@@ -251,16 +277,24 @@ foreach net [$block getNets] {
 # Counts
 # ----------------------------------------------------------------------------
 
-set changed [llength [lsort -unique [concat $added $resized $moved]]]
-set allowed [expr {int(0.03 * $cell_count)}]
+# The 3 % limit is taken of the A0 standard cells, without SRAMs, taps,
+# fillers and decaps. As in sign-off's goal, a cell that is both resized and
+# moved counts twice. The count held to the limit is the stricter one, which
+# also takes in the fillers and decaps that were taken out or put in.
+set allowed [expr {int(0.03 * $standard_cells)}]
+set changed [expr {[llength $added] + [llength $resized] + [llength $moved] + [llength $removed]}]
+set changed_with_fillers [expr {$changed + [llength $fillers_dropped] + $fillers_added}]
 puts "eco: cells at start       $cell_count"
+puts "eco: cells standard       $standard_cells"
 puts "eco: cells added          [llength $added]"
 puts "eco: cells resized        [llength $resized]"
 puts "eco: cells moved          [llength $moved]"
 puts "eco: cells removed        [llength $removed]"
-puts "eco: cells changed        $changed of $allowed allowed"
+puts "eco: cells changed        $changed of $allowed allowed, fillers aside"
+puts "eco: cells changed        $changed_with_fillers of $allowed allowed, fillers and decaps counted"
 puts "eco: fillers restored     $fillers_restored"
 puts "eco: fillers dropped      [llength $fillers_dropped]"
+puts "eco: fillers added        $fillers_added"
 puts "eco: nets rerouted        [dict size $rerouted]"
 puts "eco: nets renamed         $renamed"
 foreach {label names} [list added $added resized $resized moved $moved removed $removed \
@@ -272,8 +306,8 @@ foreach {label names} [list added $added resized $resized moved $moved removed $
 if {[llength $removed] > 0} {
   error "eco: repair removed [llength $removed] cells of the A0 netlist"
 }
-if {$changed > $allowed} {
-  error "eco: $changed cells changed, over the $allowed allowed"
+if {$changed_with_fillers > $allowed} {
+  error "eco: $changed_with_fillers cells, fillers and decaps changed, over the $allowed allowed"
 }
 
 # ----------------------------------------------------------------------------

@@ -16,20 +16,21 @@ glt,setup_slack_ns,0.030328
 glt,synth_cells,50294
 glt,timed_endpoints,61882
 glt,wire_length_um,588163
+glt_b0,b0_changed_cells,83
 glt_b0,bench_prog_bits_per_cycle,512
 glt_b0,bench_prog_lane_use_pct,100
 glt_b0,bench_read_bits_per_cycle,512
 glt_b0,bench_read_lane_use_pct,100
-glt_b0,cell_area_um2,10808.4
+glt_b0,cell_area_um2,10810.8
 glt_b0,core_area_um2,45416.8
 glt_b0,die_area_um2,47775.7
 glt_b0,excepted_endpoints,984
 glt_b0,exceptions,16
-glt_b0,hold_slack_ns,0.004373
+glt_b0,hold_slack_ns,0.005128
 glt_b0,max_delays_ns,10.8888
 glt_b0,period_ns,0.8888
-glt_b0,power_mw,27.54
-glt_b0,setup_slack_ns,0.02347
+glt_b0,power_mw,27.5439
+glt_b0,setup_slack_ns,0.023325
 glt_b0,synth_cells,50294
 glt_b0,timed_endpoints,61882
-glt_b0,wire_length_um,593661
+glt_b0,wire_length_um,594071
