@@ -331,8 +331,8 @@ signoff: $(B0_BUILD)/6_final.def $(B0_BUILD)/6_final.gds
 
 # The pin order is made from the final DEFs that exist, so the target starts
 # no layout stage. It fails when the pins of A0 and B0 differ.
-PIN_ORDER_A0_RUN ?= third full sign-off
-PIN_ORDER_B0_RUN ?= B0 record and sign-off
+PIN_ORDER_A0_RUN ?= release 1.0
+PIN_ORDER_B0_RUN ?= release 1.0
 
 .PHONY: pin-order
 
