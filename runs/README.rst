@@ -4,8 +4,9 @@ Runs of the glt flow
 The glt block is built by ``make`` from synthesis to GDS and hand-off views,
 at 8 threads, in ``build/glt``. This folder keeps a record of each run that
 decided something about the flow, and ``signoff.csv``, which
-``signoff run --record`` writes. It holds the figures of the first full
-sign-off, with the cell count and the power renewed on netlist B.
+``signoff run --record`` writes. Its ``glt`` rows hold the figures of the
+first full sign-off, with the cell count and the power renewed on netlist B,
+and its ``glt_b0`` rows those of the run "B0 margins".
 
 1 Netlists
 ----------
@@ -48,6 +49,12 @@ Third full sign-off     B        sign-off, PASS  +23.5  0       +8.3  n/a       
 B0 ECO                  B        detailed route  +24.4  0       +2.1  n/a       0    24,153  ``b0_eco.rst``
 B0 full sign-off        B        sign-off, FAIL  +23.5  0       +4.4  n/a       0    24,153  ``b0_eco.rst``
 B0 record and sign-off  B        sign-off, PASS  +23.5  0       +4.4  n/a       0    24,153  ``b0_eco.rst``
+B0 change goal          B        sign-off goal   n/a    n/a     n/a   n/a       n/a  24,153  ``b0_change_goal.rst``
+B0 margins              B        sign-off, PASS  +23.3  0       +5.1  n/a       0    24,156  ``b0_margins.rst``
+Hand-off views          B        views           +19.5  0       +9.9  n/a       n/a  24,153  ``handoff_views.rst``
+Cell census             B        census          n/a    n/a     n/a   n/a       n/a  24,153  ``cell_census.rst``
+Release 1.0, A0         B        sign-off, PASS  +23.5  0       +8.3  n/a       0    24,153  ``release_1_0.rst``
+Release 1.0, B0         B        sign-off, PASS  +23.3  0       +5.1  n/a       0    24,156  ``release_1_0.rst``
 ======================  =======  ==============  =====  ======  ====  ========  ===  ======  ======================
 
 The B0 rows are timed with the B0 constraints, whose hold uncertainty is
