@@ -14,14 +14,17 @@ transition rules, with the clock tree, SRAMs, flip-flops, pins and outline
 frozen (section 8).
 
 Every figure below names the run that made it. Runs are named by the titles
-of their records. The revisions and the runs that signed them off are listed
-below.
+of their records. Release 1.0 ran both levels at the release bars from a
+clean clone, with the project's own checks on both revisions. Its A0 layout
+is byte for byte that of run "third full sign-off", so the A0 figures below
+that name that run hold for the release. The revisions and the run that
+signed them off are listed below.
 
 ========  ======================  ==========================  ===============================
 Revision  Final layout            Sign-off run                Verdict
 ========  ======================  ==========================  ===============================
-A0        ``build/glt``           "third full sign-off"       SIGNOFF PASS glt, 29 passed
-B0        ``build/glt_b0``        see section 8.4             see section 8.4
+A0        ``build/glt``           "release 1.0"               SIGNOFF PASS glt, 28 passed
+B0        ``build/glt_b0``        "release 1.0"               SIGNOFF PASS glt_b0, 29 passed
 ========  ======================  ==========================  ===============================
 
 Figures without a revision are those of A0 and hold for B0 unless section
@@ -473,30 +476,30 @@ marks live in the database only, and the DEF, GDS and netlist carry none.
 8.4 B0 figures
 --------------
 
-The figures of B0 are collected below beside those of A0, so that they can
-be replaced together when B0 is laid out again. The A0 column comes from
-run "third full sign-off". The B0 column comes from run "B0 record and
-sign-off", except the row marked ECO, which comes from the log of run "B0
-ECO", the ECO that made the layout signed off there, and the last row, which
-comes from the Escallonia-GLT Pin Order.
+The figures of B0 are collected below beside those of A0. Both columns come
+from run "release 1.0", whose final DEFs are byte for byte those of the runs
+"third full sign-off" (A0) and "B0 margins" (B0). The row marked ECO comes
+from the ECO's log in the same run, the dont_touch row from the read-back of
+the hand-off folders and the last row from the Escallonia-GLT Pin Order.
 
 ===========================================  ==============================  ==============================
 Figure                                       A0                              B0
 ===========================================  ==============================  ==============================
-Final DEF, SHA-256 (first 12 digits)         f568b6d6f72d                    22e50823373a
-Sign-off verdict                             SIGNOFF PASS, 29 passed         SIGNOFF PASS, 30 passed
-Setup slack, func, SS                        +23.5 ps                        +23.5 ps
-Hold slack, func, FF                         +8.3 ps at 5 ps uncertainty,    +4.4 ps at 10 ps uncertainty,
-                                             ``nd_in_data[380]``             ``nd_in_data[355]``
-Output hold slack, func, FF                  +53.0 ps                        +48.0 ps
+Final DEF, SHA-256 (first 12 digits)         f568b6d6f72d                    0595e71926d0
+Sign-off verdict, release bars               SIGNOFF PASS, 28 passed         SIGNOFF PASS, 29 passed
+Setup slack, func, SS                        +23.5 ps                        +23.3 ps
+Hold slack, func, FF                         +8.3 ps at 5 ps uncertainty,    +5.1 ps at 10 ps uncertainty,
+                                             ``nd_in_data[380]``             a scan input of
+                                                                             ``u_prog.u_stage``
+Output hold slack, func, FF                  +53.0 ps                        +48.7 ps
 Setup slack, shift, SS                       +5,074.7 ps                     +5,074.7 ps
-Worst data transition, SS                    81.1 ps (limit 100 ps)          79.5 ps (limit 80 ps)
+Worst data transition, SS                    81.1 ps (limit 100 ps)          75.7 ps (limit 80 ps)
 Mean clk arrival, SS, TT, FF                 261.7, 197.5, 161.2 ps          261.7, 197.5, 161.2 ps
 Port registers from the mean, clk, SS        15.9 ps                         15.9 ps
-Placed cells, cell area                      74,155, 10,807.6 um2            74,166, 10,808.4 um2
-Cells added, resized, moved, removed         none                            11, 1, 1, 0
-Nets routed again                            none                            24
-dont_touch marks (ECO)                       none                            14,522 cells, 749 nets
+Placed cells, cell area                      74,155, 10,807.6 um2            74,192, 10,810.8 um2
+Cells added, resized, moved, removed         none                            37, 27, 19, 0
+Nets routed again (ECO)                      none                            139
+dont_touch marks                             none                            14,522 cells, 749 nets
 Frozen items against A0                      not applicable                  8 of 8 pass
 Static drop, VDD and VSS                     0.70 %, 0.66 %                  0.70 %, 0.66 %
 Power on the workload, TT                    27.54 mW                        27.54 mW
@@ -514,8 +517,11 @@ Each revision is handed off as the views listed below. ``make views`` writes
 the A0 views and ``make views-b0`` those of B0, and ``make handoff`` gathers
 both revisions into hand-off folders. Each revision's timing views and
 constraints are written from that revision's own mode constraints. Each
-folder carries a manifest with the SHA-256 sum of every file and the commit
-that built it.
+folder carries a manifest with the size and SHA-256 sum of every file, the
+commit at which the views and the manifest were written and whether the
+working tree was clean then. The databases themselves carry no commit. In
+run "release 1.0" both folders were written at commit 0d6a23d from a clean
+tree.
 
 =========================================  ==========================================================
 View                                       Form
@@ -540,9 +546,10 @@ The arcs and pin figures of the Liberty views are recorded with run
 
 The views have the limits listed below.
 
-* The two SPEF corners are identical, because the kit has one set of RC
-  extraction rules. Sign-off saw 93.28 pF of wire capacitance at every
-  corner in run "third full sign-off".
+* The two SPEF corners hold the same wire capacitance in total, because
+  the kit has one set of RC extraction rules, and differ only in how five
+  nets split it. Sign-off saw 93.28 pF of wire capacitance at every corner
+  in run "third full sign-off".
 * The Liberty views model the functional mode only. The shift-mode budgets
   of the scan ports are in the shift SDC alone.
 * The Liberty views are written from the functional constraints without
@@ -565,14 +572,13 @@ The checks below were not run for the block as delivered.
 * Coupling from parent wires on M8 and M9 above the block, which the
   block's extraction did not see.
 * The static drop at full rate (section 3.3).
-* The project's own checks (scan shift, reset, clock tree and cell mix) on
-  the B0 layout. They ran on A0 only, and B0 relies on its frozen items and
-  its sign-off.
 * A capture cycle in the scan shift simulation, and any timing of
   ``scan_en``.
 * DRC over the whole die. The deck ran on 101 of the die's 504 windows, and
   37,317 markers of 11 rules that stock blocks break too were not judged.
   The kit has no antenna rules, and LVS traced the metal to the cells' pins
   without extracting devices.
-* A comparison of the abstract LEF's pins with the DEF. The Escallonia-GLT
-  Pin Order is made from the DEF alone.
+* A comparison of the abstract LEF's pin positions with the DEF. The
+  read-back of run "hand-off views" compares the LEF's pin count, names,
+  directions and shapes with the DEF, and the Escallonia-GLT Pin Order is
+  made from the DEF alone.
