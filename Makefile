@@ -286,6 +286,50 @@ clean:
 -include checks/checks.mk
 
 # ----------------------------------------------------------------------------
+# Cell census and path classes
+# ----------------------------------------------------------------------------
+
+# Both read a revision's final layout and the sign-off folder of that layout.
+# REVISION picks the defaults, and REVISION_LAYOUT and REVISION_SIGNOFF name
+# other folders, such as a copied layout and a named sign-off run.
+REVISION_LAYOUT  ?= $(revision_build)
+REVISION_SIGNOFF ?= build/signoff/glt$(if $(is_b0),_b0)
+REVISION_OUT     ?= $(CHECKS_OUT)
+
+.PHONY: cell-census path-classes
+
+cell-census: THREADS = 2
+cell-census:
+	@mkdir -p $(REVISION_OUT)
+	@CENSUS_DESIGN=$(REVISION_LAYOUT)/6_final.odb CENSUS_SIGNOFF=$(REVISION_SIGNOFF) \
+	  CENSUS_OUT=$(REVISION_OUT)/cell_census $(call run_layout,flow/cell_census.tcl) \
+	  > $(REVISION_OUT)/cell_census.log 2>&1; \
+	status=$$?; \
+	sed -n '/^cell_census:/,$$p' $(REVISION_OUT)/cell_census.log; \
+	grep -q '^PASS cell_census' $(REVISION_OUT)/cell_census.log \
+	  || echo "FAIL cell_census: the session ended without a result (exit $$status)"; \
+	test $$status -eq 0 && grep -q '^PASS cell_census' $(REVISION_OUT)/cell_census.log
+
+# One timing session for each mode and corner, one after another
+path-classes:
+	@mkdir -p $(REVISION_OUT)/path_classes
+	@failed=0; \
+	for mode in func shift; do \
+	  for corner in slow fast; do \
+	    log=$(REVISION_OUT)/path_classes/$${mode}_$$corner.log; \
+	    CLASS_DEF=$(REVISION_LAYOUT)/6_final.def CLASS_SIGNOFF=$(REVISION_SIGNOFF) \
+	    CLASS_SDC=$(CLOCK_CONSTRAINTS)_$$mode.sdc CLASS_CORNER=$$corner CLASS_MODE=$$mode \
+	    CLASS_OUT=$(REVISION_OUT)/path_classes/$${mode}_$$corner.tsv \
+	      timeout 1800 $(OPENROAD) -no_init -no_splash -exit -threads 2 flow/path_classes.tcl > $$log 2>&1; \
+	    status=$$?; \
+	    grep -E '^(PASS|FAIL) path_classes' $$log \
+	      || echo "FAIL path_classes $$mode $$corner: the session ended without a result (exit $$status)"; \
+	    if [ $$status -ne 0 ] || ! grep -q '^PASS path_classes' $$log; then failed=1; fi; \
+	  done; \
+	done; \
+	test $$failed -eq 0
+
+# ----------------------------------------------------------------------------
 # B0 revision
 # ----------------------------------------------------------------------------
 

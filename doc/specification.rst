@@ -773,12 +773,48 @@ this section is an estimate until the trial synthesis and first placement
 report it.
 
 The trial synthesis counted 48,676 cells, 13,765 of them flip-flops, against
-the estimate of 44,000 and 12,700, and the netlist at RTL freeze 50,304 cells.
-Placement then grew the block to about 74,000 cells (run "first full
-sign-off" of the run records), against the 52,000 of the estimate. The
-difference lies in the repair buffers for slew and fanout on the wide
-datapath nets (about 16,000) and about 4,100 hold buffers, which take 3.1% of
-cell area. Every function stays, and no cell was added to reach a size.
+the estimate of 44,000 and 12,700, and the netlist at RTL freeze 50,304
+cells, 50,294 of them standard cells. The signed-off layout holds 74,155
+placed cells without taps, fillers, decaps and SRAMs (run "third full
+sign-off" of the run records), against the 52,000 of the estimate. The run
+"cell census" of the run records counts them by origin, as listed below.
+
+===================================  =========
+Origin                               Cells
+===================================  =========
+flip-flops                           13,765
+synthesized logic                    35,061
+logic rebuilt by setup repair        349
+clock gates                          26
+clock-tree buffers                   721
+port buffers                         2,217
+scan_en tree and scan_out drivers    496
+repair buffers                       18,023
+hold buffers                         3,497
+total                                74,155
+===================================  =========
+
+Of the 36,503 synthesized logic cells the router removed 1,442. Of the
+repair buffers, 9,720 lie on nets with a median of two to four sinks and a
+median span of 37 to 78 um, mostly between the page-buffer pins and the rows
+that feed or take them. These are the SRAM write data, addresses and enables
+(6,398) and the data into the staging banks and the skid buffers (3,322),
+and they come from distance in the floorplan and not from the logic. The
+other 8,303 lie on the skid-buffer enables and selects (1,935), the lane
+inputs and map copies (3,157), the shadow (453) and the scan_en tree
+(1,240), whose loads the logic sets, and on smaller nets (1,518).
+
+The 3,497 hold buffers take 2.61% of cell area (run "third full sign-off").
+Of these, 2,767 lie before the entries of the input buffers, because the
+page-side and NAND-side inputs have a minimum input delay of 0 ps, and 564 on
+scan paths. The SRAM inputs took 162, since the repair buffers along their
+long nets already add the delay that the estimate above gave to hold
+buffers. Every function stays, and no cell was added to reach a size. A
+floorplan that places the staging banks and buffer rows beside the
+page-buffer channels, or a register stage beside the macro pins, would
+recover most of the distance share (estimate). That is later work, and the
+frozen A0 layout stays as it is. The B0 layout of release 1.0 adds 25 hold
+buffers and 12 repair buffers, 74,192 cells in all (run "cell census").
 
 14.4 Power and grid
 -------------------
@@ -849,4 +885,7 @@ exceeded.
 
 On the signed-off A0 layout the first B0 ECO added 11 buffers, resized one and
 moved one, 12 of 74,165 cells against the 2,224 allowed (run "B0 record and
-sign-off" of the run records).
+sign-off" of the run records). The ECO with margins derived from sign-off's
+extraction added 37 cells, resized 27 and moved 19, which gives 83 for the
+goal and 348 with the fillers and decaps taken out and put in, both against
+2,224 (run "B0 margins").

@@ -1,0 +1,246 @@
+Cell census
+===========
+
+The signed-off A0 layout of glt holds 74,155 placed cells, against the
+52,000 that the specification estimates in section 14.3 and the 50,294
+standard cells of the synthesized netlist. ``flow/cell_census.tcl`` counts
+the cells of a final database by origin and sorts the buffers that repair
+added by the nets that they drive. It ran in the router (``run_layout`` of
+``tools/tools.mk``, 2 threads, about 2 s each) on two databases:
+
+* ``build/glt/6_final.odb``, the A0 layout of the run "third full
+  sign-off", checked against ``build/signoff/a0_third/report.json``;
+* ``build/b0_first_layout/6_final.odb``, the first B0 layout of the run
+  "B0 record and sign-off", checked against
+  ``build/signoff/b0_first/report.json``.
+
+The command for one revision was::
+
+   CENSUS_DESIGN=build/glt/6_final.odb CENSUS_SIGNOFF=build/signoff/a0_third \
+   CENSUS_OUT=<folder> <router> flow/cell_census.tcl
+
+``make cell-census`` runs the same on ``build/glt``, and ``make cell-census
+REVISION=b0`` on ``build/glt_b0`` with ``build/signoff/glt_b0``. Other
+folders are given as ``REVISION_LAYOUT`` and ``REVISION_SIGNOFF``. The
+script prints the tables below and writes the group of every instance to
+``cells.tsv`` in ``CENSUS_OUT``.
+
+1 Method
+--------
+
+Every instance falls in exactly one kind, by the rules below. Taps, fillers,
+decaps and SRAMs are counted apart, because sign-off's ``placed_cells``
+leaves them out.
+
+==================================  ==============================================================
+Kind                                Rule
+==================================  ==============================================================
+flip-flops                          master ``SDF*`` or ``DFF*``
+synthesized logic                   name ``_N_``, as synthesis numbers its cells
+logic rebuilt by setup repair       name ``remapN``
+clock gates                         master ``ICG*``, instantiated in the RTL
+clock-tree buffers                  name ``clkbuf_*`` or ``clkload_*``
+port buffers                        name ``inputN`` or ``outputN``
+scan_en tree and scan_out drivers   names of ``flow/scan_stitch.tcl``
+repair buffers                      name ``rebufferN``, ``load_slewN``, ``splitN``, ``wireN``
+                                    or ``max_lengthN``
+hold buffers                        name ``holdN``
+==================================  ==============================================================
+
+An instance that matches no rule fails the census, and so does a total that
+differs from sign-off's ``placed_cells``. The repair buffers are then
+grouped by what their output reaches when it is traced forward through any
+cell to flip-flop pins, SRAM pins and output ports. A tree is a net as
+synthesis left it, from its driver through the repair buffers to the first
+cell that repair did not add. The groups are tried in the order below, and a
+buffer takes the first that matches.
+
+=================================  ================================================================
+Group                              The buffer reaches
+=================================  ================================================================
+scan_en tree                       a scan-enable pin
+SRAM input pins                    an SRAM input pin
+staging to lanes                   a lane result register, and the tree's fan-in holds a program
+                                   staging register, a quarter select or the read lane input
+                                   (delay register 3)
+active-map copies to lanes         a lane result register, with the active copies in the fan-in
+skid-buffer enables and selects    a skid-buffer entry, and the tree reaches 64 or more entries
+skid-buffer data                   a skid-buffer entry
+into the staging banks             a staging register
+shadow to active copies            an active copy register
+scan inputs only                   scan inputs and nothing else
+other                              anything else
+=================================  ================================================================
+
+A data bit reaches two or three entries of its skid buffer, and an enable
+or select reaches a whole entry of 529 bits, so the limit of 64 lies well
+between them. Hold buffers are grouped alike by what they reach. For each
+repair group the census also gives the number of trees, the median count of
+distinct sink cells of a tree and the median span, which is the longest
+Manhattan distance from the tree's driver to one of its sinks.
+
+2 Results
+---------
+
+The kinds of both layouts are listed below. Both totals equal sign-off's
+``placed_cells``.
+
+==================================  ========  ========
+Kind                                A0        B0
+==================================  ========  ========
+flip-flops                          13,765    13,765
+synthesized logic                   35,061    35,061
+logic rebuilt by setup repair       349       349
+clock gates                         26        26
+clock-tree buffers                  721       721
+port buffers                        2,217     2,217
+scan_en tree and scan_out drivers   496       496
+repair buffers                      18,023    18,027
+hold buffers                        3,497     3,504
+placed cells                        74,155    74,166
+==================================  ========  ========
+
+Of the 36,503 logic cells of the synthesized netlist, 35,061 remain. The
+router removed the other 1,442, which were all 634 synthesized buffers, 512
+inverters and 296 gates, and added the 349 rebuilt cells. The 35,061
+include 9,834 inverters, 7,668 of them on the QN outputs of flip-flops. Outside the placed count, A0 holds 10 SRAMs, 5,967 taps and
+row ends, 40,568 fillers and 76,270 decaps (B0 40,621 and 76,258).
+
+The repair buffers are grouped below by the nets that they drive. Nets,
+sinks and span are those of A0.
+
+=================================  ======  ======  =====  ===========  ======
+Group                              A0      Nets    Sinks  Span (um)    B0
+=================================  ======  ======  =====  ===========  ======
+SRAM input pins                    6,398   1,897   2      78.1         6,398
+skid-buffer data                   2,029   1,227   3      37.2         2,029
+into the staging banks             1,293   753     4      37.4         1,293
+skid-buffer enables and selects    1,935   68      65     58.2         1,936
+staging to lanes                   1,987   1,442   6      8.1          1,987
+active-map copies to lanes         1,170   1,034   16     23.2         1,172
+shadow to active copies            453     178     8      63.8         453
+scan_en tree                       1,240   103     28     8.0          1,240
+scan inputs only                   302     272     3      28.2         302
+other                              1,216   618     3      19.8         1,217
+total                              18,023                              18,027
+=================================  ======  ======  =====  ===========  ======
+
+The hold buffers are grouped below by what they reach.
+
+=================================  ======  ======
+Group                              A0      B0
+=================================  ======  ======
+skid-buffer entries                2,767   2,774
+scan inputs only                   564     564
+SRAM input pins                    162     162
+other registers and ports          4       4
+=================================  ======  ======
+
+B0 differs from A0 in the 11 cells that its ECO added. The 7 hold buffers
+lie before entries of the NAND-side input buffer, and the 4 slew buffers on
+the QN nets of scan flip-flops fall in the groups of those nets' functional
+loads (one enable, two map copies, one other).
+
+3 Causes
+--------
+
+The block grew by 23,861 cells from synthesis to the final layout: 18,023
+repair buffers, 3,497 hold buffers, 2,217 port buffers, 721 clock-tree
+buffers, 496 cells of the scan stitch and 349 rebuilt cells, less the 1,442
+synthesized cells that the router removed.
+
+Three groups, 9,720 buffers or 54 % of repair, come from distance in the
+floorplan and not from the logic. Their nets have a median of two to four
+sinks and a median span of 37 to 78 um, so their count follows from wire
+length and not from load. Each page-buffer macro carries its 264 input and
+256 output pins on one 46.8 um edge that faces the cluster's channel, while
+the rows that feed or take these pins are about as wide as their half of
+the die.
+
+* SRAM input pins (6,398): the program write data run from the input buffer
+  at the north edge through the parity swap to PB0 to PB3 (2,935), the read
+  write data from the read staging bank below the read cluster through the
+  write select (2,883), the map-store write data (373) and the addresses and
+  enables (207).
+* Skid-buffer data (2,029): the read direction's page-buffer read data to
+  the ``pg_out`` buffer at the north edge (1,541), the program lane results
+  to the ``nd_out`` buffer (228) and the port data into both input buffers
+  (260).
+* Into the staging banks (1,293): the program page-buffer read data and
+  their slot select into the program staging bank (856), and the read lane
+  results into the read staging bank (433).
+
+A floorplan that puts the staging banks and the buffer rows beside the
+macro channels, or a register stage in each channel beside the macro pins,
+would shorten these nets to a few micrometres and recover most of these
+buffers (estimate, not run). The register stage adds a cycle on the
+page-buffer side of the path. Another 179 buffers of the group other lie
+on the register-port inputs, with a median span of 166 um. Their pins are
+on the west edge, while the placer put the register port's registers at the
+middle of the die, between the two map stores. A placement region at the west edge, where section 13.2 of
+the specification puts the register port, would recover them. This recovery
+is later work, and the frozen A0 layout stays as it is.
+
+The remaining repair buffers follow from the logic. Every enable or select
+of a skid buffer drives one multiplexer per bit of a 529-bit entry (1,587
+bits for the three-entry ``pg_out`` buffer), which takes 1,935 buffers in
+68 trees. Of these, 1,119 serve the ``pg_out`` buffer, 291 the ``nd_out``
+buffer, 269 the NAND-side input buffer and 235 the page-side input buffer.
+Only copies of the enable registered near each part of the row would
+reduce them, and the page-side enable comes straight from ``pg_in_tvalid``
+(run "closure by path class", section 4). The lane groups (3,157) carry one or two
+buffers per net over a median span of 8 and 23 um: each selected page bit
+fans out into its lane's lookup, each of the 32 quarter selects reaches 64
+lanes, and each map bit drives its 16 lanes (section 4.3 of the specification).
+The shadow drives each of its 64 bits to eight active copies spread along
+the lane row (453). The scan_en tree reaches 13,791 scan-enable pins, and
+repair added 1,240 buffers to the 465 of the scan stitch.
+
+The hold buffers do not lie where the estimate put them. The estimate took
+about 4,500 at the SRAM inputs, and the layout has 162 there, because the
+repair buffers along those long nets already add the delay. Of the 3,497,
+2,767 lie before the entries of the input buffers, 1,512 behind the
+page-side inputs and 1,247 behind the NAND-side inputs. Both sides have a
+minimum input delay of 0 ps from the mean clock arrival, so every input bit
+needs its own hold delay, whatever the floorplan. Another 564 lie on scan
+paths from one flip-flop to the next.
+
+The B0 layout of run "B0 margins", which release 1.0 delivers, was counted
+afterwards with ``make cell-census REVISION=b0
+REVISION_SIGNOFF=build/signoff/b0_margin``. Its total also equals
+sign-off's ``placed_cells``. Against A0 its ECO added the cells listed below,
+and the other kinds are unchanged.
+
+=================================  ======  ======  =====
+Group                              A0      B0      Added
+=================================  ======  ======  =====
+SRAM input pins, repair            6,398   6,402   4
+staging to lanes, repair           1,987   1,988   1
+active-map copies to lanes         1,170   1,172   2
+skid-buffer enables and selects    1,935   1,936   1
+skid-buffer data, repair           2,029   2,030   1
+other, repair                      1,216   1,219   3
+skid-buffer entries, hold          2,767   2,791   24
+scan inputs only, hold             564     565     1
+placed cells                       74,155  74,192  37
+=================================  ======  ======  =====
+
+Outside the placed count it holds 40,737 fillers and 76,226 decaps.
+
+4 Not checked
+-------------
+
+* The group of a repair buffer follows from what it drives, not from the
+  reason for which the router inserted it (slew, load or setup), which its
+  logs do not give per buffer.
+* The span is a straight Manhattan distance from a tree's driver to its
+  farthest sink, not its routed length.
+* A buffer after a lookup gate whose fan-in holds both lane-index and map
+  bits is counted as staging to lanes. A data net reaching 64 or more skid
+  entries would be counted as an enable.
+* The split into distance and logic, and the buffers that a new floorplan
+  or a register stage would save, are estimates. Neither was tried.
+* The census was seen to fail on two bad inputs: the B0 layout checked
+  against the A0 report (74,166 placed cells against 74,155), and a copy of
+  the A0 DEF with one repair buffer renamed ``mystery1`` (no kind for it).
+  The A0 DEF gave the same group for every instance as the A0 database.
