@@ -1,0 +1,452 @@
+Closure by path class
+=====================
+
+The glt block is signed off at SS for setup and at FF for hold, in the
+functional mode at the 888.8 ps core period and in the shift mode at
+10 ns. This record gives the worst sign-off slack of each path class, with
+its endpoint and startpoint, for A0 (run "third full sign-off") and for the
+B0 layout of run "B0 margins", which release 1.0 delivers, and reads the
+worst setup path of the block.
+
+1 Sessions
+----------
+
+``flow/path_classes.tcl`` runs one OpenSTA session (``openroad``, 2
+threads) for one mode and corner. It reads the corner's Liberty files of
+``flow/libraries.tcl``, the final DEF and the SPEF that sign-off extracted,
+then the mode's constraints from the repository root. Clocks are
+propagated, and on-chip variation, recovery, removal and clock-gating checks
+are timed, as sign-off times them. Each class is a ``-from`` or ``-to``
+selection of ``find_timing_paths``, and classes may overlap. A session fails
+when the worst class is not the worst path of the mode, when a scan input or
+SRAM input is left untimed, or when its worst slack differs by more than
+0.5 ps from sign-off's figure in the folder's ``report.json``, which a layout
+read with another layout's sign-off folder would show. The inputs of the
+eight sessions are listed below. Each session took 2 to 3 min.
+
+========  ======================================  ==========================  ================================
+Revision  Layout                                  Sign-off folder             Constraints
+========  ======================================  ==========================  ================================
+A0        ``build/glt/6_final.def``               ``build/signoff/a0_third``  ``glt_func.sdc``,
+                                                                              ``glt_shift.sdc``
+B0        ``build/glt_b0/6_final.def``            ``build/signoff/b0_margin`` ``glt_b0_func.sdc``,
+                                                                              ``glt_b0_shift.sdc``
+========  ======================================  ==========================  ================================
+
+The sessions of one revision run one after another::
+
+   make path-classes REVISION_SIGNOFF=build/signoff/a0_third
+   make path-classes REVISION=b0 REVISION_SIGNOFF=build/signoff/b0_margin
+
+Without these variables the target reads ``build/glt`` with
+``build/signoff/glt``, or ``build/glt_b0`` with ``build/signoff/glt_b0``
+for ``REVISION=b0``. Each session leaves a table of its classes, the
+constraints as read, its worst path and, in the functional mode at SS, the
+paths from ``pg_in_tvalid``.
+
+Sign-off times the flip-flops and clock gates with copies of the kit's
+flip-flop Liberty files, kept in its folder under ``liberty/``. In these
+copies the clock gates' CLK to GCLK fall arc has no condition. The kit's
+condition on that arc holds whenever ``scan_en`` is 1, and the timer then
+disables the gates' unconditional arcs, so in the shift mode no rising clock
+passes a clock gate. With the kit's own files a shift session at FF timed
+only 5,559 of the 16,023 scan and SRAM inputs, and its worst hold came out at
++8.6 ps, because the mean clock arrival of the port delays moved from 161.19
+to 161.59 ps. The functional figures were the same with either set. The
+sessions therefore read sign-off's copies of those three files and the kit's
+files for the rest.
+
+2 Agreement with sign-off
+-------------------------
+
+The worst slack of each mode is compared below with sign-off's own figure in
+``report.json``. Every pair is equal to within 0.001 ps, and so are the
+endpoints.
+
+========  =====  =======  ==============  ==============
+Revision  Mode   Check    Sessions (ps)   Sign-off (ps)
+========  =====  =======  ==============  ==============
+A0        func   setup    +23.470         +23.470
+A0        func   hold     +8.289          +8.289
+A0        shift  setup    +5,074.677      +5,074.677
+A0        shift  hold     +8.289          +8.289
+B0        func   setup    +23.325         +23.325
+B0        func   hold     +5.128          +5.128
+B0        shift  setup    +5,074.681      +5,074.681
+B0        shift  hold     +5.128          +5.128
+========  =====  =======  ==============  ==============
+
+Sign-off's ``sta.tsv`` lists the worst path of every endpoint. For the
+classes that are defined by their endpoints alone (SRAM inputs, clock-gate
+enables and the outputs of each side), the worst of these lines equals the
+session's class figure and endpoint in every mode, corner and revision,
+within 0.1 ps of rounding.
+
+3 Path classes
+--------------
+
+The A0 classes in the functional mode are listed below, setup at SS first.
+A class marked none has no path of that check, for example the crossings and
+resets, whose hold is dropped by the constraints. The crossings are bounded
+by ``set_max_delay`` of one period without clock latency, and their slack
+is against that bound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 34 34
+
+   * - Class
+     - Slack (ps)
+     - Endpoint
+     - Startpoint
+   * - all paths
+     - +23.5
+     - ``u_prog.u_input_skid.entry[0][277]$_DFFE_PP_/D``
+     - ``pg_in_tvalid``
+   * - register to register, clk
+     - +40.2
+     - ``u_regport.read_chunks[31]$_DFFE_PP_/D``
+     - ``u_regport.read_chunks[1]$_DFFE_PP_/QN``
+   * - register to register, reg_clk
+     - +4,228.8
+     - ``u_regport.map_data_hi[6]$_DFFE_PP_/D``
+     - ``u_regport.u_reg_reset.stage1$_DFF_P_/QN``
+   * - register to scan input
+     - +494.1
+     - ``u_read.u_seq.page_swap[4]$_DFFE_PP_/SI``
+     - ``u_read.u_pgbuf.rd_slot_q$_DFFE_PP_/QN``
+   * - SRAM outputs
+     - +182.1
+     - ``u_read.u_output.entry[0][76]$_DFFE_PP_/D``
+     - ``u_read.u_pgbuf.u_pb3.u_macro/rd_out[76]``
+   * - SRAM inputs
+     - +115.4
+     - ``u_read.u_pgbuf.u_pb0.u_macro/wd_in[33]``
+     - ``u_read.u_seq.write_select[7]$_DFF_P_/QN``
+   * - clock-gate enables
+     - +152.4
+     - ``u_prog.u_pgbuf.u_slot0_gate.u_icg/ENA``
+     - ``u_prog.u_output_skid.in_ready_q$_DFF_P_/QN``
+   * - page-side inputs
+     - +23.5
+     - ``u_prog.u_input_skid.entry[0][277]$_DFFE_PP_/D``
+     - ``pg_in_tvalid``
+   * - page-side outputs
+     - +132.0
+     - ``pg_in_tready``
+     - ``u_core_reset.stage1$_DFF_P_/QN``
+   * - NAND-side inputs
+     - +32.8
+     - ``u_read.u_input.entry[1][54]$_DFFE_PP_/D``
+     - ``nd_in_valid``
+   * - NAND-side outputs
+     - +178.7
+     - ``nd_in_ready``
+     - ``u_core_reset.stage1$_DFF_P_/QN``
+   * - register-port inputs
+     - +2,074.7
+     - ``u_regport.map_data_hi[6]$_DFFE_PP_/D``
+     - ``rp_addr[2]``
+   * - register-port outputs
+     - +2,600.4
+     - ``rp_rdata[24]``
+     - ``u_regport.rp_rdata_q[24]$_DFF_P_/QN``
+   * - crossings, reg_clk to clk
+     - +280.7
+     - ``u_regport.u_cmd_cdc.response_q[20]$_DFFE_PP_/D``
+     - ``u_regport.u_cmd_cdc.request_q[4]$_DFFE_PP_/QN``
+   * - crossings, clk to reg_clk
+     - +631.9
+     - ``u_regport.map_data_lo[29]$_DFFE_PP_/D``
+     - ``u_regport.u_cmd_cdc.response_q[29]$_DFFE_PP_/QN``
+   * - scan inputs
+     - +270.0
+     - ``u_read.u_output.entry[1][493]$_DFFE_PP_/SI``
+     - ``scan_in[3]``
+   * - scan outputs
+     - +262.8
+     - ``scan_out[6]``
+     - ``u_read.u_seq.user_hold[10]$_DFFE_PP_/QN``
+   * - resets
+     - +711.6
+     - ``u_core_reset.stage0$_DFF_P_/D``
+     - ``rst_n``
+   * - pg_in_tvalid
+     - +23.5
+     - ``u_prog.u_input_skid.entry[0][277]$_DFFE_PP_/D``
+     - ``pg_in_tvalid``
+   * - pg_in_tdata
+     - +147.4
+     - ``u_prog.u_input_skid.entry[0][263]$_DFFE_PP_/D``
+     - ``pg_in_tdata[263]``
+   * - pg_in_tlast, pg_in_tuser
+     - +129.9
+     - ``u_prog.u_seq.input_open$_DFFE_PP_/D``
+     - ``pg_in_tlast``
+   * - pg_out_tready
+     - +29.5
+     - ``u_read.u_output.entry[1][10]$_DFFE_PP_/D``
+     - ``pg_out_tready``
+   * - nd_out_ready
+     - +48.2
+     - ``u_prog.u_output_skid.entry[0][311]$_DFFE_PP_/D``
+     - ``nd_out_ready``
+
+The A0 hold classes at FF are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 34 34
+
+   * - Class
+     - Slack (ps)
+     - Endpoint
+     - Startpoint
+   * - all paths
+     - +8.3
+     - ``u_read.u_input.entry[0][380]$_DFFE_PP_/D``
+     - ``nd_in_data[380]``
+   * - register to register, clk
+     - +15.5
+     - ``u_prog.u_mapstore.g_copy[6].copy[33]$_DFF_P_/D``
+     - ``u_prog.u_mapstore.shadow[33]$_DFF_P_/QN``
+   * - register to register, reg_clk
+     - +34.9
+     - ``u_regport.u_cmd_cdc.u_ack_sync.second_stage$_DFF_P_/D``
+     - ``u_regport.u_cmd_cdc.u_ack_sync.first_stage$_DFF_P_/QN``
+   * - register to scan input
+     - +10.1
+     - ``u_prog.u_stage.page0_high[187]$_DFF_P_/SI``
+     - ``u_prog.u_stage.page1_low[187]$_DFF_P_/QN``
+   * - SRAM outputs
+     - +169.9
+     - ``u_prog.u_mapstore.reg_rdata_q[21]$_DFF_P_/D``
+     - ``u_prog.u_mapstore.u_store.u_macro/rd_out[21]``
+   * - SRAM inputs
+     - +15.9
+     - ``u_prog.u_mapstore.u_store.u_macro/wd_in[40]``
+     - ``u_regport.map_wdata_q[40]$_DFFE_PP_/QN``
+   * - clock-gate enables
+     - +99.6
+     - ``u_read.u_mapstore.u_read_gate.u_icg/ENA``
+     - ``u_read.u_mapstore.read_stage$_DFF_P_/QN``
+   * - page-side inputs
+     - +12.7
+     - ``u_prog.u_input_skid.entry[0][299]$_DFFE_PP_/D``
+     - ``pg_in_tdata[299]``
+   * - page-side outputs
+     - +65.3
+     - ``pg_out_tdata[434]``
+     - ``u_read.u_output.entry[0][434]$_DFFE_PP_/QN``
+   * - NAND-side inputs
+     - +8.3
+     - ``u_read.u_input.entry[0][380]$_DFFE_PP_/D``
+     - ``nd_in_data[380]``
+   * - NAND-side outputs
+     - +53.0
+     - ``nd_out_data[288]``
+     - ``u_prog.u_output_skid.entry[0][288]$_DFFE_PP_/QN``
+   * - register-port inputs
+     - +59.5
+     - ``u_regport.map_data_lo[29]$_DFFE_PP_/D``
+     - ``rp_wdata[29]``
+   * - register-port outputs
+     - +109.4
+     - ``rp_rdata[20]``
+     - ``u_regport.rp_rdata_q[20]$_DFF_P_/QN``
+   * - crossings, reg_clk to clk
+     - none
+     - 
+     - 
+   * - crossings, clk to reg_clk
+     - none
+     - 
+     - 
+   * - scan inputs
+     - +9.8
+     - ``u_read.u_lanes.result[492]$_DFF_P_/SI``
+     - ``scan_in[18]``
+   * - scan outputs
+     - +65.1
+     - ``scan_out[28]``
+     - ``u_read.u_input.entry[1][509]$_DFFE_PP_/QN``
+   * - resets
+     - none
+     - 
+     - 
+   * - pg_in_tvalid
+     - +32.8
+     - ``u_prog.u_input_skid.entry[1][488]$_DFFE_PP_/D``
+     - ``pg_in_tvalid``
+   * - pg_in_tdata
+     - +12.7
+     - ``u_prog.u_input_skid.entry[0][299]$_DFFE_PP_/D``
+     - ``pg_in_tdata[299]``
+   * - pg_in_tlast, pg_in_tuser
+     - +21.0
+     - ``u_prog.u_input_skid.entry[0][526]$_DFFE_PP_/D``
+     - ``pg_in_tuser[13]``
+   * - pg_out_tready
+     - +38.6
+     - ``u_read.u_output.entry[0][512]$_DFFE_PP_/D``
+     - ``pg_out_tready``
+   * - nd_out_ready
+     - +27.0
+     - ``u_prog.u_output_skid.count_q[0]$_DFF_P_/D``
+     - ``nd_out_ready``
+
+The B0 classes and the shift mode of both revisions are listed below, in
+ps. B0's worst hold path is a scan path inside the program staging bank,
+from ``u_prog.u_stage.page1_low[187]`` to the SI pin of
+``u_prog.u_stage.page0_high[187]`` (+5.1 ps), and its worst NAND-side input
+hold moves to ``u_read.u_input.entry[0][327]`` (+5.8 ps), because the ECO
+padded the A0 endpoints to 4.5 ps beyond the B0 uncertainty at the router.
+The other B0 hold figures lie about 5 ps below A0's, the difference of the
+hold uncertainty, and the setup figures lie within 1 ps of A0's.
+
+===============================  =========  =========  =========  =========  =========  =========
+                                 B0         B0         A0         A0         B0         B0
+                                 func       func       shift      shift      shift      shift
+Class                            setup      hold       setup      hold       setup      hold
+===============================  =========  =========  =========  =========  =========  =========
+all paths                        +23.3      +5.1       +5,074.7   +8.3       +5,074.7   +5.1
+register to register, clk        +40.2      +10.5      +9,151.4   +15.5      +9,151.4   +10.5
+register to register, reg_clk    +4,228.8   +29.9      +9,228.8   +34.9      +9,228.8   +29.9
+register to scan input           +494.1     +5.1       +9,605.3   +10.1      +9,605.3   +5.1
+SRAM outputs                     +182.1     +164.9     +9,293.3   +169.9     +9,293.3   +164.9
+SRAM inputs                      +115.4     +10.9      +9,226.6   +15.9      +9,226.6   +10.9
+clock-gate enables               +152.5     +94.6      +9,263.6   +99.6      +9,263.7   +94.6
+page-side inputs                 +23.3      +7.1       +9,134.7   +12.7      +9,134.5   +7.1
+page-side outputs                +132.2     +61.0      +9,243.2   +65.3      +9,243.4   +61.0
+NAND-side inputs                 +31.9      +5.8       +9,144.0   +8.3       +9,143.1   +5.8
+NAND-side outputs                +178.7     +48.7      +9,289.9   +53.0      +9,289.9   +48.7
+register-port inputs             +2,074.7   +54.5      +5,074.7   +59.5      +5,074.7   +54.5
+register-port outputs            +2,600.4   +104.4     +5,600.4   +109.4     +5,600.4   +104.4
+crossings, reg_clk to clk        +280.7     none       +9,391.9   none       +9,391.9   none
+crossings, clk to reg_clk        +631.9     none       +9,743.1   none       +9,743.1   none
+scan inputs                      +269.9     +5.9       +5,708.7   +9.8       +5,708.6   +5.9
+scan outputs                     +262.9     +60.8      +5,615.0   +65.1      +5,614.5   +60.8
+resets                           +711.7     none       none       none       none       none
+pg_in_tvalid                     +23.3      +27.2      +9,134.7   +32.8      +9,134.5   +27.2
+pg_in_tdata                      +147.3     +7.1       +9,258.6   +12.7      +9,258.5   +7.1
+pg_in_tlast, pg_in_tuser         +129.7     +15.3      +9,241.1   +21.0      +9,240.9   +15.3
+pg_out_tready                    +29.4      +32.9      +9,140.7   +38.6      +9,140.6   +32.9
+nd_out_ready                     +48.1      +21.3      +9,159.4   +27.0      +9,159.3   +21.3
+===============================  =========  =========  =========  =========  =========  =========
+
+The shift mode times the data ports with their functional budgets, so its
+hold figures equal the functional ones. Its worst setup path runs from
+``rp_addr[2]`` to ``u_regport.map_data_hi[6]$_DFFE_PP_/D`` in both
+revisions, and the worst scan paths are the scan inputs (``scan_in[32]`` to
+``u_regport.u_cmd_cdc.request_q[2]$_DFFE_PP_/SI``, +5,708.7 ps) and outputs
+(``u_regport.map_data_lo[2]$_DFFE_PP_/QN`` to ``scan_out[32]``,
++5,615.0 ps), both on the register-port chain.
+
+4 The worst setup path
+----------------------
+
+The worst setup path of both revisions runs from ``pg_in_tvalid`` into the
+head entry of the page-side input buffer. Its data path, from the report of
+the A0 session, is::
+
+                      450.0  733.5 v input external delay
+     1    3.6   21.7   10.1  743.6 v pg_in_tvalid (in)
+     2    3.1   10.4   20.1  763.6 v input25931/Y (BUFx6f_ASAP7_75t_SL)
+     1    3.4   27.1   14.7  778.4 ^ remap35801/Y (NAND2x2_ASAP7_75t_SL)
+     2    2.2   13.2    9.3  787.7 v rebuffer9545/Y (INVx3_ASAP7_75t_SL)
+     5    7.7   15.8   21.1  808.8 v rebuffer9541/Y (BUFx6f_ASAP7_75t_SL)
+     5   13.4   18.5   25.6  834.4 v rebuffer9590/Y (BUFx12f_ASAP7_75t_L)
+    22   16.4   29.9   51.0  885.3 v rebuffer9566/Y (BUFx10_ASAP7_75t_R)
+    22   13.3   20.4   39.0  924.4 v rebuffer9575/Y (BUFx12f_ASAP7_75t_R)
+     1    0.7   17.6   46.2  970.6 v _056679_/Y (AO32x1_ASAP7_75t_R)
+     1    0.5   13.4   34.8 1005.4 v _056680_/Y (AO21x1_ASAP7_75t_R)
+     1    0.7   11.0   29.5 1034.9 v hold35951/Y (BUFx2_ASAP7_75t_R)
+     1    0.6   10.6   28.3 1063.2 v hold38764/Y (BUFx2_ASAP7_75t_R)
+                10.6    0.0 1063.2 v u_prog.u_input_skid.entry[0][277]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_R)
+                            1063.2   data arrival time
+   ...
+                35.3    0.7 1128.4 ^ u_prog.u_input_skid.entry[0][277]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_R)
+                      -27.0 1101.4   clock uncertainty
+                      -14.7 1086.7   library setup time
+                              23.5   slack (MET)
+
+The page-side constraints give the buffer manager 450 ps after the clock
+edge, counted from the clock arrival at a reference register whose arrival
+lies nearest the mean of all registers. At SS this is
+``u_read.u_stage.g_quarter[0].bank[369]``, reached at 283.5 ps with the late
+derate. The capturing entry sees the next edge 239.6 ps after it with the
+early derate, so the two clock arrivals take 43.9 ps of the period, about
+26 ps of which are the 5 % derates. Of the 438.8 ps that the input delay
+leaves, the clocks, 27.0 ps of uncertainty and 14.7 ps of setup leave
+353.2 ps for the path, and the path takes 329.7 ps. Section 14.1 of the
+specification budgets 364 ps as timed for a page-side input, with 17.5 ps
+of port clock derate and 30 ps of setup. The parts of the path are listed
+below.
+
+===================================================  ==========
+Part                                                 Delay (ps)
+===================================================  ==========
+port and input buffer                                30.1
+valid AND ready (``remap35801``)                     14.8
+enable tree, five levels                             146.0
+entry multiplexer (AO32, AO21)                       81.0
+two hold buffers at the D pin                        57.8
+total                                                329.7
+===================================================  ==========
+
+The enable loads one multiplexer for each of the 529 bits of the head entry,
+spread along the input buffer's row at the north edge, and the router built
+a tree of 55 buffers for it. The two hold buffers lie after the multiplexer
+at the D pin, where hold repair put them for the fast paths into that pin,
+so they delay the enable as well.
+
+As laid out, ``pg_in_tvalid`` can arrive 23.5 ps later than the constraints
+allow, at 473.5 ps after the edge. ``pg_out_tready`` has 29.5 ps, the data
+bits 147.4 ps and ``pg_in_tlast`` and ``pg_in_tuser`` 129.9 ps. The
+output ``pg_in_tready`` leaves 132.0 ps for a buffer manager that needs it
+earlier than the constraints say. A slower buffer manager that sends the
+valid later than 473.5 ps needs a change of the layout or the design, and
+this record changes neither. The two changes below are estimates that no
+run has tried.
+
+* Hold delay on the data inputs of the entry multiplexer instead of at its
+  output would return up to 57.8 ps to the valid. The valid's own hold slack
+  at FF is +32.8 ps with the hold buffers at the D pins in its path
+  (+27.2 ps in B0), which bounds how much of their delay can leave it.
+* A register for ``pg_in_tvalid``, ``pg_in_tdata``, ``pg_in_tlast`` and
+  ``pg_in_tuser`` at the pins adds one cycle of latency on the page side.
+  The valid's port path then ends at one register, like a data bit's, which
+  has 147.4 ps of slack today with its entry multiplexer and three hold
+  buffers. The enable tree then starts from registers and has most of a
+  period. Because the source sees ``pg_in_tready`` a cycle before the beat
+  reaches the buffer, the buffer needs a third entry, as the ``pg_out``
+  buffer has, or a ready that falls one entry earlier.
+
+5 Not checked
+-------------
+
+* The typical corner, setup at FF and hold at SS are not split into
+  classes. Sign-off's worst figures there are larger (A0 setup +197.6 ps at
+  FF, hold +28.3 ps at SS).
+* Each class gives its worst path only. The classes are built from every
+  flip-flop, SRAM and port pin, so every timed path lies in one of them,
+  and the session checks this for the worst path of the mode.
+* The classes defined by their startpoints (inputs, SRAM outputs, crossings,
+  register to register) rest on the sessions alone, since sign-off's files
+  list one startpoint for each endpoint only.
+* The SRAMs have a typical view only, so the SRAM classes are estimates.
+* The sessions need sign-off's Liberty copies in the sign-off folder. Each
+  of the session's own checks was seen to fail once on a bad input. Given a
+  folder without the copies, the shift session at FF timed only 5,559 of
+  16,023 scan and SRAM inputs. A copy of the script without the page-side
+  input classes failed in the functional mode at SS (worst of all paths
+  +23.5 ps, worst class +29.5 ps). The B0 layout of the run "B0 margins"
+  (``build/glt_b0``), read with the first B0's sign-off folder, failed at FF
+  with a worst hold of +5.129 ps against sign-off's +4.373 ps for that
+  folder.
+* The B0 classes were first taken on the first B0 layout (run "B0 record
+  and sign-off"). This record gives those of the B0 layout of run "B0
+  margins", taken afterwards with the B0 command of section 1. For that
+  layout the sessions' own comparison with sign-off's worst figures
+  passed, and the comparison of the endpoint classes with sign-off's
+  ``sta.tsv`` (section 2) was made on A0 and the first B0 layout only.
