@@ -250,5 +250,11 @@ The points below were not read back or remain open.
 * The mark check classifies cells as the ECO does (registers, clock gate
   masters, cells on clock nets), so it cannot find a fault that both share.
 * The manifest does not know the commit that built each database. The B0
-  folder comes from the first B0 layout and must be made again once the B0
-  ECO is run again.
+  folder of this record comes from the first B0 layout.
+
+The hand-off folders were made again in run "release 1.0" by ``make
+release`` on a clean clone, B0 from the layout of run "B0 margins". Both
+read-backs passed 101 checks with none failed. The B0 folder there holds
+197,132 DEF components and GDS cells, 2,272 LEF pins on a LEF of
+276.480 x 172.800 um, and the dont_touch marks on all 14,522 frozen cells
+and 749 clock nets.
