@@ -9,7 +9,9 @@ The plan was reviewed against the requirements before design work began.
 Each fault below was shown with a concrete case, and the plan was changed as
 stated. The plan as changed was reviewed again, and that review found the
 three cases of section 3, whose fixes are adopted in the Escallonia-GLT
-Specification.
+Specification. The plan of revision C0, a new layout of the frozen netlist,
+was reviewed in the same way before any C0 work, with the four findings of
+section 4.
 
 The last column names the testbench run, RTL assertion or flow run that must
 show each fault gone. The table records the review and its fixes, not the
@@ -181,3 +183,62 @@ adopted.
        and the reset table of the specification says that they keep their
        contents.
      - reset_reg, reset_length
+
+
+4 Review of the C0 revision
+===========================
+
+The C0 plan was read against the cell census, the floorplan and the closure
+records of the signed-off A0. Its four findings are listed below. The C0
+figures that answer them are given in the Escallonia-GLT Specification,
+section 15.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 9 31 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - C1
+     - A write-data net such as bit 44 of the even word drives the same pin
+       of PB0 and PB2, one in each slot row. PB2's pin lies about 88 um
+       below the north edge, so wherever the input buffer stands the net
+       spans 105 to 133 um, and four macros do not fit one row of the
+       134.8 um half core. Every page-buffer data net has a pin in the far
+       row, so about 8,200 of the 9,720 distance buffers of A0 would stay.
+     - serious
+     - The two macros of a pair (PB0 with PB2, PB1 with PB3) face each other
+       across the channel in one row. The cause of each census group's
+       buffers is read first, and each group is estimated net by net before
+       the first run, against a target of 70,000 placed cells.
+     - cell census of every placed and routed C0 attempt against the
+       estimate
+   * - C2
+     - On a short net into an SRAM write pin the data arrives at FF after 50
+       to 57 ps, while a balanced SRAM clock needs 50 x 1.1 + 10 = 65 ps.
+       Each of the 2,258 SRAM input pins would take one or two hold buffers,
+       about 4,500 cells, which undoes the recovery.
+     - serious
+     - The SRAM clock branches are scheduled about 25 ps early at FF, paid
+       from the SRAM input setup slack and checked against SRAM output hold
+       and the clock-gate enables.
+     - hold buffers at SRAM pins in the census of each C0 attempt
+   * - C3
+     - The register port has 76 nets to its pins and about 200 to the two
+       map stores, which lie 135 um apart. At the west edge it would lengthen
+       those nets by about 19,000 um and save 11,400 um on the pin nets.
+     - moderate
+     - The register port stays between the map stores.
+     - register-port buffers in the census of C0
+   * - C4
+     - The frozen check of B0 keeps the clock tree, macros, flip-flops and
+       placement of A0 and counts changed cells, which a new layout breaks by
+       design, while nothing holds the ports, pins, pin order and outline of
+       C0.
+     - moderate
+     - The C0 sign-off configuration keeps only ports, pins, pin order and
+       outline against the A0 final DEF, with no change count.
+     - sign-off frozen check of glt_c0, generated pin order of A0, B0 and C0

@@ -889,3 +889,160 @@ sign-off" of the run records). The ECO with margins derived from sign-off's
 extraction added 37 cells, resized 27 and moved 19, which gives 83 for the
 goal and 348 with the fillers and decaps taken out and put in, both against
 2,224 (run "B0 margins").
+
+
+15 C0 revision
+==============
+
+C0 is the next full-layer stepping. It is a new layout of the frozen netlist
+(the RTL and synthesized netlist of A0) in the A0 outline, with the same
+pins in the same order, so that it drops into the chip in the place of A0.
+It is signed off at the B0 rules of sections 14.1 and 14.5, which belong to
+every stepping after A0. Its aim is to recover the repair buffers that A0
+spends on distance in its floorplan. The A0 and B0 layouts of release 1.0
+stay as they are.
+
+The targets of C0 are taken against A0 of release 1.0 and are listed below.
+
+==========================================  ==================================  ===========
+Target                                      Limit                               A0
+==========================================  ==================================  ===========
+sign-off                                    pass at the B0 rules                pass at A0
+placed cells                                at most 70,000                      74,155
+power on the workload at TT                 below A0                            27.54 mW
+hold buffers, share of cell area            at most 8%                          2.61%
+wire length                                 recorded                            593,644 um
+ports, pins, pin order and outline          those of A0                         (frozen)
+==========================================  ==================================  ===========
+
+15.1 Causes of the A0 repair buffers
+------------------------------------
+
+The cell census of the signed-off A0 (run "cell census") groups the 18,023
+repair buffers by the nets that they drive. Each buffer was traced to the
+step that inserted it by comparing the instance names of the placed, clock
+tree and final databases of A0 (run "C0 causes"). No buffer was inserted
+for wire length (repair takes no length limit) and none at detailed
+routing. The steps are listed below, in cells of the final layout.
+
+===============================  ===========  ============  ===========  ========
+Group                            Placer's     Repair after  Clock-tree   Total
+                                 own repair   placement     and route
+===============================  ===========  ============  ===========  ========
+SRAM input pins                  4,445        584           1,369        6,398
+skid-buffer data                 1,043        123           863          2,029
+into the staging banks           714          35            544          1,293
+staging to lanes                 1,756        8             223          1,987
+active-map copies to lanes       1,146        0             24           1,170
+shadow to active copies          245          12            196          453
+scan_en tree                     8            315           917          1,240
+===============================  ===========  ============  ===========  ========
+
+Three causes lie in settings of the flow, and C0 changes each of them.
+
+* The timing-driven global placement repairs the netlist twice while the
+  cells are still spread roughly (at overflows of 0.3 and 0.18) and keeps
+  the buffers, 14,471 in A0. Those buffers follow the rough positions and
+  not the final ones, and the three distance groups took 6,202 of them. C0
+  lets the placer time its repairs but keep none of them, and design repair
+  then buffers the placed netlist.
+* The wire estimate takes 32.3 ohm/um for every signal wire. The distance
+  groups were routed on M2 to M7 at 22.8 to 24.2 ohm/um, and their
+  capacitance matched the estimate (0.170 to 0.173 fF/um). C0 estimates
+  signal wires on the mean of M3 to M6, about 22 ohm/um.
+* Repair builds buffer trees of inverters, two cells where one buffer
+  serves, and may not size the scan flip-flops, whose single-drive QN
+  output then takes a buffer. The signed-off A0 holds 9,095 repair
+  inverters. C0 repairs with buffers alone and lets repair size the scan
+  flip-flops (SDFHx1 to SDFHx4, the same function).
+
+15.2 Floorplan
+--------------
+
+The outline, rows, tracks and pins are those of A0. The C0 floorplan starts
+from the A0 floorplan, takes out the taps, keep-outs and grid, and places the
+macros anew. In each cluster the two macros that share write data and read
+selects, PB0 with PB2 and PB1 with PB3, face each other across the 20 um
+channel in one row, so that a shared net crosses only the channel. The pair
+PB0 and PB2 (slot 0 and slot 1 of the even word) takes the upper row, and
+the rows, columns and map stores keep the A0 positions. Compared with A0,
+PB1 and PB2 of each cluster exchange their places and orientations. The
+register port stays between the two map stores, whose 200 nets outweigh its
+76 pin nets. The regions are listed below.
+
+====================  =====================================================================
+Region                Contents
+====================  =====================================================================
+north, west half      ``pg_in`` pins and input buffer, PB0 (MY) and PB2 (R0) of the program
+                      direction in the upper row, PB1 (MY) and PB3 (R0) below, write path
+                      at the channel's north mouth
+middle, west half     program staging bank at the channel's south mouth
+south, west half      program lanes under their ``nd_out`` pins, output buffer along the
+                      edge, forward map store
+south, east half      ``nd_in`` pins, input buffer, delay registers, inverse map store, lanes
+middle, east half     read staging bank at the channel's south mouth
+north, east half      read PB0 (MY) and PB2 (R0) in the upper row, PB1 (MY) and PB3 (R0)
+                      below, ``pg_out`` buffer along the edge
+west edge, middle     ``clk`` and ``reg_clk`` entry; register port between the map stores
+east edge             scan ports
+====================  =====================================================================
+
+The sketch below shows the macros and channels, north up, to scale in x
+only.
+
+.. code-block:: text
+
+      pg_in pins                              pg_out pins
+   +-----------------------------------+-----------------------------------+
+   |           input buffer            |           pg_out buffer           |
+   |   +-------+  ch  +-------+        |   +-------+  ch  +-------+        |
+   |   |PB0 MY |<-20->|PB2 R0 |        |   |PB0 MY |<-20->|PB2 R0 |        |
+   |   +-------+      +-------+        |   +-------+      +-------+        |
+   |   |PB1 MY |<---->|PB3 R0 |        |   |PB1 MY |<---->|PB3 R0 |        |
+   |   +-------+      +-------+        |   +-------+      +-------+        |
+   |        program staging            |          read staging             |
+   |   lanes   [fwd store]   regport   [inv store]   lanes, delay regs     |
+   |           output buffer           |        input buffer               |
+   +-----------------------------------+-----------------------------------+
+      nd_out pins                             nd_in pins
+
+The page-buffer macros of each direction lie between x = 27.594 and
+114.088 um (program) and 162.378 and 248.872 um (read), in rows from
+y = 62.640 to 109.440 um and 110.160 to 156.960 um, as in A0.
+
+15.3 Estimate
+-------------
+
+Before the first C0 run each group was estimated net by net on the macros'
+C0 pin positions and the A0 ports (run "C0 causes"). The 1,225 A0 trees
+that drive page-buffer pins were moved to their C0 pins, with the
+standard-cell end of each net at the nearer channel mouth, and their buffer
+counts were taken from the A0 trees of the same span (0.02 buffers under
+10 um of span, 3.85 at 70 to 80 um). Nets that touch no macro keep their A0
+count, except the read-data trees after the first gate behind the SRAMs,
+whose driver moves to the mouth. The estimate keeps the A0 flow settings, so
+it gives the floorplan's share alone. It is listed below.
+
+===============================  ======  ===========  ===================================
+Group                            A0      C0 estimate  Assumption
+===============================  ======  ===========  ===================================
+SRAM input pins                  6,398   3,434        pin trees by span, median span
+                                                      73.3 to 33.5 um
+skid-buffer data                 2,029   1,839        trees after the read-data gate
+into the staging banks           1,293   1,245        trees after the read-data gate
+staging to lanes                 1,987   1,987        logic, not moved
+active-map copies to lanes       1,170   1,170        logic, not moved
+shadow to active copies          453     453          logic, not moved
+scan_en tree                     1,240   1,240        logic, not moved
+other groups                     3,453   3,453        not moved
+repair buffers                   18,023  14,821
+placed cells                     74,155  about 70,950 hold buffers as in A0
+===============================  ======  ===========  ===================================
+
+The floorplan alone thus takes the block to about 70,950 cells, just over
+the target. In a trial of A0 with the placer keeping none of its repairs,
+the clock-tree stage held 3,137 fewer repair buffers than A0 did there,
+which together gives about 67,800 (estimate, not routed). The B0 rules are
+left out of both figures. The census runs on every placed and clock-tree
+database of C0, so that each attempt is judged against this estimate before
+it is routed.

@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------------
 # cell_census.tcl
-# Cells of a final database by kind and origin
+# Cells of a layout database by kind and origin
 # ----------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] libraries.tcl]
@@ -15,33 +15,40 @@ proc finish {} {
   exit [expr {$::failures > 0}]
 }
 
-foreach name {CENSUS_DESIGN CENSUS_SIGNOFF} {
-  if {![info exists ::env($name)] || $::env($name) eq ""} {
-    fail "$name is not set"
-    finish
-  }
+if {![info exists ::env(CENSUS_DESIGN)] || $::env(CENSUS_DESIGN) eq ""} {
+  fail "CENSUS_DESIGN is not set"
+  finish
 }
 set design $::env(CENSUS_DESIGN)
-set report [file join $::env(CENSUS_SIGNOFF) report.json]
 set out    [expr {[info exists ::env(CENSUS_OUT)] ? $::env(CENSUS_OUT) : ""}]
+
+# A placed or clock-tree database has no sign-off run. Without
+# CENSUS_SIGNOFF the tables are printed and the kinds still checked, but the
+# total is not compared, and the last line says so.
+set report ""
+if {[info exists ::env(CENSUS_SIGNOFF)] && $::env(CENSUS_SIGNOFF) ne ""} {
+  set report [file join $::env(CENSUS_SIGNOFF) report.json]
+}
 
 # ----------------------------------------------------------------------------
 # Inputs
 # ----------------------------------------------------------------------------
 
-foreach file [list $design $report] {
+foreach file [concat [list $design] [expr {$report eq "" ? {} : [list $report]}]] {
   if {![file isfile $file]} {
     fail "no file $file"
     finish
   }
 }
 
-set channel [open $report]
-set report_text [read $channel]
-close $channel
-if {![regexp {"placed_cells":\s*(\d+)} $report_text -> signoff_placed]} {
-  fail "$report holds no placed_cells figure"
-  finish
+if {$report ne ""} {
+  set channel [open $report]
+  set report_text [read $channel]
+  close $channel
+  if {![regexp {"placed_cells":\s*(\d+)} $report_text -> signoff_placed]} {
+    fail "$report holds no placed_cells figure"
+    finish
+  }
 }
 
 if {[file extension $design] eq ".def"} {
@@ -527,7 +534,9 @@ if {$repair_total != [count $counts repair]} {
 if {$hold_total != [count $counts hold]} {
   fail "the hold groups hold $hold_total cells, not [count $counts hold]"
 }
-if {$total != $signoff_placed} {
+if {$report eq ""} {
+  puts "NOT COMPARED cell_census: $total placed cells, not compared with sign-off's placed_cells (CENSUS_SIGNOFF is not set)"
+} elseif {$total != $signoff_placed} {
   fail "$total placed cells, but sign-off counts $signoff_placed ($report)"
 } else {
   puts "PASS cell_census: $total placed cells, equal to sign-off's count"
