@@ -163,9 +163,9 @@ $(BUILD)/6_final.gds: $(BUILD)/6_final_gds.stamp
 # Hand-off views
 # ----------------------------------------------------------------------------
 
-# The views of A0 and B0 come from the same rules in flow/handoff.mk, which
-# is included at the end, once the B0 build folder is known. views builds
-# those of A0, views-b0 those of B0.
+# The views of every revision come from the same rules in flow/handoff.mk,
+# which is included at the end, once the B0 and C0 build folders are known.
+# views builds those of A0, views-b0 and views-c0 those of B0 and C0.
 
 # ----------------------------------------------------------------------------
 # Layout picture
@@ -233,6 +233,7 @@ SIGNOFF_BARS ?= --release
 signoff: $(BUILD)/6_final.def $(BUILD)/6_final.gds
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_BARS) $(call signoff_out,full); echo $$? > $(BUILD)/signoff.status
 	signoff run $(B0_SIGNOFF_CONFIG) $(SIGNOFF_BARS) $(call signoff_out,full_b0) || echo 1 > $(BUILD)/signoff.status
+	signoff run $(C0_SIGNOFF_CONFIG) $(SIGNOFF_BARS) $(call signoff_out,full_c0) || echo 1 > $(BUILD)/signoff.status
 	$(MAKE) --no-print-directory own-checks
 	@test "$$(cat $(BUILD)/signoff.status)" = 0 || { echo "sign-off failed"; exit 1; }
 
@@ -293,7 +294,7 @@ clean:
 # REVISION picks the defaults, and REVISION_LAYOUT and REVISION_SIGNOFF name
 # other folders, such as a copied layout and a named sign-off run.
 REVISION_LAYOUT  ?= $(revision_build)
-REVISION_SIGNOFF ?= build/signoff/glt$(if $(is_b0),_b0)
+REVISION_SIGNOFF ?= build/signoff/glt$(if $(is_b0),_b0)$(if $(is_c0),_c0)
 REVISION_OUT     ?= $(CHECKS_OUT)
 
 .PHONY: cell-census path-classes
@@ -368,6 +369,75 @@ signoff-b0: $(BUILD)/1_synth.v $(B0_BUILD)/6_final.def $(B0_BUILD)/6_final.gds
 	signoff run $(B0_SIGNOFF_CONFIG) $(call signoff_out,b0)
 
 signoff: $(B0_BUILD)/6_final.def $(B0_BUILD)/6_final.gds
+
+# ----------------------------------------------------------------------------
+# C0 revision
+# ----------------------------------------------------------------------------
+
+# C0 lays out the A0 netlist again, in the A0 outline and pins and at the B0
+# rules. It runs the stage scripts of A0 with a settings file of its own,
+# which names its constraints, repair margin and SRAM clock lead, and its
+# floorplan starts from the A0 floorplan.
+C0_BUILD          := build/$(DESIGN)_c0
+C0_SIGNOFF_CONFIG := signoff/$(DESIGN)_c0.toml
+C0_SETTINGS       := flow/settings_c0.tcl
+SDC_C0_FLOW       := constraints/glt_c0_flow.sdc constraints/glt_b0_func.sdc constraints/glt_func.sdc
+C0_STAMP_INPUTS   := $(FLOW_SETUP) $(C0_SETTINGS) $(SDC_C0_FLOW)
+
+c0_layout = BUILD=$(C0_BUILD) FLOW_SETTINGS=$(C0_SETTINGS) $(call run_layout,$(1))
+
+.PHONY: c0 place-c0 early-c0 signoff-c0
+
+$(C0_BUILD)/2_floorplan.stamp: $(BUILD)/2_floorplan.odb FORCE
+	$(call stamp,$(PNR_VERSION) threads $(THREADS),$< flow/floorplan_c0.tcl flow/pdn.tcl $(C0_STAMP_INPUTS))
+
+$(C0_BUILD)/2_floorplan.odb: $(C0_BUILD)/2_floorplan.stamp
+	A0_FLOORPLAN=$(BUILD)/2_floorplan.odb $(call c0_layout,flow/floorplan_c0.tcl) > $(C0_BUILD)/2_floorplan.log 2>&1 \
+	  || { tail -n 20 $(C0_BUILD)/2_floorplan.log; exit 1; }
+	@test -f $@
+
+# $(1) stage, $(2) result of the stage before, $(3) stage scripts, the one
+# that runs first
+define c0_stage
+$(C0_BUILD)/$(1).stamp: $(2) FORCE
+	$$(call stamp,$$(PNR_VERSION) threads $$(THREADS),$$< $(3) $$(C0_STAMP_INPUTS))
+
+$(C0_BUILD)/$(1).odb: $(C0_BUILD)/$(1).stamp
+	$$(call c0_layout,$(firstword $(3))) > $(C0_BUILD)/$(1).log 2>&1 \
+	  || { tail -n 20 $(C0_BUILD)/$(1).log; exit 1; }
+	@test -f $$@
+endef
+
+$(eval $(call c0_stage,3_place,$(C0_BUILD)/2_floorplan.odb,$(PLACE_SCRIPTS)))
+$(eval $(call c0_stage,4_cts,$(C0_BUILD)/3_place.odb,flow/cts.tcl flow/clock_lead.tcl))
+$(eval $(call c0_stage,5_route,$(C0_BUILD)/4_cts.odb,flow/route.tcl))
+$(eval $(call c0_stage,6_final,$(C0_BUILD)/5_route.odb,flow/finish.tcl))
+
+$(C0_BUILD)/3_place.def: $(C0_BUILD)/3_place.odb
+	@test -f $@
+
+$(C0_BUILD)/6_final.def $(C0_BUILD)/6_final.v $(C0_BUILD)/6_final.spef: $(C0_BUILD)/6_final.odb
+	@test -f $@
+
+$(C0_BUILD)/6_final_gds.stamp: $(C0_BUILD)/6_final.def FORCE
+	$(call stamp,$(KLAYOUT_VERSION),$< flow/gds.py)
+
+$(C0_BUILD)/6_final.gds: $(C0_BUILD)/6_final_gds.stamp
+	$(PYTHON_EXE) flow/gds.py --def $(C0_BUILD)/6_final.def --top $(DESIGN) --out $@ > $(C0_BUILD)/6_final_gds.log 2>&1 \
+	  || { tail -n 20 $(C0_BUILD)/6_final_gds.log; exit 1; }
+	@tail -n 2 $(C0_BUILD)/6_final_gds.log
+
+place-c0: $(C0_BUILD)/3_place.def
+
+c0: $(C0_BUILD)/6_final.def $(C0_BUILD)/6_final.gds
+
+early-c0: $(C0_BUILD)/3_place.def
+	signoff run $(C0_SIGNOFF_CONFIG) --early $< $(call signoff_out,early_c0)
+
+signoff-c0: $(BUILD)/1_synth.v $(C0_BUILD)/6_final.def $(C0_BUILD)/6_final.gds
+	signoff run $(C0_SIGNOFF_CONFIG) $(call signoff_out,c0)
+
+signoff: $(C0_BUILD)/6_final.def $(C0_BUILD)/6_final.gds
 
 # ----------------------------------------------------------------------------
 # Hand-off

@@ -72,6 +72,12 @@ set_max_transition 80 -clock_path [all_clocks]
 set_propagated_clock [all_clocks]
 load_rc
 
+# A revision whose settings give an SRAM clock lead clocks its SRAMs that
+# much ahead of the registers at the fast corner.
+if {[info exists sram_clock_lead]} {
+  source flow/clock_lead.tcl
+}
+
 detailed_placement
 
 # ----------------------------------------------------------------------------
@@ -83,7 +89,7 @@ detailed_placement
 set hold_margin 5
 
 estimate_parasitics -placement
-repair_design
+repair_design {*}$repair_design_options
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 global_connect

@@ -22,7 +22,7 @@ global_connect
 
 set place_density 0.60
 
-global_placement -density $place_density -timing_driven -routability_driven
+global_placement -density $place_density -timing_driven -routability_driven {*}$global_placement_options
 
 # The low-density strips at the SRAM pins only steer global placement. The
 # legalizer takes them as hard and would flag the taps inside them, so they
@@ -49,7 +49,7 @@ global_connect
 
 estimate_parasitics -placement
 buffer_ports -buffer_cell BUFx2_ASAP7_75t_L
-repair_design
+repair_design {*}$repair_design_options
 global_connect
 
 detailed_placement

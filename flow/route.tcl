@@ -43,7 +43,7 @@ report_stage "global route"
 # the uncertainty as at the clock tree.
 set hold_margin 5
 
-repair_design
+repair_design {*}$repair_design_options
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental

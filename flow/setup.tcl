@@ -56,3 +56,15 @@ proc load_rc {} {
 }
 
 set_dont_use $dont_use_cells
+
+# ----------------------------------------------------------------------------
+# Revision
+# ----------------------------------------------------------------------------
+
+# A0 takes the settings above. A later revision names a file of its own,
+# which may replace the constraints, the wire values and the repair options.
+set repair_design_options    {}
+set global_placement_options {}
+if {[info exists ::env(FLOW_SETTINGS)]} {
+  source $::env(FLOW_SETTINGS)
+}
