@@ -297,7 +297,7 @@ REVISION_LAYOUT  ?= $(revision_build)
 REVISION_SIGNOFF ?= build/signoff/glt$(if $(is_b0),_b0)$(if $(is_c0),_c0)
 REVISION_OUT     ?= $(CHECKS_OUT)
 
-.PHONY: cell-census path-classes
+.PHONY: cell-census path-classes margins
 
 cell-census: THREADS = 2
 cell-census:
@@ -329,6 +329,42 @@ path-classes:
 	  done; \
 	done; \
 	test $$failed -eq 0
+
+# The router's timing of a final layout against sign-off's, and the slew and
+# hold margins derived from it. MARGIN_LAYOUT and MARGIN_SIGNOFF must name
+# the same layout, which the router's session checks by the DEF's hash.
+MARGIN_LAYOUT  ?= $(B0_BUILD)
+MARGIN_SIGNOFF ?= build/signoff/glt_b0
+MARGIN_DESIGN  ?= $(MARGIN_LAYOUT)/6_final.odb
+MARGIN_SPEF    ?= $(MARGIN_LAYOUT)/6_final.spef
+MARGIN_SDC     ?= constraints/glt_b0_func.sdc
+MARGIN_MODE    ?= func
+MARGIN_OUT     ?= $(MARGIN_LAYOUT)/checks/margins
+
+# The router's session first, then sign-off's at SS and at FF, one at a time
+margins: THREADS = 2
+margins:
+	@mkdir -p $(MARGIN_OUT)
+	@rm -f $(MARGIN_OUT)/*.tsv $(MARGIN_OUT)/summary.txt
+	@export MARGIN_DESIGN=$(MARGIN_DESIGN) MARGIN_SPEF=$(MARGIN_SPEF) MARGIN_SIGNOFF=$(MARGIN_SIGNOFF) \
+	  MARGIN_SDC=$(MARGIN_SDC) MARGIN_MODE=$(MARGIN_MODE) MARGIN_OUT=$(MARGIN_OUT); \
+	for session in router slow fast; do \
+	  log=$(MARGIN_OUT)/$$session.log; \
+	  if [ $$session = router ]; then \
+	    MARGIN_SIDE=router timeout 900 $(call run_layout,flow/margins.tcl) > $$log 2>&1; \
+	  else \
+	    MARGIN_SIDE=signoff MARGIN_CORNER=$$session \
+	      timeout 1800 $(OPENROAD) -no_init -no_splash -exit -threads 2 flow/margins.tcl > $$log 2>&1; \
+	  fi; \
+	  status=$$?; \
+	  grep -E '^(margins:|(PASS|FAIL) margins)' $$log; \
+	  if [ $$status -ne 0 ] || ! grep -q '^PASS margins' $$log; then \
+	    grep -q '^FAIL margins' $$log \
+	      || echo "FAIL margins: the $$session session ended without a result (exit $$status)"; \
+	    exit 1; \
+	  fi; \
+	done
+	@python3 flow/margins.py --out $(MARGIN_OUT) --signoff $(MARGIN_SIGNOFF) --mode $(MARGIN_MODE)
 
 # ----------------------------------------------------------------------------
 # B0 revision

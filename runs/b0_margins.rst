@@ -246,3 +246,97 @@ After routing, the router's worst hold endpoint
 margin. The extra padding of the NAND-side inputs could be avoided by timing
 the router's hold with the fast corner's reference register, which was not
 tried.
+
+8 Repeat from the committed script
+----------------------------------
+
+The measurement of section 1 is now ``flow/margins.tcl`` with the summary
+step ``flow/margins.py``, run by ``make margins``. The router's session loads
+the final database and the router's SPEF with the constraints as the ECO
+applies them. It first compares the layout's DEF with the copy in the
+sign-off folder by SHA-256. Two OpenSTA sessions then load sign-off's
+database, its SPEF and Liberty of one corner (SS for slew, FF for hold) and
+the mode constraints. Each must give sign-off's worst figure within the
+rounding of its report, or the script fails. The summary step joins both
+sides by pin and by endpoint, writes the tables of sections 1 and 3 and
+derives the margins by the rules of section 3. The slew margin is the
+smallest step of 0.5 % that keeps 1.2 ps under the limit for a pin read with
+the worst relative difference from 60 ps up. The hold margin is the worst
+shortfall between cells plus 1.2 ps, rounded up to 0.5 ps.
+
+The first B0 layout and its sign-off folder still exist, so the true repeat
+was run on them. The released B0 (DEF SHA-256 0595e71926d0...) was run with
+the sign-off folder of run "release 1.0", whose copy of the DEF has the same
+hash. The commands were::
+
+   make margins MARGIN_LAYOUT=build/b0_first_layout MARGIN_SIGNOFF=build/signoff/b0_first \
+     MARGIN_OUT=build/margins/b0_first
+   make margins MARGIN_SIGNOFF=/var/cache/glt/release/repo/build/signoff/glt_b0 \
+     MARGIN_OUT=build/margins/b0_release
+
+Each took about 4 min at 2 threads, one session at a time. The sessions gave
+sign-off's figures as follows::
+
+   margins: worst slew SS 79.506 ps at _051072_/A, sign-off's 79.510 ps at _051072_/A
+   margins: worst hold FF +4.373 ps at u_read.u_input.entry[0][355]$_DFFE_PP_/D, sign-off's +4.373 ps
+   margins: worst slew SS 75.691 ps at rebuffer18518/Y, sign-off's 75.690 ps at rebuffer18518/Y
+   margins: worst hold FF +5.128 ps at u_prog.u_stage.page0_high[187]$_DFF_P_/SI, sign-off's +5.128 ps
+
+The differences of the items, sign-off minus router in ps, are given below
+for the first B0 layout.
+
+=================  =====  =====  =====  ======  =====
+Items              Count  Max    Mean   Spread  Min
+=================  =====  =====  =====  ======  =====
+Slew, SS, 11 nets  34     +3.26  -2.47  2.52    -5.49
+Hold, FF           78     +2.46  +2.08  0.29    +0.27
+=================  =====  =====  =====  ======  =====
+
+This repeats the table of section 1 in every figure, and the counts of both
+sides (7 and 33 pins, 20 and 78 endpoints) as well. The table of section 3
+was also repeated in every row, and so were the hold population between
+cells (16,027 endpoints, mean -0.56 ps, spread 0.42 ps, worst -3.28 ps at
+``u_read.u_input.entry[0][62]/SI``) and the margins derived from them, 7.5 %
+and 4.5 ps. The spread is the standard deviation of the items themselves,
+which gives 2.52 ps, and the sample form would give 2.55 ps. The largest slew
+difference is 3.255 ps to the dumps' 1 fs, which is printed rounded away from
+zero. On the 78 hold items the FF session's slacks equal those of sign-off's
+own timing folder, which were compared once by hand.
+
+The same table for the released B0 is given below.
+
+================  =====  =====  =====  ======  =====
+Items             Count  Max    Mean   Spread  Min
+================  =====  =====  =====  ======  =====
+Slew, SS, 1 nets  1      +2.11  +2.11  0.00    +2.11
+Hold, FF          12     +1.58  +1.29  0.32    +0.29
+================  =====  =====  =====  ======  =====
+
+Only ``rebuffer18518/Y`` is a slew item (73.58 ps at the router, 75.69 ps at
+sign-off), and the hold items are the 12 endpoints named in section 5, 11 of
+them fed from ports. By the router's slew the worst differences are +2.11 ps
+(2.9 %) from 70 ps, +3.65 ps (5.4 %) from 65 ps and +4.05 ps (6.3 %) from
+60 ps, over 106, 386 and 1,525 pins. The hold population has 16,032
+endpoints with the same mean, spread and worst as the first layout, so the
+derived margins are again 7.5 % and 4.5 ps. Section 5 gives 115 pins at 70 ps
+or more with a worst of +3.65 ps. That count takes pins at 70 ps on either
+side, and the dumps of this run give the same 115 pins and +3.65 ps when
+counted so.
+
+The script was seen to fail on bad inputs. The default sign-off folder
+``build/signoff/glt_b0`` still holds the run of the first B0 layout, and a
+missing SPEF was given for the other run::
+
+   FAIL margins: build/glt_b0/6_final.def (sha256 0595e71926d0) is not the layout of build/signoff/glt_b0 (sha256 22e50823373a)
+   FAIL margins: no file build/glt_b0/6_final_router.spef
+
+A dump line with a slack that cannot be read, and a missing dump, also
+failed the summary step.
+
+Not checked: the router's SPEF is only required to exist and is not tied to
+the database by hash, and the router's session reports one unannotated
+driver (``_086790_/L``) without judging the count. The router's slew of a
+pin is its largest over both corners, taken to be the slow corner's. Only
+the functional mode was run, as in section 1, and the shift mode, TT and the
+run "B0 margins" folder ``build/signoff/b0_margin`` were not measured
+again.
