@@ -9,10 +9,11 @@ include tools/checks_tools.mk
 # Revisions
 # ----------------------------------------------------------------------------
 
-# REVISION picks the build folder that a single check reads: a0 reads BUILD
-# and b0 reads B0_BUILD. The Makefile sets B0_BUILD after it includes this
-# file, so every variable that names it is expanded late.
-REVISIONS := a0 b0
+# REVISION picks the build folder that a single check reads: a0 reads BUILD,
+# b0 reads B0_BUILD and c0 reads C0_BUILD. The Makefile sets B0_BUILD and
+# C0_BUILD after it includes this file, so every variable that names them is
+# expanded late.
+REVISIONS := a0 b0 c0
 REVISION  ?= a0
 
 ifeq ($(filter $(REVISION),$(REVISIONS)),)
@@ -20,11 +21,13 @@ $(error REVISION is $(REVISION), not one of $(REVISIONS))
 endif
 
 is_b0          = $(filter b0,$(REVISION))
-revision_build = $(if $(is_b0),$(B0_BUILD),$(BUILD))
+is_c0          = $(filter c0,$(REVISION))
+revision_build = $(if $(is_b0),$(B0_BUILD),$(if $(is_c0),$(C0_BUILD),$(BUILD)))
 
 A0_CHECKS_OUT ?= $(BUILD)/checks
 B0_CHECKS_OUT ?= $(B0_BUILD)/checks
-CHECKS_OUT    ?= $(if $(is_b0),$(B0_CHECKS_OUT),$(A0_CHECKS_OUT))
+C0_CHECKS_OUT ?= $(C0_BUILD)/checks
+CHECKS_OUT    ?= $(if $(is_b0),$(B0_CHECKS_OUT),$(if $(is_c0),$(C0_CHECKS_OUT),$(A0_CHECKS_OUT)))
 CHECK_THREADS ?= 4
 
 # ----------------------------------------------------------------------------
@@ -41,13 +44,17 @@ LAYOUT_SPEF       ?= $(if $(filter 5_% 6_%,$(notdir $(LAYOUT_DESIGN))),$(basenam
 LATENCY_ASSERTION ?= a_read_to_output
 
 # B0 has no floorplan or placement of its own, so its final DEF is judged
-# alone.
-FLOORPLAN_INPUT = $(if $(is_b0),--final $(B0_BUILD)/6_final.def,--build $(BUILD))
+# alone. C0 has both, with its page buffers paired by parity and its own halo
+# and strip settings, and its final DEF is judged as well once it exists.
+FLOORPLAN_INPUT   = $(if $(is_b0),--final $(B0_BUILD)/6_final.def,--build $(revision_build))
+FLOORPLAN_OPTIONS = $(if $(is_c0),--pairs parity --no-pin-strips --floorplan-script flow/floorplan_c0.tcl)
+FLOORPLAN_FINAL   = $(if $(is_c0),$(wildcard $(C0_BUILD)/6_final.def))
 
-# Each revision's clock sessions read that revision's mode constraints.
+# Each revision's clock sessions read that revision's mode constraints. C0 is
+# laid out at the B0 rules and takes the B0 ones.
 CLOCK_CORNERS     := slow typical fast
 CLOCK_MODES       := func shift
-CLOCK_CONSTRAINTS  = constraints/glt$(if $(is_b0),_b0)
+CLOCK_CONSTRAINTS  = constraints/glt$(if $(or $(is_b0),$(is_c0)),_b0)
 
 OWN_CHECKS := check-floorplan check-scan-shift check-reset check-latency check-clock-tree check-cell-mix
 
@@ -60,7 +67,7 @@ check-clock-tree check-cell-mix: THREADS = $(CHECK_THREADS)
 # All checks
 # ----------------------------------------------------------------------------
 
-# own-checks runs both revisions, own-checks-a0 and own-checks-b0 one each.
+# own-checks runs every revision, own-checks-a0, -b0 and -c0 one each.
 # Every check runs even after a failure, and one line per check and
 # revision sums up.
 own-checks $(addprefix own-checks-,$(REVISIONS)):
@@ -86,7 +93,13 @@ own-checks $(addprefix own-checks-,$(REVISIONS)):
 # The script is run directly, not through floorplan-check, so that it reads
 # the layout that exists and never starts a layout stage.
 check-floorplan:
-	@python3 checks/floorplan_check.py $(FLOORPLAN_INPUT)
+	@python3 checks/floorplan_check.py $(FLOORPLAN_INPUT) $(FLOORPLAN_OPTIONS); status=$$?; \
+	$(if $(is_c0),$(if $(FLOORPLAN_FINAL),,echo "floorplan: final layout not judged because $(C0_BUILD) holds no 6_final.def";)) \
+	for final in $(FLOORPLAN_FINAL); do \
+	  echo "floorplan: final layout $$final"; \
+	  python3 checks/floorplan_check.py --final $$final $(FLOORPLAN_OPTIONS) || status=1; \
+	done; \
+	test $$status -eq 0
 
 # ----------------------------------------------------------------------------
 # Scan shift through every chain
@@ -104,8 +117,8 @@ check-scan-shift:
 # Control outputs after reset, four-state RTL
 # ----------------------------------------------------------------------------
 
-# The reset and latency checks read the RTL, which B0 shares with A0. They
-# run once for each revision, into that revision's folder.
+# The reset and latency checks read the RTL, which B0 and C0 share with A0.
+# They run once for each revision, into that revision's folder.
 check-reset: RESET_DIR = $(CHECKS_OUT)/reset
 check-reset:
 	@mkdir -p $(RESET_DIR)
@@ -163,16 +176,19 @@ check-clock-tree:
 # SLVT and hold-buffer shares
 # ----------------------------------------------------------------------------
 
-# Hold buffers are counted in the logs of every stage up to the design's. B0
-# starts from the final A0 database, so its count takes every A0 stage log
-# and the ECO log. Its stamp must hold the hash of that A0 database, or the
-# A0 logs are not the history of the B0 layout.
+# Hold buffers are counted in the logs of every stage up to the design's, in
+# the revision's own folder for A0 and C0. B0 starts from the final A0
+# database, so its count takes every A0 stage log and the ECO log. Its stamp
+# must hold the hash of that A0 database, or the A0 logs are not the history
+# of the B0 layout.
+STAGE_LOGS = $(wildcard $(if $(is_b0),$(BUILD),$(revision_build))/[3-6]_*.log)
+
 check-cell-mix: CELL_DIR = $(CHECKS_OUT)/cell_mix
 check-cell-mix:
 	@mkdir -p $(CELL_DIR)
 	@stage=$(if $(is_b0),6,$$(basename "$(LAYOUT_DESIGN)" | cut -c1)); \
 	logs=""; \
-	for log in $(wildcard $(BUILD)/[3-6]_*.log); do \
+	for log in $(STAGE_LOGS); do \
 	  if [ "$$(basename $$log | cut -c1)" -le "$${stage:-0}" ] 2>/dev/null; then logs="$$logs $$log"; fi; \
 	done; \
 	if [ -n "$(is_b0)" ]; then \

@@ -289,7 +289,11 @@ def tcl_setting(text, name):
     return match.group(1) if match else None
 
 
-def check_settings(report, flow_dir):
+OUTLINE_SETTINGS = ("core_utilization", "core_aspect")
+MACRO_SETTINGS = ("channel_width", "macro_halo", "pin_strip_width", "pin_strip_density")
+
+
+def check_settings(report, flow_dir, revision_script=None):
     report.check("settings")
     scripts = {}
     for path in glob.glob(os.path.join(flow_dir, "*.tcl")):
@@ -299,14 +303,36 @@ def check_settings(report, flow_dir):
     if floorplan is None:
         report.fail("settings", "flow/floorplan.tcl is missing")
         return {}
+
+    # A revision's floorplan script may set its own macro settings. The
+    # outline is always that of floorplan.tcl.
+    revision = None
+    if revision_script is not None:
+        if not os.path.isfile(revision_script):
+            report.fail("settings", f"{revision_script} is missing")
+            return {}
+        with open(revision_script) as stream:
+            revision = stream.read()
     settings = {}
-    for name in ("core_utilization", "core_aspect", "channel_width", "macro_halo",
-                 "pin_strip_width", "pin_strip_density"):
-        value = tcl_setting(floorplan, name)
+    sources = {}
+    for name in OUTLINE_SETTINGS + MACRO_SETTINGS:
+        value = None
+        if revision is not None and name in MACRO_SETTINGS:
+            value = tcl_setting(revision, name)
+            sources[name] = os.path.basename(revision_script)
+        if value is None:
+            value = tcl_setting(floorplan, name)
+            sources[name] = "floorplan.tcl"
         if value is None:
             report.fail("settings", f"floorplan.tcl sets no {name}")
         else:
-            settings[name] = float(value)
+            try:
+                settings[name] = float(value)
+            except ValueError:
+                report.fail("settings", f"{sources[name]} sets {name} to {value}, not a number")
+    if revision is not None:
+        print("settings: " + ", ".join(f"{name} {settings.get(name)} from {sources[name]}"
+                                       for name in OUTLINE_SETTINGS + MACRO_SETTINGS))
     if settings.get("core_utilization") != UTILIZATION:
         report.fail("settings", f"core_utilization {settings.get('core_utilization')}, target {UTILIZATION}")
     if settings.get("core_aspect") != ASPECT:
@@ -395,12 +421,30 @@ def macro_roles(design):
     return buffers, stores
 
 
-def check_macros(report, design, masters, settings):
+# Page buffer pairs by arrangement, upper row first. The first buffer of a
+# pair is mirrored (MY) on the west side of the channel, the second is R0 on
+# the east side.
+ARRANGEMENTS = {
+    "slot": [(0, 1), (2, 3)],
+    "parity": [(0, 2), (1, 3)],
+}
+
+
+def pair_label(arrangement, pair):
+    if arrangement == "slot":
+        return f"slot {pair[0] // 2} (pb{pair[0]}, pb{pair[1]})"
+    return f"pair (pb{pair[0]}, pb{pair[1]})"
+
+
+def check_macros(report, design, masters, settings, arrangement="slot"):
     report.check("macros")
     buffers, stores = macro_roles(design)
     if len(buffers) != 8 or len(stores) != 2:
         report.fail("macros", f"found {len(buffers)} page buffers and {len(stores)} map stores, expected 8 and 2")
         return buffers, stores
+    pairs = ARRANGEMENTS[arrangement]
+    expected = {first: "FN" for first, _ in pairs}
+    expected.update({second: "N" for _, second in pairs})
     middle_x = (design.die[0] + design.die[2]) / 2
     middle_y = (design.die[1] + design.die[3]) / 2
     channel = settings.get("channel_width", 0.0)
@@ -409,23 +453,23 @@ def check_macros(report, design, masters, settings):
         for index in range(4):
             name = buffers[(direction, index)]
             orient = design.components[name][3]
-            expected = "FN" if index % 2 == 0 else "N"
-            if orient != expected:
-                report.fail("macros", f"{name} is {ORIENTATIONS.get(orient, orient)}, expected {ORIENTATIONS[expected]}")
+            if orient != expected[index]:
+                report.fail("macros", f"{name} is {ORIENTATIONS.get(orient, orient)}, expected {ORIENTATIONS[expected[index]]}")
             box = boxes[index]
             centre_x = (box[0] + box[2]) / 2
             if (direction == "prog") != (centre_x < middle_x):
                 report.fail("macros", f"{name} lies in the wrong half")
             if box[3] < middle_y:
                 report.fail("macros", f"{name} lies in the south half")
-        for even, odd in ((0, 1), (2, 3)):
-            gap = boxes[odd][0] - boxes[even][2]
+        for first, second in pairs:
+            gap = boxes[second][0] - boxes[first][2]
             if abs(gap - channel) > 0.2:
-                report.fail("macros", f"{direction} pb{even}-pb{odd} channel {gap:.2f} um, setting {channel} um")
-            if abs(boxes[odd][1] - boxes[even][1]) > 0.01:
-                report.fail("macros", f"{direction} pb{even} and pb{odd} are not in one row")
-        if not boxes[0][1] > boxes[2][1]:
-            report.fail("macros", f"{direction} slot 0 (pb0, pb1) is not the upper row")
+                report.fail("macros", f"{direction} pb{first}-pb{second} channel {gap:.2f} um, setting {channel} um")
+            if abs(boxes[second][1] - boxes[first][1]) > 0.01:
+                report.fail("macros", f"{direction} pb{first} and pb{second} are not in one row")
+        upper, lower = pairs
+        if not boxes[upper[0]][1] > boxes[lower[0]][1]:
+            report.fail("macros", f"{direction} {pair_label(arrangement, upper)} is not the upper row")
         store = stores[direction]
         box = component_box(design, masters, store)
         if design.components[store][3] != "N":
@@ -443,7 +487,14 @@ def pin_edge(box, orient):
 
 
 def pin_strips(report, floorplan, masters, macros, settings):
-    """Partial blockage beside the pin edge of every macro at the floorplan."""
+    """Partial blockage beside the pin edge of every macro at the floorplan, or none at all."""
+    if settings.get("no_pin_strips"):
+        partial = [rect for density, rect in floorplan.blockages if density is not None]
+        if partial:
+            report.fail("keepouts", f"{len(partial)} partial blockages where the floorplan sets no pin strips")
+        else:
+            print("keepouts: no pin strips, as the floorplan sets")
+        return {}
     halo = settings.get("macro_halo", 0.0)
     strip_width = settings.get("pin_strip_width", 0.0)
     strip_density = settings.get("pin_strip_density", 0.0)
@@ -773,6 +824,12 @@ def main():
     parser.add_argument("--placed", help="placed DEF (default BUILD/3_place.def)")
     parser.add_argument("--final", help="final DEF, judged alone, in place of the floorplan and placed DEFs")
     parser.add_argument("--flow", default="flow", help="folder of the flow scripts")
+    parser.add_argument("--floorplan-script",
+                        help="floorplan script of the revision, whose macro settings replace those of floorplan.tcl")
+    parser.add_argument("--pairs", choices=sorted(ARRANGEMENTS), default="slot",
+                        help="page buffer pairs: slot (pb0, pb1 upper) or parity (pb0, pb2 upper)")
+    parser.add_argument("--no-pin-strips", action="store_true",
+                        help="the floorplan draws no low-density strips at the SRAM pins")
     arguments = parser.parse_args()
 
     report = Report()
@@ -791,7 +848,8 @@ def main():
     report.check("inputs")
 
     masters = read_lef(lefs)
-    settings = check_settings(report, arguments.flow)
+    settings = check_settings(report, arguments.flow, arguments.floorplan_script)
+    settings["no_pin_strips"] = arguments.no_pin_strips
     if arguments.final:
         floorplan = None
         placed = read_def(arguments.final)
@@ -803,7 +861,7 @@ def main():
         check_def_layers(report, floorplan, "floorplan")
         check_def_layers(report, placed, "placement")
         check_outline(report, floorplan, masters)
-    check_macros(report, placed, masters, settings)
+    check_macros(report, placed, masters, settings, arguments.pairs)
     check_keepouts(report, floorplan, placed, masters, settings)
     check_pins(report, placed)
     check_scan(report, placed, masters)
