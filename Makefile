@@ -480,17 +480,20 @@ signoff: $(C0_BUILD)/6_final.def $(C0_BUILD)/6_final.gds
 # ----------------------------------------------------------------------------
 
 # The pin order is made from the final DEFs that exist, so the target starts
-# no layout stage. It fails when the pins of A0 and B0 differ.
+# no layout stage. It fails when the pins of B0 or C0 differ from those of A0.
+# C0 has no signed-off run yet, so its run name is given on the command line.
 PIN_ORDER_A0_RUN ?= release 1.0
 PIN_ORDER_B0_RUN ?= release 1.0
+PIN_ORDER_C0_RUN ?=
 
 .PHONY: pin-order
 
 pin-order:
-	python3 flow/pin_order.py --a0 $(BUILD)/6_final.def --b0 $(B0_BUILD)/6_final.def \
-	  --a0-run "$(PIN_ORDER_A0_RUN)" --b0-run "$(PIN_ORDER_B0_RUN)" --out doc/pin_order.rst
+	python3 flow/pin_order.py --a0 $(BUILD)/6_final.def --b0 $(B0_BUILD)/6_final.def --c0 $(C0_BUILD)/6_final.def \
+	  --a0-run "$(PIN_ORDER_A0_RUN)" --b0-run "$(PIN_ORDER_B0_RUN)" --c0-run "$(PIN_ORDER_C0_RUN)" \
+	  --out doc/pin_order.rst
 
-# Views of both revisions and their hand-off folders
+# Views of every revision and their hand-off folders
 -include flow/handoff.mk
 
 # ----------------------------------------------------------------------------

@@ -1,17 +1,19 @@
 # ----------------------------------------------------------------------------
 # handoff.mk
-# Views, hand-off folders and read-back of A0 and B0
+# Views, hand-off folders and read-back of A0, B0 and C0
 # ----------------------------------------------------------------------------
 
 HANDOFF := build/handoff
 
-# B0's mode constraints source A0's, so every views stamp hashes A0's too.
+# The B0 mode constraints, which C0 shares, source A0's, so every views
+# stamp hashes A0's too.
 A0_MODE_SDC := constraints/glt_func.sdc constraints/glt_shift.sdc
 
 VIEW_NAMES := $(DESIGN).lef $(DESIGN).v $(DESIGN)_slow.lib $(DESIGN)_fast.lib \
               $(DESIGN)_slow.spef $(DESIGN)_fast.spef $(DESIGN)_func.sdc $(DESIGN)_shift.sdc
 
-.PHONY: views-b0 handoff handoff-a0 handoff-b0 readback readback-a0 readback-b0 readback-negative
+.PHONY: views-b0 views-c0 handoff handoff-a0 handoff-b0 handoff-c0 readback readback-a0 readback-b0 \
+        readback-c0 readback-negative
 
 # ----------------------------------------------------------------------------
 # Views
@@ -62,10 +64,13 @@ endef
 
 $(eval $(call revision_views,$(BUILD),constraints/glt_func.sdc,constraints/glt_shift.sdc))
 $(eval $(call revision_views,$(B0_BUILD),constraints/glt_b0_func.sdc,constraints/glt_b0_shift.sdc))
+$(eval $(call revision_views,$(C0_BUILD),constraints/glt_b0_func.sdc,constraints/glt_b0_shift.sdc))
 
 views: $(addprefix $(BUILD)/views/,$(VIEW_NAMES) commit.txt) $(BUILD)/6_final.gds
 
 views-b0: $(addprefix $(B0_BUILD)/views/,$(VIEW_NAMES) commit.txt) $(B0_BUILD)/6_final.gds
+
+views-c0: $(addprefix $(C0_BUILD)/views/,$(VIEW_NAMES) commit.txt) $(C0_BUILD)/6_final.gds
 
 # ----------------------------------------------------------------------------
 # Hand-off folders
@@ -73,7 +78,7 @@ views-b0: $(addprefix $(B0_BUILD)/views/,$(VIEW_NAMES) commit.txt) $(B0_BUILD)/6
 
 # A folder holds the database, DEF and GDS, the views, the interface, pin
 # order and map-store format, the read-back summary and the manifest. Its
-# files keep one name in both revisions, and the folder's name gives the
+# files keep one name in every revision, and the folder's name gives the
 # revision.
 HANDOFF_DOCS := doc/interface.rst doc/pin_order.rst doc/map_store.rst
 
@@ -121,16 +126,20 @@ endef
 $(eval $(call revision_handoff,a0,$(BUILD),none))
 $(eval $(call revision_handoff,b0,$(B0_BUILD),frozen))
 
-# The folders' pin order is made from the two final DEFs being handed off,
-# and stops the hand-off when their pins differ.
-$(HANDOFF)/pin_order.rst: $(BUILD)/6_final.def $(B0_BUILD)/6_final.def flow/pin_order.py
+# C0 is a new layout of the A0 netlist, not an ECO, and like A0 it leaves no
+# dont_touch marks.
+$(eval $(call revision_handoff,c0,$(C0_BUILD),none))
+
+# The folders' pin order is made from the three final DEFs being handed off,
+# and stops the hand-off when the pins of B0 or C0 differ from those of A0.
+$(HANDOFF)/pin_order.rst: $(BUILD)/6_final.def $(B0_BUILD)/6_final.def $(C0_BUILD)/6_final.def flow/pin_order.py
 	@mkdir -p $(@D)
-	python3 flow/pin_order.py --a0 $(BUILD)/6_final.def --b0 $(B0_BUILD)/6_final.def \
-	  --a0-run "$(PIN_ORDER_A0_RUN)" --b0-run "$(PIN_ORDER_B0_RUN)" --out $@
+	python3 flow/pin_order.py --a0 $(BUILD)/6_final.def --b0 $(B0_BUILD)/6_final.def --c0 $(C0_BUILD)/6_final.def \
+	  --a0-run "$(PIN_ORDER_A0_RUN)" --b0-run "$(PIN_ORDER_B0_RUN)" --c0-run "$(PIN_ORDER_C0_RUN)" --out $@
 
-handoff: handoff-a0 handoff-b0
+handoff: handoff-a0 handoff-b0 handoff-c0
 
-readback: readback-a0 readback-b0
+readback: readback-a0 readback-b0 readback-c0
 
 # ----------------------------------------------------------------------------
 # Read-back
