@@ -244,7 +244,7 @@ signoff: $(BUILD)/6_final.def $(BUILD)/6_final.gds
 # Every step runs even after a failure, and the last line counts them. The
 # testbench runs beside the flow, since its build takes longest and needs no
 # layout.
-CI_STEPS      := tests synth place equivalence early floorplan-check
+CI_STEPS      := tests synth place equivalence early floorplan-check place-c0 early-c0 floorplan-check-c0
 CI_BACKGROUND := bench
 
 ci:
@@ -422,7 +422,7 @@ C0_STAMP_INPUTS   := $(FLOW_SETUP) $(C0_SETTINGS) $(SDC_C0_FLOW)
 
 c0_layout = BUILD=$(C0_BUILD) FLOW_SETTINGS=$(C0_SETTINGS) $(call run_layout,$(1))
 
-.PHONY: c0 place-c0 early-c0 signoff-c0
+.PHONY: c0 place-c0 early-c0 floorplan-check-c0 signoff-c0
 
 $(C0_BUILD)/2_floorplan.stamp: $(BUILD)/2_floorplan.odb FORCE
 	$(call stamp,$(PNR_VERSION) threads $(THREADS),$< flow/floorplan_c0.tcl flow/pdn.tcl $(C0_STAMP_INPUTS))
@@ -466,6 +466,9 @@ $(C0_BUILD)/6_final.gds: $(C0_BUILD)/6_final_gds.stamp
 place-c0: $(C0_BUILD)/3_place.def
 
 c0: $(C0_BUILD)/6_final.def $(C0_BUILD)/6_final.gds
+
+floorplan-check-c0: $(C0_BUILD)/3_place.def
+	$(MAKE) --no-print-directory check-floorplan REVISION=c0
 
 early-c0: $(C0_BUILD)/3_place.def
 	signoff run $(C0_SIGNOFF_CONFIG) --early $< $(call signoff_out,early_c0)

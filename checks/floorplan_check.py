@@ -560,7 +560,8 @@ def check_keepouts(report, floorplan, placed, masters, settings):
         fullest = max(fullest, density)
         if density > STRIP_DENSITY:
             report.fail("keepouts", f"{name} pin strip is {100 * density:.0f} % full after placement")
-    print(f"keepouts: fullest SRAM pin strip {100 * fullest:.1f} % after placement")
+    if strips:
+        print(f"keepouts: fullest SRAM pin strip {100 * fullest:.1f} % after placement")
 
 
 # ----------------------------------------------------------------------------
