@@ -1046,3 +1046,39 @@ which together gives about 67,800 (estimate, not routed). The B0 rules are
 left out of both figures. The census runs on every placed and clock-tree
 database of C0, so that each attempt is judged against this estimate before
 it is routed.
+
+15.4 Flow settings
+------------------
+
+C0 runs the stage scripts of A0 with a settings file of its own
+(``flow/settings_c0.tcl``). Its settings and their reasons are listed below.
+
+================================  =====================  ===================================================
+Setting                           A0                     C0
+================================  =====================  ===================================================
+constraints                       A0 rules               B0 rules (10 ps hold uncertainty, 80 ps transition)
+design repair slew margin         none                   7.5 % (74 ps), the B0 margin of run "B0 margins"
+placer's own repairs              kept                   timed, none kept
+signal wire estimate              32.3 ohm/um            mean of M3 to M6, about 22 ohm/um
+repair cells                      buffers and inverters  buffers alone
+scan flip-flop sizes              SDFHx1 as swapped      SDFHx1 to SDFHx4
+SRAM pin strips                   6 um at 30 %           none
+SRAM clock lead at FF             none                   about 25 ps
+hold repair margin                5 ps                   5 ps
+================================  =====================  ===================================================
+
+The SRAM clock lead follows from the hold check at an SRAM input at FF. The
+SRAM needs 50 ps of hold, 55 ps with the 10% derate of its typical view,
+and the B0 uncertainty adds 10 ps, so the data must arrive 65 ps after a
+balanced SRAM clock. A short net into a write pin arrives after 50 to
+57 ps, which leaves 8 to 15 ps to pay, and the hold margin of the flow adds
+5 ps. A lead of 25 ps covers that with a few ps in hand. It is paid from the
+SRAM input setup slack (+115 ps at SS on A0) and taken from the SRAM output
+hold slack (+165 ps) and the setup slack of the clock-gate enables
+(+152 ps), each of which keeps most of its margin. After the tree is built,
+``flow/clock_lead.tcl`` moves each SRAM clock gate's clock input to a tree
+net within 80 um that arrives about 25 ps earlier at FF, tries up to six
+such nets and keeps the one whose SRAM clock pins lead nearest 25 ps, with a
+shortfall counting double and no load of the net over 55 ps of clock slew. A
+gate without such a net keeps its place in the tree, and hold repair pads
+its SRAM inputs, which the census counts.
