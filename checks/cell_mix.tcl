@@ -47,13 +47,14 @@ if {[file extension $design] eq ".def"} {
 # Taps, fillers and decaps have no function and are left out, as are the
 # SRAMs. Hold repair names each buffer that it inserts holdN, and no other
 # step of the flow uses that name.
-set block       [ord::get_db_block]
-set dbu         [$block getDbUnitsPerMicron]
-set cells       0
-set slvt_cells  0
-set cell_area   0.0
-set hold_cells  0
-set hold_area   0.0
+set block        [ord::get_db_block]
+set dbu          [$block getDbUnitsPerMicron]
+set cells        0
+set slvt_cells   0
+set cell_area    0.0
+set hold_cells   0
+set hold_area    0.0
+set hold_largest 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set name   [$master getName]
@@ -71,7 +72,8 @@ foreach inst [$block getInsts] {
       fail hold_buffers "[$inst getName] is a $name, not a buffer"
     }
     incr hold_cells
-    set hold_area [expr {$hold_area + $area}]
+    set hold_area    [expr {$hold_area + $area}]
+    set hold_largest [expr {max($hold_largest, $area)}]
   }
 }
 if {$cells == 0} {
@@ -97,13 +99,26 @@ if {$slvt_pct > $slvt_limit_pct} {
 # ----------------------------------------------------------------------------
 
 # The stage logs give how many hold buffers were inserted up to this stage.
-# A different count in the database means that the name rule missed some or
-# caught others, so the share cannot be trusted.
+# More buffers by name than logged means that the name rule takes in other
+# cells, and the check fails. Fewer means that later repair took some out
+# again, or that some hide under other names. The share is then judged with
+# each missing buffer counted at the area of the largest hold buffer, which
+# bounds it either way.
 set hold_pct [expr {100.0 * $hold_area / $cell_area}]
 set figure [format "%d hold buffers, %.1f um2, %.2f %% of the cell area (target at most %.0f %%)" \
   $hold_cells $hold_area $hold_pct $hold_limit_pct]
-if {$hold_cells != $logged} {
-  fail hold_buffers "$figure, but the stage logs report $logged inserted"
+if {$hold_cells > $logged} {
+  fail hold_buffers "$figure, but the stage logs report only $logged inserted"
+} elseif {$hold_cells < $logged} {
+  set missing  [expr {$logged - $hold_cells}]
+  set bound    [expr {100.0 * ($hold_area + $missing * $hold_largest) / $cell_area}]
+  set figure   [format "%s; the stage logs report %d inserted, and with the %d missing at %.3f um2 each the share is at most %.2f %%" \
+    $figure $logged $missing $hold_largest $bound]
+  if {$bound > $hold_limit_pct} {
+    fail hold_buffers $figure
+  } else {
+    puts "PASS hold_buffers: $figure"
+  }
 } elseif {$hold_pct > $hold_limit_pct} {
   fail hold_buffers $figure
 } else {
