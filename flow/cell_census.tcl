@@ -499,6 +499,57 @@ foreach {key label} $repair_groups {
 }
 lappend lines [format "%-44s %8d" "repair buffers" $repair_total]
 
+# Trees that start at a register-port input or end at a register-port output,
+# directly or through the port's buffer, in whatever group they fall
+proc is_register_port {name} {
+  if {[string match port:rp_* $name]} {
+    return 1
+  }
+  if {[string match port:* $name] || $::kind_of($name) ne "port_buffer"} {
+    return 0
+  }
+  foreach net $::inputs_of($name) {
+    if {[info exists ::driver_of($net)] && [string match port:rp_* $::driver_of($net)]} {
+      return 1
+    }
+  }
+  foreach net $::outputs_of($name) {
+    foreach sink $::sinks_of($net) {
+      if {[string match port:rp_* [lindex $sink 0]]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+set register_port_trees [dict create]
+set register_port_cells 0
+foreach name [array names kind_of] {
+  if {$kind_of($name) ne "repair"} {
+    continue
+  }
+  set root [tree_root $name]
+  if {![dict exists $register_port_trees $root]} {
+    set ends [tree_leaves $root]
+    if {[info exists driver_of($root)]} {
+      lappend ends $driver_of($root)
+    }
+    set touches 0
+    foreach end $ends {
+      if {[is_register_port $end]} {
+        set touches 1
+        break
+      }
+    }
+    dict set register_port_trees $root $touches
+  }
+  if {[dict get $register_port_trees $root]} {
+    incr register_port_cells
+  }
+}
+lappend lines [format "%-44s %8d" "  of these, on register-port pin nets" $register_port_cells]
+
 lappend lines ""
 lappend lines [format "%-44s %8s" "Hold buffers by what they reach" "Cells"]
 set hold_groups {
