@@ -37,9 +37,12 @@ set global_placement_options {-keep_resize_below_overflow 0}
 # Repair
 # ----------------------------------------------------------------------------
 
-# Sign-off's extraction gave up to 6.3% more slew than the router's on the
-# B0 layout, so design repair aims 7.5% under the 80 ps limit.
-set repair_design_options {-slew_margin 7.5}
+# On the first C0 layout sign-off read up to 7.9% more slew than the router
+# on pins from 60 ps up (make margins), so design repair aims 9% under the
+# 80 ps limit, which keeps 1.4 ps in reserve. The hold margin of 5 ps of the
+# stage scripts covers the 3.45 ps by which sign-off read hold between
+# registers worse, with 1.2 ps in reserve.
+set repair_design_options {-slew_margin 9.0}
 
 # Repair buffers with buffers alone, since a tree of inverters takes two
 # cells where one buffer serves. The scan flip-flops may be sized, so that a
