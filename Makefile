@@ -422,7 +422,7 @@ C0_STAMP_INPUTS   := $(FLOW_SETUP) $(C0_SETTINGS) $(SDC_C0_FLOW)
 
 c0_layout = BUILD=$(C0_BUILD) FLOW_SETTINGS=$(C0_SETTINGS) $(call run_layout,$(1))
 
-.PHONY: c0 place-c0 early-c0 floorplan-check-c0 signoff-c0
+.PHONY: c0 place-c0 picture-c0 early-c0 floorplan-check-c0 signoff-c0
 
 $(C0_BUILD)/2_floorplan.stamp: $(BUILD)/2_floorplan.odb FORCE
 	$(call stamp,$(PNR_VERSION) threads $(THREADS),$< flow/floorplan_c0.tcl flow/pdn.tcl $(C0_STAMP_INPUTS))
@@ -463,6 +463,12 @@ $(C0_BUILD)/6_final.gds: $(C0_BUILD)/6_final_gds.stamp
 	  || { tail -n 20 $(C0_BUILD)/6_final_gds.log; exit 1; }
 	@tail -n 2 $(C0_BUILD)/6_final_gds.log
 
+# doc/layout_c0.png, committed beside the A0 picture
+picture-c0: $(C0_BUILD)/6_final.def
+	IMAGE_DEF=$< IMAGE_PNG=doc/layout_c0.png IMAGE_WIDTH=500 QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -no_splash -exit flow/image.tcl > $(C0_BUILD)/picture.log 2>&1 \
+	  || { tail -n 20 $(C0_BUILD)/picture.log; exit 1; }
+
 place-c0: $(C0_BUILD)/3_place.def
 
 c0: $(C0_BUILD)/6_final.def $(C0_BUILD)/6_final.gds
@@ -484,10 +490,9 @@ signoff: $(C0_BUILD)/6_final.def $(C0_BUILD)/6_final.gds
 
 # The pin order is made from the final DEFs that exist, so the target starts
 # no layout stage. It fails when the pins of B0 or C0 differ from those of A0.
-# C0 has no signed-off run yet, so its run name is given on the command line.
 PIN_ORDER_A0_RUN ?= release 1.0
 PIN_ORDER_B0_RUN ?= release 1.0
-PIN_ORDER_C0_RUN ?=
+PIN_ORDER_C0_RUN ?= release 1.1
 
 .PHONY: pin-order
 

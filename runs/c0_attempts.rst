@@ -22,11 +22,13 @@ Attempt    Change                                         Cause
 =========  =============================================  ==================================
 
 Attempt 1 ran at 4 threads to the clock tree, attempt 2 at 4 threads to the
-final database, and attempt 3 is ``make c0`` at 8 threads, the committed
-flow. Attempts 1 and 2 are the committed flow with the settings of the table
-taken back (``flow/settings_c0.tcl`` and ``flow/floorplan_c0.tcl``). Their
-placement pictures are ``c0_attempt1_place.png``, ``c0_attempt2_place.png``
-and ``c0_attempt3_place.png`` in this folder.
+final database, and attempt 3 was ``make c0`` at 8 threads. The committed
+flow is attempt 3 with the slew margin that the repair-margin measurement on
+attempt 3 then derived (section 5). Attempts 1 to 3 are the committed flow
+with the settings of the table taken back and the slew margin at 7.5 %
+(``flow/settings_c0.tcl`` and ``flow/floorplan_c0.tcl``). Their placement
+pictures are ``c0_attempt1_place.png``, ``c0_attempt2_place.png`` and
+``c0_attempt3_place.png`` in this folder.
 
 1 Census against the estimate
 -----------------------------
@@ -34,19 +36,23 @@ and ``c0_attempt3_place.png`` in this folder.
 The counts of each attempt are given below, with A0 of release 1.0 and the
 estimate beside them.
 
-===========================  ======  ========  ============  ============  ============  ============  ============
-Figure                       A0      Estimate  1, placed     1, tree       2, tree       2, final      3, final
-===========================  ======  ========  ============  ============  ============  ============  ============
-placed cells                 74,155  70,950    74,256        81,891        72,124        73,500        73,251
-repair buffers               18,023  14,821    22,509        25,845        15,020        15,023        15,119
-hold buffers                 3,497   3,497     0             3,720         3,342         4,715         4,388
-SRAM input pins, repair      6,398   3,434     6,673         7,620         4,038         4,038         4,094
-skid-buffer data, repair     2,029   1,839     2,997         3,772         2,539         2,542         2,384
-into the staging banks       1,293   1,245     1,983         2,080         1,557         1,557         1,486
-hold buffers at SRAM pins    162     162       0             51            152           229           29
-===========================  ======  ========  ============  ============  ============  ============  ============
+===========================  ======  ========  ==========  ==========  ==========  ==========  ==========  ==========
+Figure                       A0      Estimate  1, placed   1, tree     2, tree     2, final    3, final    C0, final
+===========================  ======  ========  ==========  ==========  ==========  ==========  ==========  ==========
+placed cells                 74,155  70,950    74,256      81,891      72,124      73,500      73,251      73,843
+repair buffers               18,023  14,821    22,509      25,845      15,020      15,023      15,119      15,375
+hold buffers                 3,497   3,497     0           3,720       3,342       4,715       4,388       4,615
+SRAM input pins, repair      6,398   3,434     6,673       7,620       4,038       4,038       4,094       4,131
+skid-buffer data, repair     2,029   1,839     2,997       3,772       2,539       2,542       2,384       2,745
+into the staging banks       1,293   1,245     1,983       2,080       1,557       1,557       1,486       1,483
+hold buffers at SRAM pins    162     162       0           51          152         229         29          2
+register-port pin nets       258     (none)    -           -           -           -           182         185
+===========================  ======  ========  ==========  ==========  ==========  ==========  ==========  ==========
 
-Attempt 3 placed 63,535 cells and held 71,702 at the clock tree.
+Attempt 3 placed 63,535 cells and held 71,702 at the clock tree, and the
+final C0 63,590 and 72,256. The register-port row counts the repair
+buffers on its pin nets in any group; the register port stays between the
+map stores, as in A0.
 
 2 Attempt 1
 -----------
@@ -96,28 +102,55 @@ inputs of the read staging bank::
    u_read.u_stage.g_quarter[0].bank[235]$_DFF_P_/SI  186.25  188.78  2.54 (MET)
    u_prog.u_input_skid.entry[0][525]$_DFFE_PP_/D    1089.21 1084.14  5.06 (MET)
 
-5 Result
+5 Final layout
+--------------
+
+Attempt 3 was signed off whole (run "C0 sign-off", section 1) and its
+repair margins were measured with ``make margins`` on that sign-off. On
+pins from 60 ps up sign-off read up to 7.9 % more slew than the router,
+which asks for a slew margin of 9.0 % (72.8 ps) where the 7.5 % taken from
+B0 kept only 0.15 ps in reserve. Hold between registers was read up to
+3.45 ps worse, which the 5 ps hold margin of the flow covers. The flow takes
+the 9.0 %, and ``make c0`` at 8 threads then gave 73,843 placed cells, with
+repair buffers at 15,375 and hold buffers at 4,615, no router violation,
+544,596 um of wire, and 13.6 ps of setup and 3.35 ps of hold slack at the
+router. All six SRAM clock gates lead, by 11.0 to 32.3 ps at FF, and the
+SRAM pins took two hold buffers. This is the C0 layout of release 1.1.
+
+6 Result
 --------
 
-Attempt 3 is the C0 layout. Its 73,251 placed cells miss the target of
-70,000 by 3,251, and the attempts show what limits them. The floorplan and
-the flow causes together took the repair buffers from 18,023 to 15,119,
-about the 14,821 of the estimate, which kept A0's hold buffers. The B0 rules
-then took the hold buffers from 3,497 to 4,388. The input buffers of both
-directions take 2,886 of them, because their inputs have a minimum input
-delay of 0 ps from the mean clock arrival and every input bit needs its own
-hold delay at 10 ps of uncertainty, and the scan paths take 1,294. Neither
-depends on the floorplan. The target stays open with its best figure in
-``signoff/pending``.
+The best figure, attempt 3's 73,251 placed cells, misses the target of
+70,000 by 3,251, and the C0 layout with its derived margin holds 73,843.
+The attempts show what limits them. The floorplan and the flow causes
+together took the repair buffers from 18,023 to about 15,100 to 15,400,
+near the 14,821 of the estimate, which kept A0's hold buffers. The B0 rules
+then took the hold buffers from 3,497 to 4,388 and 4,615. The input buffers
+of both directions take 2,644 to 2,886 of them, because their inputs have a
+minimum input delay of 0 ps from the mean clock arrival and every input bit
+needs its own hold delay at 10 ps of uncertainty, and the scan paths take
+1,294 to 1,537. Neither depends on the floorplan. The target stays open
+with its best figure in ``signoff/pending``.
 
-Two other changes were tried at the clock tree and left out. Leading the
-clock of the leaf buffers that drive only input-buffer entries by about
-15 ps took their hold buffers from 2,182 to 1,014, but the entries then
-launched early into their own loads, whose hold buffers rose from 75 to 773,
-and the block gained nothing (72,348 cells against 72,211). A hold margin
-of 2.5 ps in place of 5 ps at the tree changed the count by 7 cells.
+Five other changes were tried at 4 threads and left out. Leading the clock
+of the leaf buffers that drive only input-buffer entries by about 15 ps, on
+the placement of attempt 2, took their hold buffers from 2,182 to 1,014,
+but the entries then launched early into their own loads, whose hold
+buffers rose from 75 to 773, and the block gained nothing at the clock tree
+(72,348 cells against 72,211). The other four ran on the floorplan of
+attempt 3. A hold margin of 2.5 ps in place of 5 ps at the tree changed the
+count by 7 cells. Freeing the kit's hold cells (HB1xp67 to HB4xp67) for
+hold repair took the tree's hold buffers from 2,847 to 2,077, but hold
+repair on the global routes then added 2,798, and the routed block held
+74,151 cells with 4,875 hold buffers. Leaving hold repair to the global
+routes alone gave 73,902 cells with 4,973 hold buffers. Input port buffers
+of HB3xp67 in place of BUFx2, whose own delay pays part of the hold at the
+input buffers, gave 72,861 routed cells: the input buffers' hold buffers
+fell from 2,886 to 1,942, but those of the scan paths and other registers
+rose from 1,473 to 1,860. The last three routed with no violation. None of
+the five reaches 70,000, and none was taken into the flow.
 
-6 Not checked
+7 Not checked
 -------------
 
 * Attempts 1 and 2 ran at 4 threads and attempt 3 at 8, so their counts

@@ -1,0 +1,132 @@
+C0 sign-off
+===========
+
+C0 was signed off whole twice with the committed configuration, each time
+with its figures recorded (``signoff run signoff/glt_c0.toml --record``):
+first the layout of attempt 3 (run "C0 attempts", final DEF SHA-256
+b905c50c5ec5...), then, after the repair margins were measured on it, the
+C0 layout with the derived slew margin (final DEF SHA-256 2164f2c92b7b...),
+which release 1.1 delivers. Each run took about 25 min.
+
+1 Attempt 3
+-----------
+
+The first run ended in::
+
+   OPEN  goals        6 of 7 items passed, 0 s
+           fail placed_cells: 73251 (at most 70000) [open: ...]
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN glt_c0 (not signed off): 28 passed; open: goals; not applicable: antenna, rebuilt, levels, faults, record
+
+Every check passed but the goal of at most 70,000 placed cells, which
+``signoff/pending`` lists with its figure. This was also the goal's first
+run, and it failed as it should. The layout was rebuilt once more by ``make
+c0`` after a comment-only change of ``flow/clock_lead.tcl``, and its
+clock-tree database and final DEF came out byte for byte the same.
+
+2 Repair margins
+----------------
+
+``make margins MARGIN_LAYOUT=build/glt_c0 MARGIN_SIGNOFF=build/signoff/glt_c0``
+compared the router's timing of attempt 3 with that of the first run. Both
+sign-off sessions gave sign-off's worst figures (slew 67.399 ps against
+67.400 ps at ``clkbuf_leaf_0__015950_/A``, hold +3.382 ps). No pin reached
+75 ps on either side, so the slew items are empty, and the hold items are
+the two endpoints under 5 ps::
+
+   Hold, FF          2      +1.17  +1.01  0.16    +0.85
+
+By the router's slew, sign-off read up to +1.29 ps (2.0 %) more on the 9
+pins from 65 ps up and +4.83 ps (7.9 %) on the 151 pins from 60 ps up. A pin
+at the 7.5 % target of 74.0 ps would then read 79.85 ps, 0.15 ps inside the
+limit, so the rule of run "B0 margins" (1.2 ps of reserve) derives 9.0 %, a
+target of 72.8 ps read as 78.6 ps. Hold between registers was read worse
+at sign-off over 14,346 endpoints under 30 ps, by a mean of 0.50 ps, a
+spread of 0.48 ps and at most 3.45 ps
+(``u_read.u_stage.g_quarter[1].bank[134]/D``), which derives a hold margin
+of 5.0 ps, the margin that the stage scripts already take. The C0 settings
+now take a slew margin of 9.0 %.
+
+3 C0 of release 1.1
+-------------------
+
+The second run, on the C0 layout with the 9.0 % slew margin, ended in::
+
+   OPEN  goals        6 of 7 items passed, 0 s
+           fail placed_cells: 73843 (at most 70000) [open: ...]
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN glt_c0 (not signed off): 28 passed; open: goals; not applicable: antenna, rebuilt, levels, faults, record
+
+Again every check passed but the placed-cell goal. Its worst hold slack at
+FF is +0.2 ps, on the scan input of a read staging register, where the
+router read +3.35 ps, 3.15 ps more, which is within the 3.45 ps that the
+margin measurement found. The worst slew at SS is 71.5 ps, on a clock-tree
+buffer's input. The project's own checks passed 6 of 6 on this layout
+(``make own-checks-c0``). The ``glt_c0`` rows of ``runs/signoff.csv`` are
+those of this run.
+
+4 Figures
+---------
+
+The figures of both runs are set against those of A0 (run "A0 record
+renewal", the released A0) below. Slacks are sign-off's, on its extraction,
+with the A0 rules for A0 and the B0 rules for C0.
+
+==================================  ====================  ====================  ====================
+Figure                              A0                    Attempt 3             C0
+==================================  ====================  ====================  ====================
+Setup slack, func, SS               +23.5 ps              +5.2 ps               +21.2 ps
+Hold slack, FF                      +8.3 ps (5 ps unc.)   +3.4 ps (10 ps unc.)  +0.2 ps (10 ps unc.)
+Setup slack, shift, SS              +5,074.7 ps           +5,047.2 ps           +5,028.8 ps
+Worst slew at SS, any pin           81.1 ps (limit 100)   67.4 ps (limit 80)    71.5 ps (limit 80)
+Mean clk arrival at SS              261.7 ps              262.9 ps              271.4 ps
+Port registers from the mean, SS    15.9 ps               17.3 ps               22.6 ps
+Clock pin slew at TT                39.3 ps               42.0 ps               38.6 ps
+Placed cells                        74,155                73,251                73,843
+Cell area                           10,807.6 um2          11,967.8 um2          12,079.6 um2
+Wire length                         593,644 um            544,097 um            544,596 um
+Vias                                724,130               730,278               735,770
+Power on the workload at TT         27.54 mW              28.17 mW              28.23 mW
+Static drop, VDD                    0.70 %                0.83 %                0.82 %
+DRC, router violations              0, 0                  0, 0                  0, 0
+Frozen items against A0             not applicable        4 of 4                4 of 4
+==================================  ====================  ====================  ====================
+
+The power splits as below, on the same workload.
+
+========================  ========  ==========  ========
+Part                      A0 (mW)   Attempt 3   C0 (mW)
+========================  ========  ==========  ========
+internal                  18.11     18.81       18.82
+switching                 6.12      6.03        6.07
+leakage                   1.31      1.33        1.34
+clock network             3.87      3.88        3.92
+sequential                10.58     10.73       10.69
+combinational             4.48      5.06        5.13
+SRAMs                     8.61      8.49        8.49
+total                     27.54     28.17       28.23
+========================  ========  ==========  ========
+
+5 Power
+-------
+
+Both C0 layouts take more than A0, against the target of less: 0.69 mW
+(2.5 %) more for the C0 layout. The wire is 8 % shorter and switches less,
+but the cells are 11.8 % larger in area, and the combinational cells take
+0.65 mW more. A trial layout that repaired
+with inverters again and left the scan flip-flops at their swapped size
+(the settings of attempt 3 otherwise, 8 threads) held 78,551 cells of
+11,600 um2 and took 28.13 mW, so the area and the power come with the B0
+rules and not with the buffers-only repair. Power recovery by
+``repair_timing -recover_power 100`` on the global routes changed no cell in
+a trial and was not taken further. The target stays open in
+``signoff/pending``.
+
+6 Not checked
+-------------
+
+* The power and drop rest on the SRAMs' typical views and are estimates,
+  as for A0. The drop is taken with ideal supplies at the M7 pins.
+* The DRC deck ran on 101 of the die's 504 windows, and the markers of the
+  11 rules that stock blocks break too were not judged.
+* The margins were measured in the functional mode only, as for B0.
