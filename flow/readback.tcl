@@ -541,8 +541,12 @@ if {$view_set eq "netlist"} {
     if {$pin eq ""} {
       set pin [get_ports -quiet $pin_name]
     }
+    # An output pin that the netlist leaves unconnected has no net and no
+    # load either.
     set net [get_nets -quiet -of_objects $pin]
-    if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] == 0
+    if {$net eq "" || $net eq "NULL"} {
+      lappend loadless $pin_name
+    } elseif {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]] == 0
         && [llength [get_ports -quiet -of_objects $net -filter "direction == output"]] == 0} {
       lappend loadless $pin_name
     } else {
