@@ -58,9 +58,13 @@ The second run, on the C0 layout with the 9.0 % slew margin, ended in::
    SIGNOFF OPEN glt_c0 (not signed off): 28 passed; open: goals; not applicable: antenna, rebuilt, levels, faults, record
 
 Again every check passed but the placed-cell goal. Its worst hold slack at
-FF is +0.2 ps, on the scan input of a read staging register, where the
-router read +3.35 ps, 3.15 ps more, which is within the 3.45 ps that the
-margin measurement found. The worst slew at SS is 71.5 ps, on a clock-tree
+FF is +0.2 ps, on the path from the port ``scan_in[7]`` to the scan input
+of ``u_read.u_stage.g_quarter[1].bank[101]``, where the router read
++4.64 ps. That is 4.43 ps more than sign-off, beyond the 3.45 ps that the
+margin measurement found between registers, because a port path also
+depends on the register that each side takes for the mean clock arrival
+(run "B0 margins", section 2). The worst hold between registers is
++8.2 ps. The worst slew at SS is 71.5 ps, on a clock-tree
 buffer's input. The project's own checks passed 6 of 6 on this layout
 (``make own-checks-c0``). The ``glt_c0`` rows of ``runs/signoff.csv`` are
 those of this run.

@@ -227,7 +227,61 @@ placed cells                       74,155  74,192  37
 
 Outside the placed count it holds 40,737 fillers and 76,226 decaps.
 
-4 Not checked
+4 C0
+----
+
+The C0 layout of release 1.1 was counted with ``make cell-census
+REVISION=c0``, which reads ``build/glt_c0`` with the sign-off folder of the
+second run of "C0 sign-off". Its total equals sign-off's ``placed_cells``.
+The census now also gives the repair buffers on the register port's pin
+nets, in whatever group they fall. Its kinds are set against A0 below.
+
+==================================  ========  ========
+Kind                                A0        C0
+==================================  ========  ========
+flip-flops                          13,765    13,765
+synthesized logic                   35,061    36,032
+logic rebuilt by setup repair       349       447
+clock gates                         26        26
+clock-tree buffers                  721       684
+port buffers                        2,217     2,267
+scan_en tree and scan_out drivers   496       632
+repair buffers                      18,023    15,375
+hold buffers                        3,497     4,615
+placed cells                        74,155    73,843
+==================================  ========  ========
+
+The repair and hold groups are set against A0 below, with C0's nets, sinks
+and span.
+
+=================================  ======  ======  ======  =====  ===========
+Group                              A0      C0      Nets    Sinks  Span (um)
+=================================  ======  ======  ======  =====  ===========
+SRAM input pins                    6,398   4,131   2,157   2      44.8
+skid-buffer data                   2,029   2,745   2,039   2      20.3
+into the staging banks             1,293   1,483   967     4      32.8
+skid-buffer enables and selects    1,935   1,189   123     64     33.4
+staging to lanes                   1,987   1,942   1,479   5      9.6
+active-map copies to lanes         1,170   1,117   1,081   2      3.8
+shadow to active copies            453     406     129     8      64.6
+scan_en tree                       1,240   848     173     24     6.7
+scan inputs only                   302     236     219     2      24.6
+other                              1,216   1,278   916     3      17.4
+repair buffers                     18,023  15,375
+on register-port pin nets          258     185
+hold, SRAM input pins              162     2
+hold, skid-buffer entries          2,767   2,644
+hold, scan inputs only             564     1,537
+hold, other registers and ports    4       432
+=================================  ======  ======  ======  =====  ===========
+
+The SRAM input group fell by 2,267, and its median span from 78.1 to
+44.8 um, as the pairs of the C0 floorplan share their nets across one
+channel. Outside the placed count C0 holds 5,967 taps and row ends, 28,000
+fillers and 64,689 decaps. The attempts that led to this layout and the
+census of each are in run "C0 attempts".
+
+5 Not checked
 -------------
 
 * The group of a repair buffer follows from what it drives, not from the

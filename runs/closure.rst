@@ -5,8 +5,9 @@ The glt block is signed off at SS for setup and at FF for hold, in the
 functional mode at the 888.8 ps core period and in the shift mode at
 10 ns. This record gives the worst sign-off slack of each path class, with
 its endpoint and startpoint, for A0 (run "third full sign-off") and for the
-B0 layout of run "B0 margins", which release 1.0 delivers, and reads the
-worst setup path of the block.
+B0 layout of run "B0 margins", which release 1.0 delivers, reads the worst
+setup path of the block, and sets the C0 layout of release 1.1 against A0
+(section 5).
 
 1 Sessions
 ----------
@@ -422,7 +423,45 @@ run has tried.
   reaches the buffer, the buffer needs a third entry, as the ``pg_out``
   buffer has, or a ready that falls one entry earlier.
 
-5 Not checked
+5 C0
+----
+
+The C0 layout of release 1.1 (run "C0 sign-off") was read by the same
+sessions, with ``constraints/glt_b0_func.sdc`` and ``glt_b0_shift.sdc`` and
+the sign-off folder ``build/signoff/glt_c0``::
+
+   make path-classes REVISION=c0
+
+Each of the four sessions found its worst class equal to sign-off's figure
+(setup +21.228 ps, hold +0.207 ps against sign-off's +0.202 ps, within the
+0.5 ps allowed, shift setup +5,028.784 ps). The classes that the C0 plan
+reads are set against A0 below, in ps, setup at SS and hold at FF in the
+functional mode. C0 is timed at the B0 rules, whose hold uncertainty is
+5 ps larger.
+
+==========================  ===========  ===========  ==========  ==========
+Class                       A0 setup     C0 setup     A0 hold     C0 hold
+==========================  ===========  ===========  ==========  ==========
+all paths                   +23.5        +21.2        +8.3        +0.2
+register to register, clk   +40.2        +21.2        +15.5       +8.2
+SRAM outputs                +182.1       +182.9       +169.9      +151.4
+SRAM inputs                 +115.4       +106.5       +15.9       +20.5
+clock-gate enables          +152.4       +72.9        +99.6       +85.4
+page-side inputs            +23.5        +31.2        +12.7       +11.4
+NAND-side inputs            +32.8        +39.1        +8.3        +6.7
+scan inputs                 +270.0       +287.5       +9.8        +0.2
+==========================  ===========  ===========  ==========  ==========
+
+The SRAM clock gates lead the registers by 11.0 to 32.3 ps at FF in C0.
+This was paid from the SRAM input setup slack, which fell from +115.4 to
++106.5 ps, and from the clock-gate enables, whose setup slack fell from
++152.4 to +72.9 ps at the gate of the program slot 1 page buffers, and
+from the SRAM output hold slack, which fell from +169.9 to +151.4 ps. The SRAM inputs keep
++20.5 ps of hold with two hold buffers at their pins. The worst hold of
+the block, +0.2 ps, lies on the path from ``scan_in[7]`` to the scan input
+of ``u_read.u_stage.g_quarter[1].bank[101]``.
+
+6 Not checked
 -------------
 
 * The typical corner, setup at FF and hold at SS are not split into
