@@ -7,11 +7,12 @@ Escallonia-GLT Integration Notes
 
 Escallonia-GLT is delivered as one flat hard block, ``glt``, built in ASAP7
 for a 1.125 GHz core clock. It contains ten SRAMs and about 74,000 placed
-standard cells, and it is delivered in two revisions. A0 is the routed
+standard cells, and it is delivered in three revisions. A0 is the routed
 layout signed off at the rules of the Escallonia-GLT Specification. B0 is an
 ECO on the A0 database that re-signs the same layout to the B0 hold and
 transition rules, with the clock tree, SRAMs, flip-flops, pins and outline
-frozen (section 8).
+frozen (section 8). C0 is a new layout of the same netlist at the B0 rules,
+in the outline and pins of A0 (section 9).
 
 Every figure below names the run that made it. Runs are named by the titles
 of their records. Release 1.0 ran both levels at the release bars from a
@@ -25,6 +26,7 @@ Revision  Final layout            Sign-off run                Verdict
 ========  ======================  ==========================  ===============================
 A0        ``build/glt``           "release 1.0"               SIGNOFF PASS glt, 28 passed
 B0        ``build/glt_b0``        "release 1.0"               SIGNOFF PASS glt_b0, 29 passed
+C0        ``build/glt_c0``        "C0 sign-off"               SIGNOFF OPEN glt_c0, 28 passed
 ========  ======================  ==========================  ===============================
 
 Figures without a revision are those of A0 and hold for B0 unless section
@@ -507,15 +509,100 @@ Pins against A0                              not applicable                  ide
 ===========================================  ==============================  ==============================
 
 
-9 Hand-off views
-================
+9 C0 against A0
+===============
 
-9.1 Views
----------
+9.1 What differs
+----------------
+
+C0 is a new layout of the A0 netlist, at the B0 rules of section 8.1, built
+to recover the repair buffers that A0 spends on distance. It drops into the
+chip in the place of A0. What the chip sees stays as A0 gave it, and the
+inside of the block differs, as listed below.
+
+==================================  ==========================================================
+Item                                C0 against A0
+==================================  ==========================================================
+Outline, rows, pins, pin order      identical (sign-off's frozen check and the Escallonia-GLT
+                                    Pin Order)
+Supply pins and straps              the same M7 straps and pins, grid drawn anew around the
+                                    macros
+Netlist function                    identical (equivalence with the A0 synthesized netlist)
+Page-buffer SRAMs                   PB1 and PB2 of each cluster exchange places and
+                                    orientations (table below)
+Map stores, register port           where A0 put them
+Clock tree                          built anew; the six SRAM clock gates lead the registers
+                                    by 11.0 to 32.3 ps at FF
+Scan chains                         the same 33 chains and ports, stitched anew by location
+Rules                               B0's: 10 ps hold uncertainty, 80 ps data transition
+==================================  ==========================================================
+
+The page-buffer SRAMs of C0 are placed as listed below, read from its final
+DEF. The map stores keep the places of section 2.2.
+
+=====================================  ======  ====================  ====================
+Instance                               Orient  Lower left            Upper right
+=====================================  ======  ====================  ====================
+``u_prog.u_pgbuf.u_pb0.u_macro``       FN      (27.594, 110.160)     (60.844, 156.960)
+``u_prog.u_pgbuf.u_pb2.u_macro``       N       (80.838, 110.160)     (114.088, 156.960)
+``u_prog.u_pgbuf.u_pb1.u_macro``       FN      (27.594, 62.640)      (60.844, 109.440)
+``u_prog.u_pgbuf.u_pb3.u_macro``       N       (80.838, 62.640)      (114.088, 109.440)
+``u_read.u_pgbuf.u_pb0.u_macro``       FN      (162.378, 110.160)    (195.628, 156.960)
+``u_read.u_pgbuf.u_pb2.u_macro``       N       (215.622, 110.160)    (248.872, 156.960)
+``u_read.u_pgbuf.u_pb1.u_macro``       FN      (162.378, 62.640)     (195.628, 109.440)
+``u_read.u_pgbuf.u_pb3.u_macro``       N       (215.622, 62.640)     (248.872, 109.440)
+=====================================  ======  ====================  ====================
+
+C0 draws no low-density strips beside the SRAM pins, and its database holds
+no dont_touch marks. The parent sees none of this.
+
+9.2 C0 figures
+--------------
+
+The figures of C0 are collected below beside those of A0 and B0. A0 and B0
+are those of section 8.4, and C0's come from the second run of "C0
+sign-off", on the C0 layout of release 1.1, and the own checks on it.
+
+===========================================  ==================  ==================  ==================
+Figure                                       A0                  B0                  C0
+===========================================  ==================  ==================  ==================
+Final DEF, SHA-256 (first 12 digits)         f568b6d6f72d        0595e71926d0        2164f2c92b7b
+Sign-off verdict                             PASS, 28 passed     PASS, 29 passed     OPEN, 28 passed
+Setup slack, func, SS                        +23.5 ps            +23.3 ps            +21.2 ps
+Hold slack, func, FF                         +8.3 ps (5 ps)      +5.1 ps (10 ps)     +0.2 ps (10 ps)
+Setup slack, shift, SS                       +5,074.7 ps         +5,074.7 ps         +5,028.8 ps
+Worst slew, SS                               81.1 ps             75.7 ps             71.5 ps
+Mean clk arrival, SS                         261.7 ps            261.7 ps            271.4 ps
+Port registers from the mean, clk, SS        15.9 ps             15.9 ps             22.6 ps
+Insertion delay, clk, SS (own check)         296.8 ps            296.8 ps            304.8 ps
+Placed cells                                 74,155              74,192              73,843
+Cell area                                    10,807.6 um2        10,810.8 um2        12,079.6 um2
+Wire length                                  593,644 um          594,071 um          544,596 um
+Static drop, VDD                             0.70 %              0.70 %              0.82 %
+Power on the workload, TT                    27.54 mW            27.54 mW            28.23 mW
+dont_touch marks                             none                14,522 cells,       none
+                                                                 749 nets
+Pins against A0                              not applicable      identical           identical
+===========================================  ==================  ==================  ==================
+
+C0 misses the target of at most 70,000 placed cells, which stays open with
+its figure in ``signoff/pending``. The run record "C0 attempts" gives the
+three attempts and what limits the count. C0 also takes 0.69 mW more than
+A0 on the workload, against a target of less, because the B0 rules make its
+cells 11.8 % larger in area. Its worst hold slack at FF is +0.2 ps, on the path
+from the port ``scan_in[7]`` into the block, which meets the port budgets of
+section 4.3 with that much to spare.
+
+
+10 Hand-off views
+=================
+
+10.1 Views
+----------
 
 Each revision is handed off as the views listed below. ``make views`` writes
-the A0 views and ``make views-b0`` those of B0, and ``make handoff`` gathers
-both revisions into hand-off folders. Each revision's timing views and
+the A0 views, ``make views-b0`` and ``make views-c0`` those of B0 and C0, and
+``make handoff`` gathers the three revisions into hand-off folders. Each revision's timing views and
 constraints are written from that revision's own mode constraints. Each
 folder carries a manifest with the size and SHA-256 sum of every file, the
 commit at which the views and the manifest were written and whether the
@@ -541,8 +628,8 @@ Constraints                                SDC, func and shift mode
 The arcs and pin figures of the Liberty views are recorded with run
 "hand-off views" and are not repeated here.
 
-9.2 Known limits
-----------------
+10.2 Known limits
+-----------------
 
 The views have the limits listed below.
 
@@ -562,7 +649,7 @@ The views have the limits listed below.
   Other tools read the DEF.
 
 
-10 Checks not run
+11 Checks not run
 =================
 
 The checks below were not run for the block as delivered.

@@ -960,8 +960,9 @@ Three causes lie in settings of the flow, and C0 changes each of them.
 --------------
 
 The outline, rows, tracks and pins are those of A0. The C0 floorplan starts
-from the A0 floorplan, takes out the taps, keep-outs and grid, and places the
-macros anew. In each cluster the two macros that share write data and read
+from the A0 floorplan database, which holds the A0 synthesized netlist
+(``build/glt/1_synth.v``) as read, takes out the taps, keep-outs and grid,
+and places the macros anew. In each cluster the two macros that share write data and read
 selects, PB0 with PB2 and PB1 with PB3, face each other across the 20 um
 channel in one row, so that a shared net crosses only the channel. The pair
 PB0 and PB2 (slot 0 and slot 1 of the even word) takes the upper row, and
@@ -1057,15 +1058,22 @@ C0 runs the stage scripts of A0 with a settings file of its own
 Setting                           A0                     C0
 ================================  =====================  ===================================================
 constraints                       A0 rules               B0 rules (10 ps hold uncertainty, 80 ps transition)
-design repair slew margin         none                   7.5 % (74 ps), the B0 margin of run "B0 margins"
+design repair slew margin         none                   9.0 % (72.8 ps), measured on C0 (run "C0 sign-off")
 placer's own repairs              kept                   timed, none kept
 signal wire estimate              32.3 ohm/um            mean of M3 to M6, about 22 ohm/um
 repair cells                      buffers and inverters  buffers alone
 scan flip-flop sizes              SDFHx1 as swapped      SDFHx1 to SDFHx4
 SRAM pin strips                   6 um at 30 %           none
 SRAM clock lead at FF             none                   about 25 ps
-hold repair margin                5 ps                   5 ps
+hold repair margin                5 ps                   5 ps, measured on C0 as 3.45 ps plus 1.2 ps
 ================================  =====================  ===================================================
+
+The two margins come from the router's timing of the first C0 layout set
+against sign-off's (``make margins``). On pins from 60 ps up sign-off read
+up to 7.9 % more slew, so a pin at a target of 72.8 ps reads at most
+78.6 ps and keeps 1.4 ps of the 80 ps limit. Between registers it read hold
+up to 3.45 ps worse, which 5 ps covers with 1.2 ps in reserve, as the B0
+margins do.
 
 The SRAM clock lead follows from the hold check at an SRAM input at FF. The
 SRAM needs 50 ps of hold, 55 ps with the 10% derate of its typical view,
@@ -1082,3 +1090,34 @@ such nets and keeps the one whose SRAM clock pins lead nearest 25 ps, with a
 shortfall counting double and no load of the net over 55 ps of clock slew. A
 gate without such a net keeps its place in the tree, and hold repair pads
 its SRAM inputs, which the census counts.
+
+15.5 Results
+------------
+
+The C0 layout of release 1.1 is signed off at the B0 rules in every check but
+the placed-cell goal, which stays open (run "C0 sign-off"). Its figures are
+given below against the targets, with A0's beside them.
+
+==========================================  ==================  ==================  ==================
+Target                                      Limit               A0                  C0
+==========================================  ==================  ==================  ==================
+sign-off                                    SIGNOFF PASS        PASS (A0 rules)     OPEN, 28 passed,
+                                                                                    the cell goal open
+placed cells                                at most 70,000      74,155              73,843
+power on the workload at TT                 below A0            27.54 mW            28.23 mW
+hold buffers, share of cell area            at most 8%          2.61%               3.05%
+wire length                                 recorded            593,644 um          544,596 um
+setup slack at SS, func                     at least 0          +23.5 ps            +21.2 ps
+hold slack at FF                            at least 0          +8.3 ps (5 ps)      +0.2 ps (10 ps)
+worst slew at SS                            at most 80 ps       81.1 ps (100 ps)    71.5 ps
+ports, pins, pin order, outline             those of A0         (frozen)            identical
+==========================================  ==================  ==================  ==================
+
+The floorplan and the flow causes of section 15.1 took the repair buffers
+from 18,023 to 15,375, near the estimate of 14,821, and the wire from
+593,644 um to 544,596 um. The B0 rules took the hold buffers from 3,497 to
+4,615, mostly at the 0 ps inputs of the input buffers (2,644) and on scan
+paths (1,537), which no floorplan changes, and they make the cells larger,
+which raises the power above A0's. Both misses are listed in
+``signoff/pending``. Three attempts, each from a stated cause, are recorded
+in run "C0 attempts", whose best figure is 73,251 placed cells.
