@@ -15,18 +15,22 @@ frozen (section 8). C0 is a new layout of the same netlist at the B0 rules,
 in the outline and pins of A0 (section 9).
 
 Every figure below names the run that made it. Runs are named by the titles
-of their records. Release 1.0 ran both levels at the release bars from a
-clean clone, with the project's own checks on both revisions. Its A0 layout
-is byte for byte that of run "third full sign-off", so the A0 figures below
-that name that run hold for the release. The revisions and the run that
+of their records. Release 1.0 ran A0 and B0 at the release bars from a
+clean clone, with the project's own checks on both revisions, and release
+1.1 repeated them with the same layouts and added C0. The A0 layout of
+both releases is byte for byte that of run "third full sign-off", so the A0
+figures below that name that run hold for both. The revisions and the run that
 signed them off are listed below.
 
 ========  ======================  ==========================  ===============================
 Revision  Final layout            Sign-off run                Verdict
 ========  ======================  ==========================  ===============================
-A0        ``build/glt``           "release 1.0"               SIGNOFF PASS glt, 28 passed
-B0        ``build/glt_b0``        "release 1.0"               SIGNOFF PASS glt_b0, 29 passed
-C0        ``build/glt_c0``        "C0 sign-off"               SIGNOFF OPEN glt_c0, 28 passed
+A0        ``build/glt``           "release 1.0", "1.1"        SIGNOFF PASS glt, 28 passed
+B0        ``build/glt_b0``        "release 1.0", "1.1"        SIGNOFF PASS glt_b0, 29 passed
+C0        ``build/glt_c0``        "C0 sign-off"               SIGNOFF OPEN glt_c0, 28 passed,
+                                                              the placed-cell goal open
+C0        ``build/glt_c0``        "release 1.1"               SIGNOFF FAIL glt_c0 at the
+                                                              release bars, the same goal
 ========  ======================  ==========================  ===============================
 
 Figures without a revision are those of A0 and hold for B0 unless section
@@ -607,8 +611,9 @@ constraints are written from that revision's own mode constraints. Each
 folder carries a manifest with the size and SHA-256 sum of every file, the
 commit at which the views and the manifest were written and whether the
 working tree was clean then. The databases themselves carry no commit. In
-run "release 1.0" both folders were written at commit 0d6a23d from a clean
-tree.
+run "release 1.1" the three folders were written at commit a2a403d from a
+clean tree, and in run "release 1.0" the folders of A0 and B0 at commit
+0d6a23d, with the same layouts.
 
 =========================================  ==========================================================
 View                                       Form

@@ -1,0 +1,80 @@
+Release 1.1
+===========
+
+Release 1.1 of glt is revisions A0, B0 and C0 as ``make release`` built and
+judged them from a clean clone of commit a2a403d. The clone started with no
+build folder, ran at 8 threads with an empty home folder, and took 81 min
+of wall time, part of it beside a CI run. It built A0 from synthesis to GDS,
+the B0 ECO on the routed A0 database, the C0 layout from the A0 floorplan,
+the views and hand-off folders of the three revisions, then ran ``signoff
+run --release`` on the three levels and the project's own checks on the
+three revisions. The command exited with status 2, because C0 fails the
+release bars on its open goal.
+
+1 Verdicts
+----------
+
+The last lines of the three sign-off runs were::
+
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS glt: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS glt_b0: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+   FAIL  goals        6 of 7 items passed, 0 s
+           fail placed_cells: 73843 (at most 70000) [open: 73,843 placed cells against 70,000, ...]
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF FAIL glt_c0 (not signed off): 28 passed; failed: goals; not applicable: lock, antenna, rebuilt, levels, faults
+
+A0 and B0 pass the release bars, as in release 1.0. C0 passes every check
+but the goal of at most 70,000 placed cells. That goal stands in
+``signoff/pending``, and outside the release bars the same layout ends in
+``SIGNOFF OPEN`` (run "C0 sign-off"); the release bars allow no open item,
+so it ends in ``SIGNOFF FAIL`` here. C0 is not signed off. Its record check
+passed against the ``glt_c0`` rows of ``runs/signoff.csv``. The lock check
+had nothing to compare in the clone, and ``signoff lock`` passed in the
+working tree. The own checks ended in ``18 passed, 0 failed``, six for
+each revision.
+
+2 Layouts
+---------
+
+The final DEFs of the run have the SHA-256 sums below. A0 and B0 are byte
+for byte those of the release 1.0 manifests, and C0 is that of the second
+run of "C0 sign-off".
+
+========  ============================  ==================================
+Revision  Final DEF (first 12 digits)   Same as
+========  ============================  ==================================
+A0        f568b6d6f72d                  release 1.0, run "third full
+                                        sign-off"
+B0        0595e71926d0                  release 1.0, run "B0 margins"
+C0        2164f2c92b7b                  run "C0 sign-off", second run
+========  ============================  ==================================
+
+The hand-off folders of the three revisions were read back with 101 checks
+each and no failure, and the pin order generated from the three DEFs found
+their 2,272 pins identical. The manifests give commit a2a403d with a clean
+working tree.
+
+3 Figures
+---------
+
+The figures of C0 in the run are those of run "C0 sign-off" (second run),
+since the layout is the same, and those of A0 and B0 are those of release
+1.0. The own checks gave for C0 a clock insertion of 304.8 ps at SS, a
+worst clock transition of 70.7, 51.9 and 47.2 ps at SS, TT and FF, 1,740
+SLVT cells of 73,843 (2.36 %), 4,615 hold buffers at 3.05 % of the cell
+area, 33 chains flushed with no wrong bit of 14,945, and the floorplan held
+to the parity pairs in 11 of 11 parts.
+
+4 Not checked
+-------------
+
+The DRC deck ran on 101 of the die's 504 windows in each run, and the
+markers in rules that stock blocks break too were not judged (46,775 on
+C0). Power, drop and every SRAM path rest on the SRAMs' typical views. The
+run times the functional and shift modes only, and no capture cycle.
