@@ -60,8 +60,8 @@ clock_tree_synthesis \
   -buf_list                     $clock_buffers \
   -root_buf                     $root_buffer \
   -sink_clustering_enable \
-  -sink_clustering_size         24 \
-  -sink_clustering_max_diameter 40 \
+  -sink_clustering_size         $tree_cluster_size \
+  -sink_clustering_max_diameter $tree_cluster_diameter \
   -balance_levels \
   -repair_clock_nets
 
@@ -78,20 +78,23 @@ if {[info exists sram_clock_lead]} {
   source flow/clock_lead.tcl
 }
 
+# A revision's settings may name further scripts that work on the built tree
+# ahead of timing repair.
+foreach script $post_tree_scripts {
+  source $script
+}
+
 detailed_placement
 
 # ----------------------------------------------------------------------------
 # Timing repair
 # ----------------------------------------------------------------------------
 
-# Hold is repaired 5 ps beyond the 5 ps uncertainty, to the 10 ps of the
-# next revision, which then finds few endpoints left to mend.
-set hold_margin 5
-
+# Hold is repaired tree_hold_margin beyond the uncertainty (flow/setup.tcl).
 estimate_parasitics -placement
 repair_design {*}$repair_design_options
-repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -setup {*}$tree_setup_options
+repair_timing -hold -hold_margin $tree_hold_margin {*}$hold_repair_options
 global_connect
 
 detailed_placement

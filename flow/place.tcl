@@ -47,6 +47,12 @@ global_connect
 # Repair and legalization
 # ----------------------------------------------------------------------------
 
+# A revision's settings may name scripts that work on the placed netlist
+# ahead of design repair.
+foreach script $pre_repair_scripts {
+  source $script
+}
+
 estimate_parasitics -placement
 buffer_ports -buffer_cell BUFx2_ASAP7_75t_L
 repair_design {*}$repair_design_options

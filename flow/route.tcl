@@ -39,10 +39,8 @@ report_stage "global route"
 # Repair on global routes
 # ----------------------------------------------------------------------------
 
-# Setup is repaired at the slow corner and hold at the fast one, 5 ps beyond
-# the uncertainty as at the clock tree.
-set hold_margin 5
-
+# Setup is repaired at the slow corner and hold at the fast one,
+# route_hold_margin beyond the uncertainty (flow/setup.tcl).
 repair_design {*}$repair_design_options
 global_route -start_incremental
 detailed_placement
@@ -50,7 +48,7 @@ global_route -end_incremental
 
 estimate_parasitics -global_routing
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $route_hold_margin {*}$hold_repair_options
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental

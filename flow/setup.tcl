@@ -35,7 +35,8 @@ foreach corner {slow fast} {
 # ----------------------------------------------------------------------------
 
 # Loads the netlist (a .v file) or a saved stage (a .odb file), then reads
-# the constraints and the wire values, which need the design's layers.
+# the constraints and the wire values, which need the design's layers, and
+# runs the revision's hooks on the loaded design.
 proc load_design {source} {
   if {[file extension $source] eq ".v"} {
     read_verilog $source
@@ -45,6 +46,9 @@ proc load_design {source} {
   }
   read_sdc $::sdc_file
   load_rc
+  foreach hook $::load_hooks {
+    $hook
+  }
 }
 
 proc load_rc {} {
@@ -61,10 +65,30 @@ set_dont_use $dont_use_cells
 # Revision
 # ----------------------------------------------------------------------------
 
-# A0 takes the settings above. A later revision names a file of its own,
-# which may replace the constraints, the wire values and the repair options.
+# A0 takes the settings below. A later revision names a file of its own,
+# which may replace the constraints, the wire values, the repair options and
+# margins and the tree's leaves, add hooks that run on each loaded design,
+# and add scripts that run on the placed netlist ahead of design repair and
+# on the built clock tree ahead of timing repair.
 set repair_design_options    {}
 set global_placement_options {}
+set load_hooks               {}
+set pre_repair_scripts       {}
+set post_tree_scripts        {}
+
+# A0 repairs hold 5 ps beyond the 5 ps uncertainty at the clock tree and on
+# the global routes, to the 10 ps of the next revision, which then finds few
+# endpoints left to mend. A revision may change the margins and add options.
+set tree_hold_margin    5
+set route_hold_margin   5
+set hold_repair_options {}
+set tree_setup_options  {}
+
+# Sinks of a leaf of the clock tree, at most, and the leaf's largest span
+# in um
+set tree_cluster_size     24
+set tree_cluster_diameter 40
+
 if {[info exists ::env(FLOW_SETTINGS)]} {
   source $::env(FLOW_SETTINGS)
 }
