@@ -412,13 +412,15 @@ signoff: $(B0_BUILD)/6_final.def $(B0_BUILD)/6_final.gds
 
 # C0 lays out the A0 netlist again, in the A0 outline and pins and at the B0
 # rules. It runs the stage scripts of A0 with a settings file of its own,
-# which names its constraints, repair margin and SRAM clock lead, and its
-# floorplan starts from the A0 floorplan.
+# which names its constraints, repair margins, SRAM clock lead and the
+# scripts that it adds to the stages, and its floorplan starts from the A0
+# floorplan.
 C0_BUILD          := build/$(DESIGN)_c0
 C0_SIGNOFF_CONFIG := signoff/$(DESIGN)_c0.toml
 C0_SETTINGS       := flow/settings_c0.tcl
 SDC_C0_FLOW       := constraints/glt_c0_flow.sdc constraints/glt_b0_func.sdc constraints/glt_func.sdc
-C0_STAMP_INPUTS   := $(FLOW_SETUP) $(C0_SETTINGS) $(SDC_C0_FLOW)
+C0_SCRIPTS        := flow/synth_buffers.tcl flow/scan_reorder.tcl flow/port_hold.tcl tools/c0_hooks.tcl
+C0_STAMP_INPUTS   := $(FLOW_SETUP) $(C0_SETTINGS) $(C0_SCRIPTS) $(SDC_C0_FLOW)
 
 c0_layout = BUILD=$(C0_BUILD) FLOW_SETTINGS=$(C0_SETTINGS) $(call run_layout,$(1))
 

@@ -14,3 +14,20 @@ source [file join [file dirname [info script]] glt_b0_func.sdc]
 unset_case_analysis [get_ports scan_en]
 
 set_input_delay {*}$core_edge 0 [get_ports scan_en]
+
+# ----------------------------------------------------------------------------
+# Port hold
+# ----------------------------------------------------------------------------
+
+# Sign-off takes the register nearest its own mean clock arrival as the
+# ports' reference, and read the hold of port paths on the trial C0 layouts
+# up to 6.2 ps worse than the router did after detailed routing, against
+# 3.45 ps between registers. Layout therefore times the ports' hold 3 ps
+# harder than sign-off does, on top of the hold margins of the flow
+# (flow/settings_c0.tcl).
+set port_hold_lead 3
+
+set_input_delay  {*}$core_edge     -min -$port_hold_lead [concat $page_inputs $nand_inputs $core_scan_inputs]
+set_output_delay {*}$core_edge     -min -$port_hold_lead [concat $page_outputs $nand_outputs $core_scan_outputs]
+set_input_delay  {*}$register_edge -min -$port_hold_lead [concat $register_inputs $register_scan_input]
+set_output_delay {*}$register_edge -min -$port_hold_lead [concat $register_outputs $register_scan_output]
