@@ -69,8 +69,10 @@ set dbu   [$block getDbUnitsPerMicron]
 
 # The origin of a cell shows in its name: synthesis numbers its cells _N_,
 # registers, clock gates and SRAMs keep their RTL path, and each step of the
-# router names what it inserts. An unknown name fails the census, so that a
-# new prefix is never counted as something else.
+# router names what it inserts. The C0 step that puts hold cells behind the
+# input ports names them port_hold_N, and they count as hold buffers. An
+# unknown name fails the census, so that a new prefix is never counted as
+# something else.
 proc cell_kind {inst} {
   set master [$inst getMaster]
   set master_name [$master getName]
@@ -89,7 +91,7 @@ proc cell_kind {inst} {
     {^clk(buf|load)_}                                   { return clock_tree }
     {^(input|output)\d+$}                               { return port_buffer }
     {^(scan_en_level\d+_\d+|scan_out_driver_\d+)$}      { return scan_insertion }
-    {^hold\d+$}                                         { return hold }
+    {^(hold\d+|port_hold_\d+)$}                         { return hold }
     {^(rebuffer|load_slew|split|wire|max_length)\d+$}   { return repair }
     {^remap\d+$}                                        { return rebuilt }
     {^_\d+_$}                                           { return synthesized }
