@@ -45,8 +45,9 @@ if {[file extension $design] eq ".def"} {
 # ----------------------------------------------------------------------------
 
 # Taps, fillers and decaps have no function and are left out, as are the
-# SRAMs. Hold repair names each buffer that it inserts holdN, and no other
-# step of the flow uses that name.
+# SRAMs. Hold repair names each buffer that it inserts holdN, the C0 step
+# that puts hold cells behind the input ports names them port_hold_N, and no
+# other step of the flow uses either name. Both count as hold buffers.
 set block        [ord::get_db_block]
 set dbu          [$block getDbUnitsPerMicron]
 set cells        0
@@ -67,9 +68,9 @@ foreach inst [$block getInsts] {
   if {[string match *_ASAP7_75t_SL $name]} {
     incr slvt_cells
   }
-  if {[regexp {^hold\d+$} [$inst getName]]} {
-    if {![string match BUF* $name]} {
-      fail hold_buffers "[$inst getName] is a $name, not a buffer"
+  if {[regexp {^(hold\d+|port_hold_\d+)$} [$inst getName]]} {
+    if {![string match BUF* $name] && ![string match HB* $name]} {
+      fail hold_buffers "[$inst getName] is a $name, not a buffer or hold cell"
     }
     incr hold_cells
     set hold_area    [expr {$hold_area + $area}]
