@@ -577,8 +577,10 @@ synchronizer's first stage. With the flip-flop count of section 14.3 a
 ``clk`` chain holds about 390 (estimate), and a pattern shifts in about 3.9 us at
 100 MHz. The signed-off A0 layout has 12 ``clk`` chains of 427 and 20 of 426
 flip-flops and 121 on chain 32, so a pattern shifts in 4.27 us (own scan
-shift check of run "third full sign-off"). The scan ports are present in the RTL, with ``scan_out`` tied low
-until insertion.
+shift check of run "third full sign-off"). C0 keeps each chain's
+flip-flops, length and last flip-flop and reorders the chain by clock leaf
+once the tree is built (section 15.4). The scan ports are present in the
+RTL, with ``scan_out`` tied low until insertion.
 
 
 13 Floorplan
@@ -1037,7 +1039,7 @@ shadow to active copies          453     453          logic, not moved
 scan_en tree                     1,240   1,240        logic, not moved
 other groups                     3,453   3,453        not moved
 repair buffers                   18,023  14,821
-placed cells                     74,155  about 70,950 hold buffers as in A0
+placed cells                     74,155  70,950       about; hold buffers as in A0
 ===============================  ======  ===========  ===================================
 
 The floorplan alone thus takes the block to about 70,950 cells, just over
@@ -1060,20 +1062,51 @@ Setting                           A0                     C0
 constraints                       A0 rules               B0 rules (10 ps hold uncertainty, 80 ps transition)
 design repair slew margin         none                   9.0 % (72.8 ps), measured on C0 (run "C0 sign-off")
 placer's own repairs              kept                   timed, none kept
+synthesis buffers                 dropped by the placer  taken out ahead of design repair
 signal wire estimate              32.3 ohm/um            mean of M3 to M6, about 22 ohm/um
 repair cells                      buffers and inverters  buffers alone
-scan flip-flop sizes              SDFHx1 as swapped      SDFHx1 to SDFHx4
+scan flip-flop sizes              SDFHx1 as swapped      SDFHx1 to SDFHx3
 SRAM pin strips                   6 um at 30 %           none
+power weighting of placement      none                   registers lined up for their clock
+clock tree leaves                 24 sinks within 40 um  32 sinks within 50 um
 SRAM clock lead at FF             none                   about 25 ps
-hold repair margin                5 ps                   5 ps, measured on C0 as 3.45 ps plus 1.2 ps
+scan chain order                  by location, placed    by clock leaf, on the built tree
+input ports that miss hold        hold repair            one kit hold cell each, then hold repair
+setup repair at the tree          buffers and sizing     no rebuffering
+hold repair margin                5 ps, 5 ps             5 ps at the tree, 10 ps on the global routes
+hold ends that meet the margin    padded                 left as they are
+port hold in the layout SDC       as signed off          3 ps harder
 ================================  =====================  ===================================================
 
-The two margins come from the router's timing of the first C0 layout set
+The slew margin comes from the router's timing of the first C0 layout set
 against sign-off's (``make margins``). On pins from 60 ps up sign-off read
 up to 7.9 % more slew, so a pin at a target of 72.8 ps reads at most
 78.6 ps and keeps 1.4 ps of the 80 ps limit. Between registers it read hold
-up to 3.45 ps worse, which 5 ps covers with 1.2 ps in reserve, as the B0
-margins do.
+up to 3.45 ps worse, and detailed routing took up to 4.5 ps of hold slack
+from the global routes on the trial layouts, so hold is mended to 10 ps
+past the uncertainty on the global routes, and ends that meet that are not
+padded further. Port paths were read up to 6.2 ps worse, since sign-off
+takes its own register of mean clock arrival as the ports' reference, and
+the layout constraints time their hold 3 ps harder.
+
+The scan chains, the input ports and the setup repair at the tree follow
+from the causes that the first C0 layouts left (run "C0 attempts",
+section 7). A shift link between two flip-flops of one clock leaf shares
+the whole clock path, so its early and late derates cancel and it needs no
+hold buffer; the chains, each with its flip-flops, length and last
+flip-flop kept, are therefore walked leaf by leaf once the tree is built.
+The registers behind the input ports are clocked after the mean arrival
+from which the ports' 0 ps minimum delay counts, so on the first C0
+layout each input bit took two or three hold buffers of about 12 ps at FF;
+one of the kit's hold cells (HB1xp67 to HB4xp67) gives that delay in one
+cell. Each port
+whose fan-out misses hold after the tree takes the smallest hold cell that
+meets 15 ps past the uncertainty, ahead of its port buffer, while its setup
+slack stays above 150 ps (``flow/port_hold.tcl``). Setup repair at the tree
+may size cells and swap their threshold flavour but does not rebuffer, and
+the global routes buffer what is left. Clock leaves of 32 sinks, the power
+weighting of placement and SDFHx2 and SDFHx3 as the largest flip-flops
+lower the power of the clock and of the flip-flops' clock pins.
 
 The SRAM clock lead follows from the hold check at an SRAM input at FF. The
 SRAM needs 50 ps of hold, 55 ps with the 10% derate of its typical view,
@@ -1094,30 +1127,32 @@ its SRAM inputs, which the census counts.
 15.5 Results
 ------------
 
-The C0 layout of release 1.1 is signed off at the B0 rules in every check but
-the placed-cell goal, which stays open (run "C0 sign-off"). Its figures are
-given below against the targets, with A0's beside them.
+The C0 layout of release 1.1 is signed off at the B0 rules, with every
+check passed (run "C0 sign-off", fourth run). Its figures are given below
+against the targets, with A0's beside them.
 
 ==========================================  ==================  ==================  ==================
 Target                                      Limit               A0                  C0
 ==========================================  ==================  ==================  ==================
-sign-off                                    SIGNOFF PASS        PASS (A0 rules)     OPEN, 28 passed,
-                                                                                    the cell goal open
-placed cells                                at most 70,000      74,155              73,843
-power on the workload at TT                 below A0            27.54 mW            28.23 mW
-hold buffers, share of cell area            at most 8%          2.61%               3.05%
-wire length                                 recorded            593,644 um          544,596 um
-setup slack at SS, func                     at least 0          +23.5 ps            +21.2 ps
-hold slack at FF                            at least 0          +8.3 ps (5 ps)      +0.2 ps (10 ps)
-worst slew at SS                            at most 80 ps       81.1 ps (100 ps)    71.5 ps
+sign-off                                    SIGNOFF PASS        PASS (A0 rules)     PASS, 29 passed
+placed cells                                at most 70,000      74,155              67,572
+power on the workload at TT                 below A0            27.54 mW            27.48 mW
+hold buffers, share of cell area            at most 8%          2.61%               1.20%
+wire length                                 recorded            593,644 um          559,193 um
+setup slack at SS, func                     at least 0          +23.5 ps            +7.6 ps
+hold slack at FF                            at least 0          +8.3 ps (5 ps)      +6.0 ps (10 ps)
+worst slew at SS                            at most 80 ps       81.1 ps (100 ps)    77.0 ps
 ports, pins, pin order, outline             those of A0         (frozen)            identical
 ==========================================  ==================  ==================  ==================
 
 The floorplan and the flow causes of section 15.1 took the repair buffers
-from 18,023 to 15,375, near the estimate of 14,821, and the wire from
-593,644 um to 544,596 um. The B0 rules took the hold buffers from 3,497 to
-4,615, mostly at the 0 ps inputs of the input buffers (2,644) and on scan
-paths (1,537), which no floorplan changes, and they make the cells larger,
-which raises the power above A0's. Both misses are listed in
-``signoff/pending``. Three attempts, each from a stated cause, are recorded
-in run "C0 attempts", whose best figure is 73,251 placed cells.
+from 18,023 to about 15,400 in the first C0 layouts. Those left the B0
+rules' hold buffers (4,615, at the 0 ps inputs and on scan paths) and the
+setup buffers of the tree's repair (about 5,000), and missed both targets
+(73,843 placed cells, 28.23 mW). The scan order by clock leaf, the hold
+cells behind the input ports, hold repair without padding and the tree's
+setup repair without rebuffering (section 15.4) took the hold buffers to
+1,528 and the repair buffers to 12,754, and the clock leaves, the power
+weighting of placement and the bar on SDFHx4 took the power under A0's.
+The first series of three attempts and the second series of ten trials
+are recorded in run "C0 attempts".

@@ -54,7 +54,7 @@ B0 change goal          B        sign-off goal   n/a    n/a     n/a   n/a       
 B0 margins              B        sign-off, PASS  +23.3  0       +5.1  n/a       0    24,156  ``b0_margins.rst``
 Hand-off views          B        views           +19.5  0       +9.9  n/a       n/a  24,153  ``handoff_views.rst``
 Cell census             B        census          n/a    n/a     n/a   n/a       n/a  24,153  ``cell_census.rst``
-Closure by path class   B        sign-off timing +23.5  0       +8.3  n/a       n/a  24,153  ``closure.rst``
+Closure by path class   B        timing report   +23.5  0       +8.3  n/a       n/a  24,153  ``closure.rst``
 Release 1.0, A0         B        sign-off, PASS  +23.5  0       +8.3  n/a       0    24,153  ``release_1_0.rst``
 Release 1.0, B0         B        sign-off, PASS  +23.3  0       +5.1  n/a       0    24,156  ``release_1_0.rst``
 A0 record renewal       B        sign-off, PASS  +23.5  0       +8.3  n/a       0    24,153  ``a0_record.rst``

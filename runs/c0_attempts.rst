@@ -1,13 +1,17 @@
 C0 attempts
 ===========
 
-Three C0 layouts were tried, each from a stated cause and judged at
+Three C0 layouts were tried first, each from a stated cause and judged at
 placement and at the clock tree against the estimate of the Escallonia-GLT
 Specification, section 15.3, by the cell census (``flow/cell_census.tcl`` on
 the placed and clock-tree databases). All three use the parity-paired
 floorplan of section 15.2 and the B0 rules, with design repair aiming 7.5 %
 under the 80 ps limit and the SRAM clock gates moved about 25 ps earlier at
-FF (``flow/clock_lead.tcl``). They differ as listed below.
+FF (``flow/clock_lead.tcl``). They differ as listed below. Sections 1 to 6
+give this first series, which missed the target of 70,000 placed cells.
+A second series on the same floorplan (sections 7 to 10) traced the hold
+and setup buffers that the first left to their causes, and its last trial
+is the C0 layout of release 1.1.
 
 =========  =============================================  ==================================
 Attempt    Change                                         Cause
@@ -102,8 +106,8 @@ inputs of the read staging bank::
    u_read.u_stage.g_quarter[0].bank[235]$_DFF_P_/SI  186.25  188.78  2.54 (MET)
    u_prog.u_input_skid.entry[0][525]$_DFFE_PP_/D    1089.21 1084.14  5.06 (MET)
 
-5 Final layout
---------------
+5 First C0 layout
+-----------------
 
 Attempt 3 was signed off whole (run "C0 sign-off", section 1) and its
 repair margins were measured with ``make margins`` on that sign-off. On
@@ -115,22 +119,23 @@ the 9.0 %, and ``make c0`` at 8 threads then gave 73,843 placed cells, with
 repair buffers at 15,375 and hold buffers at 4,615, no router violation,
 544,596 um of wire, and 13.6 ps of setup and 3.35 ps of hold slack at the
 router. All six SRAM clock gates lead, by 11.0 to 32.3 ps at FF, and the
-SRAM pins took two hold buffers. This is the C0 layout of release 1.1.
+SRAM pins took two hold buffers. This was the C0 layout of release 1.1 as
+first declared (commit 8791a69), which the layout of section 9 replaces.
 
-6 Result
---------
+6 Result of the first series
+----------------------------
 
-The best figure, attempt 3's 73,251 placed cells, misses the target of
-70,000 by 3,251, and the C0 layout with its derived margin holds 73,843.
-The attempts show what limits them. The floorplan and the flow causes
+The best figure, attempt 3's 73,251 placed cells, missed the target of
+70,000 by 3,251, and the layout with its derived margin held 73,843.
+The attempts show what limited them. The floorplan and the flow causes
 together took the repair buffers from 18,023 to about 15,100 to 15,400,
 near the 14,821 of the estimate, which kept A0's hold buffers. The B0 rules
 then took the hold buffers from 3,497 to 4,388 and 4,615. The input buffers
 of both directions take 2,644 to 2,886 of them, because their inputs have a
 minimum input delay of 0 ps from the mean clock arrival and every input bit
 needs its own hold delay at 10 ps of uncertainty, and the scan paths take
-1,294 to 1,537. Neither depends on the floorplan. The target stays open
-with its best figure in ``signoff/pending``.
+1,294 to 1,537. Neither depends on the floorplan. The target then stayed
+open with its best figure in ``signoff/pending``.
 
 Five other changes were tried at 4 threads and left out. Leading the clock
 of the leaf buffers that drive only input-buffer entries by about 15 ps, on
@@ -150,8 +155,183 @@ fell from 2,886 to 1,942, but those of the scan paths and other registers
 rose from 1,473 to 1,860. The last three routed with no violation. None of
 the five reaches 70,000, and none was taken into the flow.
 
-7 Not checked
--------------
+7 Causes left by the first series
+---------------------------------
+
+The first C0 layout and probes of its flow were read for the causes of the
+cells that the first series left. Each probe ran the committed flow of its
+time in a scratch folder at 8 threads.
+
+* Hold padding. On the global routes hold repair pads not only the ends
+  that miss its margin but every end within about 12 ps of it. On a probe
+  of the global routes of trial 2 below it inserted 1,710 hold buffers
+  where it found 40 ends with hold violations, and traced to the ends that
+  they reach, 1,243 of them serve ends whose slack before repair was 10 to
+  24 ps.
+* Scan links across clock leaves. Of the first layout's 13,732 shift links
+  between flip-flops, the 7,308 within one leaf of the clock tree took no
+  hold buffer, and 1,361 of the 6,424 across leaves took 1,522. A link in
+  one leaf shares its whole clock path, so the early and late derates
+  cancel; across leaves they stay on the branches that the two do not
+  share. The chains were stitched by location before the tree existed.
+* Input ports. The registers behind the input ports are clocked after the
+  mean clock arrival, from which the ports' minimum input delay of 0 ps
+  counts: by 22 and 29 ps at FF on the two paths read. With 10 ps of
+  uncertainty each input bit then took two or three BUFx2 of about 12 ps
+  at FF, 2,644 hold buffers at the skid-buffer entries of the first layout.
+  The kit's hold cells give more delay in one cell (HB4xp67 about 40 ps at
+  FF for 0.10 um2), but freed for hold repair as a whole they were taken as
+  buffers elsewhere too (section 6).
+* Setup repair at the tree. From a worst slack of -180 to -300 ps after
+  placement, setup repair at the tree inserted 4,900 to 5,900 buffers, and
+  the global routes kept them.
+* Synthesis buffers. 601 buffers of the netlist stayed in C0, since its
+  placer leaves the netlist alone, where A0's timing-driven placement drops
+  them.
+* Port paths at sign-off. Sign-off takes as the ports' reference the
+  register nearest its own mean clock arrival, and on trial 4 below read a
+  port path's hold 6.2 ps worse than the router did after detailed
+  routing (-0.34 ps from ``scan_in[12]`` to
+  ``u_read.u_stage.g_quarter[1].bank[237]/SI``), against at most 3.45 ps
+  between registers.
+
+8 Trials
+--------
+
+Each trial ran ``make c0`` at 8 threads on the floorplan of attempt 3 in a
+scratch folder, with the flow of its time; the committed scripts differ from
+it only in comments and messages, and the last trial's final DEF equals that
+of the committed flow. Each change builds on the trial named. The placed
+cells are those of the final DEF without the SRAMs, which is sign-off's
+``placed_cells``. The router columns give setup and hold slack after
+detailed routing. Sign-off ran ``--only power,slack,electrical`` on the
+final DEFs of the trials named; all passed electrical, and trial 8 was also
+signed off whole.
+
+=====  ===========================================  ======  =============  ============  ====================
+Trial  Change                                       Placed  Hold buffers   Router (ps)   Sign-off (mW, ps)
+                                                    cells   repair + port  setup, hold   power, setup, hold
+=====  ===========================================  ======  =============  ============  ====================
+1      section 5's flow, scan chains reordered      72,690  3,756 + 0      +9.9, +9.3    not run
+       leaf by leaf on the built tree
+2      1: a hold cell behind each input port that   72,050  1,874 + 1,030  +17.3, +8.9   not run
+       misses hold, aimed 5 ps past the margin
+3      2: hold repair pads no end that meets the    70,442  208 + 1,030    +12.6, +3.5   28.05, +18.0, +0.47
+       margin, 8 ps margin on the global routes
+4      3: 10 ps on the global routes, no hold cell  70,475  239 + 1,027    +14.7, +5.8   28.15, +25.3, -0.34 (hold fails)
+       that leaves under 150 ps of setup slack
+5      4: the router's power weighting              70,792  255 + 1,047    +14.9, +7.4   27.89, +21.3, +3.49
+6      4: synthesis buffers out, port hold cells    70,457  298 + 1,079    +10.1, +7.8   not run
+       aimed 15 ps past the margin, port hold
+       timed 3 ps harder
+7      6: setup repair at the tree does not         68,047  327 + 1,079    +9.7, +8.4    27.90, +12.4, +6.34
+       rebuffer
+8      7: the router's power weighting              68,486  362 + 1,044    +11.9, +7.0   27.84, +16.3, +8.13
+9      8: clock leaves of 32 sinks within 50 um     67,862  499 + 1,042    +12.2, +2.1   27.66, +20.3, +4.59
+10     9: SDFHx4 barred                             67,572  456 + 1,072    +12.6, +6.8   27.48, +7.6, +6.01
+=====  ===========================================  ======  =============  ============  ====================
+
+Trial 10 is the C0 layout (section 9). Trial 8 was signed off whole with
+``--record`` (``SIGNOFF PASS glt_c0: 29 passed``, 68,486 placed cells,
+27.84 mW) before the tree and flip-flop changes of trials 9 and 10 took
+its power under A0's. The scan reorder took the links within one leaf from
+7,308 to 11,757 on trial 1 and from 7,868 to 12,011 on trial 10, and
+setup repair at the tree inserted 2,437 buffers on trial 7 where it had
+inserted 5,925 on trial 6. The power weighting took the clock wire from
+21,385 to 18,296 um on trial 5 and the leaves of 32 sinks from 665 clock
+buffers and 18,329 um to 530 and 17,477 um on trial 9.
+
+The changes below were tried and left out.
+
+=========================================================  ======  ==============================================
+Change                                                     Placed  Result
+                                                           cells
+=========================================================  ======  ==============================================
+4: each driver that misses the slew target sized to the    70,085  2,294 fewer slew buffers at placement, but
+smallest cell of its function that meets it, ahead of              setup repair added about 1,500 more; router
+design repair (a script, not kept)                                 hold +3.2 ps
+8: the same sizing                                         68,527  27.95 mW, 0.11 mW more than trial 8
+4: the clock inverters CKINVDC barred from repair          71,023  router setup +1.2 ps
+5: the router's option that gives slack for area           70,839  no change, router setup +18.2 ps
+5: SDFHx4 barred, port hold timed 6 ps harder              72,744  hold repair added 1,480 buffers on the
+                                                                   global routes
+5: the driver sizing, port hold timed 3 ps harder          71,476  hold repair added 1,100 buffers on the
+                                                                   global routes
+6: scan_en tree fanout 40, setup margin -8 ps at the tree  70,507  scan_en tree of 354 buffers, 182 more repair
+                                                                   buffers, no fewer setup buffers
+8: SDFHx4 barred                                           68,493  27.69 mW, but setup -1.2 ps at SS (fails)
+8: twice the power weighting                               68,575  router setup +2.1 ps, clock wire 18,265 um
+8: clock leaves of 40 within 60 um, of 48 within 70 um     68,071  27.76 and 27.70 mW; sign-off's clocks check
+                                                           68,007  passed on both
+=========================================================  ======  ==============================================
+
+9 The C0 layout
+---------------
+
+Trial 10 is the committed flow. ``make c0`` at 8 threads gave the final DEF
+f5e854ad1b43..., the same byte for byte again after the scripts' comments
+were finished, and run "C0 sign-off" (section 4 of its record) signed it
+off whole: ``SIGNOFF PASS glt_c0: 29 passed``. Its placement is
+``c0_final_place.png`` in this folder. The census of its placed, clock-tree
+and final databases is set against the estimate and the first series
+below.
+
+===========================  ======  ========  ==========  ==========  ==========  ==========
+Figure                       A0      Estimate  Attempt 3,  C0, placed  C0, tree    C0, final
+                                               final
+===========================  ======  ========  ==========  ==========  ==========  ==========
+placed cells                 74,155  70,950    73,251      63,033      67,145      67,572
+repair buffers               18,023  14,821    15,119      10,474      12,705      12,754
+hold buffers                 3,497   3,497     4,388       0           1,150       1,528
+SRAM input pins, repair      6,398   3,434     4,094       2,869       3,230       3,247
+skid-buffer data, repair     2,029   1,839     2,384       1,021       1,337       1,355
+into the staging banks       1,293   1,245     1,486       1,026       1,300       1,300
+hold buffers at SRAM pins    162     162       29          0           1           21
+register-port pin nets       258     (none)    182         145         187         187
+===========================  ======  ========  ==========  ==========  ==========  ==========
+
+The final hold buffers are 456 from hold repair and 1,072 hold cells
+behind the input ports; 1,243 of them reach skid-buffer entries, 132 scan
+inputs only and 132 other registers and ports. The scan reorder moved
+11,197 scan inputs and took the links within one leaf from 7,868 to 12,011.
+Four of the six SRAM clock gates lead by 24.4 to 27.4 ps at FF, and the two
+of the program page buffers found no tree net within 80 um that led by
+15 ps under 55 ps of slew and stayed. The router ended detailed routing
+with no violation, +12.55 ps of setup and +6.83 ps of hold slack.
+
+Sign-off's worst paths were::
+
+   setup, func, SS  +7.579 ps  pg_in_tvalid to u_prog.u_input_skid.entry[1][54]$_DFFE_PP_/D
+   hold, func, FF   +6.013 ps  u_prog.u_mapstore.shadow[26]$_DFF_P_/QN to
+                               u_prog.u_mapstore.g_copy[6].copy[26]$_DFF_P_/D
+   slew, SS         77.03 ps   _063826_/A (at most 80 ps)
+
+The worst setup path is the valid input's fan-out to the entries of the
+program input buffer, which setup repair at the tree no longer rebuffers;
+the global routes met it.
+
+``make margins`` compared the router's timing of this layout with the
+sign-off run. On pins from 60 ps up sign-off read at most 3.3 % more slew
+than the router, which would derive a slew margin of 5.0 %; the flow keeps
+the 9.0 % measured on attempt 3. Between cells sign-off read hold at most
+4.10 ps worse, at an SRAM write pin, which derives 5.5 ps beyond the
+uncertainty at the router's extraction; the flow's 10 ps on the global
+routes covers that and the up to 4.5 ps that detailed routing took.
+
+10 Result
+---------
+
+C0 meets the target of at most 70,000 placed cells with 67,572 and takes
+27.48 mW on the workload against A0's 27.54 mW, with every other check of
+sign-off passed at the B0 rules. The floorplan and the flow causes of the
+first series took the repair buffers from 18,023 to about 15,100; the
+second series took the hold buffers from 4,615 to 1,528 and the setup
+buffers of the tree from about 5,000 to about 2,000, and its clock and
+flip-flop settings took the power 0.36 mW under trial 8. The power target
+is met by 0.06 mW, and sign-off's worst setup slack is +7.6 ps.
+
+11 Not checked
+--------------
 
 * Attempts 1 and 2 ran at 4 threads and attempt 3 at 8, so their counts
   also differ by the placer's threading.
@@ -159,3 +339,11 @@ the five reaches 70,000, and none was taken into the flow.
   it.
 * Attempt 1 was not routed, since it missed the estimate by far at the
   clock tree.
+* The trials of the second series each ran once. A small change moves the
+  whole placement, so counts within a few hundred cells of each other, as
+  of trials 4 and 6, do not rank their changes.
+* Power was measured on trials 3 to 5 and 7 to 10 and on four of the
+  left-out changes by sign-off's power check alone; only trials 8 and 10
+  were signed off whole. The driver sizing script is not in the
+  repository.
+* The slew margin of 5.0 % that the final layout derives was not tried.

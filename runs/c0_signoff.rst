@@ -1,12 +1,16 @@
 C0 sign-off
 ===========
 
-C0 was signed off whole twice with the committed configuration, each time
-with its figures recorded (``signoff run signoff/glt_c0.toml --record``):
-first the layout of attempt 3 (run "C0 attempts", final DEF SHA-256
-b905c50c5ec5...), then, after the repair margins were measured on it, the
-C0 layout with the derived slew margin (final DEF SHA-256 2164f2c92b7b...),
-which release 1.1 delivers. Each run took about 25 min.
+C0 was signed off whole four times with the committed configuration of its
+time, each time with its figures recorded (``signoff run
+signoff/glt_c0.toml --record``): first the layout of attempt 3 (run "C0
+attempts", final DEF SHA-256 b905c50c5ec5...), then, after the repair
+margins were measured on it, the first C0 layout with the derived slew
+margin (final DEF SHA-256 2164f2c92b7b...), which release 1.1 was first
+declared with. After the second series of run "C0 attempts", its trial 8
+(final DEF SHA-256 fbff22f82966...) and then the C0 layout of trial 10
+(final DEF SHA-256 f5e854ad1b43...), which release 1.1 delivers, were
+signed off. Each run took 19 to 25 min.
 
 1 Attempt 3
 -----------
@@ -47,8 +51,8 @@ spread of 0.48 ps and at most 3.45 ps
 of 5.0 ps, the margin that the stage scripts already take. The C0 settings
 now take a slew margin of 9.0 %.
 
-3 C0 of release 1.1
--------------------
+3 First C0 layout
+-----------------
 
 The second run, on the C0 layout with the 9.0 % slew margin, ended in::
 
@@ -69,64 +73,98 @@ buffer's input. The project's own checks passed 6 of 6 on this layout
 (``make own-checks-c0``). The ``glt_c0`` rows of ``runs/signoff.csv`` are
 those of this run.
 
-4 Figures
+4 C0 of release 1.1
+-------------------
+
+The run on trial 8 ended in ``SIGNOFF PASS glt_c0: 29 passed``, with
+68,486 placed cells, 27.84 mW on the workload, +16.3 ps of setup and
++8.1 ps of hold slack. The run on the C0 layout of trial 10 ended in::
+
+   PASS  goals        7 of 7 items passed, 0 s
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS glt_c0: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Its 67,572 placed cells meet the goal of at most 70,000. Its worst setup
+slack at SS is +7.6 ps, from ``pg_in_tvalid`` to
+``u_prog.u_input_skid.entry[1][54]``, its worst hold slack at FF +6.0 ps,
+from ``u_prog.u_mapstore.shadow[26]`` to
+``u_prog.u_mapstore.g_copy[6].copy[26]``, and its worst slew at SS 77.0 ps
+at ``_063826_/A``. The port registers lie within 20.4 ps of the mean clock
+arrival at SS. The project's own checks passed 6 of 6 on this layout
+(``make own-checks-c0``), with an insertion delay of 303.4 ps and a clock
+transition of at most 68.9 ps at SS, 2.78 % SLVT cells and hold buffers
+of 1.20 % of the cell area. ``make margins`` on this run is given in
+section 9 of run "C0 attempts". The ``glt_c0`` rows of
+``runs/signoff.csv`` are those of this run.
+
+5 Figures
 ---------
 
-The figures of both runs are set against those of A0 (run "A0 record
+The figures of the runs are set against those of A0 (run "A0 record
 renewal", the released A0) below. Slacks are sign-off's, on its extraction,
 with the A0 rules for A0 and the B0 rules for C0.
 
-==================================  ====================  ====================  ====================
-Figure                              A0                    Attempt 3             C0
-==================================  ====================  ====================  ====================
-Setup slack, func, SS               +23.5 ps              +5.2 ps               +21.2 ps
-Hold slack, FF                      +8.3 ps (5 ps unc.)   +3.4 ps (10 ps unc.)  +0.2 ps (10 ps unc.)
-Setup slack, shift, SS              +5,074.7 ps           +5,047.2 ps           +5,028.8 ps
-Worst slew at SS, any pin           81.1 ps (limit 100)   67.4 ps (limit 80)    71.5 ps (limit 80)
-Mean clk arrival at SS              261.7 ps              262.9 ps              271.4 ps
-Port registers from the mean, SS    15.9 ps               17.3 ps               22.6 ps
-Clock pin slew at TT                39.3 ps               42.0 ps               38.6 ps
-Placed cells                        74,155                73,251                73,843
-Cell area                           10,807.6 um2          11,967.8 um2          12,079.6 um2
-Wire length                         593,644 um            544,097 um            544,596 um
-Vias                                724,130               730,278               735,770
-Power on the workload at TT         27.54 mW              28.17 mW              28.23 mW
-Static drop, VDD                    0.70 %                0.83 %                0.82 %
-DRC, router violations              0, 0                  0, 0                  0, 0
-Frozen items against A0             not applicable        4 of 4                4 of 4
-==================================  ====================  ====================  ====================
+==================================  ===================  ===================  ===================  ===================  ===================
+Figure                              A0                   Attempt 3            First C0             Trial 8              C0
+==================================  ===================  ===================  ===================  ===================  ===================
+Setup slack, func, SS               +23.5 ps             +5.2 ps              +21.2 ps             +16.3 ps             +7.6 ps
+Hold slack, FF                      +8.3 ps (5 ps unc.)  +3.4 ps (10 ps)      +0.2 ps (10 ps)      +8.1 ps (10 ps)      +6.0 ps (10 ps)
+Setup slack, shift, SS              +5,074.7 ps          +5,047.2 ps          +5,028.8 ps          +5,070.9 ps          +5,123.4 ps
+Worst slew at SS, any pin           81.1 ps (limit 100)  67.4 ps (limit 80)   71.5 ps (limit 80)   77.4 ps (limit 80)   77.0 ps (limit 80)
+Mean clk arrival at SS              261.7 ps             262.9 ps             271.4 ps             242.0 ps             261.0 ps
+Port registers from the mean, SS    15.9 ps              17.3 ps              22.6 ps              14.3 ps              20.4 ps
+Clock pin slew at TT                39.3 ps              42.0 ps              38.6 ps              40.4 ps              42.2 ps
+Placed cells                        74,155               73,251               73,843               68,486               67,572
+Cell area                           10,807.6 um2         11,967.8 um2         12,079.6 um2         11,386.0 um2         11,248.7 um2
+Wire length                         593,644 um           544,097 um           544,596 um           552,095 um           559,193 um
+Vias                                724,130              730,278              735,770              722,619              724,134
+Power on the workload at TT         27.54 mW             28.17 mW             28.23 mW             27.84 mW             27.48 mW
+Static drop, VDD                    0.70 %               0.83 %               0.82 %               0.89 %               0.81 %
+DRC, router violations              0, 0                 0, 0                 0, 0                 0, 0                 0, 0
+Frozen items against A0             not applicable       4 of 4               4 of 4               4 of 4               4 of 4
+==================================  ===================  ===================  ===================  ===================  ===================
 
-The power splits as below, on the same workload.
+The power splits as below, on the same workload, in mW.
 
-========================  ========  ==========  ========
-Part                      A0 (mW)   Attempt 3   C0 (mW)
-========================  ========  ==========  ========
-internal                  18.11     18.81       18.82
-switching                 6.12      6.03        6.07
-leakage                   1.31      1.33        1.34
-clock network             3.87      3.88        3.92
-sequential                10.58     10.73       10.69
-combinational             4.48      5.06        5.13
-SRAMs                     8.61      8.49        8.49
-total                     27.54     28.17       28.23
-========================  ========  ==========  ========
+========================  ======  ==========  ========  =======  ======
+Part                      A0      Attempt 3   First C0  Trial 8  C0
+========================  ======  ==========  ========  =======  ======
+internal                  18.11   18.81       18.82     18.69    18.34
+switching                 6.12    6.03        6.07      5.82     5.80
+leakage                   1.31    1.33        1.34      1.33     1.33
+clock network             3.87    3.88        3.92      3.73     3.60
+sequential                10.58   10.73       10.69     10.90    10.65
+combinational             4.48    5.06        5.13      4.72     4.74
+SRAMs                     8.61    8.49        8.49      8.49     8.49
+total                     27.54   28.17       28.23     27.84    27.48
+========================  ======  ==========  ========  =======  ======
 
-5 Power
+6 Power
 -------
 
-Both C0 layouts take more than A0, against the target of less: 0.69 mW
-(2.5 %) more for the C0 layout. The wire is 8 % shorter and switches less,
-but the cells are 11.8 % larger in area, and the combinational cells take
-0.65 mW more. A trial layout that repaired
-with inverters again and left the scan flip-flops at their swapped size
-(the settings of attempt 3 otherwise, 8 threads) held 78,551 cells of
-11,600 um2 and took 28.13 mW, so the area and the power come with the B0
-rules and not with the buffers-only repair. Power recovery by
-``repair_timing -recover_power 100`` on the global routes changed no cell in
-a trial and was not taken further. The target stays open in
-``signoff/pending``.
+The first C0 layout took 0.69 mW (2.5 %) more than A0, against the target
+of less. Its wire was 8 % shorter and switched less, but its cells were
+11.8 % larger in area, and its combinational cells took 0.65 mW more. A
+trial layout that repaired with inverters again and left the scan
+flip-flops at their swapped size (the settings of attempt 3 otherwise, 8
+threads) held 78,551 cells of 11,600 um2 and took 28.13 mW, so the area and
+the power came with the B0 rules and not with the buffers-only repair.
+Power recovery by ``repair_timing -recover_power 100`` on the global routes
+changed no cell in a trial and was not taken further.
 
-6 Not checked
+The C0 layout of release 1.1 takes 27.48 mW, 0.06 mW (0.2 %) under A0,
+and meets the target. Against the first C0 layout its combinational cells
+take 0.39 mW less, with 4,615 hold buffers down to 1,528 and about 3,200
+fewer buffers from setup repair, and its clock network 0.32 mW less, with 534 clock
+buffers in place of 684 and registers lined up for their clock. Its
+sequential power is 0.07 mW over A0's, from the flip-flops sized to x2 and
+x3. Per instance, sign-off's table (``power/instances.tsv``) gave the
+616 SDFHx4 flip-flops of trial 5 0.21 mW more than the same flip-flops took
+at x1 in A0, which led to barring SDFHx4 in trial 10. The margin to the
+target is small, and it rests on the SRAMs' typical views like every power
+figure here.
+
+7 Not checked
 -------------
 
 * The power and drop rest on the SRAMs' typical views and are estimates,
@@ -134,3 +172,5 @@ a trial and was not taken further. The target stays open in
 * The DRC deck ran on 101 of the die's 504 windows, and the markers of the
   11 rules that stock blocks break too were not judged.
 * The margins were measured in the functional mode only, as for B0.
+* Trial 8 was signed off with the flow of its time, which the committed
+  flow no longer builds; its figures stand for the run alone.

@@ -25,14 +25,14 @@ SRAM input is left untimed, or when its worst slack differs by more than
 read with another layout's sign-off folder would show. The inputs of the
 eight sessions are listed below. Each session took 2 to 3 min.
 
-========  ======================================  ==========================  ================================
-Revision  Layout                                  Sign-off folder             Constraints
-========  ======================================  ==========================  ================================
-A0        ``build/glt/6_final.def``               ``build/signoff/a0_third``  ``glt_func.sdc``,
-                                                                              ``glt_shift.sdc``
-B0        ``build/glt_b0/6_final.def``            ``build/signoff/b0_margin`` ``glt_b0_func.sdc``,
-                                                                              ``glt_b0_shift.sdc``
-========  ======================================  ==========================  ================================
+========  ======================================  ===========================  ================================
+Revision  Layout                                  Sign-off folder              Constraints
+========  ======================================  ===========================  ================================
+A0        ``build/glt/6_final.def``               ``build/signoff/a0_third``   ``glt_func.sdc``,
+                                                                               ``glt_shift.sdc``
+B0        ``build/glt_b0/6_final.def``            ``build/signoff/b0_margin``  ``glt_b0_func.sdc``,
+                                                                               ``glt_b0_shift.sdc``
+========  ======================================  ===========================  ================================
 
 The sessions of one revision run one after another::
 
@@ -426,40 +426,42 @@ run has tried.
 5 C0
 ----
 
-The C0 layout of release 1.1 (run "C0 sign-off") was read by the same
-sessions, with ``constraints/glt_b0_func.sdc`` and ``glt_b0_shift.sdc`` and
-the sign-off folder ``build/signoff/glt_c0``::
+The C0 layout of release 1.1 (run "C0 sign-off", section 4) was read by the
+same sessions, with ``constraints/glt_b0_func.sdc`` and ``glt_b0_shift.sdc``
+and the sign-off folder ``build/signoff/glt_c0``::
 
    make path-classes REVISION=c0
 
 Each of the four sessions found its worst class equal to sign-off's figure
-(setup +21.228 ps, hold +0.207 ps against sign-off's +0.202 ps, within the
-0.5 ps allowed, shift setup +5,028.784 ps). The classes that the C0 plan
-reads are set against A0 below, in ps, setup at SS and hold at FF in the
-functional mode. C0 is timed at the B0 rules, whose hold uncertainty is
-5 ps larger.
+(setup +7.579 ps, hold +6.013 ps, shift setup +5,123.351 ps). The classes
+that the C0 plan reads are set against A0 below, in ps, setup at SS and hold
+at FF in the functional mode, with the first C0 layout (section 3 of run "C0
+sign-off") beside them. C0 is timed at the B0 rules, whose hold uncertainty
+is 5 ps larger.
 
-==========================  ===========  ===========  ==========  ==========
-Class                       A0 setup     C0 setup     A0 hold     C0 hold
-==========================  ===========  ===========  ==========  ==========
-all paths                   +23.5        +21.2        +8.3        +0.2
-register to register, clk   +40.2        +21.2        +15.5       +8.2
-SRAM outputs                +182.1       +182.9       +169.9      +151.4
-SRAM inputs                 +115.4       +106.5       +15.9       +20.5
-clock-gate enables          +152.4       +72.9        +99.6       +85.4
-page-side inputs            +23.5        +31.2        +12.7       +11.4
-NAND-side inputs            +32.8        +39.1        +8.3        +6.7
-scan inputs                 +270.0       +287.5       +9.8        +0.2
-==========================  ===========  ===========  ==========  ==========
+==========================  ========  ========  ========  =======  =======  =======
+Class                       A0 setup  first C0  C0 setup  A0 hold  first    C0 hold
+                                      setup                        C0 hold
+==========================  ========  ========  ========  =======  =======  =======
+all paths                   +23.5     +21.2     +7.6      +8.3     +0.2     +6.0
+register to register, clk   +40.2     +21.2     +20.6     +15.5    +8.2     +6.0
+SRAM outputs                +182.1    +182.9    +185.0    +169.9   +151.4   +149.0
+SRAM inputs                 +115.4    +106.5    +96.3     +15.9    +20.5    +6.7
+clock-gate enables          +152.4    +72.9     +167.4    +99.6    +85.4    +78.2
+page-side inputs            +23.5     +31.2     +7.6      +12.7    +11.4    +18.4
+NAND-side inputs            +32.8     +39.1     +36.3     +8.3     +6.7     +20.1
+scan inputs                 +270.0    +287.5    +257.5    +9.8     +0.2     +14.6
+==========================  ========  ========  ========  =======  =======  =======
 
-The SRAM clock gates lead the registers by 11.0 to 32.3 ps at FF in C0.
-This was paid from the SRAM input setup slack, which fell from +115.4 to
-+106.5 ps, and from the clock-gate enables, whose setup slack fell from
-+152.4 to +72.9 ps at the gate of the program slot 1 page buffers, and
-from the SRAM output hold slack, which fell from +169.9 to +151.4 ps. The SRAM inputs keep
-+20.5 ps of hold with two hold buffers at their pins. The worst hold of
-the block, +0.2 ps, lies on the path from ``scan_in[7]`` to the scan input
-of ``u_read.u_stage.g_quarter[1].bank[101]``.
+Four of the six SRAM clock gates lead the registers by 24.4 to 27.4 ps at
+FF; the two of the program page buffers found no tree net to lead on and
+stay balanced, and hold repair padded their SRAM inputs (21 hold buffers
+at SRAM pins), which keep +6.7 ps. The hold cells behind the input ports
+took the hold of the page-side, NAND-side and scan inputs to +18.4, +20.1
+and +14.6 ps. The worst setup path, +7.6 ps, runs from ``pg_in_tvalid`` to
+the entries of the program input buffer, whose fan-out setup repair at the
+tree no longer rebuffers; the worst hold, +6.0 ps, lies between the
+program map store's shadow and active copies.
 
 6 Not checked
 -------------
