@@ -27,7 +27,8 @@ Revision  Final layout            Sign-off run                Verdict
 ========  ======================  ==========================  ===============================
 A0        ``build/glt``           "release 1.0", "1.1"        SIGNOFF PASS glt, 28 passed
 B0        ``build/glt_b0``        "release 1.0", "1.1"        SIGNOFF PASS glt_b0, 29 passed
-C0        ``build/glt_c0``        "C0 sign-off", fourth run   SIGNOFF PASS glt_c0, 29 passed
+C0        ``build/glt_c0``        "C0 sign-off", fourth run,  SIGNOFF PASS glt_c0, 29 passed
+                                  "release 1.1"
 ========  ======================  ==========================  ===============================
 
 Figures without a revision are those of A0 and hold for B0 unless section

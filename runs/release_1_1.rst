@@ -2,17 +2,103 @@ Release 1.1
 ===========
 
 Release 1.1 of glt is revisions A0, B0 and C0 as ``make release`` built and
-judged them from a clean clone of commit a2a403d. The clone started with no
+judged them from a clean clone of commit 10d04ff (sections 1 to 5). The
+clone started with no build folder and ran at 8 threads with an empty home
+folder; the command took 3,856 s (64 min) of wall time, part of it beside a
+CI run of another clone. It built A0 from synthesis to GDS, the B0 ECO on
+the routed A0 database, the C0 layout from the A0 floorplan, the views and
+hand-off folders of the three revisions, then ran ``signoff run --release``
+on the three levels and the project's own checks on the three revisions.
+The command exited with status 0. Release 1.1 had first been declared on a
+run with the first C0 layout, which failed the release bars on C0's
+placed-cell goal; that run is kept in section 6.
+
+1 Verdicts
+----------
+
+The last lines of the three sign-off runs were::
+
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS glt: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS glt_b0: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS glt_c0: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+The three revisions pass the release bars. The record checks passed
+against the rows of ``runs/signoff.csv``, C0's those of the fourth run of
+"C0 sign-off". The lock check had nothing to compare in the clone, and
+``signoff lock`` passed in the working tree. The own checks ended in ``18
+passed, 0 failed``, six for each revision.
+
+2 Layouts
+---------
+
+The final DEFs of the run have the SHA-256 sums below. A0 and B0 are byte
+for byte those of the release 1.0 manifests, and C0 is that of the fourth
+run of "C0 sign-off".
+
+========  ============================  ==================================
+Revision  Final DEF (first 12 digits)   Same as
+========  ============================  ==================================
+A0        f568b6d6f72d                  release 1.0, run "third full
+                                        sign-off"
+B0        0595e71926d0                  release 1.0, run "B0 margins"
+C0        f5e854ad1b43                  run "C0 sign-off", fourth run
+========  ============================  ==================================
+
+The hand-off folders of the three revisions were read back with 101 checks
+each and no failure, and the pin order generated from the three DEFs found
+their 2,272 pins identical. The manifests give commit 10d04ff; they list
+the working tree as not clean for one untracked file, the run's own log
+``release.log`` in the clone's root.
+
+3 Figures
+---------
+
+The figures of C0 in the run are those of the fourth run of "C0 sign-off",
+since the layout is the same, and those of A0 and B0 are those of release
+1.0. The own checks gave for C0 a clock insertion of 303.4 ps at SS, a
+worst clock transition of 68.9, 49.3 and 46.3 ps at SS, TT and FF, 1,877
+SLVT cells of 67,572 (2.78 %), 1,528 hold buffers at 1.20 % of the cell
+area, 33 chains flushed with no wrong bit of 14,945, and the floorplan held
+to the parity pairs in 11 of 11 parts.
+
+4 Not checked
+-------------
+
+The DRC deck ran on 101 of the die's 504 windows in each run, and the
+markers in rules that stock blocks break too were not judged. Power, drop
+and every SRAM path rest on the SRAMs' typical views. The run times the
+functional and shift modes only, and no capture cycle.
+
+5 Other runs of the same commit
+-------------------------------
+
+CI (``.ci/run``) on another clean clone of commit 7d06812, which differs
+from 10d04ff in the records and the pin order's header only, passed 10 of
+10 steps in 416 s with an empty home folder.
+
+6 First run
+-----------
+
+The first run built and judged revisions A0, B0 and C0 from a clean clone
+of commit a2a403d, with the first C0 layout. The clone started with no
 build folder, ran at 8 threads with an empty home folder, and took 81 min
 of wall time, part of it beside a CI run. It built A0 from synthesis to GDS,
 the B0 ECO on the routed A0 database, the C0 layout from the A0 floorplan,
 the views and hand-off folders of the three revisions, then ran ``signoff
 run --release`` on the three levels and the project's own checks on the
-three revisions. The command exited with status 2, because C0 fails the
-release bars on its open goal.
+three revisions. The command exited with status 2, because that C0
+failed the release bars on its placed-cell goal, then open.
 
-1 Verdicts
-----------
+6.1 Verdicts
+~~~~~~~~~~~~
 
 The last lines of the three sign-off runs were::
 
@@ -39,8 +125,8 @@ had nothing to compare in the clone, and ``signoff lock`` passed in the
 working tree. The own checks ended in ``18 passed, 0 failed``, six for
 each revision.
 
-2 Layouts
----------
+6.2 Layouts
+~~~~~~~~~~~
 
 The final DEFs of the run have the SHA-256 sums below. A0 and B0 are byte
 for byte those of the release 1.0 manifests, and C0 is that of the second
@@ -60,8 +146,8 @@ each and no failure, and the pin order generated from the three DEFs found
 their 2,272 pins identical. The manifests give commit a2a403d with a clean
 working tree.
 
-3 Figures
----------
+6.3 Figures
+~~~~~~~~~~~
 
 The figures of C0 in the run are those of run "C0 sign-off" (second run),
 since the layout is the same, and those of A0 and B0 are those of release
@@ -71,8 +157,8 @@ SLVT cells of 73,843 (2.36 %), 4,615 hold buffers at 3.05 % of the cell
 area, 33 chains flushed with no wrong bit of 14,945, and the floorplan held
 to the parity pairs in 11 of 11 parts.
 
-4 Not checked
--------------
+6.4 Not checked
+~~~~~~~~~~~~~~~
 
 The DRC deck ran on 101 of the die's 504 windows in each run, and the
 markers in rules that stock blocks break too were not judged (46,775 on
