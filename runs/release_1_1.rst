@@ -82,7 +82,8 @@ functional and shift modes only, and no capture cycle.
 
 CI (``.ci/run``) on another clean clone of commit 7d06812, which differs
 from 10d04ff in the records and the pin order's header only, passed 10 of
-10 steps in 416 s with an empty home folder.
+10 steps in 416 s with an empty home folder, and on a clean clone of commit
+5153330, which declares the release, in 355 s.
 
 6 First run
 -----------
