@@ -621,7 +621,7 @@ clean tree, and in run "release 1.0" the folders of A0 and B0 at commit
 View                                       Form
 =========================================  ==========================================================
 Routed database                            the router's own database, readable by the router that
-                                           wrote it (``tools/README.rst``), in B0 with the
+                                           wrote it (tool notes), in B0 with the
                                            dont_touch marks of section 8.3
 Layout                                     DEF
 GDS                                        merged with the kit's cell layouts, SRAM cells empty

@@ -39,7 +39,7 @@ The rows were first written by the first full sign-off, on netlist A, whose
 outline came from netlist A's area before RTL freeze (a core of
 45,271.4 um2). RTL freeze then fixed the outline from netlist B (624 rows of
 4,992 sites, 45,416.8 um2), and the run "record renewal" renewed only the
-cell count and the power on netlist B (``signoff_second.rst``). Area, slack
+cell count and the power on netlist B (run "record renewal"). Area, slack
 and wire length kept netlist A's values. The record check allows 2 % (of the
 period for a slack), and the die area differed by 0.31 %, the setup slack by
 0.77 % of the period and the wire length by 0.93 %, so every later run of A0

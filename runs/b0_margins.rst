@@ -3,8 +3,7 @@ B0 margins
 
 The B0 revision of glt is the routed A0 layout re-signed to the B0 rules
 (hold uncertainty 10 ps, data transition limit 80 ps) by the ECO in
-``flow/eco_b0.tcl``. The first B0 (run "B0 record and sign-off",
-``b0_eco.rst``) repaired slew to 2 % inside the limit and hold to 2 ps beyond
+``flow/eco_b0.tcl``. The first B0 (run "B0 record and sign-off") repaired slew to 2 % inside the limit and hold to 2 ps beyond
 the uncertainty. Sign-off then read a worst transition of 79.5 ps, so only
 0.5 ps of the limit was left, and that figure was set by chance rather than
 by a derived margin. In this run the router's timing of the first B0 layout

@@ -55,7 +55,7 @@ The final DEFs of both revisions are byte for byte those of the runs
 "third full sign-off" (A0) and "B0 margins" (B0), so the figures of those
 runs hold for the release too. The hand-off folders of both revisions were
 read back with 101 checks each and no failure, and the pin order generated
-from the two DEFs found their 2,272 pins identical (``doc/pin_order.rst``).
+from the two DEFs found their 2,272 pins identical (the generated pin order).
 The manifests give commit 0d6a23d with a clean working tree.
 
 3 Figures

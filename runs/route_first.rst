@@ -120,5 +120,5 @@ corner). On netlist B the same count gave no endpoint and one net.
 The comparison of layer adjustments was made on one netlist and judged at
 global route alone, and only the chosen setting was routed in detail. The
 drop on the supplies was estimated by the router at a flat activity of 0.2
-only (see ``signoff_first.rst``). The SRAMs have a typical view alone, so
+only (see run "first full sign-off"). The SRAMs have a typical view alone, so
 every path through them is an estimate.

@@ -2,7 +2,7 @@ First full sign-off
 ===================
 
 The whole sign-off ran once, as ``signoff run signoff/glt.toml --record``, on
-the layout of the first route (netlist A, see ``route_first.rst``). It took
+the layout of the first route (netlist A, run "first route"). It took
 19 min of wall time and 119 min of CPU. Rows of ``signoff/pending`` for checks
 that had never run were still listed, and every check that passed under one
 was failed for that row alone. The verdict was SIGNOFF FAIL.
@@ -113,5 +113,5 @@ workload's power.
 
 Gate-level simulation of the renamed final netlist and the checks of the
 layout were not run again in the follow-up. Both were covered by the second
-full sign-off on netlist B, whose record (``signoff_second.rst``) also gives
+full sign-off on netlist B, whose record also gives
 sign-off's drop on the supplies.
