@@ -7,13 +7,18 @@
 # SRAM clocks are balanced with the registers. Once the tree is built, each
 # SRAM clock gate therefore moves its clock input to a nearby net of the
 # ungated tree that arrives about sram_clock_lead ps earlier at the fast
-# corner. The SRAM input setup checks pay for the lead.
+# corner. A gate with no such net within reach takes a clock buffer of its
+# own on a tree net farther away. The SRAM input setup checks pay for the
+# lead.
 
 set block          [ord::get_db_block]
 set dbu            [$block getDbUnitsPerMicron]
 set reach          80.0
+set buffered_reach 160.0
+set lead_master    BUFx12f_ASAP7_75t_L
 set clock_slew_cap 55.0
 set tries          6
+set lead_buffers   0
 
 proc pin_name {iterm} {
   return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
@@ -83,6 +88,23 @@ proc distance {first second} {
   return [expr {(abs([$a xMin] - [$b xMin]) + abs([$a yMin] - [$b yMin])) / double($::dbu)}]
 }
 
+# A tree buffer left without loads is taken out.
+proc remove_orphan {net} {
+  global tree_buffers
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      return
+    }
+  }
+  set orphan [[driver_iterm $net] getInst]
+  set tree_buffers [lsearch -all -inline -not -exact $tree_buffers $orphan]
+  foreach iterm [$orphan getITerms] {
+    $iterm disconnect
+  }
+  odb::dbInst_destroy $orphan
+  odb::dbNet_destroy $net
+}
+
 # ----------------------------------------------------------------------------
 # Ungated tree of clk
 # ----------------------------------------------------------------------------
@@ -107,6 +129,18 @@ while {[llength $frontier] > 0} {
   set frontier $next
 }
 
+# The worst clock slew of the built tree at the slow corner, which a buffered
+# lead may not exceed on the tree net that it loads
+estimate_parasitics -placement
+set tree_worst_slew 0.0
+foreach buffer $tree_buffers {
+  set output [output_iterm $buffer]
+  if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+    set tree_worst_slew [expr {max($tree_worst_slew, [worst_slew [$output getNet]])}]
+  }
+}
+puts [format "clock_lead: worst clock slew of the tree %.1f ps" $tree_worst_slew]
+
 # ----------------------------------------------------------------------------
 # Moving one sink
 # ----------------------------------------------------------------------------
@@ -117,9 +151,9 @@ while {[llength $frontier] > 0} {
 # those whose arrival lies nearest the aim are tried in turn. Only inner nets
 # of the tree are candidates, so that no register gets a leaf net with more
 # load. The one whose pins then lead nearest the aim is kept, where a lead
-# short of the aim costs twice as much as the same amount beyond it, and a
-# clock slew over the cap at any load of the net rules a candidate out.
-# Without a candidate the sink stays.
+# short of the aim costs twice as much as the same amount beyond it. A clock
+# slew over the cap at any load of the net, or a lead under 60% of the aim
+# once connected, rules a candidate out. Without a candidate the sink stays.
 proc lead_sink {label sink sink_pin pins aim} {
   global tree_buffers reach clock_slew_cap tries
 
@@ -150,7 +184,7 @@ proc lead_sink {label sink sink_pin pins aim} {
     set slew [worst_slew [$output getNet]]
     set lead [expr {$before - [latest_arrival $pins]}]
     set cost [expr {$lead >= $aim ? $lead - $aim : 2.0 * ($aim - $lead)}]
-    if {$slew <= $clock_slew_cap && ($chosen eq {} || $cost < [lindex $chosen 4])} {
+    if {$slew <= $clock_slew_cap && $lead >= 0.6 * $aim && ($chosen eq {} || $cost < [lindex $chosen 4])} {
       set chosen [list $buffer $output $span $slew $cost]
     }
     $sink_pin disconnect
@@ -165,22 +199,7 @@ proc lead_sink {label sink sink_pin pins aim} {
   $sink_pin disconnect
   $sink_pin connect [$output getNet]
 
-  # A tree buffer left without loads is taken out.
-  set loads 0
-  foreach iterm [$old_net getITerms] {
-    if {[$iterm isInputSignal]} {
-      incr loads
-    }
-  }
-  if {$loads == 0} {
-    set orphan [[driver_iterm $old_net] getInst]
-    set tree_buffers [lsearch -all -inline -not -exact $tree_buffers $orphan]
-    foreach iterm [$orphan getITerms] {
-      $iterm disconnect
-    }
-    odb::dbInst_destroy $orphan
-    odb::dbNet_destroy $old_net
-  }
+  remove_orphan $old_net
 
   estimate_parasitics -placement
   set after [latest_arrival $pins]
@@ -217,9 +236,100 @@ foreach inst [$block getInsts] {
   dict lappend gate_srams [$gate getName] $clock_pin
 }
 
+# ----------------------------------------------------------------------------
+# A buffered lead
+# ----------------------------------------------------------------------------
+
+# A sink with no tree net within reach takes a clock buffer of its own, set
+# beside a tree buffer within the wider reach. The tree net then carries only
+# the new buffer's input, and the new buffer drives the long wire to the sink.
+# Candidates arrive at least the aim ahead of the sink's input, since the new
+# buffer adds its own delay, and those nearest 1.5 times the aim ahead are
+# tried in turn. The choice follows lead_sink, and a candidate is also ruled
+# out where the new load takes the tree net's slew over the worst clock slew
+# of the built tree. The buffer is named clkbuf_lead_N, so it counts with the
+# tree's buffers, and it joins the candidates of the gates that follow, which
+# may then share it.
+proc lead_sink_buffered {label sink sink_pin pins aim} {
+  global tree_buffers buffered_reach clock_slew_cap tries block lead_master lead_buffers tree_worst_slew
+
+  estimate_parasitics -placement
+  set before       [latest_arrival $pins]
+  set sink_arrival [fast_arrival $sink_pin]
+
+  set candidates {}
+  foreach buffer $tree_buffers {
+    if {$buffer eq $sink} continue
+    set span [distance $buffer $sink]
+    if {$span > $buffered_reach} continue
+    set output [output_iterm $buffer]
+    if {![is_inner_net [$output getNet]]} continue
+    set arrival [fast_arrival $output]
+    if {$arrival > $sink_arrival - $aim} continue
+    lappend candidates [list $buffer $output [expr {abs($sink_arrival - 1.5 * $aim - $arrival)}] $span]
+  }
+  set candidates [lrange [lsort -real -index 2 $candidates] 0 [expr {$tries - 1}]]
+
+  set name        "clkbuf_lead_$lead_buffers"
+  set lead_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $lead_master] $name]
+  set lead_net    [odb::dbNet_create $block "clknet_lead_$lead_buffers"]
+  $lead_net setSigType CLOCK
+  [$lead_buffer findITerm Y] connect $lead_net
+  set old_net [$sink_pin getNet]
+  $sink_pin disconnect
+  $sink_pin connect $lead_net
+
+  set chosen {}
+  foreach candidate $candidates {
+    lassign $candidate buffer output estimate span
+    set box [$buffer getBBox]
+    $lead_buffer setLocation [$box xMax] [$box yMin]
+    $lead_buffer setPlacementStatus PLACED
+    [$lead_buffer findITerm A] connect [$output getNet]
+    estimate_parasitics -placement
+    set tree_slew [worst_slew [$output getNet]]
+    set slew      [worst_slew $lead_net]
+    set lead [expr {$before - [latest_arrival $pins]}]
+    set cost [expr {$lead >= $aim ? $lead - $aim : 2.0 * ($aim - $lead)}]
+    if {$slew <= $clock_slew_cap && $tree_slew <= $tree_worst_slew && $lead >= 0.6 * $aim \
+          && ($chosen eq {} || $cost < [lindex $chosen 4])} {
+      set chosen [list $buffer $output $span $slew $cost]
+    }
+    [$lead_buffer findITerm A] disconnect
+  }
+
+  if {$chosen eq {}} {
+    $sink_pin disconnect
+    $sink_pin connect $old_net
+    [$lead_buffer findITerm Y] disconnect
+    odb::dbInst_destroy $lead_buffer
+    odb::dbNet_destroy $lead_net
+    puts [format "clock_lead: %-44s %3d pins, kept, no buffered lead within %.0f um under %.0f ps of slew" \
+      $label [llength $pins] $buffered_reach $clock_slew_cap]
+    return 0
+  }
+  lassign $chosen buffer output span slew cost
+  set box [$buffer getBBox]
+  $lead_buffer setLocation [$box xMax] [$box yMin]
+  [$lead_buffer findITerm A] connect [$output getNet]
+  incr lead_buffers
+  lappend tree_buffers $lead_buffer
+  remove_orphan $old_net
+
+  estimate_parasitics -placement
+  set after [latest_arrival $pins]
+  puts [format "clock_lead: %-44s %3d pins, on %s through %s (%.1f um), fast arrival %.1f -> %.1f ps (lead %.1f), clock slew %.1f ps" \
+    $label [llength $pins] [$buffer getName] $name $span $before $after [expr {$before - $after}] $slew]
+  return 1
+}
+
 set moved 0
 dict for {gate_name pins} $gate_srams {
   set gate [$block findInst $gate_name]
-  incr moved [lead_sink $gate_name $gate [$gate findITerm CLK] $pins $sram_clock_lead]
+  set led [lead_sink $gate_name $gate [$gate findITerm CLK] $pins $sram_clock_lead]
+  if {!$led} {
+    set led [lead_sink_buffered $gate_name $gate [$gate findITerm CLK] $pins $sram_clock_lead]
+  }
+  incr moved $led
 }
-puts "clock_lead: $moved of [dict size $gate_srams] SRAM clock gates lead"
+puts "clock_lead: $moved of [dict size $gate_srams] SRAM clock gates lead, $lead_buffers through a buffer of their own"

@@ -37,10 +37,12 @@ set global_placement_options {-keep_resize_below_overflow 0}
 # Repair
 # ----------------------------------------------------------------------------
 
-# On the first C0 layout sign-off read up to 7.9% more slew than the router
-# on pins from 60 ps up (make margins), so design repair aims 9% under the
-# 80 ps limit, which keeps 1.4 ps in reserve.
-set slew_margin 9.0
+# On the C0 layout of trial 10 (run "C0 attempts") sign-off read at most
+# 3.3% more slew than the router on pins from 60 ps up (make margins), which
+# derives a margin of 5.0% under the 80 ps limit and keeps 1.5 ps in
+# reserve. The first C0 layouts had read up to 7.9% more and were repaired 9%
+# under it.
+set slew_margin 5.0
 set repair_design_options [list -slew_margin $slew_margin]
 
 # Synthesis buffers go before design repair, which buffers the placed nets
