@@ -193,6 +193,15 @@ records of the signed-off A0. Its four findings are listed below. The C0
 figures that answer them are given in the Escallonia-GLT Specification,
 section 15.
 
+On the C0 layout of release 1.1 the covers read as follows. The census of
+run "C0 attempts" (section 12) counts 68,390 placed cells against the
+estimate of 70,950 and the target of 70,000 (C1), no hold buffer at the
+SRAM pins against 162 in A0, with all six SRAM clock gates leading (C2), and
+197 repair buffers on the register-port pin nets against 258 in A0 (C3).
+The fifth run of "C0 sign-off" passed the frozen check on 4 of 4 items
+against the A0 final DEF, and the generated pin order finds the pins of A0,
+B0 and C0 identical (C4).
+
 .. list-table::
    :header-rows: 1
    :widths: 4 38 9 31 18
@@ -215,7 +224,7 @@ section 15.
        buffers is read first, and each group is estimated net by net before
        the first run, against a target of 70,000 placed cells.
      - cell census of every placed and routed C0 attempt against the
-       estimate
+       estimate, run "C0 attempts"
    * - C2
      - On a short net into an SRAM write pin the data arrives at FF after 50
        to 57 ps, while a balanced SRAM clock needs 50 x 1.1 + 10 = 65 ps.
@@ -225,14 +234,15 @@ section 15.
      - The SRAM clock branches are scheduled about 25 ps early at FF, paid
        from the SRAM input setup slack and checked against SRAM output hold
        and the clock-gate enables.
-     - hold buffers at SRAM pins in the census of each C0 attempt
+     - hold buffers at SRAM pins in the census of each C0 attempt, run
+       "C0 attempts"
    * - C3
      - The register port has 76 nets to its pins and about 200 to the two
        map stores, which lie 135 um apart. At the west edge it would lengthen
        those nets by about 19,000 um and save 11,400 um on the pin nets.
      - moderate
      - The register port stays between the map stores.
-     - register-port buffers in the census of C0
+     - register-port buffers in the census of C0, run "C0 attempts"
    * - C4
      - The frozen check of B0 keeps the clock tree, macros, flip-flops and
        placement of A0 and counts changed cells, which a new layout breaks by
@@ -241,4 +251,5 @@ section 15.
      - moderate
      - The C0 sign-off configuration keeps only ports, pins, pin order and
        outline against the A0 final DEF, with no change count.
-     - sign-off frozen check of glt_c0, generated pin order of A0, B0 and C0
+     - sign-off frozen check of glt_c0, run "C0 sign-off"; generated pin
+       order of A0, B0 and C0

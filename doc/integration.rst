@@ -27,7 +27,7 @@ Revision  Final layout            Sign-off run                Verdict
 ========  ======================  ==========================  ===============================
 A0        ``build/glt``           "release 1.0", "1.1"        SIGNOFF PASS glt, 28 passed
 B0        ``build/glt_b0``        "release 1.0", "1.1"        SIGNOFF PASS glt_b0, 29 passed
-C0        ``build/glt_c0``        "C0 sign-off", fourth run,  SIGNOFF PASS glt_c0, 29 passed
+C0        ``build/glt_c0``        "C0 sign-off", fifth run,   SIGNOFF PASS glt_c0, 29 passed
                                   "release 1.1"
 ========  ======================  ==========================  ===============================
 
@@ -533,12 +533,13 @@ Netlist function                    identical (equivalence with the A0 synthesiz
 Page-buffer SRAMs                   PB1 and PB2 of each cluster exchange places and
                                     orientations (table below)
 Map stores, register port           where A0 put them
-Clock tree                          built anew with leaves of up to 32 registers; four of the
-                                    six SRAM clock gates lead the registers by 24.4 to 27.4 ps
-                                    at FF
+Clock tree                          built anew with leaves of up to 32 registers; the six SRAM
+                                    clock gates lead the registers by 16.7 to 41.6 ps at FF,
+                                    three of them through clock buffers of their own
+                                    (``clkbuf_lead_0`` to ``_2``)
 Scan chains                         the same 33 chains and ports, each with the flip-flops,
                                     length and last flip-flop it had, reordered by clock leaf
-Input ports                         1,072 input ports meet one of the kit's hold cells
+Input ports                         1,055 input ports meet one of the kit's hold cells
                                     (HB1xp67 to HB4xp67) ahead of their port buffer
 Rules                               B0's: 10 ps hold uncertainty, 80 ps data transition
 ==================================  ==========================================================
@@ -566,38 +567,42 @@ no dont_touch marks. The parent sees none of this.
 --------------
 
 The figures of C0 are collected below beside those of A0 and B0. A0 and B0
-are those of section 8.4, and C0's come from the fourth run of "C0
+are those of section 8.4, and C0's come from the fifth run of "C0
 sign-off", on the C0 layout of release 1.1, and the own checks on it.
 
 ===========================================  ==================  ==================  ==================
 Figure                                       A0                  B0                  C0
 ===========================================  ==================  ==================  ==================
-Final DEF, SHA-256 (first 12 digits)         f568b6d6f72d        0595e71926d0        f5e854ad1b43
+Final DEF, SHA-256 (first 12 digits)         f568b6d6f72d        0595e71926d0        b4b3d65ea78c
 Sign-off verdict                             PASS, 28 passed     PASS, 29 passed     PASS, 29 passed
-Setup slack, func, SS                        +23.5 ps            +23.3 ps            +7.6 ps
-Hold slack, func, FF                         +8.3 ps (5 ps)      +5.1 ps (10 ps)     +6.0 ps (10 ps)
-Setup slack, shift, SS                       +5,074.7 ps         +5,074.7 ps         +5,123.4 ps
-Worst slew, SS                               81.1 ps             75.7 ps             77.0 ps
-Mean clk arrival, SS                         261.7 ps            261.7 ps            261.0 ps
-Port registers from the mean, clk, SS        15.9 ps             15.9 ps             20.4 ps
-Insertion delay, clk, SS (own check)         296.8 ps            296.8 ps            303.4 ps
-Placed cells                                 74,155              74,192              67,572
-Cell area                                    10,807.6 um2        10,810.8 um2        11,248.7 um2
-Wire length                                  593,644 um          594,071 um          559,193 um
-Static drop, VDD                             0.70 %              0.70 %              0.81 %
-Power on the workload, TT                    27.54 mW            27.54 mW            27.48 mW
+Setup slack, func, SS                        +23.5 ps            +23.3 ps            +12.3 ps
+Hold slack, func, FF                         +8.3 ps (5 ps)      +5.1 ps (10 ps)     +6.1 ps (10 ps)
+Setup slack, shift, SS                       +5,074.7 ps         +5,074.7 ps         +5,095.4 ps
+Worst slew, SS                               81.1 ps             75.7 ps             77.1 ps
+Mean clk arrival, SS                         261.7 ps            261.7 ps            266.1 ps
+Port registers from the mean, clk, SS        15.9 ps             15.9 ps             26.9 ps
+Insertion delay, clk, SS (own check)         296.8 ps            296.8 ps            306.2 ps
+Placed cells                                 74,155              74,192              68,390
+Cell area                                    10,807.6 um2        10,810.8 um2        11,334.2 um2
+Wire length                                  593,644 um          594,071 um          553,799 um
+Static drop, VDD                             0.70 %              0.70 %              0.76 %
+Power on the workload, TT                    27.54 mW            27.54 mW            27.41 mW
 dont_touch marks                             none                14,522 cells,       none
                                                                  749 nets
 Pins against A0                              not applicable      identical           identical
 ===========================================  ==================  ==================  ==================
 
 C0 meets its targets of at most 70,000 placed cells and of less power than
-A0 on the workload, by 0.06 mW. Its worst setup slack at SS, +7.6 ps, lies
+A0 on the workload, by 0.13 mW. Its worst setup slack at SS, +12.3 ps, lies
 on the path from the port ``pg_in_tvalid`` into the program input buffer,
-which meets the port budgets of section 4.3 with that much to spare. The
-run record "C0 attempts" gives the attempts and trials that led to the
-layout. Release 1.1 was first declared with another C0 layout (final DEF
-2164f2c92b7b...), which missed both targets and is not delivered.
+which meets the port budgets of section 4.3 with that much to spare. Its
+port registers lie within 26.9 ps of the mean clock arrival at SS, against
+15.9 ps in A0, inside the port skew limit of 44.4 ps. The run record "C0
+attempts" gives the attempts and trials that led to the layout. Release
+1.1 was first declared with another C0 layout (final DEF 2164f2c92b7b...),
+which missed both targets, and then with the layout of trial 10 (final DEF
+f5e854ad1b43...), which met them with 67,572 placed cells and 27.48 mW;
+neither is delivered.
 
 
 10 Hand-off views

@@ -1060,7 +1060,7 @@ C0 runs the stage scripts of A0 with a settings file of its own
 Setting                           A0                     C0
 ================================  =====================  ===================================================
 constraints                       A0 rules               B0 rules (10 ps hold uncertainty, 80 ps transition)
-design repair slew margin         none                   9.0 % (72.8 ps), measured on C0 (run "C0 sign-off")
+design repair slew margin         none                   5.0 % (76.0 ps), measured on C0 (run "C0 attempts")
 placer's own repairs              kept                   timed, none kept
 synthesis buffers                 dropped by the placer  taken out ahead of design repair
 signal wire estimate              32.3 ohm/um            mean of M3 to M6, about 22 ohm/um
@@ -1069,7 +1069,8 @@ scan flip-flop sizes              SDFHx1 as swapped      SDFHx1 to SDFHx3
 SRAM pin strips                   6 um at 30 %           none
 power weighting of placement      none                   registers lined up for their clock
 clock tree leaves                 24 sinks within 40 um  32 sinks within 50 um
-SRAM clock lead at FF             none                   about 25 ps
+SRAM clock lead at FF             none                   about 25 ps, through a buffer of the gate's own
+                                                         where no tree net within 80 um serves
 scan chain order                  by location, placed    by clock leaf, on the built tree
 input ports that miss hold        hold repair            one kit hold cell each, then hold repair
 setup repair at the tree          buffers and sizing     no rebuffering
@@ -1078,10 +1079,13 @@ hold ends that meet the margin    padded                 left as they are
 port hold in the layout SDC       as signed off          3 ps harder
 ================================  =====================  ===================================================
 
-The slew margin comes from the router's timing of the first C0 layout set
-against sign-off's (``make margins``). On pins from 60 ps up sign-off read
-up to 7.9 % more slew, so a pin at a target of 72.8 ps reads at most
-78.6 ps and keeps 1.4 ps of the 80 ps limit. Between registers it read hold
+The slew margin comes from the router's timing of a C0 layout set against
+sign-off's (``make margins``). On the layout of trial 10 (run "C0
+attempts", section 9) sign-off read up to 3.3 % more slew than the router
+on pins from 60 ps up, so a pin at a target of 76.0 ps reads at most
+78.5 ps and keeps 1.5 ps of the 80 ps limit. The first C0 layout had read
+up to 7.9 % more and was repaired 9.0 % under the limit. Between registers
+sign-off read hold
 up to 3.45 ps worse, and detailed routing took up to 4.5 ps of hold slack
 from the global routes on the trial layouts, so hold is mended to 10 ps
 past the uncertainty on the global routes, and ends that meet that are not
@@ -1120,28 +1124,34 @@ hold slack (+165 ps) and the setup slack of the clock-gate enables
 ``flow/clock_lead.tcl`` moves each SRAM clock gate's clock input to a tree
 net within 80 um that arrives about 25 ps earlier at FF, tries up to six
 such nets and keeps the one whose SRAM clock pins lead nearest 25 ps, with a
-shortfall counting double and no load of the net over 55 ps of clock slew. A
-gate without such a net keeps its place in the tree, and hold repair pads
-its SRAM inputs, which the census counts.
+shortfall counting double, no load of the net over 55 ps of clock slew and
+no lead under 15 ps. A gate without such a net takes a clock buffer of its
+own (BUFx12f) beside a tree buffer within 160 um, so that the long wire to
+the gate stays off the tree net, which may not rise above the worst clock
+slew of the built tree; a later gate may share that buffer. A gate that
+finds neither keeps its place in the tree, and hold repair pads its SRAM
+inputs, which the census counts. On trial 10, whose gates had no buffered
+lead, the two program page-buffer gates found no net and took 21 hold
+buffers at their SRAM inputs.
 
 15.5 Results
 ------------
 
 The C0 layout of release 1.1 is signed off at the B0 rules, with every
-check passed (run "C0 sign-off", fourth run). Its figures are given below
+check passed (run "C0 sign-off", fifth run). Its figures are given below
 against the targets, with A0's beside them.
 
 ==========================================  ==================  ==================  ==================
 Target                                      Limit               A0                  C0
 ==========================================  ==================  ==================  ==================
 sign-off                                    SIGNOFF PASS        PASS (A0 rules)     PASS, 29 passed
-placed cells                                at most 70,000      74,155              67,572
-power on the workload at TT                 below A0            27.54 mW            27.48 mW
-hold buffers, share of cell area            at most 8%          2.61%               1.20%
-wire length                                 recorded            593,644 um          559,193 um
-setup slack at SS, func                     at least 0          +23.5 ps            +7.6 ps
-hold slack at FF                            at least 0          +8.3 ps (5 ps)      +6.0 ps (10 ps)
-worst slew at SS                            at most 80 ps       81.1 ps (100 ps)    77.0 ps
+placed cells                                at most 70,000      74,155              68,390
+power on the workload at TT                 below A0            27.54 mW            27.41 mW
+hold buffers, share of cell area            at most 8%          2.61%               1.08%
+wire length                                 recorded            593,644 um          553,799 um
+setup slack at SS, func                     at least 0          +23.5 ps            +12.3 ps
+hold slack at FF                            at least 0          +8.3 ps (5 ps)      +6.1 ps (10 ps)
+worst slew at SS                            at most 80 ps       81.1 ps (100 ps)    77.1 ps
 ports, pins, pin order, outline             those of A0         (frozen)            identical
 ==========================================  ==================  ==================  ==================
 
@@ -1153,6 +1163,10 @@ setup buffers of the tree's repair (about 5,000), and missed both targets
 cells behind the input ports, hold repair without padding and the tree's
 setup repair without rebuffering (section 15.4) took the hold buffers to
 1,528 and the repair buffers to 12,754, and the clock leaves, the power
-weighting of placement and the bar on SDFHx4 took the power under A0's.
-The first series of three attempts and the second series of ten trials
-are recorded in run "C0 attempts".
+weighting of placement and the bar on SDFHx4 took the power under A0's
+(27.48 mW on trial 10). The third series led the two SRAM clock gates that
+trial 10 had left balanced through clock buffers of their own, which took
+the hold buffers at the SRAM pins from 21 to 0, and repaired slew 5.0 %
+under the limit; the C0 layout then holds 818 cells more than trial 10 and
+takes 0.07 mW less, with 4.7 ps more setup slack. The three series are
+recorded in run "C0 attempts".

@@ -7,7 +7,7 @@ at 8 threads, in ``build/glt``, with B0 in ``build/glt_b0`` and C0 in
 something about the flow, and ``signoff.csv``, which ``signoff run
 --record`` writes. Its ``glt`` rows hold the figures of the run "A0 record
 renewal" on the released A0, its ``glt_b0`` rows those of the run "B0
-margins", and its ``glt_c0`` rows those of the fourth run of "C0 sign-off".
+margins", and its ``glt_c0`` rows those of the fifth run of "C0 sign-off".
 
 1 Netlists
 ----------
@@ -71,17 +71,22 @@ Release 1.1 first, B0   B        sign-off, PASS  +23.3  0       +5.1  n/a       
 Release 1.1 first, C0   B        sign-off, FAIL  +21.2  0       +0.2  n/a       0    25,251  ``release_1_1.rst``
 C0 trials 1 to 10       B        detailed route  +12.6  0       +6.8  n/a       0    n/a     ``c0_attempts.rst``
 C0 sign-off, trial 8    B        sign-off, PASS  +16.3  0       +8.1  n/a       0    24,557  ``c0_signoff.rst``
-C0 sign-off             B        sign-off, PASS  +7.6   0       +6.0  n/a       0    24,420  ``c0_signoff.rst``
-C0 margins              B        margins         n/a    n/a     n/a   n/a       n/a  24,420  ``c0_attempts.rst``
+C0 sign-off, trial 10   B        sign-off, PASS  +7.6   0       +6.0  n/a       0    24,420  ``c0_signoff.rst``
+C0 margins, trial 10    B        margins         n/a    n/a     n/a   n/a       n/a  24,420  ``c0_attempts.rst``
 Release 1.1, A0         B        sign-off, PASS  +23.5  0       +8.3  n/a       0    24,153  ``release_1_1.rst``
 Release 1.1, B0         B        sign-off, PASS  +23.3  0       +5.1  n/a       0    24,156  ``release_1_1.rst``
 Release 1.1, C0         B        sign-off, PASS  +7.6   0       +6.0  n/a       0    24,420  ``release_1_1.rst``
+C0 trials 11 to 15      B        detailed route  +8.7   0       +4.9  n/a       0    n/a     ``c0_attempts.rst``
+C0 sign-off, trial 13   B        sign-off, PASS  +14.0  0       +5.2  n/a       0    24,476  ``c0_signoff.rst``
+C0 sign-off, fifth run  B        sign-off, PASS  +12.3  0       +6.1  n/a       0    24,505  ``c0_signoff.rst``
+C0 margins              B        margins         n/a    n/a     n/a   n/a       n/a  24,505  ``c0_attempts.rst``
 ======================  =======  ==============  =====  ======  ====  ========  ===  ======  ======================
 
 The B0 and C0 rows are timed with the B0 constraints, whose hold
 uncertainty is 10 ps. The C0 attempt rows give the router's figures of
 their last stage (attempts 1 and 2 ran at 4 threads), and their area where
-a sign-off measured it; the row of C0 trials 1 to 10 gives trial 10's. The
+a sign-off measured it; the rows of C0 trials 1 to 10 and 11 to 15 give
+those of trials 10 and 15. The
 sign-off rows give sign-off's own slacks, on its extraction. The DRC column
 counts the router's markers after detailed routing, and for the full
 sign-off the markers of the kit's deck beyond the rules that stock blocks

@@ -11,7 +11,10 @@ FF (``flow/clock_lead.tcl``). They differ as listed below. Sections 1 to 6
 give this first series, which missed the target of 70,000 placed cells.
 A second series on the same floorplan (sections 7 to 10) traced the hold
 and setup buffers that the first left to their causes, and its last trial
-is the C0 layout of release 1.1.
+was the C0 layout first signed off. A third series (sections 11 and 12)
+led the two SRAM clock gates that the second left balanced and tried the
+slew margin that the second derived, and its last trial is the C0 layout
+of release 1.1.
 
 =========  =============================================  ==================================
 Attempt    Change                                         Cause
@@ -26,11 +29,11 @@ Attempt    Change                                         Cause
 =========  =============================================  ==================================
 
 Attempt 1 ran at 4 threads to the clock tree, attempt 2 at 4 threads to the
-final database, and attempt 3 was ``make c0`` at 8 threads. The committed
-flow is attempt 3 with the slew margin that the repair-margin measurement on
-attempt 3 then derived (section 5). Attempts 1 to 3 are the committed flow
-with the settings of the table taken back and the slew margin at 7.5 %
-(``flow/settings_c0.tcl`` and ``flow/floorplan_c0.tcl``). Their placement
+final database, and attempt 3 was ``make c0`` at 8 threads. The flow of the
+first C0 layout (section 5) was attempt 3 with the slew margin that the
+repair-margin measurement on attempt 3 then derived. Attempts 1 to 3 are
+that flow with the settings of the table taken back and the slew margin at
+7.5 % (``flow/settings_c0.tcl`` and ``flow/floorplan_c0.tcl``). Their placement
 pictures are ``c0_attempt1_place.png``, ``c0_attempt2_place.png`` and
 ``c0_attempt3_place.png`` in this folder.
 
@@ -199,9 +202,9 @@ time in a scratch folder at 8 threads.
 --------
 
 Each trial ran ``make c0`` at 8 threads on the floorplan of attempt 3 in a
-scratch folder, with the flow of its time; the committed scripts differ from
-it only in comments and messages, and the last trial's final DEF equals that
-of the committed flow. Each change builds on the trial named. The placed
+scratch folder, with the flow of its time; the scripts of commit 10d04ff
+differ from the last trial's only in comments and messages, and build its
+final DEF. Each change builds on the trial named. The placed
 cells are those of the final DEF without the SRAMs, which is sign-off's
 ``placed_cells``. The router columns give setup and hold slack after
 detailed routing. Sign-off ran ``--only power,slack,electrical`` on the
@@ -265,20 +268,21 @@ design repair (a script, not kept)                                 hold +3.2 ps
                                                            68,007  passed on both
 =========================================================  ======  ==============================================
 
-9 The C0 layout
----------------
+9 The layout of trial 10
+------------------------
 
-Trial 10 is the committed flow. ``make c0`` at 8 threads gave the final DEF
-f5e854ad1b43..., the same byte for byte again after the scripts' comments
-were finished, and run "C0 sign-off" (section 4 of its record) signed it
-off whole: ``SIGNOFF PASS glt_c0: 29 passed``. Its placement is
-``c0_final_place.png`` in this folder. The census of its placed, clock-tree
+Trial 10 was the flow of commit 10d04ff. ``make c0`` at 8 threads gave the
+final DEF f5e854ad1b43..., the same byte for byte again after the scripts'
+comments were finished, and run "C0 sign-off" (section 4 of its record)
+signed it off whole: ``SIGNOFF PASS glt_c0: 29 passed``. The second run of
+"release 1.1" released it. Its placement is ``c0_final_place.png`` in this
+folder. The census of its placed, clock-tree
 and final databases is set against the estimate and the first series
 below.
 
 ===========================  ======  ========  ==========  ==========  ==========  ==========
-Figure                       A0      Estimate  Attempt 3,  C0, placed  C0, tree    C0, final
-                                               final
+Figure                       A0      Estimate  Attempt 3,  Trial 10,   Trial 10,   Trial 10,
+                                               final       placed      tree        final
 ===========================  ======  ========  ==========  ==========  ==========  ==========
 placed cells                 74,155  70,950    73,251      63,033      67,145      67,572
 repair buffers               18,023  14,821    15,119      10,474      12,705      12,754
@@ -294,7 +298,7 @@ The final hold buffers are 456 from hold repair and 1,072 hold cells
 behind the input ports; 1,243 of them reach skid-buffer entries, 132 scan
 inputs only and 132 other registers and ports. The scan reorder moved
 11,197 scan inputs and took the links within one leaf from 7,868 to 12,011.
-Four of the six SRAM clock gates lead by 24.4 to 27.4 ps at FF, and the two
+Four of the six SRAM clock gates led by 24.4 to 27.4 ps at FF, and the two
 of the program page buffers found no tree net within 80 um that led by
 15 ps under 55 ps of slew and stayed. The router ended detailed routing
 with no violation, +12.55 ps of setup and +6.83 ps of hold slack.
@@ -312,25 +316,148 @@ the global routes met it.
 
 ``make margins`` compared the router's timing of this layout with the
 sign-off run. On pins from 60 ps up sign-off read at most 3.3 % more slew
-than the router, which would derive a slew margin of 5.0 %; the flow keeps
-the 9.0 % measured on attempt 3. Between cells sign-off read hold at most
+than the router, which derives a slew margin of 5.0 %; trial 10 kept the
+9.0 % measured on the first C0 layout. Between cells sign-off read hold at most
 4.10 ps worse, at an SRAM write pin, which derives 5.5 ps beyond the
 uncertainty at the router's extraction; the flow's 10 ps on the global
 routes covers that and the up to 4.5 ps that detailed routing took.
 
-10 Result
----------
+10 Result of the second series
+------------------------------
 
-C0 meets the target of at most 70,000 placed cells with 67,572 and takes
+Trial 10 met the target of at most 70,000 placed cells with 67,572 and took
 27.48 mW on the workload against A0's 27.54 mW, with every other check of
 sign-off passed at the B0 rules. The floorplan and the flow causes of the
 first series took the repair buffers from 18,023 to about 15,100; the
 second series took the hold buffers from 4,615 to 1,528 and the setup
 buffers of the tree from about 5,000 to about 2,000, and its clock and
 flip-flop settings took the power 0.36 mW under trial 8. The power target
-is met by 0.06 mW, and sign-off's worst setup slack is +7.6 ps.
+was met by 0.06 mW, and sign-off's worst setup slack was +7.6 ps.
 
-11 Not checked
+11 Third series
+---------------
+
+Trial 10 left two items. The clock gates of the two program page buffers
+found no tree net within 80 um that led them by 15 ps under 55 ps of clock
+slew (section 9), so hold repair padded 21 of their SRAM inputs. A probe of
+trial 10's tree with a reach of 250 um found every net that would lead them
+by 15 ps 72 to 137 um away, and with the wire to the gate its slew rose to
+54 to 98 ps at SS, under the cap only once, at 100 um. A clock buffer of the gate's own, set beside such a
+tree buffer, keeps the long wire off the tree net, whose slew then changes
+by the new buffer's input alone. And the slew margin of 5.0 % that trial
+10 derived (section 9) had not been tried.
+
+Each trial ran ``make c0`` at 8 threads in a scratch folder with the flow
+of its time, on the floorplan of the C0 layout, and sign-off ran ``--only
+power,slack,electrical`` on its final DEF. The hold buffers are those of
+the census, from hold repair and behind the input ports, and those at SRAM
+pins a part of them. Each change builds on the trial named.
+
+=====  ==========================================  ======  =============  ======  ============  ====================
+Trial  Change                                      Placed  Hold buffers   At      Router (ps)   Sign-off (mW, ps)
+                                                   cells   repair + port  SRAM    setup, hold   power, setup, hold
+                                                                          pins
+=====  ==========================================  ======  =============  ======  ============  ====================
+11     10: design repair 5.0 % under the slew      68,179  295 + 1,057    107     +22.6, +4.0   27.40, +28.6, +2.3
+       limit
+12     10: a gate with no tree net within 80 um    68,262  507 + 1,058    0       +10.9, +5.9   27.53, +7.8, +8.4
+       takes a BUFx12f beside a tree buffer
+       within 160 um, whose net's slew may rise
+       by 2 ps at most
+13     11 and 12                                   68,700  265 + 1,059    83      +3.4, +5.5    27.34, +14.0, +5.2
+14     13: a direct lead under 60 % of the aim     68,650  512 + 1,059    187     +10.6, +5.2   not run
+       counts as none, and a new buffer joins
+       the candidates of the next gates
+15     14: the tree net's slew may reach the       68,390  372 + 1,055    0       +8.7, +4.9    27.41, +12.3, +6.1
+       worst clock slew of the built tree, in
+       place of the 2 ps rise
+=====  ==========================================  ======  =============  ======  ============  ====================
+
+In trial 11 design repair inserted 216 fewer slew buffers than in trial 10,
+and setup repair on the global routes 1,018 more, and sign-off read the
+worst slew at 71.9 ps. Trial 12 led both program page-buffer gates, by
+28.9 and 28.5 ps, and no hold buffer stood at an SRAM pin. Trial 13 moved
+the placement with the margin of trial 11: there one program gate led
+through its own buffer (27.5 ps), the second found none, since each
+candidate raised its tree net's slew by 2.0 ps or more or left 56.5 ps on
+the new wire, and the two read page-buffer gates took direct leads of 11.2 and 9.7 ps, so 83 hold
+buffers stood at their SRAM pins. Trial 13 was also signed off whole with
+the lead buffer's committed name, and passed (``SIGNOFF PASS glt_c0: 30
+passed``, 27.34 mW). In trial 14 the second program gate shared the first's
+buffer (20.0 ps), but the read gates, now without a direct lead, found no
+buffered one: each candidate raised its tree net's slew by 2.1 to 2.5 ps,
+on nets at 37 to 62 ps. Held to the tree's worst clock slew of 71.6 ps in
+place of the 2 ps, trial 15 led all six gates by 16.7 to 41.6 ps through
+three buffers of their own. Trial 15 is the C0 layout.
+
+12 The C0 layout
+----------------
+
+Trial 15 is the committed flow (commit 501b695). ``make c0`` at 8 threads
+gave the final DEF b4b3d65ea78c..., the same byte for byte as the scratch
+trial, and the fifth run of "C0 sign-off" signed it off whole. Its
+placement is ``c0_final_place.png`` in this folder, and that of trial 10
+is ``c0_trial10_place.png``. The census of its placed, clock-tree and
+final databases is set against the estimate and trial 10 below.
+
+===========================  ======  ========  ==========  ==========  ==========  ==========
+Figure                       A0      Estimate  Trial 10,   C0, placed  C0, tree    C0, final
+                                               final
+===========================  ======  ========  ==========  ==========  ==========  ==========
+placed cells                 74,155  70,950    67,572      62,916      68,016      68,390
+repair buffers               18,023  14,821    12,754      10,357      13,658      13,696
+hold buffers                 3,497   3,497     1,528       0           1,091       1,427
+SRAM input pins, repair      6,398   3,434     3,247       2,883       3,544       3,560
+skid-buffer data, repair     2,029   1,839     1,355       1,046       1,714       1,733
+into the staging banks       1,293   1,245     1,300       1,035       1,377       1,377
+hold buffers at SRAM pins    162     162       21          0           0           0
+register-port pin nets       258     (none)    187         155         197         197
+===========================  ======  ========  ==========  ==========  ==========  ==========
+
+The clock lead of the C0 layout, at FF::
+
+   u_prog.u_mapstore  on clkbuf_2_1__f_clk (49.6 um)                  lead 41.6 ps, clock slew 46.8 ps
+   u_prog.u_pgbuf     slot 0 through clkbuf_lead_0 on clkbuf_2_0__f_clk  lead 27.5 ps, clock slew 16.3 ps
+   u_prog.u_pgbuf     slot 1 on clkbuf_lead_0 (45.8 um)               lead 20.0 ps, clock slew 24.4 ps
+   u_read.u_mapstore  on clkbuf_leaf_2_clk (27.1 um)                  lead 33.9 ps, clock slew 40.4 ps
+   u_read.u_pgbuf     slot 0 through clkbuf_lead_1 on clkbuf_2_2__f_clk  lead 20.8 ps, clock slew 40.7 ps
+   u_read.u_pgbuf     slot 1 through clkbuf_lead_2 on clkbuf_2_2__f_clk  lead 16.7 ps, clock slew 48.8 ps
+
+The scan reorder moved 11,248 scan inputs and took the links within one
+leaf from 7,840 to 12,015, and 1,055 input ports took a hold cell. The
+router ended detailed routing with no violation, +8.65 ps of setup and
++4.92 ps of hold slack. Sign-off's worst paths were::
+
+   setup, func, SS  +12.301 ps  pg_in_tvalid to u_prog.u_input_skid.entry[0][50]$_DFFE_PP_/D
+   hold, func, FF   +6.065 ps   scan_in[9] to u_read.u_stage.g_quarter[2].bank[107]$_DFF_P_/SI
+   slew, SS         77.06 ps    _066049_/A (at most 80 ps)
+
+The worst setup path is again the valid input's fan-out into the program
+input buffer. The worst hold path is a port path, and sign-off's worst hold
+lies 1.1 ps above the router's.
+
+``make margins MARGIN_LAYOUT=build/glt_c0 MARGIN_SIGNOFF=build/signoff/glt_c0``
+compared the router's timing of this layout with the sign-off run. On pins
+from 60 ps up sign-off read at most 2.5 % more slew than the router, which
+derives a slew margin of 4.0 %; the flow's 5.0 % keeps 2.1 ps of the limit
+at the derived worst. On the 18 pins that the router read at 75 ps or more
+sign-off read 0.22 to 0.88 ps less. Between cells sign-off read hold at
+most 2.64 ps worse (``u_prog.u_seq.stage2_phase[0]/SI``), over 14,168
+endpoints under 30 ps, which derives 4.0 ps beyond the uncertainty at the
+router's extraction; the flow's 10 ps on the global routes covers that.
+
+13 Result
+---------
+
+C0 meets the target of at most 70,000 placed cells with 68,390 and takes
+27.41 mW on the workload against A0's 27.54 mW, with every other check of
+sign-off passed at the B0 rules, no hold buffer at an SRAM pin and all six
+SRAM clock gates leading. Against trial 10 it holds 818 cells more, 942
+more repair buffers from the smaller slew margin against 101 fewer hold
+buffers, and takes 0.07 mW less, with +12.3 ps of setup slack in place of
++7.6 ps. The power target is met by 0.13 mW.
+
+14 Not checked
 --------------
 
 * Attempts 1 and 2 ran at 4 threads and attempt 3 at 8, so their counts
@@ -342,8 +469,12 @@ is met by 0.06 mW, and sign-off's worst setup slack is +7.6 ps.
 * The trials of the second series each ran once. A small change moves the
   whole placement, so counts within a few hundred cells of each other, as
   of trials 4 and 6, do not rank their changes.
-* Power was measured on trials 3 to 5 and 7 to 10 and on four of the
-  left-out changes by sign-off's power check alone; only trials 8 and 10
-  were signed off whole. The driver sizing script is not in the
-  repository.
-* The slew margin of 5.0 % that the final layout derives was not tried.
+* Power was measured on trials 3 to 5, 7 to 13 and 15 and on four of the
+  left-out changes by sign-off's power check alone; only trials 8, 10, 13
+  and 15 were signed off whole. The driver sizing script is not in the
+  repository, and the scripts of trials 11 to 14 are in it only as far as
+  trial 15 keeps them.
+* The trials of the third series each ran once too. Trials 11 and 13 move
+  the placement with the slew margin, and trials 12 and 14 change only what
+  follows the clock tree, so their power and slack differ from trial 10's by
+  about as much as a small change of placement moves them.

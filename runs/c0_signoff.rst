@@ -1,15 +1,17 @@
 C0 sign-off
 ===========
 
-C0 was signed off whole four times with the committed configuration of its
+C0 was signed off whole five times with the committed configuration of its
 time, each time with its figures recorded (``signoff run
 signoff/glt_c0.toml --record``): first the layout of attempt 3 (run "C0
 attempts", final DEF SHA-256 b905c50c5ec5...), then, after the repair
 margins were measured on it, the first C0 layout with the derived slew
 margin (final DEF SHA-256 2164f2c92b7b...), which release 1.1 was first
 declared with. After the second series of run "C0 attempts", its trial 8
-(final DEF SHA-256 fbff22f82966...) and then the C0 layout of trial 10
-(final DEF SHA-256 f5e854ad1b43...), which release 1.1 delivers, were
+(final DEF SHA-256 fbff22f82966...) and then the layout of trial 10
+(final DEF SHA-256 f5e854ad1b43...), which release 1.1 was declared with
+next, were signed off. After the third series, the C0 layout of trial 15
+(final DEF SHA-256 b4b3d65ea78c...), which release 1.1 delivers, was
 signed off. Each run took 19 to 25 min.
 
 1 Attempt 3
@@ -73,8 +75,8 @@ buffer's input. The project's own checks passed 6 of 6 on this layout
 (``make own-checks-c0``). The ``glt_c0`` rows of ``runs/signoff.csv`` are
 those of this run.
 
-4 C0 of release 1.1
--------------------
+4 Trial 10
+----------
 
 The run on trial 8 ended in ``SIGNOFF PASS glt_c0: 29 passed``, with
 68,486 placed cells, 27.84 mW on the workload, +16.3 ps of setup and
@@ -95,9 +97,34 @@ arrival at SS. The project's own checks passed 6 of 6 on this layout
 transition of at most 68.9 ps at SS, 2.78 % SLVT cells and hold buffers
 of 1.20 % of the cell area. ``make margins`` on this run is given in
 section 9 of run "C0 attempts". The ``glt_c0`` rows of
-``runs/signoff.csv`` are those of this run.
+``runs/signoff.csv`` were those of this run until the fifth.
 
-5 Figures
+5 C0 of release 1.1
+-------------------
+
+Trial 13 of the third series was signed off whole without ``--record``
+(``SIGNOFF PASS glt_c0: 30 passed``, 68,700 placed cells, 27.34 mW, setup
++14.0 ps, hold +5.2 ps). The fifth run, on the C0 layout of trial 15,
+ended in::
+
+   PASS  goals        7 of 7 items passed, 0 s
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS glt_c0: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Its 68,390 placed cells meet the goal of at most 70,000. Its worst setup
+slack at SS is +12.3 ps, from ``pg_in_tvalid`` to
+``u_prog.u_input_skid.entry[0][50]``, its worst hold slack at FF +6.1 ps,
+from the port ``scan_in[9]`` to the scan input of
+``u_read.u_stage.g_quarter[2].bank[107]``, and its worst slew at SS
+77.1 ps at ``_066049_/A``. The port registers lie within 26.9 ps of the
+mean clock arrival at SS (at most 44.4 ps). The project's own checks passed 6 of 6 on this
+layout (``make own-checks-c0``), with an insertion delay of 306.2 ps and a
+clock transition of at most 72.9 ps at SS, 2.43 % SLVT cells and hold
+buffers of 1.08 % of the cell area. ``make margins``
+on this run is given in section 12 of run "C0 attempts". The ``glt_c0``
+rows of ``runs/signoff.csv`` are those of this run.
+
+6 Figures
 ---------
 
 The figures of the runs are set against those of A0 (run "A0 record
@@ -105,7 +132,7 @@ renewal", the released A0) below. Slacks are sign-off's, on its extraction,
 with the A0 rules for A0 and the B0 rules for C0.
 
 ==================================  ===================  ===================  ===================  ===================  ===================
-Figure                              A0                   Attempt 3            First C0             Trial 8              C0
+Figure                              A0                   Attempt 3            First C0             Trial 8              Trial 10
 ==================================  ===================  ===================  ===================  ===================  ===================
 Setup slack, func, SS               +23.5 ps             +5.2 ps              +21.2 ps             +16.3 ps             +7.6 ps
 Hold slack, FF                      +8.3 ps (5 ps unc.)  +3.4 ps (10 ps)      +0.2 ps (10 ps)      +8.1 ps (10 ps)      +6.0 ps (10 ps)
@@ -124,22 +151,44 @@ DRC, router violations              0, 0                 0, 0                 0,
 Frozen items against A0             not applicable       4 of 4               4 of 4               4 of 4               4 of 4
 ==================================  ===================  ===================  ===================  ===================  ===================
 
+The third series is set against A0 and trial 10 below.
+
+==================================  ===================  ===================  ===================  ===================
+Figure                              A0                   Trial 10             Trial 13             C0
+==================================  ===================  ===================  ===================  ===================
+Setup slack, func, SS               +23.5 ps             +7.6 ps              +14.0 ps             +12.3 ps
+Hold slack, FF                      +8.3 ps (5 ps unc.)  +6.0 ps (10 ps)      +5.2 ps (10 ps)      +6.1 ps (10 ps)
+Setup slack, shift, SS              +5,074.7 ps          +5,123.4 ps          +5,080.3 ps          +5,095.4 ps
+Worst slew at SS, any pin           81.1 ps (limit 100)  77.0 ps (limit 80)   69.1 ps (limit 80)   77.1 ps (limit 80)
+Mean clk arrival at SS              261.7 ps             261.0 ps             264.8 ps             266.1 ps
+Port registers from the mean, SS    15.9 ps              20.4 ps              17.7 ps              26.9 ps
+Clock pin slew at TT                39.3 ps              42.2 ps              42.0 ps              42.4 ps
+Placed cells                        74,155               67,572               68,700               68,390
+Cell area                           10,807.6 um2         11,248.7 um2         11,305.2 um2         11,334.2 um2
+Wire length                         593,644 um           559,193 um           553,385 um           553,799 um
+Vias                                724,130              724,134              725,461              727,772
+Power on the workload at TT         27.54 mW             27.48 mW             27.34 mW             27.41 mW
+Static drop, VDD                    0.70 %               0.81 %               0.75 %               0.76 %
+DRC, router violations              0, 0                 0, 0                 0, 0                 0, 0
+Frozen items against A0             not applicable       4 of 4               4 of 4               4 of 4
+==================================  ===================  ===================  ===================  ===================
+
 The power splits as below, on the same workload, in mW.
 
-========================  ======  ==========  ========  =======  ======
-Part                      A0      Attempt 3   First C0  Trial 8  C0
-========================  ======  ==========  ========  =======  ======
-internal                  18.11   18.81       18.82     18.69    18.34
-switching                 6.12    6.03        6.07      5.82     5.80
-leakage                   1.31    1.33        1.34      1.33     1.33
-clock network             3.87    3.88        3.92      3.73     3.60
-sequential                10.58   10.73       10.69     10.90    10.65
-combinational             4.48    5.06        5.13      4.72     4.74
-SRAMs                     8.61    8.49        8.49      8.49     8.49
-total                     27.54   28.17       28.23     27.84    27.48
-========================  ======  ==========  ========  =======  ======
+========================  ======  ==========  ========  =======  ========  ========  ======
+Part                      A0      Attempt 3   First C0  Trial 8  Trial 10  Trial 13  C0
+========================  ======  ==========  ========  =======  ========  ========  ======
+internal                  18.11   18.81       18.82     18.69    18.34     18.26     18.28
+switching                 6.12    6.03        6.07      5.82     5.80      5.76      5.80
+leakage                   1.31    1.33        1.34      1.33     1.33      1.32      1.33
+clock network             3.87    3.88        3.92      3.73     3.60      3.49      3.53
+sequential                10.58   10.73       10.69     10.90    10.65     10.64     10.65
+combinational             4.48    5.06        5.13      4.72     4.74      4.73      4.75
+SRAMs                     8.61    8.49        8.49      8.49     8.49      8.49      8.49
+total                     27.54   28.17       28.23     27.84    27.48     27.34     27.41
+========================  ======  ==========  ========  =======  ========  ========  ======
 
-6 Power
+7 Power
 -------
 
 The first C0 layout took 0.69 mW (2.5 %) more than A0, against the target
@@ -152,19 +201,22 @@ the power came with the B0 rules and not with the buffers-only repair.
 Power recovery by ``repair_timing -recover_power 100`` on the global routes
 changed no cell in a trial and was not taken further.
 
-The C0 layout of release 1.1 takes 27.48 mW, 0.06 mW (0.2 %) under A0,
-and meets the target. Against the first C0 layout its combinational cells
-take 0.39 mW less, with 4,615 hold buffers down to 1,528 and about 3,200
-fewer buffers from setup repair, and its clock network 0.32 mW less, with 534 clock
-buffers in place of 684 and registers lined up for their clock. Its
-sequential power is 0.07 mW over A0's, from the flip-flops sized to x2 and
-x3. Per instance, sign-off's table (``power/instances.tsv``) gave the
+Trial 10 took 27.48 mW, 0.06 mW (0.2 %) under A0, and met the target.
+Against the first C0 layout its combinational cells took 0.39 mW less, with 4,615 hold buffers down to 1,528 and about 3,200
+fewer buffers from setup repair, and its clock network 0.32 mW less,
+with 534 clock buffers in place of 684 and registers lined up for their
+clock. Its sequential power was 0.07 mW over A0's, from the flip-flops
+sized to x2 and x3. Per instance, sign-off's table (``power/instances.tsv``) gave the
 616 SDFHx4 flip-flops of trial 5 0.21 mW more than the same flip-flops took
-at x1 in A0, which led to barring SDFHx4 in trial 10. The margin to the
-target is small, and it rests on the SRAMs' typical views like every power
-figure here.
+at x1 in A0, which led to barring SDFHx4 in trial 10.
 
-7 Not checked
+The C0 layout of release 1.1 (trial 15) takes 27.41 mW, 0.13 mW (0.5 %)
+under A0. Against trial 10 its clock network takes 0.07 mW less, and the
+other parts are within 0.06 mW of trial 10's; trial 13 took 27.34 mW. The
+margin to the target is still small, and it rests on the SRAMs' typical
+views like every power figure here.
+
+8 Not checked
 -------------
 
 * The power and drop rest on the SRAMs' typical views and are estimates,
@@ -172,5 +224,6 @@ figure here.
 * The DRC deck ran on 101 of the die's 504 windows, and the markers of the
   11 rules that stock blocks break too were not judged.
 * The margins were measured in the functional mode only, as for B0.
-* Trial 8 was signed off with the flow of its time, which the committed
-  flow no longer builds; its figures stand for the run alone.
+* Trials 8, 10 and 13 were signed off with the flow of their time, which
+  the committed flow no longer builds; their figures stand for the runs
+  alone.

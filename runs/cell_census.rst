@@ -232,62 +232,70 @@ Outside the placed count it holds 40,737 fillers and 76,226 decaps.
 
 The C0 layout of release 1.1 was counted with ``make cell-census
 REVISION=c0``, which reads ``build/glt_c0`` with the sign-off folder of the
-fourth run of "C0 sign-off". Its total equals sign-off's ``placed_cells``.
+fifth run of "C0 sign-off". Its total equals sign-off's ``placed_cells``.
 The census also gives the repair buffers on the register port's pin nets,
 in whatever group they fall, and counts the hold cells that C0 puts behind
-its input ports (``port_hold_N``) as hold buffers. Its kinds are set
-against A0 and the first C0 layout (the second run of "C0 sign-off")
-below.
+its input ports (``port_hold_N``) as hold buffers, and the clock buffers
+of its own that an SRAM clock gate may take (``clkbuf_lead_N``) as
+clock-tree buffers. Its kinds are set against A0, the first C0 layout (the
+second run of "C0 sign-off") and the layout of trial 10 (its fourth run),
+which release 1.1 was declared with before, below.
 
-==================================  ========  ========  ========
-Kind                                A0        First C0  C0
-==================================  ========  ========  ========
-flip-flops                          13,765    13,765    13,765
-synthesized logic                   35,061    36,032    35,602
-logic rebuilt by setup repair       349       447       475
-clock gates                         26        26        26
-clock-tree buffers                  721       684       534
-port buffers                        2,217     2,267     2,267
-scan_en tree and scan_out drivers   496       632       621
-repair buffers                      18,023    15,375    12,754
-hold buffers                        3,497     4,615     1,528
-placed cells                        74,155    73,843    67,572
-==================================  ========  ========  ========
+==================================  ========  ========  ========  ========
+Kind                                A0        First C0  Trial 10  C0
+==================================  ========  ========  ========  ========
+flip-flops                          13,765    13,765    13,765    13,765
+synthesized logic                   35,061    36,032    35,602    35,313
+logic rebuilt by setup repair       349       447       475       741
+clock gates                         26        26        26        26
+clock-tree buffers                  721       684       534       529
+port buffers                        2,217     2,267     2,267     2,267
+scan_en tree and scan_out drivers   496       632       621       626
+repair buffers                      18,023    15,375    12,754    13,696
+hold buffers                        3,497     4,615     1,528     1,427
+placed cells                        74,155    73,843    67,572    68,390
+==================================  ========  ========  ========  ========
 
-The repair and hold groups are set against A0 and the first C0 layout
-below, with C0's nets, sinks and span.
+The repair and hold groups are set against A0, the first C0 layout and
+trial 10 below, with C0's nets, sinks and span.
 
-=================================  ======  ========  ======  ======  =====  ===========
-Group                              A0      First C0  C0      Nets    Sinks  Span (um)
-=================================  ======  ========  ======  ======  =====  ===========
-SRAM input pins                    6,398   4,131     3,247   1,830   2      51.3
-skid-buffer data                   2,029   2,745     1,355   1,085   3      50.5
-into the staging banks             1,293   1,483     1,300   906     4      34.3
-skid-buffer enables and selects    1,935   1,189     1,678   77      78     56.1
-staging to lanes                   1,987   1,942     1,426   1,177   6      14.7
-active-map copies to lanes         1,170   1,117     1,110   1,080   16     16.1
-shadow to active copies            453     406       321     132     8      62.8
-scan_en tree                       1,240   848       850     203     24     6.9
-scan inputs only                   302     236       408     302     2      24.4
-other                              1,216   1,278     1,059   745     3      21.0
-repair buffers                     18,023  15,375    12,754
-on register-port pin nets          258     185       187
-hold, SRAM input pins              162     2         21
-hold, skid-buffer entries          2,767   2,644     1,243
-hold, scan inputs only             564     1,537     132
-hold, other registers and ports    4       432       132
-=================================  ======  ========  ======  ======  =====  ===========
+=================================  ======  ========  ========  ======  ======  =====  ===========
+Group                              A0      First C0  Trial 10  C0      Nets    Sinks  Span (um)
+=================================  ======  ========  ========  ======  ======  =====  ===========
+SRAM input pins                    6,398   4,131     3,247     3,560   1,894   2      49.0
+skid-buffer data                   2,029   2,745     1,355     1,733   1,290   2      48.5
+into the staging banks             1,293   1,483     1,300     1,377   932     4      33.3
+skid-buffer enables and selects    1,935   1,189     1,678     1,576   86      66     50.5
+staging to lanes                   1,987   1,942     1,426     1,454   1,173   6      15.7
+active-map copies to lanes         1,170   1,117     1,110     1,213   1,178   16     14.4
+shadow to active copies            453     406       321       340     132     8      63.0
+scan_en tree                       1,240   848       850       870     164     26     7.6
+scan inputs only                   302     236       408       443     312     2      25.2
+other                              1,216   1,278     1,059     1,130   788     3      19.7
+repair buffers                     18,023  15,375    12,754    13,696
+on register-port pin nets          258     185       187       197
+hold, SRAM input pins              162     2         21        0
+hold, skid-buffer entries          2,767   2,644     1,243     1,292
+hold, scan inputs only             564     1,537     132       121
+hold, other registers and ports    4       432       132       14
+=================================  ======  ========  ========  ======  ======  =====  ===========
 
-The hold buffers fell from 4,615 to 1,528, 1,072 of them hold cells behind
-the input ports in place of two or three buffers each, and the scan inputs'
-from 1,537 to 132 once the chains were walked leaf by leaf. The repair
-buffers fell by 2,621, most of them setup buffers that the tree's repair no
-longer inserts (run "C0 attempts", sections 7 to 9). The synthesized logic
-holds 430 cells fewer than in the first C0 layout, as its 601 synthesis
-buffers are taken out ahead of design repair. Outside the placed count C0
-holds 5,967 taps and row ends, 30,285 fillers and 69,539 decaps. The
-attempts that led to this layout and the census of each are in run "C0
-attempts".
+The hold buffers fell from 4,615 in the first C0 layout to 1,528 in trial
+10, 1,072 of them hold cells behind the input ports in place of two or
+three buffers each, and the scan inputs' from 1,537 to 132 once the chains
+were walked leaf by leaf. The repair buffers fell by 2,621, most of them
+setup buffers that the tree's repair no longer inserts (run "C0 attempts",
+sections 7 to 9). The synthesized logic holds 430 cells fewer than in the
+first C0 layout, as its 601 synthesis buffers are taken out ahead of
+design repair. The C0 layout repairs slew 5.0 % under the limit in place
+of 9.0 % and leads all six SRAM clock gates (run "C0 attempts", sections 11
+and 12): against trial 10 its hold buffers at the SRAM pins fell from 21 to
+0 and at other registers and ports from 132 to 14, and its repair buffers
+rose by 942, most of them into the SRAM input pins and the skid-buffer
+data, where setup repair on the global routes inserted about 1,270 more
+buffers than in trial 10. Outside the placed count C0 holds 5,967 taps and
+row ends, 30,683 fillers and 69,285 decaps. The attempts and trials that
+led to this layout and the census of each are in run "C0 attempts".
 
 5 Not checked
 -------------

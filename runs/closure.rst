@@ -426,42 +426,48 @@ run has tried.
 5 C0
 ----
 
-The C0 layout of release 1.1 (run "C0 sign-off", section 4) was read by the
+The C0 layout of release 1.1 (run "C0 sign-off", section 5) was read by the
 same sessions, with ``constraints/glt_b0_func.sdc`` and ``glt_b0_shift.sdc``
 and the sign-off folder ``build/signoff/glt_c0``::
 
    make path-classes REVISION=c0
 
 Each of the four sessions found its worst class equal to sign-off's figure
-(setup +7.579 ps, hold +6.013 ps, shift setup +5,123.351 ps). The classes
+(setup +12.301 ps, hold +6.065 ps, shift setup +5,095.370 ps). The classes
 that the C0 plan reads are set against A0 below, in ps, setup at SS and hold
 at FF in the functional mode, with the first C0 layout (section 3 of run "C0
-sign-off") beside them. C0 is timed at the B0 rules, whose hold uncertainty
-is 5 ps larger.
+sign-off") and the layout of trial 10 (its section 4), which the same
+sessions read, beside them. C0 is timed at the B0 rules, whose hold
+uncertainty is 5 ps larger.
 
-==========================  ========  ========  ========  =======  =======  =======
-Class                       A0 setup  first C0  C0 setup  A0 hold  first    C0 hold
-                                      setup                        C0 hold
-==========================  ========  ========  ========  =======  =======  =======
-all paths                   +23.5     +21.2     +7.6      +8.3     +0.2     +6.0
-register to register, clk   +40.2     +21.2     +20.6     +15.5    +8.2     +6.0
-SRAM outputs                +182.1    +182.9    +185.0    +169.9   +151.4   +149.0
-SRAM inputs                 +115.4    +106.5    +96.3     +15.9    +20.5    +6.7
-clock-gate enables          +152.4    +72.9     +167.4    +99.6    +85.4    +78.2
-page-side inputs            +23.5     +31.2     +7.6      +12.7    +11.4    +18.4
-NAND-side inputs            +32.8     +39.1     +36.3     +8.3     +6.7     +20.1
-scan inputs                 +270.0    +287.5    +257.5    +9.8     +0.2     +14.6
-==========================  ========  ========  ========  =======  =======  =======
+==========================  ======  ======  ======  ======  ======  ======  ======  ======
+Class                       Setup                           Hold
+--------------------------  ------------------------------  ------------------------------
+\                           A0      first   trial   C0      A0      first   trial   C0
+                                    C0      10                      C0      10
+==========================  ======  ======  ======  ======  ======  ======  ======  ======
+all paths                   +23.5   +21.2   +7.6    +12.3   +8.3    +0.2    +6.0    +6.1
+register to register, clk   +40.2   +21.2   +20.6   +20.2   +15.5   +8.2    +6.0    +9.6
+SRAM outputs                +182.1  +182.9  +185.0  +161.9  +169.9  +151.4  +149.0  +121.1
+SRAM inputs                 +115.4  +106.5  +96.3   +75.0   +15.9   +20.5   +6.7    +16.4
+clock-gate enables          +152.4  +72.9   +167.4  +114.0  +99.6   +85.4   +78.2   +81.0
+page-side inputs            +23.5   +31.2   +7.6    +12.3   +12.7   +11.4   +18.4   +8.1
+NAND-side inputs            +32.8   +39.1   +36.3   +40.8   +8.3    +6.7    +20.1   +12.9
+scan inputs                 +270.0  +287.5  +257.5  +272.3  +9.8    +0.2    +14.6   +6.1
+==========================  ======  ======  ======  ======  ======  ======  ======  ======
 
-Four of the six SRAM clock gates lead the registers by 24.4 to 27.4 ps at
-FF; the two of the program page buffers found no tree net to lead on and
-stay balanced, and hold repair padded their SRAM inputs (21 hold buffers
-at SRAM pins), which keep +6.7 ps. The hold cells behind the input ports
-took the hold of the page-side, NAND-side and scan inputs to +18.4, +20.1
-and +14.6 ps. The worst setup path, +7.6 ps, runs from ``pg_in_tvalid`` to
-the entries of the program input buffer, whose fan-out setup repair at the
-tree no longer rebuffers; the worst hold, +6.0 ps, lies between the
-program map store's shadow and active copies.
+In C0 the six SRAM clock gates lead the registers by 16.7 to 41.6 ps at
+FF, three of them through clock buffers of their own, and no hold buffer
+stands at an SRAM pin; the SRAM inputs keep +16.4 ps of hold and pay the
+lead from their setup slack, which falls to +75.0 ps, while the SRAM
+outputs keep +121.1 ps of hold. In trial 10 the two program page-buffer
+gates stayed balanced, and hold repair padded their SRAM inputs (21 hold
+buffers), which kept +6.7 ps. The hold cells behind the input ports took
+the hold of the page-side, NAND-side and scan inputs to +8.1, +12.9 and
++6.1 ps in C0. The worst setup path, +12.3 ps, runs from ``pg_in_tvalid``
+to the entries of the program input buffer, whose fan-out setup repair at
+the tree no longer rebuffers, as in trial 10; the worst hold, +6.1 ps, is
+the scan input of a read staging bank from the port ``scan_in[9]``.
 
 6 Not checked
 -------------

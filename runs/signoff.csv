@@ -38,16 +38,16 @@ glt_c0,bench_prog_bits_per_cycle,512
 glt_c0,bench_prog_lane_use_pct,100
 glt_c0,bench_read_bits_per_cycle,512
 glt_c0,bench_read_lane_use_pct,100
-glt_c0,cell_area_um2,11248.7
+glt_c0,cell_area_um2,11334.2
 glt_c0,core_area_um2,45416.8
 glt_c0,die_area_um2,47775.7
 glt_c0,excepted_endpoints,984
 glt_c0,exceptions,16
-glt_c0,hold_slack_ns,0.006013
+glt_c0,hold_slack_ns,0.006065
 glt_c0,max_delays_ns,10.8888
 glt_c0,period_ns,0.8888
-glt_c0,power_mw,27.479
-glt_c0,setup_slack_ns,0.007579
+glt_c0,power_mw,27.4109
+glt_c0,setup_slack_ns,0.012301
 glt_c0,synth_cells,50294
 glt_c0,timed_endpoints,61882
-glt_c0,wire_length_um,559193
+glt_c0,wire_length_um,553799
