@@ -342,10 +342,10 @@ found no tree net within 80 um that led them by 15 ps under 55 ps of clock
 slew (section 9), so hold repair padded 21 of their SRAM inputs. A probe of
 trial 10's tree with a reach of 250 um found every net that would lead them
 by 15 ps 72 to 137 um away, and with the wire to the gate its slew rose to
-54 to 98 ps at SS, under the cap only once, at 100 um. A clock buffer of the gate's own, set beside such a
-tree buffer, keeps the long wire off the tree net, whose slew then changes
-by the new buffer's input alone. And the slew margin of 5.0 % that trial
-10 derived (section 9) had not been tried.
+54 to 98 ps at SS, under the cap only once, at 100 um. A clock buffer of
+the gate's own, set beside such a tree buffer, keeps the long wire off the
+tree net, whose slew then changes by the new buffer's input alone. And the
+slew margin of 5.0 % that trial 10 derived (section 9) had not been tried.
 
 Each trial ran ``make c0`` at 8 threads in a scratch folder with the flow
 of its time, on the floorplan of the C0 layout, and sign-off ran ``--only
@@ -375,20 +375,20 @@ Trial  Change                                      Placed  Hold buffers   At    
 
 In trial 11 design repair inserted 216 fewer slew buffers than in trial 10,
 and setup repair on the global routes 1,018 more, and sign-off read the
-worst slew at 71.9 ps. Trial 12 led both program page-buffer gates, by
-28.9 and 28.5 ps, and no hold buffer stood at an SRAM pin. Trial 13 moved
-the placement with the margin of trial 11: there one program gate led
-through its own buffer (27.5 ps), the second found none, since each
-candidate raised its tree net's slew by 2.0 ps or more or left 56.5 ps on
-the new wire, and the two read page-buffer gates took direct leads of 11.2 and 9.7 ps, so 83 hold
-buffers stood at their SRAM pins. Trial 13 was also signed off whole with
-the lead buffer's committed name, and passed (``SIGNOFF PASS glt_c0: 30
-passed``, 27.34 mW). In trial 14 the second program gate shared the first's
-buffer (20.0 ps), but the read gates, now without a direct lead, found no
-buffered one: each candidate raised its tree net's slew by 2.1 to 2.5 ps,
-on nets at 37 to 62 ps. Held to the tree's worst clock slew of 71.6 ps in
-place of the 2 ps, trial 15 led all six gates by 16.7 to 41.6 ps through
-three buffers of their own. Trial 15 is the C0 layout.
+worst slew at 71.9 ps. Trial 12 led both program page-buffer gates, by 28.9
+and 28.5 ps, and no hold buffer stood at an SRAM pin. Trial 13 moved the
+placement with the margin of trial 11: there one program gate led through
+its own buffer (27.5 ps), the second found none, since each candidate
+raised its tree net's slew by 2.0 ps or more or left 56.5 ps on the new
+wire, and the two read page-buffer gates took direct leads of 11.2 and 9.7
+ps, so 83 hold buffers stood at their SRAM pins. Trial 13 was also signed
+off whole with the lead buffer's committed name, and passed (``SIGNOFF PASS
+glt_c0: 30 passed``, 27.34 mW). In trial 14 the second program gate shared
+the first's buffer (20.0 ps), but the read gates, now without a direct
+lead, found no buffered one: each candidate raised its tree net's slew by
+2.1 to 2.5 ps, on nets at 37 to 62 ps. Held to the tree's worst clock slew
+of 71.6 ps in place of the 2 ps, trial 15 led all six gates by 16.7 to 41.6
+ps through three buffers of their own. Trial 15 is the C0 layout.
 
 12 The C0 layout
 ----------------
