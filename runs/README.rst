@@ -73,13 +73,16 @@ C0 trials 1 to 10       B        detailed route  +12.6  0       +6.8  n/a       
 C0 sign-off, trial 8    B        sign-off, PASS  +16.3  0       +8.1  n/a       0    24,557  ``c0_signoff.rst``
 C0 sign-off, trial 10   B        sign-off, PASS  +7.6   0       +6.0  n/a       0    24,420  ``c0_signoff.rst``
 C0 margins, trial 10    B        margins         n/a    n/a     n/a   n/a       n/a  24,420  ``c0_attempts.rst``
-Release 1.1, A0         B        sign-off, PASS  +23.5  0       +8.3  n/a       0    24,153  ``release_1_1.rst``
-Release 1.1, B0         B        sign-off, PASS  +23.3  0       +5.1  n/a       0    24,156  ``release_1_1.rst``
-Release 1.1, C0         B        sign-off, PASS  +7.6   0       +6.0  n/a       0    24,420  ``release_1_1.rst``
+Release 1.1 second, A0  B        sign-off, PASS  +23.5  0       +8.3  n/a       0    24,153  ``release_1_1.rst``
+Release 1.1 second, B0  B        sign-off, PASS  +23.3  0       +5.1  n/a       0    24,156  ``release_1_1.rst``
+Release 1.1 second, C0  B        sign-off, PASS  +7.6   0       +6.0  n/a       0    24,420  ``release_1_1.rst``
 C0 trials 11 to 15      B        detailed route  +8.7   0       +4.9  n/a       0    n/a     ``c0_attempts.rst``
 C0 sign-off, trial 13   B        sign-off, PASS  +14.0  0       +5.2  n/a       0    24,476  ``c0_signoff.rst``
 C0 sign-off, fifth run  B        sign-off, PASS  +12.3  0       +6.1  n/a       0    24,505  ``c0_signoff.rst``
 C0 margins              B        margins         n/a    n/a     n/a   n/a       n/a  24,505  ``c0_attempts.rst``
+Release 1.1, A0         B        sign-off, PASS  +23.5  0       +8.3  n/a       0    24,153  ``release_1_1.rst``
+Release 1.1, B0         B        sign-off, PASS  +23.3  0       +5.1  n/a       0    24,156  ``release_1_1.rst``
+Release 1.1, C0         B        sign-off, PASS  +12.3  0       +6.1  n/a       0    24,505  ``release_1_1.rst``
 ======================  =======  ==============  =====  ======  ====  ========  ===  ======  ======================
 
 The B0 and C0 rows are timed with the B0 constraints, whose hold
