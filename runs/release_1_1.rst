@@ -83,7 +83,9 @@ functional and shift modes only, and no capture cycle.
 -------------------------------
 
 CI (``.ci/run``) on another clean clone of commit 3dc2a09 passed 10 of 10
-steps in 390 s with an empty home folder, beside the release run.
+steps in 390 s with an empty home folder, beside the release run, and on a
+clean clone of commit 4bbb525, which declares the release and differs from
+3dc2a09 in the records only, in 302 s.
 
 6 Second run
 ------------
