@@ -351,7 +351,10 @@ Each trial ran ``make c0`` at 8 threads in a scratch folder with the flow
 of its time, on the floorplan of the C0 layout, and sign-off ran ``--only
 power,slack,electrical`` on its final DEF. The hold buffers are those of
 the census, from hold repair and behind the input ports, and those at SRAM
-pins a part of them. Each change builds on the trial named.
+pins a part of them. Each change builds on the trial named. The slew
+margin is the only change that reaches placement, so trial 12 keeps the
+placement of trial 10 (``c0_trial10_place.png``), and trials 11 and 13 to
+15 share that of the C0 layout (``c0_final_place.png``).
 
 =====  ==========================================  ======  =============  ======  ============  ====================
 Trial  Change                                      Placed  Hold buffers   At      Router (ps)   Sign-off (mW, ps)
