@@ -275,10 +275,9 @@ Trial 10 was the flow of commit 10d04ff. ``make c0`` at 8 threads gave the
 final DEF f5e854ad1b43..., the same byte for byte again after the scripts'
 comments were finished, and run "C0 sign-off" (section 4 of its record)
 signed it off whole: ``SIGNOFF PASS glt_c0: 29 passed``. The second run of
-"release 1.1" released it. Its placement is ``c0_final_place.png`` in this
-folder. The census of its placed, clock-tree
-and final databases is set against the estimate and the first series
-below.
+"release 1.1" released it. Its placement is ``c0_trial10_place.png`` in
+this folder. The census of its placed, clock-tree and final databases is
+set against the estimate and the first series below.
 
 ===========================  ======  ========  ==========  ==========  ==========  ==========
 Figure                       A0      Estimate  Attempt 3,  Trial 10,   Trial 10,   Trial 10,
