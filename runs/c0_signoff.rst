@@ -202,13 +202,14 @@ Power recovery by ``repair_timing -recover_power 100`` on the global routes
 changed no cell in a trial and was not taken further.
 
 Trial 10 took 27.48 mW, 0.06 mW (0.2 %) under A0, and met the target.
-Against the first C0 layout its combinational cells took 0.39 mW less, with 4,615 hold buffers down to 1,528 and about 3,200
-fewer buffers from setup repair, and its clock network 0.32 mW less,
-with 534 clock buffers in place of 684 and registers lined up for their
-clock. Its sequential power was 0.07 mW over A0's, from the flip-flops
-sized to x2 and x3. Per instance, sign-off's table (``power/instances.tsv``) gave the
-616 SDFHx4 flip-flops of trial 5 0.21 mW more than the same flip-flops took
-at x1 in A0, which led to barring SDFHx4 in trial 10.
+Against the first C0 layout its combinational cells took 0.39 mW less, with
+4,615 hold buffers down to 1,528 and about 3,200 fewer buffers from setup
+repair, and its clock network 0.32 mW less, with 534 clock buffers in place
+of 684 and registers lined up for their clock. Its sequential power was 0.07
+mW over A0's, from the flip-flops sized to x2 and x3. Per instance,
+sign-off's table (``power/instances.tsv``) gave the 616 SDFHx4 flip-flops of
+trial 5 0.21 mW more than the same flip-flops took at x1 in A0, which led to
+barring SDFHx4 in trial 10.
 
 The C0 layout of release 1.1 (trial 15) takes 27.41 mW, 0.13 mW (0.5 %)
 under A0. Against trial 10 its clock network takes 0.07 mW less, and the
