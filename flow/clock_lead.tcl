@@ -88,6 +88,30 @@ proc distance {first second} {
   return [expr {(abs([$a xMin] - [$b xMin]) + abs([$a yMin] - [$b yMin])) / double($::dbu)}]
 }
 
+# Tree buffers within $span_limit um of the sink whose inner net arrives at
+# least $earliest ps ahead of the sink's input, the nearest to $target ps
+# ahead first
+proc lead_candidates {sink sink_arrival span_limit earliest target} {
+  global tree_buffers tries
+  set candidates {}
+  foreach buffer $tree_buffers {
+    if {$buffer eq $sink} continue
+    set span [distance $buffer $sink]
+    if {$span > $span_limit} continue
+    set output [output_iterm $buffer]
+    if {![is_inner_net [$output getNet]]} continue
+    set arrival [fast_arrival $output]
+    if {$arrival > $sink_arrival - $earliest} continue
+    lappend candidates [list $buffer $output [expr {abs($sink_arrival - $target - $arrival)}] $span]
+  }
+  return [lrange [lsort -real -index 2 $candidates] 0 [expr {$tries - 1}]]
+}
+
+# A lead short of the aim costs twice as much as the same amount beyond it.
+proc lead_cost {lead aim} {
+  return [expr {$lead >= $aim ? $lead - $aim : 2.0 * ($aim - $lead)}]
+}
+
 # A tree buffer left without loads is taken out.
 proc remove_orphan {net} {
   global tree_buffers
@@ -155,24 +179,13 @@ puts [format "clock_lead: worst clock slew of the tree %.1f ps" $tree_worst_slew
 # slew over the cap at any load of the net, or a lead under 60% of the aim
 # once connected, rules a candidate out. Without a candidate the sink stays.
 proc lead_sink {label sink sink_pin pins aim} {
-  global tree_buffers reach clock_slew_cap tries
+  global reach clock_slew_cap
 
   estimate_parasitics -placement
   set before       [latest_arrival $pins]
   set sink_arrival [fast_arrival $sink_pin]
 
-  set candidates {}
-  foreach buffer $tree_buffers {
-    if {$buffer eq $sink} continue
-    set span [distance $buffer $sink]
-    if {$span > $reach} continue
-    set output  [output_iterm $buffer]
-    if {![is_inner_net [$output getNet]]} continue
-    set arrival [fast_arrival $output]
-    if {$arrival > $sink_arrival - 0.6 * $aim} continue
-    lappend candidates [list $buffer $output [expr {abs($sink_arrival - $aim - $arrival)}] $span]
-  }
-  set candidates [lrange [lsort -real -index 2 $candidates] 0 [expr {$tries - 1}]]
+  set candidates [lead_candidates $sink $sink_arrival $reach [expr {0.6 * $aim}] $aim]
 
   set old_net [$sink_pin getNet]
   set chosen  {}
@@ -183,7 +196,7 @@ proc lead_sink {label sink sink_pin pins aim} {
     estimate_parasitics -placement
     set slew [worst_slew [$output getNet]]
     set lead [expr {$before - [latest_arrival $pins]}]
-    set cost [expr {$lead >= $aim ? $lead - $aim : 2.0 * ($aim - $lead)}]
+    set cost [lead_cost $lead $aim]
     if {$slew <= $clock_slew_cap && $lead >= 0.6 * $aim && ($chosen eq {} || $cost < [lindex $chosen 4])} {
       set chosen [list $buffer $output $span $slew $cost]
     }
@@ -251,24 +264,13 @@ foreach inst [$block getInsts] {
 # tree's buffers, and it joins the candidates of the gates that follow, which
 # may then share it.
 proc lead_sink_buffered {label sink sink_pin pins aim} {
-  global tree_buffers buffered_reach clock_slew_cap tries block lead_master lead_buffers tree_worst_slew
+  global tree_buffers buffered_reach clock_slew_cap block lead_master lead_buffers tree_worst_slew
 
   estimate_parasitics -placement
   set before       [latest_arrival $pins]
   set sink_arrival [fast_arrival $sink_pin]
 
-  set candidates {}
-  foreach buffer $tree_buffers {
-    if {$buffer eq $sink} continue
-    set span [distance $buffer $sink]
-    if {$span > $buffered_reach} continue
-    set output [output_iterm $buffer]
-    if {![is_inner_net [$output getNet]]} continue
-    set arrival [fast_arrival $output]
-    if {$arrival > $sink_arrival - $aim} continue
-    lappend candidates [list $buffer $output [expr {abs($sink_arrival - 1.5 * $aim - $arrival)}] $span]
-  }
-  set candidates [lrange [lsort -real -index 2 $candidates] 0 [expr {$tries - 1}]]
+  set candidates [lead_candidates $sink $sink_arrival $buffered_reach $aim [expr {1.5 * $aim}]]
 
   set name        "clkbuf_lead_$lead_buffers"
   set lead_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $lead_master] $name]
@@ -290,7 +292,7 @@ proc lead_sink_buffered {label sink sink_pin pins aim} {
     set tree_slew [worst_slew [$output getNet]]
     set slew      [worst_slew $lead_net]
     set lead [expr {$before - [latest_arrival $pins]}]
-    set cost [expr {$lead >= $aim ? $lead - $aim : 2.0 * ($aim - $lead)}]
+    set cost [lead_cost $lead $aim]
     if {$slew <= $clock_slew_cap && $tree_slew <= $tree_worst_slew && $lead >= 0.6 * $aim \
           && ($chosen eq {} || $cost < [lindex $chosen 4])} {
       set chosen [list $buffer $output $span $slew $cost]
