@@ -487,6 +487,47 @@ signoff-c0: $(BUILD)/1_synth.v $(C0_BUILD)/6_final.def $(C0_BUILD)/6_final.gds
 signoff: $(C0_BUILD)/6_final.def $(C0_BUILD)/6_final.gds
 
 # ----------------------------------------------------------------------------
+# D1 sources
+# ----------------------------------------------------------------------------
+
+# D1's RTL and testbench changes are patches in eco/, applied here to copies
+# of the frozen files, with a design description that names the copies.
+D1_BUILD        := build/$(DESIGN)_d1
+D1_SIGNOFF_CONFIG := signoff/$(DESIGN)_d1.toml
+D1_SOURCES      := $(D1_BUILD)/src
+D1_PATCHES      := eco/glt_d1_rtl.patch eco/glt_d1_tb.patch
+D1_BENCH_FILES  := tb/glt_tb_pkg.sv tb/glt_tb.sv
+D1_RTL_FILES    := $(addprefix $(D1_SOURCES)/,$(RTL_FILES))
+
+.PHONY: d1-sources synth-d1 bench-d1
+
+d1-sources: $(D1_BUILD)/design.json
+
+$(D1_BUILD)/sources.stamp: FORCE
+	$(call stamp,patch -p1,$(RTL_FILES) $(D1_BENCH_FILES) $(D1_PATCHES) design.json flow/d1_design.py)
+
+$(D1_BUILD)/design.json: $(D1_BUILD)/sources.stamp
+	rm -rf $(D1_SOURCES)
+	mkdir -p $(D1_SOURCES)
+	cp --parents $(RTL_FILES) $(D1_BENCH_FILES) $(D1_SOURCES)/
+	for patch in $(D1_PATCHES); do patch -s -p1 -d $(D1_SOURCES) < $$patch || exit 1; done
+	python3 flow/d1_design.py --sources $(D1_SOURCES) --bench-files $(D1_BENCH_FILES) > $@
+
+synth-d1: $(D1_BUILD)/1_synth.v
+
+$(D1_BUILD)/1_synth.stamp: $(D1_BUILD)/design.json FORCE
+	$(call stamp,$(SYNTH_VERSION),$(D1_RTL_FILES) constraints/glt_func.sdc $(SYNTH_SCRIPT) flow/libraries.tcl)
+
+$(D1_BUILD)/1_synth.v: $(D1_BUILD)/1_synth.stamp
+	$(call synthesize,$(D1_BUILD),constraints/glt_func.sdc,$(D1_RTL_FILES)) > $(D1_BUILD)/1_synth.log 2>&1 \
+	  || { tail -n 20 $(D1_BUILD)/1_synth.log; exit 1; }
+	@$(call synthesis_summary,$(D1_BUILD)/1_synth.log)
+
+# The patched design's testbench, coverage and mutants
+bench-d1: $(D1_BUILD)/design.json
+	signoff run $(D1_SIGNOFF_CONFIG) --only $(BENCH_CHECKS) $(call signoff_out,bench_d1)
+
+# ----------------------------------------------------------------------------
 # Hand-off
 # ----------------------------------------------------------------------------
 
