@@ -11,7 +11,9 @@ stated. The plan as changed was reviewed again, and that review found the
 three cases of section 3, whose fixes are adopted in the Escallonia-GLT
 Specification. The plan of revision C0, a new layout of the frozen netlist,
 was reviewed in the same way before any C0 work, with the four findings of
-section 4.
+section 4, and the plan of revisions D0 and D1, spare cells and a
+metal-only change built from them, before any D0 or D1 work, with the three
+findings of section 5.
 
 The last column names the testbench run, RTL assertion or flow run that must
 show each fault gone. The table records the review and its fixes, not the
@@ -253,3 +255,69 @@ B0 and C0 identical (C4).
        outline against the A0 final DEF, with no change count.
      - sign-off frozen check of glt_c0, run "C0 sign-off"; generated pin
        order of A0, B0 and C0
+
+
+5 Review of the D0 and D1 revisions
+===================================
+
+The D0 and D1 plan was read against the specification and the register-port
+RTL of release 1.1. Its three findings are listed below. The fixes are
+adopted in the Escallonia-GLT Specification, sections 10.1 and 16, and in
+the Escallonia-GLT Interface Specification, section 10.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 9 31 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - S1
+     - A stop that clears an enable by a single pulse can be undone by a
+       CONTROL write. After a read-direction stop firmware reads CONTROL as
+       0b101, clears the read bits of STATUS and writes 0b111. A program
+       frame error between that read and that write clears PROG_EN, and the
+       write sets it again. A write performed again after a register-port
+       reset does the same, and a write of STOP_ON_ERR on the edge of an
+       event had two possible outcomes.
+     - serious
+     - The stop is a level. While STOP_ON_ERR is 1, a direction with an
+       error bit set in STATUS, or an event setting one, keeps its enable at
+       0 whatever a CONTROL write carries, until firmware has cleared both
+       of its error bits. A write of STOP_ON_ERR acts from the next edge.
+     - D1 testbench cases of the patched bench (read-modify-write race,
+       CONTROL write on the event's edge, STOP_ON_ERR write on the event's
+       edge, write repeated after a register-port reset), run on the patched
+       RTL and on the final netlist by the sign-off of glt_d1; model tests
+       of stop on error
+   * - S2
+     - The change needs about fifteen gates, two of them OAI22, against
+       about ten logic cells with one OAI22 in a grid island. At x1 drive a
+       NAND2 or AOI22 reaches 80 ps at SS with one 1 fF load at about 30 um
+       of M2 to M4, and a tapped net repaired to about 76 ps in C0 gains
+       about 30 ps from one more pin and 10 um on an x1 driver. D1 may add
+       or resize no cell, so such a net would need new D0 masks.
+     - serious
+     - A denser cluster of spares beside CONTROL and STATUS, with x2 gates
+       where the kit has them, four AOI22x1 and four OAI22x1, two BUFx4 and
+       two flip-flops. The register port's control and status nets are held
+       to at most 60 ps at SS in D0, and D1's ECO is run and signed off on
+       the routed D0 database before D0 is released.
+     - run "D1 ECO" (sign-off slew and setup of every net that the ECO made
+       or tapped, own check); run "D0 sign-off" (slew of the register
+       port's control and status nets, own check)
+   * - S3
+     - A define in the register port would change the RTL of release 1.1
+       after RTL freeze, although an ECO keeps the frozen RTL and scripts
+       and puts its changes in patches. The locked testbench already holds
+       its maximum of twelve runs, so D1 could not add a run of its own.
+     - moderate
+     - D1's RTL and testbench changes are patches in ``eco/``, applied to
+       copies in D1's build folder. The bench patch folds the stop cases
+       into existing runs and changes only the expectations that the change
+       alters, such as CONTROL reading 4 after a write of 0xFFFFFFFC.
+     - A0's RTL and testbench unchanged (sign-off lock, and the patches
+       applied to copies); D1's sign-off bench, coverage and mutants on the
+       patched copies

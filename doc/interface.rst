@@ -177,7 +177,8 @@ beat 0 about to be accepted. While disabled at a boundary the input's ready is
 low. A chunk whose first beat has been accepted is taken to its end and
 delivered, and chunks already buffered are delivered. Clearing an enable
 therefore takes effect at the next chunk boundary of the input, and setting it
-takes effect at once if the input waits at a boundary.
+takes effect at once if the input waits at a boundary. In revision D1 stop
+on error can also clear an enable (section 10).
 
 
 5 Register port
@@ -206,7 +207,8 @@ read 0 and writes to them are ignored. The register map is given below.
 Addr   Name                Access  Domain   Reset          Contents
 =====  ==================  ======  =======  =============  ==================================================
 0x00   ID                  RO      reg_clk  constant       0x474C5480
-0x01   CONTROL             RW      clk      0 (core)       bit 0 PROG_EN, bit 1 READ_EN
+0x01   CONTROL             RW      clk      0 (core)       bit 0 PROG_EN, bit 1 READ_EN,
+                                                           bit 2 STOP_ON_ERR (D1 only)
 0x02   STATUS              RW1C    clk      0 (core)       bit 0 PROG_FRAME_ERR, bit 1 PROG_MAP_INVALID,
                                                            bit 2 READ_FRAME_ERR, bit 3 READ_MAP_INVALID
 0x03   MAP_SEL             RW      reg_clk  not reset      bit 7 DIR, bits 6:0 SET
@@ -223,6 +225,9 @@ other  none                RO      reg_clk  none           reads 0, writes ignor
 The fields behave as follows.
 
 * PROG_EN and READ_EN enable the program and read inputs (section 4.5).
+* STOP_ON_ERR stops a direction at its first error (section 10). It exists
+  in revision D1 only. In A0 to D0 bit 2 reads 0 and writes to it are
+  ignored, so CONTROL reads 0 after a write of 0xFFFFFFFC, where D1 reads 4.
 * A STATUS bit is set by its event and cleared by writing 1 to it. The
   frame-error bits are set by dropped chunks (section 4.4) and the map-invalid
   bits by chunks that name an invalid set (section 9).
@@ -386,9 +391,170 @@ fact that the order is free, is given below.
        fetch. A misframed program chunk does not set it.
    * - STATUS event and a write of 1 to the same bit
      - The bit stays set.
+   * - Stop on error and a CONTROL or STATUS write (D1)
+     - The outcomes are given in section 10.4.
    * - Counter read and an increment
      - The order is free. The value read lies between the counts at the rise
        of ``rp_req`` and at ``rp_ack``.
    * - Misframed chunk
      - The chunk is dropped and counted (section 4.4). Chunks before and
        after it are not affected.
+
+
+10 Stop on error (D1 only)
+==========================
+
+10.1 Rule
+---------
+
+With STOP_ON_ERR set, a direction stops at its first misframed chunk or
+chunk that names an invalid set, and stays stopped until firmware has
+cleared the error in STATUS. STOP_ON_ERR is CONTROL bit 2. It is read and
+written like PROG_EN and READ_EN and is cleared by the core reset only. The
+bits of each direction are listed below.
+
+==========  ===========  ============================================
+Direction   Enable       Error bits in STATUS
+==========  ===========  ============================================
+program     PROG_EN      bit 0 PROG_FRAME_ERR, bit 1 PROG_MAP_INVALID
+read        READ_EN      bit 2 READ_FRAME_ERR, bit 3 READ_MAP_INVALID
+==========  ===========  ============================================
+
+The rule is applied on every ``clk`` edge. If STOP_ON_ERR is 1 before the
+edge, and one of a direction's error bits is set before the edge or is set
+by an event on it, the direction's enable is 0 after the edge. A CONTROL
+write performed on the same edge cannot set that enable, and its other bits
+are taken as written. The enable therefore stays 0 until both of the
+direction's error bits have been cleared, whatever the order of writes and
+events. The rule reads STOP_ON_ERR as it was before the edge, so a write of
+STOP_ON_ERR acts from the next edge on. With STOP_ON_ERR at 0 the block
+behaves as A0, and an error only sets its STATUS bit.
+
+The core performs each access to CONTROL or STATUS on one ``clk`` edge
+between the rise of ``rp_req`` and ``rp_ack``. Accesses reach the core one
+at a time, so a CONTROL write and a STATUS write never fall on one edge.
+
+10.2 Timing at the ports
+------------------------
+
+A stopped direction behaves as after a firmware write of 0 to its enable
+(section 4.5). If the enable is cleared on edge c, a first beat accepted on
+edge c+1 or earlier still starts a chunk, which is taken to its end and
+delivered. From edge c+1 on, the input's ready is low whenever the input is
+at a chunk boundary. Chunks already accepted or buffered are delivered with
+their last flags and counted. The discard of beats after a missing last
+flag continues while the direction is stopped.
+
+The edge c of a stop by an event is the edge on which the event sets its
+STATUS bit, as listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Event
+     - Edge c
+   * - Read frame error
+     - The edge after the edge a on which ``nd_in`` accepts the misframed
+       beat (a last flag before beat 63, or beat 63 without it), so
+       c = a+1. After an early last flag a first beat accepted on edge a+1
+       or a+2 still starts a chunk.
+   * - Program frame error
+     - Two edges after ``pg_in`` accepts the misframed beat on edge a,
+       c = a+2, while the input buffer holds no earlier beat, and later by
+       each cycle that the beat waits there. At full rate the chunk after an
+       early last flag is therefore taken and delivered, and the input
+       stops at the boundary after it.
+   * - Read map invalid
+     - Four edges after the chunk's first beat is accepted on edge i0,
+       c = i0+4. The chunk itself is delivered, and a chunk of 64 beats is
+       the last that the input takes.
+   * - Program map invalid
+     - At the chunk's swap, after the whole chunk has been buffered and
+       before its first level code is offered on ``nd_out``. At full rate
+       the next chunk has begun by then and is delivered as well.
+
+A write that sets STOP_ON_ERR together with an enable, on the edge of an
+event or while an error bit of the direction is set, leaves the enable at 1
+from that edge w to edge w+1. The input samples it as a write of 1 on edge
+w followed by a write of 0 on edge w+1, so an input that waits at a chunk
+boundary can accept a first beat on edge w+2 and take that chunk.
+
+10.3 Firmware view
+------------------
+
+After a stop, CONTROL reads with the direction's enable at 0 and
+STOP_ON_ERR at 1, and STATUS shows the error bit that caused it. The chunk
+and frame-error counters count as in A0, including the chunks delivered
+after the stop. A firmware read never sees the one cycle of enable of
+section 10.2, because the next access reaches the core many edges later.
+
+A stopped direction is restarted as follows:
+
+1. write STATUS with 1 in both of the direction's error bits (0x3 for the
+   program direction, 0xC for the read direction),
+2. write CONTROL with the direction's enable set, for example with a
+   read-modify-write of its value,
+3. read CONTROL. If the enable still reads 0, the direction recorded a new
+   error between steps 1 and 2, and firmware reads STATUS and starts again.
+
+A write that clears STOP_ON_ERR while an error bit is set also leaves the
+enable at 0, since the old STOP_ON_ERR applies on its edge. To avoid
+taking a chunk on a stale error bit, firmware clears STATUS before it
+writes an enable, or sets STOP_ON_ERR in a write of its own first.
+
+10.4 Requests that meet
+-----------------------
+
+The outcomes are given below for the program direction. The read direction
+behaves the same with its own bits and READ_EN. A CONTROL or STATUS write is
+performed on edge w, and an event sets its STATUS bit on edge e.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Requests
+     - Outcome
+   * - Event, STOP_ON_ERR at 1
+     - STATUS bit set and PROG_EN 0 from edge e on.
+   * - CONTROL write on edge e of an event, STOP_ON_ERR at 1
+     - PROG_EN is 0 after edge e whatever the write carries, and READ_EN and
+       STOP_ON_ERR take the written values. A write of 0b111 leaves CONTROL
+       at 0b110.
+   * - CONTROL write while an error bit is set, STOP_ON_ERR at 1
+     - PROG_EN stays 0. A write of 0b111 leaves CONTROL at 0b110.
+   * - Read-modify-write that races an event
+     - CONTROL reads 0b101 after a read-direction stop. Firmware reads it,
+       writes 0xC to STATUS and writes 0b111, and a program frame error
+       falls on any edge from the read up to the write. PROG_EN is cleared
+       by the error and stays 0. CONTROL then reads 0b110 and STATUS 0x1.
+   * - Write of 0b101 on edge e of an event, STOP_ON_ERR at 0 before
+     - CONTROL reads 0b101 after edge e, with STATUS bit 0 set on edge e.
+       PROG_EN is cleared on edge e+1, one edge after STOP_ON_ERR first
+       reads 1, and the direction stops from edge e+1 on.
+   * - Write of 0b101 while STATUS bit 0 is set, STOP_ON_ERR at 0 before
+     - PROG_EN is 1 from edge w to edge w+1 and 0 from edge w+1 on.
+   * - Write of STOP_ON_ERR = 0 while an error bit is set or on edge e of
+       an event, STOP_ON_ERR at 1
+     - The old STOP_ON_ERR applies, so a write of 0b001 leaves CONTROL at
+       0b000. A second write of 0b001 sets PROG_EN.
+   * - STATUS write of 1 to both bits
+     - Both bits are 0 after edge w, and PROG_EN stays 0 until CONTROL is
+       written.
+   * - STATUS write of 1 to both bits on edge e of an event
+     - The event's bit stays set, so the direction stays stopped.
+   * - STATUS write of 1 to one of two set bits
+     - The other bit keeps the direction stopped.
+   * - CONTROL write repeated after a register reset
+     - The repeat of section 9 leaves PROG_EN at 0 if an event has stopped
+       the direction since the first performance.
+   * - CONTROL read on edge e of an event
+     - The read returns CONTROL as it was before edge e, with PROG_EN still
+       1. A later read returns 0.
+   * - Event of the read direction
+     - PROG_EN is not affected.
+   * - Core reset
+     - STOP_ON_ERR, both enables and STATUS are 0 after the reset. A CONTROL
+       write after it, or the repeat of one performed just before it
+       (section 9), takes the written value.

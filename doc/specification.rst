@@ -421,7 +421,8 @@ read 0. The register map is given below.
 Addr   Name                Access  Domain   Reset          Contents
 =====  ==================  ======  =======  =============  ==================================================
 0x00   ID                  RO      reg_clk  constant       0x474C5480
-0x01   CONTROL             RW      clk      0 (core)       bit 0 PROG_EN, bit 1 READ_EN
+0x01   CONTROL             RW      clk      0 (core)       bit 0 PROG_EN, bit 1 READ_EN,
+                                                           bit 2 STOP_ON_ERR (D1 only)
 0x02   STATUS              RW1C    clk      0 (core)       bit 0 PROG_FRAME_ERR, bit 1 PROG_MAP_INVALID,
                                                            bit 2 READ_FRAME_ERR, bit 3 READ_MAP_INVALID
 0x03   MAP_SEL             RW      reg_clk  not reset      bit 7 DIR, bits 6:0 SET
@@ -448,6 +449,9 @@ The fields behave as follows.
   by the sink. Every counter wraps at 2^32.
 * A STATUS bit that is set in the same cycle as a write of 1 clears it stays
   set, so no event is lost.
+* CONTROL bit 2, STOP_ON_ERR, exists in revision D1 only (section 10.1). In
+  A0 to D0 it reads 0 and writes to it are ignored, so CONTROL reads 0 after
+  a write of 0xFFFFFFFC, where D1 reads 4.
 * Writes to read-only registers are ignored. For ID and the unused addresses
   they are answered in the ``reg_clk`` domain, and for the counters they pass
   through the core and change nothing.
@@ -456,6 +460,111 @@ MAP_SEL, MAP_DATA_LO and MAP_DATA_HI are cleared by neither reset, so a map
 command that is repeated after a register-port reset acts on the set that
 firmware selected. Their contents are undefined after power-up until
 written.
+
+10.1 Stop on error (D1 only)
+----------------------------
+
+Stop on error lets firmware halt a direction at its first misframed chunk or
+invalid map and inspect the state. It is switched on by STOP_ON_ERR, CONTROL
+bit 2, which is read and written in the ``clk`` domain and cleared by the
+core reset, as PROG_EN and READ_EN are. The two directions are stopped
+independently, with the bits listed below.
+
+==========  ===========  ============================================
+Direction   Enable       Error bits in STATUS
+==========  ===========  ============================================
+program     PROG_EN      bit 0 PROG_FRAME_ERR, bit 1 PROG_MAP_INVALID
+read        READ_EN      bit 2 READ_FRAME_ERR, bit 3 READ_MAP_INVALID
+==========  ===========  ============================================
+
+The rule is applied on every ``clk`` edge. If STOP_ON_ERR is 1 before the
+edge, and one of a direction's error bits is set before the edge or is set
+by an event on it, that direction's enable is 0 after the edge. This holds
+whatever a CONTROL write performed on the same edge carries, and the write's
+other bits are taken as written. The rule is a level, so it keeps the
+enable at 0 on every edge until firmware has cleared both of the
+direction's error bits. A CONTROL write cannot enable a stopped direction
+before that, whatever the order of writes and events. A cleared enable acts
+exactly as a firmware write of 0 does (section 9), so the direction takes
+no chunk at its next input chunk boundary, and chunks that were accepted or
+buffered are delivered and counted. With STOP_ON_ERR at 0, D1 behaves as
+A0.
+
+The rule reads STOP_ON_ERR as it was before the edge, so a write of
+STOP_ON_ERR acts from the next edge, through the STATUS bits then set. A
+write that sets it together with an enable, on the edge of an event or
+while an error bit of the direction is set, therefore leaves the enable at
+1 for one cycle. The input samples that cycle as it would sample a write of
+1 followed by a write of 0 on the next edge, so an input that waits at a
+chunk boundary with a valid first beat can take one chunk. Firmware that
+must not take a chunk on a stale error clears STATUS before it writes the
+enables, or sets STOP_ON_ERR in a write of its own first. A firmware read
+never returns that 1, because accesses are serialized by the handshake.
+
+To restart a stopped direction, firmware writes 1 to both of the
+direction's error bits in STATUS and then writes CONTROL with the enable
+set. If the direction records a new error between the two writes, the
+enable stays 0, which a read of CONTROL after the write shows.
+
+In the table below the core performs a CONTROL or STATUS write on edge w,
+and an event sets its STATUS bit on edge e. The cases are given for the
+program direction, and the read direction behaves the same with its own
+bits and READ_EN. Requests reach the core one at a time through the handshake of
+section 11.2, so a CONTROL write and a STATUS write never fall on the same
+edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Outcome
+   * - Event, STOP_ON_ERR at 1
+     - The STATUS bit is set and PROG_EN is 0 from edge e on.
+   * - CONTROL write on edge e of an event, STOP_ON_ERR at 1
+     - PROG_EN is 0 after edge e, whatever the write carries. READ_EN and
+       STOP_ON_ERR take the written values, so a write of 0b111 leaves
+       CONTROL at 0b110.
+   * - CONTROL write while an error bit is set, STOP_ON_ERR at 1
+     - PROG_EN stays 0, and a write of 0b111 leaves CONTROL at 0b110.
+   * - Read-modify-write that races an event
+     - After a read-direction stop CONTROL reads 0b101. Firmware reads it,
+       writes 0xC to STATUS and writes 0b111. A program frame error on any
+       edge from the read up to the write clears PROG_EN and sets STATUS
+       bit 0, and the write leaves PROG_EN at 0. CONTROL then reads 0b110
+       and STATUS 0x1.
+   * - Write of 0b101 on edge e of an event, STOP_ON_ERR at 0 before
+     - After edge e CONTROL reads 0b101 and STATUS bit 0 is set. PROG_EN is
+       cleared on edge e+1, one edge after STOP_ON_ERR first reads 1, and
+       the direction is stopped from edge e+1 on.
+   * - Write of 0b101 while STATUS bit 0 is set, STOP_ON_ERR at 0 before
+     - PROG_EN is 1 from edge w to edge w+1 and 0 from edge w+1 on, as in
+       the case above.
+   * - Write of STOP_ON_ERR = 0 while an error bit is set or on edge e of
+       an event, STOP_ON_ERR at 1
+     - The old STOP_ON_ERR of 1 applies on edge w, so a write of 0b001
+       leaves CONTROL at 0b000. A second write of 0b001 sets PROG_EN.
+   * - STATUS write of 1 to both bits
+     - Both bits are 0 after edge w and PROG_EN stays 0. The next CONTROL
+       write can set it.
+   * - STATUS write of 1 to both bits on edge e of an event
+     - The event wins and its bit stays set (section 10), so the direction
+       stays stopped.
+   * - STATUS write of 1 to one of two set bits
+     - The other bit keeps the direction stopped.
+   * - CONTROL write repeated after a register-port reset
+     - A write that the core performed before a register-port reset can be
+       performed again after it (section 11.3). If an event has stopped the
+       direction in between, the repeat leaves PROG_EN at 0.
+   * - CONTROL read on edge e of an event
+     - The read returns CONTROL as it was before edge e, with PROG_EN still
+       1. A later read returns 0.
+   * - Event of the read direction
+     - PROG_EN is not affected.
+   * - Core reset
+     - STOP_ON_ERR, both enables and STATUS are 0 after the reset. A CONTROL
+       write after it, or the repeat of one performed just before it, takes
+       the written value.
 
 
 11 Clocks and resets
@@ -1170,3 +1279,209 @@ the hold buffers at the SRAM pins from 21 to 0, and repaired slew 5.0 %
 under the limit; the C0 layout then holds 818 cells more than trial 10 and
 takes 0.07 mW less, with 4.7 ps more setup slack. The three series are
 recorded in run "C0 attempts".
+
+
+16 D0 and D1 revisions
+======================
+
+No stepping up to C0 holds spare cells, so a functional change after
+tapeout would cost a full mask set. D0 is the next full-layer stepping. It
+is C0 with spare cells in its base layers, in C0's outline, pins, floorplan
+and flow, signed off at the B0 rules. D1 is its first metal-only revision.
+It carries one functional change, stop on error (section 10.1), built from
+D0's spare cells, and only the masks of M1 to M4 and their vias change. A0,
+B0 and C0 of release 1.1 stay as they are, with their RTL, flow,
+constraints and final DEFs unchanged byte for byte.
+
+16.1 Targets
+------------
+
+The targets of D0 are taken against C0 of release 1.1 (run "C0 sign-off",
+fifth run) and are listed below.
+
+==========================================  ======================================  ==================
+Target                                      Limit                                   C0
+==========================================  ======================================  ==================
+sign-off                                    pass at the B0 rules                    PASS, 29 passed
+placed cells, spares included               at most 70,000                          68,390
+power on the workload at TT                 within 1% of C0, at most 27.68 mW       27.41 mW
+ports, pins, pin order and outline          those of A0                             identical
+equivalence                                 against the A0 synthesized netlist      pass
+==========================================  ======================================  ==================
+
+D1 is signed off at the same rules, with the items below in place of D0's
+frozen items and equivalence.
+
+==========================================  ===============================================================
+Item                                        D1
+==========================================  ===============================================================
+cells added, removed, moved or resized      none
+frozen against the D0 final DEF             base layers, clock tree, ports, pins, pin order and outline, and
+                                            the layers V4, M5, V5, M6, V6 and M7
+equivalence                                 against the netlist synthesized from the patched RTL, and the
+                                            RTL check against the patched design
+nets that the ECO made or tapped            slew and setup at SS within the B0 rules
+==========================================  ===============================================================
+
+D1's ECO is run on the routed D0 database and signed off before D0 is
+released, so that a spare plan that cannot carry the change is found while
+D0's base layers can still change.
+
+16.2 D0 layout
+--------------
+
+D0 is built from the A0 synthesized netlist (``build/glt/1_synth.v``) with
+the floorplan, flow settings and SRAM clock lead of C0 (section 15). The
+spare cells are placed and fixed after the macros and before global
+placement, so the design is placed around them. Equivalence is checked
+against the A0 synthesized netlist, in which the spares drive only scan
+inputs. The ports, pins, pin order and outline are frozen against the A0
+final DEF, as for C0.
+
+16.3 Spare cells
+----------------
+
+The spares stand in islands on a grid of about 35 um pitch over the
+standard-cell area, so that every row lies within about 25 um of an island
+(half the diagonal of a 35 um square is 24.7 um). Grid points that fall on
+the macros are left out, which leaves about 30 islands (plan). A denser
+cluster stands beside the CONTROL and STATUS registers, where a late change
+most often lands. Every spare is LVT, and its cells are listed below.
+
+==================  ==========  ========================
+Cell                Per island  Register-port cluster
+==================  ==========  ========================
+SDFHx1              2           2
+INVx1               2
+INVx2                           4
+NAND2x1             2
+NAND2x2                         8
+NOR2x1              2
+NOR2x2                          4
+AOI22x1             1           4
+OAI22x1             1           4
+XOR2x1              1
+XOR2x2                          2
+BUFx2               1
+BUFx4                           2
+TIEHIx1             1           own tie cells
+TIELOx1             1           own tie cells
+total               14          30 and the tie cells
+==================  ==========  ========================
+
+The cluster holds x2 cells where the kit has them. AOI22x1 and OAI22x1 are
+the kit's strongest AOI22 and OAI22, so the cluster holds four of each in
+place of two at x2. About 30 islands of 14 cells and the cluster add about
+450 cells, which puts D0 at about 68,840 placed cells (estimate, from C0's
+68,390) against the target of 70,000.
+
+The spares follow the rules below.
+
+* Every input is tied low through the island's or the cluster's TIELOx1,
+  and every output is open.
+* The spare flip-flops are placed as DFFHQNx1 and swapped to SDFHx1 with
+  every other flip-flop (section 12). Each is a sink of the core clock tree
+  with D tied low, balanced by clock-tree synthesis, and is stitched into
+  the nearest scan chain. It thus stays testable, and D1 leaves the clock
+  tree and the chains alone.
+* Every spare is named ``spare_*`` and is kept out of repair, resizing and
+  the census's repair groups.
+* The control and status nets of the register port are held to at most
+  60 ps of slew at SS in D0, so that a tap of one pin and about 10 um of
+  wire keeps them under the 80 ps of the B0 rules.
+
+16.4 D1 ECO
+-----------
+
+The frozen RTL and testbench stay as they are. D1's RTL and testbench
+changes are patches in ``eco/`` that make applies to copies in D1's build
+folder, and the patched RTL is synthesized as the reference of D1's
+equivalence check. A script on the routed D0 database maps the logic that
+the patched netlist adds to A0's onto the nearest spares of each kind,
+counted from the CONTROL and STATUS registers. It cuts the tie connections
+of the pins that it uses and routes only the new and tapped nets, on M2 to
+M4, while every other wire is held. No cell is added, removed, moved or
+resized. The masks are therefore changed as listed below, and the changed
+masks are named in the hand-off.
+
+====================================  ===========
+Layers                                D1 masks
+====================================  ===========
+base layers                           unchanged
+M1, V1, M2, V2, M3, V3, M4            changed
+V4, M5, V5, M6, V6, M7                unchanged
+====================================  ===========
+
+16.5 Gates of the change
+------------------------
+
+The change takes 17 gates and one flip-flop, listed below as they are
+mapped onto spares. Every flip-flop of the block is a scan flip-flop with a
+QN output only, so the taps of STATUS, of the event registers and of
+WDATA bit 2 are complements. The program direction is shown, and the read
+direction has the same five gates on STATUS bits 2 and 3, its own event
+registers and the data input of READ_EN.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 68
+
+   * - Function
+     - Gate
+     - Inputs and output
+   * - program stop
+     - NAND2
+     - QN of STATUS bits 0 and 1, giving a set error bit
+   * -
+     - NAND2
+     - QN of the frame-error and map-invalid event registers, giving an
+       event
+   * -
+     - NOR2
+     - the two NAND2 outputs, giving neither an error bit nor an event
+   * -
+     - OAI22
+     - (QN of STOP_ON_ERR, the NOR2 output) and (the old data input of
+       PROG_EN, low), giving the complement of PROG_EN's new data input
+   * -
+     - INV
+     - the OAI22 output, giving PROG_EN's new data input
+   * - read stop
+     - 5 gates
+     - as for the program stop
+   * - STOP_ON_ERR
+     - NAND2
+     - the CONTROL write select and the complement of the core reset,
+       low for a write out of reset
+   * -
+     - OAI22
+     - (the NAND2 output, QN of WDATA bit 2) and (QN of STOP_ON_ERR, the
+       CONTROL write select), giving the next state into the spare
+       flip-flop
+   * - read data bit 2
+     - NAND2
+     - ``core_start`` and the complement of the map-store acknowledge
+   * -
+     - INV
+     - QN of STOP_ON_ERR, giving STOP_ON_ERR
+   * -
+     - NAND2
+     - the CONTROL address decode and STOP_ON_ERR
+   * -
+     - INV
+     - the old data input of the response's bit 2
+   * -
+     - OAI22
+     - (the two NAND2 outputs) and (the INV output, low), giving the new
+       data input of the response's bit 2
+
+The CONTROL write select is the existing net that loads CONTROL on a write
+or clears it in reset. The OAI22 of STOP_ON_ERR therefore gives 0 in reset,
+WDATA bit 2 on a CONTROL write, and the held value otherwise. Each enable
+takes its old data input AND NOT (STOP_ON_ERR AND (an error bit OR an
+event)), and the response's bit 2 takes its old data input OR
+(``core_start`` AND NOT map-store acknowledge AND CONTROL address AND
+STOP_ON_ERR). The gates use seven NAND2, two NOR2, four OAI22 and four INV,
+which the register-port cluster alone can hold. The event and STATUS nets
+already reach the register port between the map stores, so the new nets
+are short.

@@ -29,10 +29,16 @@ ADDR_READ_CHUNKS = 0x08
 ADDR_PROG_FRAME_ERRORS = 0x09
 ADDR_READ_FRAME_ERRORS = 0x0A
 
+CONTROL_PROG_EN = 0x1
+CONTROL_READ_EN = 0x2
+CONTROL_STOP_ON_ERR = 0x4
+
 STATUS_PROG_FRAME_ERR = 0x1
 STATUS_PROG_MAP_INVALID = 0x2
 STATUS_READ_FRAME_ERR = 0x4
 STATUS_READ_MAP_INVALID = 0x8
+STATUS_PROG_ERRORS = STATUS_PROG_FRAME_ERR | STATUS_PROG_MAP_INVALID
+STATUS_READ_ERRORS = STATUS_READ_FRAME_ERR | STATUS_READ_MAP_INVALID
 
 PROG = 0
 READ = 1
@@ -256,10 +262,14 @@ class Block:
     """Registers, map stores and both directions at chunk level.
 
     Words of a never written set are None, and a chunk that names one has
-    no defined output.
+    no defined output. With stop_on_error the block is revision D1, whose
+    CONTROL bit 2 is STOP_ON_ERR.
     """
 
-    def __init__(self):
+    def __init__(self, stop_on_error=False):
+        self.control_mask = CONTROL_PROG_EN | CONTROL_READ_EN
+        if stop_on_error:
+            self.control_mask |= CONTROL_STOP_ON_ERR
         self.stores = [MapStore(), MapStore()]
         self.map_sel = 0
         self.map_data = 0
@@ -280,6 +290,35 @@ class Block:
     def register_reset(self):
         # MAP_SEL and MAP_DATA keep their contents
         pass
+
+    # CONTROL and STATUS
+    def core_edge(self, write=None, events=0):
+        """One clk edge of CONTROL and STATUS.
+
+        write is the (address, data) of a register write that the core
+        performs on this edge, and events the STATUS bits that events set
+        on it.
+        """
+        control = self.control
+        clear = 0
+        if write is not None:
+            address, data = write
+            if address == ADDR_CONTROL:
+                control = data & self.control_mask
+            elif address == ADDR_STATUS:
+                clear = data & 0xF
+
+        # The stop reads STOP_ON_ERR and STATUS as they were before the edge
+        # and overrides a CONTROL write on the same edge.
+        if self.control & CONTROL_STOP_ON_ERR:
+            errors = self.status | events
+            if errors & STATUS_PROG_ERRORS:
+                control &= ~CONTROL_PROG_EN
+            if errors & STATUS_READ_ERRORS:
+                control &= ~CONTROL_READ_EN
+
+        self.control = control
+        self.status = (self.status & ~clear) | events
 
     # register port
     def read_register(self, address):
@@ -307,10 +346,10 @@ class Block:
 
     def write_register(self, address, data):
         data &= 0xFFFFFFFF
-        if address == ADDR_CONTROL:
-            self.control = data & 0x3
-        elif address == ADDR_STATUS:
-            self.status &= ~data & 0xF
+        if address in (ADDR_CONTROL, ADDR_STATUS):
+            # the core clock runs on between two accesses
+            self.core_edge(write=(address, data))
+            self.core_edge()
         elif address == ADDR_MAP_SEL:
             self.map_sel = data & 0xFF
         elif address == ADDR_MAP_DATA_LO:
@@ -334,14 +373,14 @@ class Block:
         frame_bit = STATUS_PROG_FRAME_ERR if direction == PROG else STATUS_READ_FRAME_ERR
         invalid_bit = STATUS_PROG_MAP_INVALID if direction == PROG else STATUS_READ_MAP_INVALID
         if event[0] == 'error':
-            self.status |= frame_bit
+            self.core_edge(events=frame_bit)
             self.frame_errors[direction] = (self.frame_errors[direction] + 1) & 0xFFFFFFFF
             return None
         _, beats, user_word = event
         store = self.stores[direction]
         map_set = user_set(user_word)
         if not store.valid[map_set]:
-            self.status |= invalid_bit
+            self.core_edge(events=invalid_bit)
         word = store.read(map_set)
         if word is None:
             output = None

@@ -7,6 +7,8 @@ import os
 import random
 import sys
 
+import pytest
+
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "model"))
 
 import glt_model as model  # noqa: E402
@@ -298,6 +300,211 @@ def test_counter_wraps():
     for beat in range(3):
         block.read_beat(0, beat == 2, 0)
     assert block.read_register(model.ADDR_READ_FRAME_ERRORS) == 0
+
+
+# ----------------------------------------------------------------------------
+# Stop on error (D1)
+# ----------------------------------------------------------------------------
+
+STOP = model.CONTROL_STOP_ON_ERR
+BOTH = model.CONTROL_PROG_EN | model.CONTROL_READ_EN
+FRAME_BIT = {model.PROG: model.STATUS_PROG_FRAME_ERR, model.READ: model.STATUS_READ_FRAME_ERR}
+INVALID_BIT = {model.PROG: model.STATUS_PROG_MAP_INVALID, model.READ: model.STATUS_READ_MAP_INVALID}
+ERROR_BITS = {model.PROG: model.STATUS_PROG_ERRORS, model.READ: model.STATUS_READ_ERRORS}
+
+
+def stop_block(control=STOP | BOTH):
+    block = model.Block(stop_on_error=True)
+    block.write_register(model.ADDR_CONTROL, control)
+    return block
+
+
+def push(block, direction, count, last_at, user=0):
+    beat = block.program_beat if direction == model.PROG else block.read_beat
+    for index in range(count):
+        beat(0, index == last_at, user)
+
+
+def misframe(block, direction):
+    # last flag on beat 2
+    push(block, direction, 3, 2)
+
+
+def invalid_chunk(block, direction):
+    # set 5 is never written
+    push(block, direction, 64, 63, model.make_user(5, 0, 0))
+
+
+def control(block):
+    return block.read_register(model.ADDR_CONTROL)
+
+
+def status(block):
+    return block.read_register(model.ADDR_STATUS)
+
+
+@pytest.mark.parametrize("direction", [model.PROG, model.READ])
+def test_frame_error_stops_its_direction(direction):
+    block = stop_block()
+    misframe(block, direction)
+    assert status(block) == FRAME_BIT[direction]
+    assert not block.enabled(direction)
+    assert block.enabled(1 - direction)
+    assert control(block) == STOP | (BOTH & ~(1 << direction))
+
+
+@pytest.mark.parametrize("direction", [model.PROG, model.READ])
+def test_map_invalid_stops_its_direction(direction):
+    block = stop_block()
+    invalid_chunk(block, direction)
+    assert status(block) == INVALID_BIT[direction]
+    assert block.read_register(model.ADDR_PROG_CHUNKS + direction) == 1
+    assert not block.enabled(direction)
+    assert block.enabled(1 - direction)
+
+
+@pytest.mark.parametrize("direction", [model.PROG, model.READ])
+def test_restart_after_both_bits_cleared(direction):
+    block = stop_block()
+    misframe(block, direction)
+    block.write_register(model.ADDR_CONTROL, STOP | BOTH)
+    assert not block.enabled(direction)
+    block.write_register(model.ADDR_STATUS, ERROR_BITS[direction])
+    assert status(block) == 0
+    # clearing alone does not enable
+    assert not block.enabled(direction)
+    block.write_register(model.ADDR_CONTROL, STOP | BOTH)
+    assert control(block) == STOP | BOTH
+
+
+def test_clearing_one_bit_keeps_the_stop():
+    block = stop_block()
+    misframe(block, model.PROG)
+    invalid_chunk(block, model.PROG)
+    assert status(block) == model.STATUS_PROG_ERRORS
+    block.write_register(model.ADDR_STATUS, model.STATUS_PROG_FRAME_ERR)
+    block.write_register(model.ADDR_CONTROL, STOP | BOTH)
+    assert control(block) == STOP | model.CONTROL_READ_EN
+    block.write_register(model.ADDR_STATUS, model.STATUS_PROG_MAP_INVALID)
+    block.write_register(model.ADDR_CONTROL, STOP | BOTH)
+    assert control(block) == STOP | BOTH
+
+
+def test_clearing_the_other_bit_keeps_the_stop():
+    block = stop_block()
+    misframe(block, model.READ)
+    block.write_register(model.ADDR_STATUS, model.STATUS_READ_MAP_INVALID)
+    block.write_register(model.ADDR_CONTROL, STOP | BOTH)
+    assert control(block) == STOP | model.CONTROL_PROG_EN
+
+
+def test_read_modify_write_race():
+    block = stop_block()
+    misframe(block, model.READ)
+    value = control(block)
+    assert value == 0b101
+    block.write_register(model.ADDR_STATUS, model.STATUS_READ_ERRORS)
+    # program frame error between the read and the write
+    misframe(block, model.PROG)
+    block.write_register(model.ADDR_CONTROL, value | model.CONTROL_READ_EN)
+    assert control(block) == 0b110
+    assert status(block) == model.STATUS_PROG_FRAME_ERR
+
+
+def test_control_write_on_the_edge_of_an_event():
+    block = stop_block()
+    block.core_edge(write=(model.ADDR_CONTROL, STOP | BOTH), events=model.STATUS_PROG_FRAME_ERR)
+    assert control(block) == 0b110
+    block.core_edge()
+    block.write_register(model.ADDR_CONTROL, STOP | BOTH)
+    assert control(block) == 0b110
+
+
+def test_stop_on_err_write_on_the_edge_of_an_event():
+    block = model.Block(stop_on_error=True)
+    block.core_edge(write=(model.ADDR_CONTROL, 0b101), events=model.STATUS_PROG_FRAME_ERR)
+    # STOP_ON_ERR reads 1 after the edge, and the stop follows one edge later
+    assert control(block) == 0b101
+    assert status(block) == model.STATUS_PROG_FRAME_ERR
+    block.core_edge()
+    assert control(block) == 0b100
+
+
+def test_stop_on_err_write_while_an_error_bit_is_set():
+    block = model.Block(stop_on_error=True)
+    block.core_edge(events=model.STATUS_READ_MAP_INVALID)
+    block.core_edge(write=(model.ADDR_CONTROL, STOP | BOTH))
+    assert control(block) == STOP | BOTH
+    block.core_edge()
+    assert control(block) == STOP | model.CONTROL_PROG_EN
+
+
+def test_stop_on_err_clear_acts_from_the_next_edge():
+    block = stop_block()
+    misframe(block, model.PROG)
+    block.write_register(model.ADDR_CONTROL, model.CONTROL_PROG_EN)
+    assert control(block) == 0
+    block.write_register(model.ADDR_CONTROL, model.CONTROL_PROG_EN)
+    assert control(block) == model.CONTROL_PROG_EN
+
+
+def test_write_repeated_after_register_reset():
+    block = stop_block(0)
+    block.write_register(model.ADDR_CONTROL, STOP | BOTH)
+    misframe(block, model.PROG)
+    block.register_reset()
+    # the held request is performed a second time
+    block.write_register(model.ADDR_CONTROL, STOP | BOTH)
+    assert control(block) == 0b110
+
+
+def test_status_clear_on_the_edge_of_an_event():
+    block = stop_block()
+    misframe(block, model.PROG)
+    block.core_edge(write=(model.ADDR_STATUS, model.STATUS_PROG_ERRORS), events=model.STATUS_PROG_FRAME_ERR)
+    assert status(block) == model.STATUS_PROG_FRAME_ERR
+    block.write_register(model.ADDR_CONTROL, STOP | BOTH)
+    assert control(block) == 0b110
+
+
+def test_core_reset_clears_stop_on_err():
+    block = stop_block()
+    misframe(block, model.PROG)
+    block.core_reset()
+    assert control(block) == 0
+    assert status(block) == 0
+    block.write_register(model.ADDR_CONTROL, STOP | BOTH)
+    assert control(block) == STOP | BOTH
+
+
+def test_stop_on_err_zero_behaves_as_a0():
+    d1 = model.Block(stop_on_error=True)
+    a0 = model.Block()
+    steps = [
+        lambda block: block.write_register(model.ADDR_CONTROL, BOTH),
+        lambda block: misframe(block, model.PROG),
+        lambda block: invalid_chunk(block, model.READ),
+        lambda block: block.write_register(model.ADDR_CONTROL, BOTH),
+        lambda block: block.core_edge(write=(model.ADDR_CONTROL, BOTH), events=model.STATUS_READ_FRAME_ERR),
+        lambda block: block.write_register(model.ADDR_STATUS, model.STATUS_PROG_FRAME_ERR),
+        lambda block: block.write_register(model.ADDR_CONTROL, model.CONTROL_READ_EN),
+    ]
+    for step in steps:
+        step(d1)
+        step(a0)
+        assert control(d1) == control(a0)
+        assert status(d1) == status(a0)
+    assert control(d1) == model.CONTROL_READ_EN
+    assert status(d1) == model.STATUS_READ_ERRORS
+
+
+def test_control_bit_2_reads_back_in_d1_only():
+    d1 = model.Block(stop_on_error=True)
+    d1.write_register(model.ADDR_CONTROL, 0xFFFFFFFC)
+    assert control(d1) == 4
+    a0 = model.Block()
+    a0.write_register(model.ADDR_CONTROL, 0xFFFFFFFC)
+    assert control(a0) == 0
 
 
 # ----------------------------------------------------------------------------
