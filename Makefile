@@ -294,7 +294,7 @@ clean:
 # REVISION picks the defaults, and REVISION_LAYOUT and REVISION_SIGNOFF name
 # other folders, such as a copied layout and a named sign-off run.
 REVISION_LAYOUT  ?= $(revision_build)
-REVISION_SIGNOFF ?= build/signoff/glt$(if $(is_b0),_b0)$(if $(is_c0),_c0)
+REVISION_SIGNOFF ?= build/signoff/glt$(if $(filter-out a0,$(REVISION)),_$(REVISION))
 REVISION_OUT     ?= $(CHECKS_OUT)
 
 .PHONY: cell-census path-classes margins
@@ -487,6 +487,13 @@ signoff-c0: $(BUILD)/1_synth.v $(C0_BUILD)/6_final.def $(C0_BUILD)/6_final.gds
 signoff: $(C0_BUILD)/6_final.def $(C0_BUILD)/6_final.gds
 
 # ----------------------------------------------------------------------------
+# D0 revision
+# ----------------------------------------------------------------------------
+
+# D0 is the C0 layout with spare cells in its base layers (flow/d0.mk).
+include flow/d0.mk
+
+# ----------------------------------------------------------------------------
 # D1 sources
 # ----------------------------------------------------------------------------
 
@@ -528,19 +535,82 @@ bench-d1: $(D1_BUILD)/design.json
 	signoff run $(D1_SIGNOFF_CONFIG) --only $(BENCH_CHECKS) $(call signoff_out,bench_d1)
 
 # ----------------------------------------------------------------------------
+# D1 revision
+# ----------------------------------------------------------------------------
+
+# D1 is a metal-only ECO on the routed D0 database. The ECO script wires the
+# change from D0's spares and writes the patched layout with the nets whose
+# pins changed, which are routed on M2 to M4 while every other wire is held
+# (flow/eco_route.mk). The result is read back into a database for the
+# netlist, the parasitics and the reports.
+D1_SCRIPTS := flow/eco_d1.tcl flow/d1_taps.tcl
+
+include flow/eco_route.mk
+
+d1_layout = BUILD=$(D1_BUILD) FLOW_SETTINGS=flow/settings_c0.tcl $(call run_layout,$(1))
+
+.PHONY: d1 signoff-d1
+
+d1: $(D1_BUILD)/6_final.odb $(D1_BUILD)/6_final.gds $(D1_BUILD)/6_eco_compare.log
+
+$(D1_BUILD)/6_eco.stamp: $(D0_BUILD)/6_final.odb FORCE
+	$(call stamp,$(PNR_VERSION) threads $(THREADS),$< $(D1_SCRIPTS) $(FLOW_SETUP) flow/settings_c0.tcl tools/c0_hooks.tcl $(SDC_C0_FLOW))
+
+$(D1_BUILD)/6_eco_patched.def: $(D1_BUILD)/6_eco.stamp
+	START_DB=$(D0_BUILD)/6_final.odb $(call d1_layout,flow/eco_d1.tcl) > $(D1_BUILD)/6_eco.log 2>&1 \
+	  || { tail -n 20 $(D1_BUILD)/6_eco.log; exit 1; }
+	@grep -E '^eco: cells' $(D1_BUILD)/6_eco.log
+	@test -f $@
+
+$(D1_BUILD)/6_eco_changed.txt $(D1_BUILD)/eco_spares.txt: $(D1_BUILD)/6_eco_patched.def
+	@test -f $@
+
+$(eval $(call eco_route,$(D1_BUILD),$(D0_BUILD)/6_final.def))
+
+$(D1_BUILD)/6_final.stamp: $(D1_BUILD)/6_final.def FORCE
+	$(call stamp,$(PNR_VERSION) threads $(THREADS),$< $(D1_BUILD)/6_eco_changed.txt flow/eco_finish.tcl $(FLOW_SETUP) constraints/glt_b0_func.sdc)
+
+$(D1_BUILD)/6_final.odb: $(D1_BUILD)/6_final.stamp
+	FINAL_DEF=$(D1_BUILD)/6_final.def ECO_NETS=$(D1_BUILD)/6_eco_changed.txt $(call d1_layout,flow/eco_finish.tcl) \
+	  > $(D1_BUILD)/6_final.log 2>&1 || { tail -n 20 $(D1_BUILD)/6_final.log; exit 1; }
+	@test -f $@
+
+$(D1_BUILD)/6_final.v $(D1_BUILD)/6_final.spef: $(D1_BUILD)/6_final.odb
+	@test -f $@
+
+$(D1_BUILD)/6_final_gds.stamp: $(D1_BUILD)/6_final.def FORCE
+	$(call stamp,$(KLAYOUT_VERSION),$< flow/gds.py)
+
+$(D1_BUILD)/6_final.gds: $(D1_BUILD)/6_final_gds.stamp
+	$(PYTHON_EXE) flow/gds.py --def $(D1_BUILD)/6_final.def --top $(DESIGN) --out $@ > $(D1_BUILD)/6_final_gds.log 2>&1 \
+	  || { tail -n 20 $(D1_BUILD)/6_final_gds.log; exit 1; }
+	@tail -n 2 $(D1_BUILD)/6_final_gds.log
+
+signoff-d1: $(D1_BUILD)/1_synth.v $(D1_BUILD)/design.json $(D1_BUILD)/6_final.def $(D1_BUILD)/6_final.gds
+	signoff run $(D1_SIGNOFF_CONFIG) $(call signoff_out,d1)
+
+# ----------------------------------------------------------------------------
 # Hand-off
 # ----------------------------------------------------------------------------
 
 # The pin order is made from the final DEFs that exist, so the target starts
-# no layout stage. It fails when the pins of B0 or C0 differ from those of A0.
+# no layout stage. It fails when the pins of a later revision differ from
+# those of A0. D0 and D1 join it once their signed-off run is named, and a
+# named revision whose final DEF is missing fails the target.
 PIN_ORDER_A0_RUN ?= release 1.0
 PIN_ORDER_B0_RUN ?= release 1.0
 PIN_ORDER_C0_RUN ?= release 1.1
+PIN_ORDER_D0_RUN ?=
+PIN_ORDER_D1_RUN ?=
 
 .PHONY: pin-order
 
 pin-order:
+	$(if $(PIN_ORDER_D0_RUN),,@echo "pin_order: D0 not compared, since PIN_ORDER_D0_RUN names no signed-off run")
+	$(if $(PIN_ORDER_D1_RUN),,@echo "pin_order: D1 not compared, since PIN_ORDER_D1_RUN names no signed-off run")
 	python3 flow/pin_order.py --a0 $(BUILD)/6_final.def --b0 $(B0_BUILD)/6_final.def --c0 $(C0_BUILD)/6_final.def \
+	  $(if $(PIN_ORDER_D0_RUN),--d0 $(D0_BUILD)/6_final.def --d0-run "$(PIN_ORDER_D0_RUN)") \
+	  $(if $(PIN_ORDER_D1_RUN),--d1 $(D1_BUILD)/6_final.def --d1-run "$(PIN_ORDER_D1_RUN)") \
 	  --a0-run "$(PIN_ORDER_A0_RUN)" --b0-run "$(PIN_ORDER_B0_RUN)" --c0-run "$(PIN_ORDER_C0_RUN)" \
 	  --out doc/pin_order.rst
 

@@ -18,6 +18,21 @@ set_propagated_clock [all_clocks]
 # Database and netlist
 # ----------------------------------------------------------------------------
 
+# A DEF holds no dont_touch marks. The spares, used or not, and their tie
+# nets take them again as D0 set them, so that the next ECO keeps them out of
+# repair too.
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+foreach net [$block getNets] {
+  if {[string match spare_*_tie_lo [$net getName]]} {
+    $net setDoNotTouch 1
+  }
+}
+
 write_db $::build/6_final.odb
 
 set physical_cells {}
