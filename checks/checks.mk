@@ -10,25 +10,54 @@ include tools/checks_tools.mk
 # ----------------------------------------------------------------------------
 
 # REVISION picks the build folder that a single check reads: a0 reads BUILD,
-# b0 reads B0_BUILD and c0 reads C0_BUILD. The Makefile sets B0_BUILD and
-# C0_BUILD after it includes this file, so every variable that names them is
-# expanded late.
-REVISIONS := a0 b0 c0
+# b0 B0_BUILD, c0 C0_BUILD, d0 D0_BUILD and d1 D1_BUILD. The Makefile and
+# its includes set the revision folders after this file is included, so
+# every variable that names them is expanded late.
+REVISIONS := a0 b0 c0 d0 d1
 REVISION  ?= a0
 
 ifeq ($(filter $(REVISION),$(REVISIONS)),)
 $(error REVISION is $(REVISION), not one of $(REVISIONS))
 endif
 
-is_b0          = $(filter b0,$(REVISION))
-is_c0          = $(filter c0,$(REVISION))
-revision_build = $(if $(is_b0),$(B0_BUILD),$(if $(is_c0),$(C0_BUILD),$(BUILD)))
+is_b0 = $(filter b0,$(REVISION))
+is_c0 = $(filter c0,$(REVISION))
+is_d1 = $(filter d1,$(REVISION))
+
+# B0 and D1 are ECOs on the final database of the revision that they start
+# from, A0 and D0. The stamp of each ECO holds the hash of that database,
+# and its logs report what the ECO inserted. D1's ECO script and the session
+# that reads its routed DEF back log apart, and its list of changed nets
+# holds the nets that it made, tapped or cut.
+is_eco    = $(or $(is_b0),$(is_d1))
+eco_start = $(if $(is_b0),$(BUILD),$(D0_BUILD))
+eco_stamp = $(if $(is_b0),$(B0_BUILD)/6_final.stamp,$(D1_ECO_STAMP))
+eco_logs  = $(if $(is_b0),$(B0_BUILD)/6_final.log,$(D1_ECO_LOGS))
+
+D1_ECO_STAMP ?= $(D1_BUILD)/6_eco.stamp
+D1_ECO_LOGS  ?= $(D1_BUILD)/6_eco.log $(D1_BUILD)/6_final.log
+D1_ECO_NETS  ?= $(D1_BUILD)/6_eco_changed.txt
+
+build_variable_a0 := BUILD
+build_variable_b0 := B0_BUILD
+build_variable_c0 := C0_BUILD
+build_variable_d0 := D0_BUILD
+build_variable_d1 := D1_BUILD
+revision_build     = $($(build_variable_$(REVISION)))
 
 A0_CHECKS_OUT ?= $(BUILD)/checks
 B0_CHECKS_OUT ?= $(B0_BUILD)/checks
 C0_CHECKS_OUT ?= $(C0_BUILD)/checks
-CHECKS_OUT    ?= $(if $(is_b0),$(B0_CHECKS_OUT),$(if $(is_c0),$(C0_CHECKS_OUT),$(A0_CHECKS_OUT)))
+D0_CHECKS_OUT ?= $(D0_BUILD)/checks
+D1_CHECKS_OUT ?= $(D1_BUILD)/checks
+CHECKS_OUT    ?= $(checks_out_$(REVISION))
 CHECK_THREADS ?= 4
+
+checks_out_a0 = $(A0_CHECKS_OUT)
+checks_out_b0 = $(B0_CHECKS_OUT)
+checks_out_c0 = $(C0_CHECKS_OUT)
+checks_out_d0 = $(D0_CHECKS_OUT)
+checks_out_d1 = $(D1_CHECKS_OUT)
 
 # ----------------------------------------------------------------------------
 # Inputs
@@ -43,41 +72,61 @@ LAYOUT_DESIGN     ?= $(firstword $(wildcard $(revision_build)/6_final.def) $(las
 LAYOUT_SPEF       ?= $(if $(filter 5_% 6_%,$(notdir $(LAYOUT_DESIGN))),$(basename $(LAYOUT_DESIGN)).spef)
 LATENCY_ASSERTION ?= a_read_to_output
 
-# B0 has no floorplan or placement of its own, so its final DEF is judged
-# alone. C0 has both, with its page buffers paired by parity and its own halo
-# and strip settings, and its final DEF is judged as well once it exists.
-FLOORPLAN_INPUT   = $(if $(is_b0),--final $(B0_BUILD)/6_final.def,--build $(revision_build))
-FLOORPLAN_OPTIONS = $(if $(is_c0),--pairs parity --no-pin-strips --floorplan-script flow/floorplan_c0.tcl)
-FLOORPLAN_FINAL   = $(if $(is_c0),$(wildcard $(C0_BUILD)/6_final.def))
+# B0 and D1 have no floorplan or placement of their own, so their final DEF
+# is judged alone. C0 has both, with its page buffers paired by parity and
+# its own halo and strip settings, and its final DEF is judged as well once it
+# exists. D0 is laid out in C0's floorplan with its spare cells added, and D1
+# keeps D0's macros, so both take C0's options.
+FLOORPLAN_INPUT   = $(if $(is_eco),--final $(revision_build)/6_final.def,--build $(revision_build))
+FLOORPLAN_OPTIONS = $(if $(filter c0 d0 d1,$(REVISION)),--pairs parity --no-pin-strips --floorplan-script flow/floorplan_c0.tcl)
+FLOORPLAN_FINAL   = $(if $(filter c0 d0,$(REVISION)),$(wildcard $(revision_build)/6_final.def))
 
-# Each revision's clock sessions read that revision's mode constraints. C0 is
-# laid out at the B0 rules and takes the B0 ones.
+# Each revision's clock sessions read that revision's mode constraints. C0,
+# D0 and D1 are laid out at the B0 rules and take the B0 ones.
 CLOCK_CORNERS     := slow typical fast
 CLOCK_MODES       := func shift
-CLOCK_CONSTRAINTS  = constraints/glt$(if $(or $(is_b0),$(is_c0)),_b0)
+CLOCK_CONSTRAINTS  = constraints/glt$(if $(filter b0 c0 d0 d1,$(REVISION)),_b0)
+
+# D1 carries the change of the patched RTL and bench, and the reset and
+# latency checks of D1 read those copies.
+CHECK_RTL_FILES = $(if $(is_d1),$(D1_RTL_FILES),$(RTL_FILES))
 
 OWN_CHECKS := check-floorplan check-scan-shift check-reset check-latency check-clock-tree check-cell-mix
 
-.PHONY: own-checks $(addprefix own-checks-,$(REVISIONS)) $(OWN_CHECKS)
+# Checks of one revision alone
+REVISION_CHECKS_d0 := check-spares
+REVISION_CHECKS_d1 := check-eco-nets
+REVISION_CHECKS    := $(REVISION_CHECKS_d0) $(REVISION_CHECKS_d1)
+
+.PHONY: own-checks $(addprefix own-checks-,$(REVISIONS)) $(OWN_CHECKS) $(REVISION_CHECKS) revision-folder
 
 # The layout sessions keep to the checks' thread budget.
-check-clock-tree check-cell-mix: THREADS = $(CHECK_THREADS)
+check-clock-tree check-cell-mix $(REVISION_CHECKS): THREADS = $(CHECK_THREADS)
+
+# A revision whose folder variable is empty would have its checks read and
+# write at the root, so every check stops first.
+$(OWN_CHECKS) $(REVISION_CHECKS): revision-folder
+
+revision-folder:
+	@test -n "$(revision_build)" \
+	  || { echo "FAIL $(REVISION): $(build_variable_$(REVISION)) is not set, so the revision has no build folder"; exit 1; }
 
 # ----------------------------------------------------------------------------
 # All checks
 # ----------------------------------------------------------------------------
 
-# own-checks runs every revision, own-checks-a0, -b0 and -c0 one each.
-# Every check runs even after a failure, and one line per check and
-# revision sums up.
+# own-checks runs every revision, own-checks-a0 to -d1 one each. Every
+# check runs even after a failure, and one line per check and revision sums
+# up. Each entry of the loop is a check and its revision.
+own_check_runs = $(foreach revision,$(1),$(addsuffix :$(revision),$(OWN_CHECKS) $(REVISION_CHECKS_$(revision))))
+
 own-checks $(addprefix own-checks-,$(REVISIONS)):
 	@summary=""; \
-	for revision in $(or $(filter $(patsubst own-checks-%,%,$@),$(REVISIONS)),$(REVISIONS)); do \
-	  for check in $(OWN_CHECKS); do \
-	    echo "==== $$check $$revision"; \
-	    if $(MAKE) --no-print-directory $$check REVISION=$$revision; then result=PASS; else result=FAIL; fi; \
-	    summary="$$summary$$(printf '%-17s %s %s' $$check $$revision $$result)\n"; \
-	  done; \
+	for run in $(call own_check_runs,$(or $(filter $(patsubst own-checks-%,%,$@),$(REVISIONS)),$(REVISIONS))); do \
+	  check=$${run%:*}; revision=$${run#*:}; \
+	  echo "==== $$check $$revision"; \
+	  if $(MAKE) --no-print-directory $$check REVISION=$$revision; then result=PASS; else result=FAIL; fi; \
+	  summary="$$summary$$(printf '%-17s %s %s' $$check $$revision $$result)\n"; \
 	done; \
 	echo "==== summary"; \
 	printf "$$summary"; \
@@ -94,7 +143,7 @@ own-checks $(addprefix own-checks-,$(REVISIONS)):
 # the layout that exists and never starts a layout stage.
 check-floorplan:
 	@python3 checks/floorplan_check.py $(FLOORPLAN_INPUT) $(FLOORPLAN_OPTIONS); status=$$?; \
-	$(if $(is_c0),$(if $(FLOORPLAN_FINAL),,echo "floorplan: final layout not judged because $(C0_BUILD) holds no 6_final.def";)) \
+	$(if $(filter c0 d0,$(REVISION)),$(if $(FLOORPLAN_FINAL),,echo "floorplan: final layout not judged because $(revision_build) holds no 6_final.def";)) \
 	for final in $(FLOORPLAN_FINAL); do \
 	  echo "floorplan: final layout $$final"; \
 	  python3 checks/floorplan_check.py --final $$final $(FLOORPLAN_OPTIONS) || status=1; \
@@ -117,13 +166,17 @@ check-scan-shift:
 # Control outputs after reset, four-state RTL
 # ----------------------------------------------------------------------------
 
-# The reset and latency checks read the RTL, which B0 and C0 share with A0.
-# They run once for each revision, into that revision's folder.
+# The reset and latency checks read the RTL, which B0, C0 and D0 share with
+# A0. They run once for each revision, into that revision's folder. D1 reads
+# its patched copies, which make d1-sources writes.
 check-reset: RESET_DIR = $(CHECKS_OUT)/reset
 check-reset:
 	@mkdir -p $(RESET_DIR)
-	@for file in $(RTL_FILES) $(wildcard tb/macros/*.sv) checks/reset_x_tb.sv; do \
-	  echo $(CURDIR)/$$file; \
+	@for file in $(CHECK_RTL_FILES); do \
+	  test -f $$file || { echo "FAIL reset_x: no RTL file $$file"; exit 1; }; \
+	done
+	@for file in $(abspath $(CHECK_RTL_FILES) $(wildcard tb/macros/*.sv) checks/reset_x_tb.sv); do \
+	  echo $$file; \
 	done > $(RESET_DIR)/files.f
 	@timeout 900 $(call simulate,$(RESET_DIR)/files.f,reset_x_tb) > $(RESET_DIR)/simulation.log 2>&1; \
 	  echo $$? > $(RESET_DIR)/status
@@ -136,10 +189,28 @@ check-reset:
 # Five-cycle latency in the workload run
 # ----------------------------------------------------------------------------
 
+# latency_check.py reads design.json and the files that it names from its
+# working folder. For D1 it runs in a folder that mirrors the repository,
+# with links to the patched RTL and bench copies in place of the frozen
+# files, and the SRAM models and description of the repository.
+LATENCY_SOURCES = $(LATENCY_DIR)/sources
+
+define mirror_d1_sources
+@rm -rf $(LATENCY_SOURCES) && mkdir -p $(LATENCY_SOURCES)/tb
+@for file in $(RTL_FILES) $(D1_BENCH_FILES); do \
+	  test -f $(D1_SOURCES)/$$file || { echo "FAIL latency: no patched copy $(D1_SOURCES)/$$file"; exit 1; }; \
+	  mkdir -p $(LATENCY_SOURCES)/$$(dirname $$file) && ln -s $(abspath $(D1_SOURCES))/$$file $(LATENCY_SOURCES)/$$file || exit 1; \
+	done
+@ln -s $(CURDIR)/tb/macros $(LATENCY_SOURCES)/tb/macros
+@ln -s $(CURDIR)/design.json $(LATENCY_SOURCES)/design.json
+@cd $(LATENCY_SOURCES) && python3 $(CURDIR)/checks/latency_check.py prepare --out $(abspath $(LATENCY_DIR)) \
+	  --assertion $(LATENCY_ASSERTION)
+endef
+
 check-latency: LATENCY_DIR = $(CHECKS_OUT)/latency
 check-latency:
 	@mkdir -p $(LATENCY_DIR)
-	@python3 checks/latency_check.py prepare --out $(LATENCY_DIR) --assertion $(LATENCY_ASSERTION)
+	$(if $(is_d1),$(mirror_d1_sources),@python3 checks/latency_check.py prepare --out $(LATENCY_DIR) --assertion $(LATENCY_ASSERTION))
 	@for variant in counted broken; do \
 	  timeout 900 $(call simulate,$(LATENCY_DIR)/$$variant.f,glt_tb,+test=workload) \
 	    > $(LATENCY_DIR)/$$variant.log 2>&1; \
@@ -177,31 +248,34 @@ check-clock-tree:
 # ----------------------------------------------------------------------------
 
 # Hold buffers are counted in the logs of every stage up to the design's, in
-# the revision's own folder for A0 and C0. B0 starts from the final A0
-# database, so its count takes every A0 stage log and the ECO log. Its stamp
-# must hold the hash of that A0 database, or the A0 logs are not the history
-# of the B0 layout.
-STAGE_LOGS = $(wildcard $(if $(is_b0),$(BUILD),$(revision_build))/[3-6]_*.log)
+# the revision's own folder for A0, C0 and D0. B0 starts from the final A0
+# database and D1 from the final D0 one, so their count takes every stage
+# log of the start and the ECO's logs. The ECO's stamp must hold the hash of
+# the start's database, or those logs are not the history of the ECO's
+# layout.
+STAGE_LOGS = $(wildcard $(if $(is_eco),$(eco_start),$(revision_build))/[3-6]_*.log)
 
 check-cell-mix: CELL_DIR = $(CHECKS_OUT)/cell_mix
 check-cell-mix:
 	@mkdir -p $(CELL_DIR)
-	@stage=$(if $(is_b0),6,$$(basename "$(LAYOUT_DESIGN)" | cut -c1)); \
+	@stage=$(if $(is_eco),6,$$(basename "$(LAYOUT_DESIGN)" | cut -c1)); \
 	logs=""; \
 	for log in $(STAGE_LOGS); do \
 	  if [ "$$(basename $$log | cut -c1)" -le "$${stage:-0}" ] 2>/dev/null; then logs="$$logs $$log"; fi; \
 	done; \
-	if [ -n "$(is_b0)" ]; then \
-	  start=$$(sha256sum < $(BUILD)/6_final.odb | cut -d' ' -f1); \
-	  if ! grep -qs "^$$start " $(B0_BUILD)/6_final.stamp; then \
-	    echo "FAIL hold_buffers: $(B0_BUILD)/6_final.stamp does not hold the hash of $(BUILD)/6_final.odb"; \
+	if [ -n "$(is_eco)" ]; then \
+	  start=$$(sha256sum < $(eco_start)/6_final.odb | cut -d' ' -f1); \
+	  if ! grep -qs "^$$start " $(eco_stamp); then \
+	    echo "FAIL hold_buffers: $(eco_stamp) does not hold the hash of $(eco_start)/6_final.odb"; \
 	    exit 1; \
 	  fi; \
-	  if [ ! -f $(B0_BUILD)/6_final.log ]; then \
-	    echo "FAIL hold_buffers: no ECO log $(B0_BUILD)/6_final.log"; \
-	    exit 1; \
-	  fi; \
-	  logs="$$logs $(B0_BUILD)/6_final.log"; \
+	  for log in $(eco_logs); do \
+	    if [ ! -f $$log ]; then \
+	      echo "FAIL hold_buffers: no ECO log $$log"; \
+	      exit 1; \
+	    fi; \
+	    logs="$$logs $$log"; \
+	  done; \
 	fi; \
 	echo "cell_mix: hold buffers logged in$$logs"; \
 	LOGGED_HOLD_BUFFERS=$$($(call hold_buffers_logged,$$logs)) CHECK_DESIGN=$(LAYOUT_DESIGN) \
@@ -210,3 +284,43 @@ check-cell-mix:
 	grep -E '^(PASS|FAIL)|^cell_mix:' $(CELL_DIR)/cell_mix.log \
 	  || echo "FAIL cell_mix: the session ended without a result (exit $$status)"; \
 	test $$status -eq 0 && ! grep -q '^FAIL' $(CELL_DIR)/cell_mix.log
+
+# ----------------------------------------------------------------------------
+# Spare cells of D0
+# ----------------------------------------------------------------------------
+
+# checks/spare_reach.tcl judges the spare islands, their reach, the spare
+# flip-flops' clock and chains and the register port's slew, on the layout
+# that the clock tree check reads, at SS with the revision's functional
+# constraints. It must exit 0 with a PASS line and no FAIL line, and a
+# missing script fails the check.
+check-spares: SPARE_DIR = $(CHECKS_OUT)/spares
+check-spares:
+	@mkdir -p $(SPARE_DIR)
+	@test -f checks/spare_reach.tcl || { echo "FAIL spares: no script checks/spare_reach.tcl"; exit 1; }
+	@CORNER=slow MODE=func CHECK_DESIGN=$(LAYOUT_DESIGN) CHECK_SPEF=$(LAYOUT_SPEF) CHECK_SDC=$(CLOCK_CONSTRAINTS)_func.sdc \
+	  timeout 900 $(call run_layout,checks/spare_reach.tcl) > $(SPARE_DIR)/spare_reach.log 2>&1; \
+	status=$$?; \
+	grep -E '^(PASS|FAIL)|^spare_reach:' $(SPARE_DIR)/spare_reach.log \
+	  || echo "FAIL spares: the session ended without a result (exit $$status)"; \
+	test $$status -eq 0 && grep -q '^PASS' $(SPARE_DIR)/spare_reach.log && ! grep -q '^FAIL' $(SPARE_DIR)/spare_reach.log
+
+# ----------------------------------------------------------------------------
+# Nets of the D1 ECO
+# ----------------------------------------------------------------------------
+
+# Slew and setup slack of every net that the ECO made, tapped or cut, on the
+# final layout with its routed parasitics, at SS with the B0 functional
+# constraints. ECO_NETS names the list, one net a line.
+ECO_NETS ?= $(if $(is_d1),$(D1_ECO_NETS),$(revision_build)/eco_nets.txt)
+
+check-eco-nets: ECO_DIR = $(CHECKS_OUT)/eco_nets
+check-eco-nets:
+	@mkdir -p $(ECO_DIR)
+	@CHECK_DESIGN=$(LAYOUT_DESIGN) CHECK_SPEF=$(LAYOUT_SPEF) CHECK_SDC=constraints/glt_b0_func.sdc \
+	  ECO_NETS=$(ECO_NETS) ECO_REPORT=$(ECO_DIR)/eco_nets.tsv \
+	  timeout 900 $(call run_layout,checks/eco_nets.tcl) > $(ECO_DIR)/eco_nets.log 2>&1; \
+	status=$$?; \
+	grep -E '^(PASS|FAIL) eco_net|^eco_nets:' $(ECO_DIR)/eco_nets.log \
+	  || echo "FAIL eco_nets: the session ended without a result (exit $$status)"; \
+	test $$status -eq 0 && grep -q '^PASS eco_nets:' $(ECO_DIR)/eco_nets.log && ! grep -q '^FAIL' $(ECO_DIR)/eco_nets.log

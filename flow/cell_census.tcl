@@ -70,15 +70,19 @@ set dbu   [$block getDbUnitsPerMicron]
 # The origin of a cell shows in its name: synthesis numbers its cells _N_,
 # registers, clock gates and SRAMs keep their RTL path, and each step of the
 # router names what it inserts. The C0 step that puts hold cells behind the
-# input ports names them port_hold_N, and they count as hold buffers. An
-# unknown name fails the census, so that a new prefix is never counted as
-# something else.
+# input ports names them port_hold_N, and they count as hold buffers. The
+# spare cells of D0 are named spare_* and form a kind of their own, whatever
+# their master, flip-flops and tie cells included. An unknown name fails the
+# census, so that a new prefix is never counted as something else.
 proc cell_kind {inst} {
   set master [$inst getMaster]
   set master_name [$master getName]
   set name [$inst getName]
   if {[$master isBlock]} {
     return sram
+  }
+  if {[string match spare_* $name]} {
+    return spare
   }
   switch -regexp -- $master_name {
     {^TAPCELL}       { return tap }
@@ -110,6 +114,7 @@ foreach inst [$block getInsts] {
   set kind [cell_kind $inst]
   set kind_of($name) $kind
   set inst_of($name) $inst
+  set spare_register($name) [expr {$kind eq "spare" && [[$inst getMaster] isSequential]}]
   if {$kind eq "synthesized" && [is_buffer $inst]} {
     dict incr counts synthesized_buffer
   }
@@ -159,8 +164,12 @@ foreach net [$block getNets] {
   }
 }
 
+# A spare flip-flop ends a path as any register does.
 proc is_endpoint {name} {
-  return [expr {[string match port:* $name] || $::kind_of($name) in {flip_flop clock_gate sram}}]
+  if {[string match port:* $name]} {
+    return 1
+  }
+  return [expr {$::kind_of($name) in {flip_flop clock_gate sram} || $::spare_register($name)}]
 }
 
 # ----------------------------------------------------------------------------
@@ -467,6 +476,13 @@ foreach {key label} $kinds {
   incr total $cells
   lappend lines [format "%-44s %8d" $label $cells]
 }
+
+# The spare row is printed only where the layout holds spares, so that the
+# census of a layout without them reads as before.
+if {[count $counts spare] > 0} {
+  incr total [count $counts spare]
+  lappend lines [format "%-44s %8d" "spare cells" [count $counts spare]]
+}
 lappend lines [format "%-44s %8d" "placed cells" $total]
 lappend lines [format "%-44s %8d" "  of synthesized logic, buffers and inverters" [count $counts synthesized_buffer]]
 
@@ -565,6 +581,57 @@ foreach {key label} $hold_groups {
   set cells [count $hold_counts $key]
   incr hold_total $cells
   lappend lines [format "%-44s %8d" $label $cells]
+}
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# A spare is in use when a data input (any input but a clock, SE or SI) is on
+# a net that no tie cell drives, as once an ECO has wired it into the logic.
+proc spare_in_use {name} {
+  foreach iterm [$::inst_of($name) getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set pin [[$iterm getMTerm] getName]
+    if {$pin in {CLK SE SI}} {
+      continue
+    }
+    set net [[$iterm getNet] getName]
+    if {![info exists ::driver_of($net)]} {
+      continue
+    }
+    set driver $::driver_of($net)
+    if {[string match port:* $driver] || ![string match TIE* [[$::inst_of($driver) getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+if {[count $counts spare] > 0} {
+  set spare_masters [dict create]
+  set spare_used    [dict create]
+  foreach name [array names kind_of] {
+    if {$kind_of($name) ne "spare"} {
+      continue
+    }
+    set master [[$inst_of($name) getMaster] getName]
+    dict incr spare_masters $master
+    if {[spare_in_use $name]} {
+      dict incr spare_used $master
+    }
+  }
+  lappend lines ""
+  lappend lines [format "%-44s %8s %8s" "Spare cells by master" "Cells" "In use"]
+  set used_total 0
+  foreach master [lsort [dict keys $spare_masters]] {
+    set used [count $spare_used $master]
+    incr used_total $used
+    lappend lines [format "%-44s %8d %8d" $master [dict get $spare_masters $master] $used]
+  }
+  lappend lines [format "%-44s %8d %8d" "spare cells" [count $counts spare] $used_total]
 }
 
 lappend lines ""

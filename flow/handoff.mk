@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------------
 # handoff.mk
-# Views, hand-off folders and read-back of A0, B0 and C0
+# Views, hand-off folders and read-back of every revision
 # ----------------------------------------------------------------------------
 
 HANDOFF := build/handoff
@@ -12,8 +12,8 @@ A0_MODE_SDC := constraints/glt_func.sdc constraints/glt_shift.sdc
 VIEW_NAMES := $(DESIGN).lef $(DESIGN).v $(DESIGN)_slow.lib $(DESIGN)_fast.lib \
               $(DESIGN)_slow.spef $(DESIGN)_fast.spef $(DESIGN)_func.sdc $(DESIGN)_shift.sdc
 
-.PHONY: views-b0 views-c0 handoff handoff-a0 handoff-b0 handoff-c0 readback readback-a0 readback-b0 \
-        readback-c0 readback-negative
+.PHONY: views-b0 views-c0 views-d0 views-d1 handoff handoff-a0 handoff-b0 handoff-c0 handoff-d0 handoff-d1 \
+        readback readback-a0 readback-b0 readback-c0 readback-d0 readback-d1 readback-negative
 
 # ----------------------------------------------------------------------------
 # Views
@@ -72,6 +72,19 @@ views-b0: $(addprefix $(B0_BUILD)/views/,$(VIEW_NAMES) commit.txt) $(B0_BUILD)/6
 
 views-c0: $(addprefix $(C0_BUILD)/views/,$(VIEW_NAMES) commit.txt) $(C0_BUILD)/6_final.gds
 
+# D0 and D1 are laid out and signed off at the B0 rules. D0_BUILD comes from
+# flow/d0.mk, which must be included ahead of this file, and without it the
+# D0 targets stop at once.
+ifneq ($(D0_BUILD),)
+$(eval $(call revision_views,$(D0_BUILD),constraints/glt_b0_func.sdc,constraints/glt_b0_shift.sdc))
+
+views-d0: $(addprefix $(D0_BUILD)/views/,$(VIEW_NAMES) commit.txt) $(D0_BUILD)/6_final.gds
+endif
+
+$(eval $(call revision_views,$(D1_BUILD),constraints/glt_b0_func.sdc,constraints/glt_b0_shift.sdc))
+
+views-d1: $(addprefix $(D1_BUILD)/views/,$(VIEW_NAMES) commit.txt) $(D1_BUILD)/6_final.gds
+
 # ----------------------------------------------------------------------------
 # Hand-off folders
 # ----------------------------------------------------------------------------
@@ -84,7 +97,8 @@ HANDOFF_DOCS := doc/interface.rst doc/pin_order.rst doc/map_store.rst
 
 copy_file = @mkdir -p $(@D) && cp $< $@
 
-# $(1) revision, $(2) build folder, $(3) expected dont_touch marks
+# $(1) revision, $(2) build folder, $(3) expected dont_touch marks, $(4) pin
+# order
 define revision_handoff
 $(1)_FOLDER := $(HANDOFF)/$(DESIGN)_$(1)
 $(1)_FILES  := $$(addprefix $$($(1)_FOLDER)/,$(DESIGN).odb $(DESIGN).def $(DESIGN).gds $(VIEW_NAMES))
@@ -104,7 +118,7 @@ $$($(1)_FOLDER)/%: $(2)/views/%
 $$($(1)_FOLDER)/%.rst: doc/%.rst
 	$$(copy_file)
 
-$$($(1)_FOLDER)/pin_order.rst: $(HANDOFF)/pin_order.rst
+$$($(1)_FOLDER)/pin_order.rst: $(4)
 	$$(copy_file)
 
 $(HANDOFF)/readback/$(DESIGN)_$(1).stamp: $$($(1)_FILES) FORCE
@@ -123,12 +137,12 @@ handoff-$(1): $$($(1)_FOLDER)/manifest.txt
 readback-$(1): $$($(1)_FOLDER)/readback.txt
 endef
 
-$(eval $(call revision_handoff,a0,$(BUILD),none))
-$(eval $(call revision_handoff,b0,$(B0_BUILD),frozen))
+$(eval $(call revision_handoff,a0,$(BUILD),none,$(HANDOFF)/pin_order.rst))
+$(eval $(call revision_handoff,b0,$(B0_BUILD),frozen,$(HANDOFF)/pin_order.rst))
 
 # C0 is a new layout of the A0 netlist, not an ECO, and like A0 it leaves no
 # dont_touch marks.
-$(eval $(call revision_handoff,c0,$(C0_BUILD),none))
+$(eval $(call revision_handoff,c0,$(C0_BUILD),none,$(HANDOFF)/pin_order.rst))
 
 # The folders' pin order is made from the three final DEFs being handed off,
 # and stops the hand-off when the pins of B0 or C0 differ from those of A0.
@@ -137,9 +151,60 @@ $(HANDOFF)/pin_order.rst: $(BUILD)/6_final.def $(B0_BUILD)/6_final.def $(C0_BUIL
 	python3 flow/pin_order.py --a0 $(BUILD)/6_final.def --b0 $(B0_BUILD)/6_final.def --c0 $(C0_BUILD)/6_final.def \
 	  --a0-run "$(PIN_ORDER_A0_RUN)" --b0-run "$(PIN_ORDER_B0_RUN)" --c0-run "$(PIN_ORDER_C0_RUN)" --out $@
 
-handoff: handoff-a0 handoff-b0 handoff-c0
+# ----------------------------------------------------------------------------
+# D0 and D1 folders
+# ----------------------------------------------------------------------------
 
-readback: readback-a0 readback-b0 readback-c0
+# The spare cells of D0 carry dont_touch marks, which D1's database must
+# keep for the next ECO, so both are read back with every spare marked and
+# nothing else.
+ifneq ($(D0_BUILD),)
+$(eval $(call revision_handoff,d0,$(D0_BUILD),spares,$(HANDOFF)/pin_order_d.rst))
+$(eval $(call revision_handoff,d1,$(D1_BUILD),spares,$(HANDOFF)/pin_order_d.rst))
+
+# The D folders' pin order compares all five final DEFs with A0's, as
+# make pin-order does once D0 and D1 exist.
+$(HANDOFF)/pin_order_d.rst: $(BUILD)/6_final.def $(B0_BUILD)/6_final.def $(C0_BUILD)/6_final.def \
+                            $(D0_BUILD)/6_final.def $(D1_BUILD)/6_final.def flow/pin_order.py
+	@mkdir -p $(@D)
+	python3 flow/pin_order.py --a0 $(BUILD)/6_final.def --b0 $(B0_BUILD)/6_final.def --c0 $(C0_BUILD)/6_final.def \
+	  --d0 $(D0_BUILD)/6_final.def --d1 $(D1_BUILD)/6_final.def \
+	  --a0-run "$(PIN_ORDER_A0_RUN)" --b0-run "$(PIN_ORDER_B0_RUN)" --c0-run "$(PIN_ORDER_C0_RUN)" \
+	  --d0-run "$(PIN_ORDER_D0_RUN)" --d1-run "$(PIN_ORDER_D1_RUN)" --out $@
+
+# The D0 folder holds the spare map that spare-map-d0 writes, in every file
+# form that it writes (spare_map.*), its stamp and log left out.
+D0_SPARE_MAP = $(filter-out %.stamp %.log,$(wildcard $(D0_BUILD)/spare_map.*))
+
+.PHONY: handoff-spare-map-d0
+
+handoff-spare-map-d0: spare-map-d0
+	@mkdir -p $(d0_FOLDER)
+	@rm -f $(d0_FOLDER)/spare_map.*
+	@test -n "$(D0_SPARE_MAP)" || { echo "FAIL hand-off: spare-map-d0 left no $(D0_BUILD)/spare_map.*"; exit 1; }
+	cp $(D0_SPARE_MAP) $(d0_FOLDER)/
+
+$(d0_FOLDER)/manifest.txt: handoff-spare-map-d0
+
+# The D1 folder lists the masks that differ from D0's and the spares that the
+# ECO took.
+$(d1_FOLDER)/changed_masks.txt: $(D0_BUILD)/6_final.def $(D1_BUILD)/6_final.def $(D1_BUILD)/eco_spares.txt \
+                                flow/changed_masks.py
+	@mkdir -p $(@D)
+	$(PYTHON_EXE) flow/changed_masks.py --before $(D0_BUILD)/6_final.def --after $(D1_BUILD)/6_final.def \
+	  --spares $(D1_BUILD)/eco_spares.txt --out $@ > $(HANDOFF)/changed_masks_d1.log 2>&1 \
+	  || { grep -v '^Warning' $(HANDOFF)/changed_masks_d1.log | tail -n 20; exit 1; }
+	@grep '^changed_masks:' $(HANDOFF)/changed_masks_d1.log
+
+$(d1_FOLDER)/manifest.txt: $(d1_FOLDER)/changed_masks.txt
+else
+views-d0 handoff-d0 handoff-d1 readback-d0 readback-d1:
+	@echo "FAIL $@: D0_BUILD is not set, since flow/d0.mk is not included ahead of flow/handoff.mk"; exit 1
+endif
+
+handoff: handoff-a0 handoff-b0 handoff-c0 handoff-d0 handoff-d1
+
+readback: readback-a0 readback-b0 readback-c0 readback-d0 readback-d1
 
 # ----------------------------------------------------------------------------
 # Read-back

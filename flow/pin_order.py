@@ -622,20 +622,26 @@ def write_document(path, a0, others, placed, a0_run):
 # Main
 # ----------------------------------------------------------------------------
 
+LATER = ["b0", "c0", "d0", "d1"]
+
 def main():
-    parser = argparse.ArgumentParser(description="Writes the pin order of glt and compares A0 with B0 and C0.")
+    parser = argparse.ArgumentParser(description="Writes the pin order of glt and compares A0 with later revisions.")
     parser.add_argument("--a0", required=True, help="final DEF of A0")
-    parser.add_argument("--b0", required=True, help="final DEF of B0")
-    parser.add_argument("--c0", help="final DEF of C0")
+    for label in LATER:
+        parser.add_argument(f"--{label}", help=f"final DEF of {label.upper()}")
     parser.add_argument("--a0-run", default="", help="name of the run that signed the A0 DEF off")
-    parser.add_argument("--b0-run", default="", help="name of the run that signed the B0 DEF off")
-    parser.add_argument("--c0-run", default="", help="name of the run that signed the C0 DEF off")
+    for label in LATER:
+        parser.add_argument(f"--{label}-run", default="",
+                            help=f"name of the run that signed the {label.upper()} DEF off")
     parser.add_argument("--out", required=True, help="document to write")
     args = parser.parse_args()
 
-    revisions = [("B0", args.b0, args.b0_run)]
-    if args.c0:
-        revisions.append(("C0", args.c0, args.c0_run))
+    # A revision is compared when its DEF is named, and a named DEF that
+    # cannot be read fails the run.
+    revisions = [(label.upper(), getattr(args, label), getattr(args, f"{label}_run"))
+                 for label in LATER if getattr(args, label)]
+    if not revisions:
+        parser.error("no revision to compare with A0")
     try:
         a0 = read_def(args.a0)
         placed = place(a0)

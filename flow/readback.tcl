@@ -204,12 +204,13 @@ if {$view_set eq "layout"} {
 # Database and its dont_touch marks
 # ----------------------------------------------------------------------------
 
-# MARKS names what the revision's ECO left: none, or the frozen set of
-# registers, SRAMs and every cell and net of the clock network.
+# MARKS names what the revision's flow or ECO left: none, the frozen set of
+# registers, SRAMs and every cell and net of the clock network, or the spare
+# cells (spare_*), which D0 marks so that repair leaves them alone.
 if {$view_set eq "database"} {
   set expected_marks $::env(MARKS)
-  if {$expected_marks ni {none frozen}} {
-    error "readback: MARKS is none or frozen, not $expected_marks"
+  if {$expected_marks ni {none frozen spares}} {
+    error "readback: MARKS is none, frozen or spares, not $expected_marks"
   }
 
   read_kit_libraries slow
@@ -289,6 +290,43 @@ if {$view_set eq "database"} {
   if {$expected_marks eq "none"} {
     check marks {$total_marked == 0 && $marked_nets == 0} \
       "$total_marked cells and $marked_nets nets marked, none expected"
+  } elseif {$expected_marks eq "spares"} {
+    # Every spare is marked and nothing else, but for nets that join spares
+    # alone, such as a spare island's tie nets.
+    set spares        0
+    set marked_spares 0
+    set stray_cells   {}
+    foreach inst [$block getInsts] {
+      set is_spare [string match spare_* [$inst getName]]
+      incr spares $is_spare
+      if {[$inst isDoNotTouch]} {
+        if {$is_spare} {
+          incr marked_spares
+        } else {
+          lappend stray_cells [$inst getName]
+        }
+      }
+    }
+    set stray_nets {}
+    foreach net [$block getNets] {
+      if {![$net isDoNotTouch]} {
+        continue
+      }
+      set others [llength [$net getBTerms]]
+      foreach iterm [$net getITerms] {
+        if {![string match spare_* [[$iterm getInst] getName]]} {
+          incr others
+        }
+      }
+      if {$others > 0} {
+        lappend stray_nets [$net getName]
+      }
+    }
+    fact spare_cells $spares marked $marked_spares
+    set cells_detail "$marked_spares of $spares spare cells marked, [llength $stray_cells] other cells marked[first_names $stray_cells]"
+    set nets_detail  "$marked_nets nets marked, [llength $stray_nets] of them reach other cells or ports[first_names $stray_nets]"
+    check marks {$spares > 0 && $marked_spares == $spares && [llength $stray_cells] == 0 && [llength $stray_nets] == 0} \
+      "$cells_detail, $nets_detail"
   } else {
     set frozen_cells 0
     set frozen_marked 0
