@@ -327,9 +327,13 @@ proc spare_is_scan_flop {inst} {
   return [string match SDF* [[$inst getMaster] getName]]
 }
 
-# Buffers and the hold cells of flow/port_hold.tcl pass a scan path on.
+# Buffers, inverters and the hold cells of flow/port_hold.tcl pass a scan
+# path on. The chains take each flip-flop's output net as it is, and timing
+# repair on the global routes put inverter pairs on some of those nets, so a
+# chain can run through inverters in the routed design (chain 6 of the first
+# D0 layout did).
 proc spare_is_repeater {inst} {
-  return [regexp {^(BUF|HB)} [[$inst getMaster] getName]]
+  return [regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]]
 }
 
 # Source of a scan input net through buffers: {port NAME}, {flop INST} or
