@@ -2,12 +2,14 @@ Runs of the glt flow
 ====================
 
 The glt block is built by ``make`` from synthesis to GDS and hand-off views,
-at 8 threads, in ``build/glt``, with B0 in ``build/glt_b0`` and C0 in
-``build/glt_c0``. This folder keeps a record of each run that decided
-something about the flow, and ``signoff.csv``, which ``signoff run
---record`` writes. Its ``glt`` rows hold the figures of the run "A0 record
-renewal" on the released A0, its ``glt_b0`` rows those of the run "B0
-margins", and its ``glt_c0`` rows those of the fifth run of "C0 sign-off".
+at 8 threads, in ``build/glt``, with B0 in ``build/glt_b0``, C0 in
+``build/glt_c0``, D0 in ``build/glt_d0`` and D1 in ``build/glt_d1``. This
+folder keeps a record of each run that decided something about the flow,
+and ``signoff.csv``, which ``signoff run --record`` writes. Its ``glt`` rows
+hold the figures of the run "A0 record renewal" on the released A0, its
+``glt_b0`` rows those of the run "B0 margins", its ``glt_c0`` rows those of
+the fifth run of "C0 sign-off", and its ``glt_d0`` and ``glt_d1`` rows those
+of the runs "D0 sign-off" and "D1 ECO".
 
 1 Netlists
 ----------
@@ -83,10 +85,15 @@ C0 margins              B        margins         n/a    n/a     n/a   n/a       
 Release 1.1, A0         B        sign-off, PASS  +23.5  0       +8.3  n/a       0    24,153  ``release_1_1.rst``
 Release 1.1, B0         B        sign-off, PASS  +23.3  0       +5.1  n/a       0    24,156  ``release_1_1.rst``
 Release 1.1, C0         B        sign-off, PASS  +12.3  0       +6.1  n/a       0    24,505  ``release_1_1.rst``
+D0 sign-off             B        sign-off, PASS  +16.3  0       +3.5  n/a       0    24,444  ``d0_signoff.rst``
+D1 ECO trials 1 to 4    B        ECO route       +12.6  0       +5.6  n/a       0    n/a     ``d1_eco.rst``
+D1 ECO sign-off         B        sign-off, PASS  +16.3  0       +3.5  n/a       0    24,444  ``d1_eco.rst``
 ======================  =======  ==============  =====  ======  ====  ========  ===  ======  ======================
 
-The B0 and C0 rows are timed with the B0 constraints, whose hold
-uncertainty is 10 ps. The C0 attempt rows give the router's figures of
+The B0, C0, D0 and D1 rows are timed with the B0 constraints, whose hold
+uncertainty is 10 ps. D0 lays out netlist B with 538 spare cells, and D1
+keeps D0's cells and places, so its row gives the area of D0; the row of
+the D1 trials gives the router's figures of trial 4. The C0 attempt rows give the router's figures of
 their last stage (attempts 1 and 2 ran at 4 threads), and their area where
 a sign-off measured it; the rows of C0 trials 1 to 10 and 11 to 15 give
 those of trials 10 and 15. The

@@ -51,3 +51,37 @@ glt_c0,setup_slack_ns,0.012301
 glt_c0,synth_cells,50294
 glt_c0,timed_endpoints,61882
 glt_c0,wire_length_um,553799
+glt_d0,bench_prog_bits_per_cycle,512
+glt_d0,bench_prog_lane_use_pct,100
+glt_d0,bench_read_bits_per_cycle,512
+glt_d0,bench_read_lane_use_pct,100
+glt_d0,cell_area_um2,11273.3
+glt_d0,core_area_um2,45416.8
+glt_d0,die_area_um2,47775.7
+glt_d0,excepted_endpoints,984
+glt_d0,exceptions,16
+glt_d0,hold_slack_ns,0.003518
+glt_d0,max_delays_ns,10.8888
+glt_d0,period_ns,0.8888
+glt_d0,power_mw,27.5543
+glt_d0,setup_slack_ns,0.016311
+glt_d0,synth_cells,50294
+glt_d0,timed_endpoints,62030
+glt_d0,wire_length_um,547725
+glt_d1,bench_prog_bits_per_cycle,512
+glt_d1,bench_prog_lane_use_pct,100
+glt_d1,bench_read_bits_per_cycle,512
+glt_d1,bench_read_lane_use_pct,100
+glt_d1,cell_area_um2,11273.3
+glt_d1,core_area_um2,45416.8
+glt_d1,die_area_um2,47775.7
+glt_d1,excepted_endpoints,988
+glt_d1,exceptions,16
+glt_d1,hold_slack_ns,0.003518
+glt_d1,max_delays_ns,10.8888
+glt_d1,period_ns,0.8888
+glt_d1,power_mw,27.5544
+glt_d1,setup_slack_ns,0.016311
+glt_d1,synth_cells,50487
+glt_d1,timed_endpoints,62032
+glt_d1,wire_length_um,547784
