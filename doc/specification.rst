@@ -1341,19 +1341,23 @@ final DEF, as for C0.
 16.3 Spare cells
 ----------------
 
-The spares stand in islands on a grid of about 35 um pitch over the
-standard-cell area, so that every row lies within about 25 um of an island
-(half the diagonal of a 35 um square is 24.7 um). Grid points that fall on
-the macros are left out, which leaves about 30 islands (plan). A denser
-cluster stands beside the CONTROL and STATUS registers, where a late change
-most often lands. Every spare is LVT, and its cells are listed below.
+The spares stand in islands on a grid over the standard-cell area, so that
+every row lies within 25 um of an island (half the diagonal of a 35 um
+square is 24.7 um). The core is cut into 8 by 5 tiles of 33.70 um, the
+35 um pitch fitted to the core, and an island stands at each tile centre.
+Twelve centres that fall on the SRAMs move to the nearest free rows, and
+four pairs on either side of a channel merge, which leaves 36 islands. A
+denser cluster stands beside the CONTROL and STATUS registers, where a late
+change most often lands. Every spare is LVT, and its cells are listed
+below.
 
 ==================  ==========  ========================
 Cell                Per island  Register-port cluster
 ==================  ==========  ========================
-SDFHx1              2           2
+SDFHx1              2
+SDFHx2                          2
 INVx1               2
-INVx2                           4
+INVx2                           6
 NAND2x1             2
 NAND2x2                         8
 NOR2x1              2
@@ -1366,14 +1370,15 @@ BUFx2               1
 BUFx4                           2
 TIEHIx1             1           own tie cells
 TIELOx1             1           own tie cells
-total               14          30 and the tie cells
+total               14          34
 ==================  ==========  ========================
 
 The cluster holds x2 cells where the kit has them. AOI22x1 and OAI22x1 are
 the kit's strongest AOI22 and OAI22, so the cluster holds four of each in
-place of two at x2. About 30 islands of 14 cells and the cluster add about
-450 cells, which puts D0 at about 68,840 placed cells (estimate, from C0's
-68,390) against the target of 70,000.
+place of two at x2. It holds six inverters, one more than the change of
+section 16.5 takes. The 36 islands and the cluster add 538 cells, 74 of
+them flip-flops, and D0 holds 68,608 placed cells against the target of
+70,000 (run "D0 sign-off").
 
 The spares follow the rules below.
 
@@ -1388,7 +1393,9 @@ The spares follow the rules below.
   the census's repair groups.
 * The control and status nets of the register port are held to at most
   60 ps of slew at SS in D0, so that a tap of one pin and about 10 um of
-  wire keeps them under the 80 ps of the B0 rules.
+  wire keeps them under the 80 ps of the B0 rules. A pin on a net with an
+  x1 driver adds about 30 ps, so every x1 driver of a net that D1 taps is
+  an x2 cell in D0.
 
 16.4 D1 ECO
 -----------
@@ -1415,12 +1422,15 @@ V4, M5, V5, M6, V6, M7                unchanged
 16.5 Gates of the change
 ------------------------
 
-The change takes 17 gates and one flip-flop, listed below as they are
+The change takes 19 gates and one flip-flop, listed below as they are
 mapped onto spares. Every flip-flop of the block is a scan flip-flop with a
-QN output only, so the taps of STATUS, of the event registers and of
-WDATA bit 2 are complements. The program direction is shown, and the read
-direction has the same five gates on STATUS bits 2 and 3, its own event
-registers and the data input of READ_EN.
+QN output only, so the taps of STATUS and of WDATA bit 2 are complements.
+Each STATUS register is driven by an inverter, whose input is the
+complement of the bit's next value, and that net stands for the event: the
+next value is set on the edge of an event and differs from "bit set or
+event" only in reset, when the enable's old data input is 0 as well. The
+program direction is shown, and the read direction has the same five gates
+on STATUS bits 2 and 3 and the data input of READ_EN.
 
 .. list-table::
    :header-rows: 1
@@ -1434,11 +1444,11 @@ registers and the data input of READ_EN.
      - QN of STATUS bits 0 and 1, giving a set error bit
    * -
      - NAND2
-     - QN of the frame-error and map-invalid event registers, giving an
-       event
+     - the complements of the next values of STATUS bits 0 and 1, giving
+       an error bit set on this edge
    * -
      - NOR2
-     - the two NAND2 outputs, giving neither an error bit nor an event
+     - the two NAND2 outputs, giving no error bit now or next
    * -
      - OAI22
      - (QN of STOP_ON_ERR, the NOR2 output) and (the old data input of
@@ -1459,8 +1469,11 @@ registers and the data input of READ_EN.
        CONTROL write select), giving the next state into the spare
        flip-flop
    * - read data bit 2
+     - INV
+     - the map-store acknowledge, giving no acknowledge
+   * -
      - NAND2
-     - ``core_start`` and the complement of the map-store acknowledge
+     - ``core_start`` and the INV output
    * -
      - INV
      - QN of STOP_ON_ERR, giving STOP_ON_ERR
@@ -1481,7 +1494,8 @@ WDATA bit 2 on a CONTROL write, and the held value otherwise. Each enable
 takes its old data input AND NOT (STOP_ON_ERR AND (an error bit OR an
 event)), and the response's bit 2 takes its old data input OR
 (``core_start`` AND NOT map-store acknowledge AND CONTROL address AND
-STOP_ON_ERR). The gates use seven NAND2, two NOR2, four OAI22 and four INV,
-which the register-port cluster alone can hold. The event and STATUS nets
-already reach the register port between the map stores, so the new nets
-are short.
+STOP_ON_ERR). The map-store acknowledge is taken at the inverter beside the
+response register, since the AND2 that joins the two acknowledges is routed
+on M5 in D0. The gates use seven NAND2, two NOR2, four OAI22 and five INV,
+which the register-port cluster alone holds, and every net lies within the
+cluster and the register port between the map stores (run "D1 ECO").
