@@ -224,7 +224,7 @@ tests:
 floorplan-check: $(BUILD)/3_place.def
 	python3 checks/floorplan_check.py
 
-# Every stage of both revisions to GDS, the whole sign-off of both at the
+# Every stage of the five revisions to GDS, the whole sign-off of each at the
 # release bars, where nothing may be open, then the project's own checks. The
 # own checks run even when sign-off fails, and either failure fails the
 # target. The sign-off lines hold no $(MAKE), so that make -n only prints them.
@@ -234,6 +234,8 @@ signoff: $(BUILD)/6_final.def $(BUILD)/6_final.gds
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_BARS) $(call signoff_out,full); echo $$? > $(BUILD)/signoff.status
 	signoff run $(B0_SIGNOFF_CONFIG) $(SIGNOFF_BARS) $(call signoff_out,full_b0) || echo 1 > $(BUILD)/signoff.status
 	signoff run $(C0_SIGNOFF_CONFIG) $(SIGNOFF_BARS) $(call signoff_out,full_c0) || echo 1 > $(BUILD)/signoff.status
+	signoff run $(D0_SIGNOFF_CONFIG) $(SIGNOFF_BARS) $(call signoff_out,full_d0) || echo 1 > $(BUILD)/signoff.status
+	signoff run $(D1_SIGNOFF_CONFIG) $(SIGNOFF_BARS) $(call signoff_out,full_d1) || echo 1 > $(BUILD)/signoff.status
 	$(MAKE) --no-print-directory own-checks
 	@test "$$(cat $(BUILD)/signoff.status)" = 0 || { echo "sign-off failed"; exit 1; }
 
@@ -244,8 +246,9 @@ signoff: $(BUILD)/6_final.def $(BUILD)/6_final.gds
 # Every step runs even after a failure, and the last line counts them. The
 # testbench runs beside the flow, since its build takes longest and needs no
 # layout.
-CI_STEPS      := tests synth place equivalence early floorplan-check place-c0 early-c0 floorplan-check-c0
-CI_BACKGROUND := bench
+CI_STEPS      := tests synth place equivalence early floorplan-check place-c0 early-c0 floorplan-check-c0 \
+                 place-d0 early-d0 floorplan-check-d0 synth-d1 early-d1
+CI_BACKGROUND := bench bench-d1
 
 ci:
 	@mkdir -p $(BUILD)
@@ -493,6 +496,13 @@ signoff: $(C0_BUILD)/6_final.def $(C0_BUILD)/6_final.gds
 # D0 is the C0 layout with spare cells in its base layers (flow/d0.mk).
 include flow/d0.mk
 
+.PHONY: floorplan-check-d0
+
+floorplan-check-d0: $(D0_BUILD)/3_place.def
+	$(MAKE) --no-print-directory check-floorplan REVISION=d0
+
+signoff: $(D0_BUILD)/6_final.def $(D0_BUILD)/6_final.gds
+
 # ----------------------------------------------------------------------------
 # D1 sources
 # ----------------------------------------------------------------------------
@@ -589,6 +599,15 @@ $(D1_BUILD)/6_final.gds: $(D1_BUILD)/6_final_gds.stamp
 signoff-d1: $(D1_BUILD)/1_synth.v $(D1_BUILD)/design.json $(D1_BUILD)/6_final.def $(D1_BUILD)/6_final.gds
 	signoff run $(D1_SIGNOFF_CONFIG) $(call signoff_out,d1)
 
+signoff: $(D1_BUILD)/1_synth.v $(D1_BUILD)/design.json $(D1_BUILD)/6_final.def $(D1_BUILD)/6_final.gds
+
+# CI does not lay D1 out, so its constraints are held to the limits on the
+# netlist synthesized from the patched RTL.
+.PHONY: early-d1
+
+early-d1: $(D1_BUILD)/1_synth.v $(D1_BUILD)/design.json
+	signoff run $(D1_SIGNOFF_CONFIG) --early $< $(call signoff_out,early_d1)
+
 # ----------------------------------------------------------------------------
 # Hand-off
 # ----------------------------------------------------------------------------
@@ -600,8 +619,8 @@ signoff-d1: $(D1_BUILD)/1_synth.v $(D1_BUILD)/design.json $(D1_BUILD)/6_final.de
 PIN_ORDER_A0_RUN ?= release 1.0
 PIN_ORDER_B0_RUN ?= release 1.0
 PIN_ORDER_C0_RUN ?= release 1.1
-PIN_ORDER_D0_RUN ?=
-PIN_ORDER_D1_RUN ?=
+PIN_ORDER_D0_RUN ?= D0 sign-off
+PIN_ORDER_D1_RUN ?= D1 ECO
 
 .PHONY: pin-order
 

@@ -7,12 +7,14 @@ Escallonia-GLT Integration Notes
 
 Escallonia-GLT is delivered as one flat hard block, ``glt``, built in ASAP7
 for a 1.125 GHz core clock. It contains ten SRAMs and about 74,000 placed
-standard cells, and it is delivered in three revisions. A0 is the routed
+standard cells, and it is delivered in five revisions. A0 is the routed
 layout signed off at the rules of the Escallonia-GLT Specification. B0 is an
 ECO on the A0 database that re-signs the same layout to the B0 hold and
 transition rules, with the clock tree, SRAMs, flip-flops, pins and outline
 frozen (section 8). C0 is a new layout of the same netlist at the B0 rules,
-in the outline and pins of A0 (section 9).
+in the outline and pins of A0 (section 9). D0 is C0 with spare cells in its
+base layers, and D1 is a metal-only change of D0 that adds stop on error,
+CONTROL bit 2 (section 12).
 
 Every figure below names the run that made it. Runs are named by the titles
 of their records. Release 1.0 ran A0 and B0 at the release bars from a
@@ -29,6 +31,8 @@ A0        ``build/glt``           "release 1.0", "1.1"        SIGNOFF PASS glt, 
 B0        ``build/glt_b0``        "release 1.0", "1.1"        SIGNOFF PASS glt_b0, 29 passed
 C0        ``build/glt_c0``        "C0 sign-off", fifth run,   SIGNOFF PASS glt_c0, 29 passed
                                   "release 1.1"
+D0        ``build/glt_d0``        "D0 sign-off"               SIGNOFF PASS glt_d0, 29 passed
+D1        ``build/glt_d1``        "D1 ECO"                    SIGNOFF PASS glt_d1, 29 passed
 ========  ======================  ==========================  ===============================
 
 Figures without a revision are those of A0 and hold for B0 unless section
@@ -681,3 +685,117 @@ The checks below were not run for the block as delivered.
   read-back of run "hand-off views" compares the LEF's pin count, names,
   directions and shapes with the DEF, and the Escallonia-GLT Pin Order is
   made from the DEF alone.
+
+
+12 D0 and D1 revisions
+======================
+
+12.1 What differs
+-----------------
+
+D0 is a new layout of the A0 netlist on the C0 floorplan and flow, at the
+B0 rules, with spare cells in its base layers. It drops into the chip in
+the place of A0 and C0. D1 is a metal-only change of D0: it adds stop on
+error from D0's spares and changes only the masks of M1 to M4 and their
+vias. The differences are listed below.
+
+==================================  ==========================================  ==========================================
+Item                                D0 against C0                               D1 against D0
+==================================  ==========================================  ==========================================
+Outline, rows, pins, pin order      identical (frozen check, Escallonia-GLT     identical (frozen check, pin order)
+                                    Pin Order)
+Function                            identical (equivalence with the A0          CONTROL bit 2, stop on error (section
+                                    synthesized netlist)                        12.2), proved against the netlist
+                                                                                synthesized from the patched RTL
+Cells                               538 spare cells added: 36 islands of 14     identical cells and places; 19 spares of
+                                    and a register-port cluster of 34           the cluster take the change
+Clock tree                          built anew; 74 spare flip-flops are sinks   identical (frozen check)
+                                    of the core tree
+Scan chains                         the same 33 chains and ports, each spare    identical
+                                    flip-flop on the chain of its nearest
+                                    chain flip-flop
+Masks                               every mask                                  M1, V1, M2, V2, M3, V3 and M4
+dont_touch marks                    538 spare cells and their tie nets          the same
+Rules                               B0's                                        B0's
+==================================  ==========================================  ==========================================
+
+12.2 CONTROL bit 2 for firmware
+-------------------------------
+
+In D1, CONTROL bit 2 is STOP_ON_ERR, read and written in the core clock
+domain and cleared by the core reset. While it is 1, a direction whose
+frame-error or map-invalid bit is set in STATUS, or is being set, has its
+enable cleared, and a CONTROL write cannot set that enable again until
+both of the direction's error bits are cleared. A cleared enable acts as a
+firmware write of 0: chunks already accepted or buffered are delivered, and
+no chunk is taken at the next input chunk boundary. The cycle-level rule
+and the outcome of every request that meets an event are given in the
+Escallonia-GLT Interface Specification, section 10, and in the
+Escallonia-GLT Specification, section 10.1.
+
+In A0 to D0 the bit reads 0 and ignores writes, so firmware can tell D1
+apart by writing CONTROL with bit 2 set and reading it back. The usual
+sequences are listed below.
+
+=====================  ======================================================================
+Task                   Register accesses
+=====================  ======================================================================
+Arm                    write CONTROL with STOP_ON_ERR alone, then write it with the enables,
+                       so that an error bit left from before stops the direction before it
+                       takes a chunk
+Find the cause         read STATUS for the direction's bits and the frame-error and chunk
+                       counters; the enable reads 0 in CONTROL
+Restart                write 1 to both of the direction's error bits in STATUS, then write
+                       CONTROL with the enable set, and read CONTROL back, since an error
+                       between the two writes leaves the direction stopped
+Disarm                 write CONTROL with STOP_ON_ERR at 0; a write that also sets an
+                       enable of a stopped direction is not taken on that edge, so the
+                       enable is written once more after it
+=====================  ======================================================================
+
+12.3 Spare map
+--------------
+
+D0's hand-off folder holds ``spare_map.tsv``, generated from the final DEF
+by ``flow/spare_map.py``, with one line for each spare cell: its island,
+the island's centre, the instance, master, lower-left corner in um,
+orientation and tie net. The 36 islands each hold two SDFHx1, two INVx1,
+two NAND2x1, two NOR2x1, one AOI22x1, one OAI22x1, one XOR2x1, one BUFx2,
+a TIEHIx1 and a TIELOx1, and every placed standard cell lies within
+23.98 um of an island or the cluster. The cluster beside the CONTROL and
+STATUS registers holds two SDFHx2, eight NAND2x2, four NOR2x2, four OAI22x1,
+four AOI22x1, six INVx2, two XOR2x2, two BUFx4 and its tie cells. Every
+input is tied low, every output is open, and the spare flip-flops are
+clocked by the core tree with D tied low and stitched into the scan chains.
+D1 takes 19 cells of the cluster (its hand-off folder lists them in
+``changed_masks.txt``), which leaves 519 spares for a later change.
+
+12.4 D0 and D1 figures
+----------------------
+
+The figures of D0 and D1 are collected below beside those of C0 of section
+9.2. D0's come from run "D0 sign-off" and D1's from run "D1 ECO", each with
+the own checks on the same layout.
+
+===========================================  ==================  ==================  ==================
+Figure                                       C0                  D0                  D1
+===========================================  ==================  ==================  ==================
+Final DEF, SHA-256 (first 12 digits)         b4b3d65ea78c        e44fca37c20f        8d763078bf5e
+Sign-off verdict                             PASS, 29 passed     PASS, 29 passed     PASS, 29 passed
+Setup slack, func, SS                        +12.3 ps            +16.3 ps            +16.3 ps
+Hold slack, func, FF                         +6.1 ps (10 ps)     +3.5 ps (10 ps)     +3.5 ps (10 ps)
+Worst slew, SS                               77.1 ps             67.7 ps             67.7 ps
+Mean clk arrival, SS                         266.1 ps            253.7 ps            253.7 ps
+Port registers from the mean, clk, SS        26.9 ps             19.9 ps             19.9 ps
+Insertion delay, clk, SS (own check)         306.2 ps            290.0 ps            290.0 ps
+Placed cells                                 68,390              68,608              68,608
+Wire length                                  553,799 um          547,725 um          547,784 um
+Static drop, VDD                             0.76 %              0.70 %              0.70 %
+Power on the workload, TT                    27.41 mW            27.55 mW            27.55 mW
+Nets routed again against the start          not applicable      not applicable      37
+Pins against A0                              identical           identical           identical
+===========================================  ==================  ==================  ==================
+
+The workload run keeps STOP_ON_ERR at 0, so D1's power on it is D0's. D0
+takes 0.14 mW more than C0, nearly all of it in the clock network that the 74
+spare flip-flops load.
