@@ -297,7 +297,49 @@ buffers than in trial 10. Outside the placed count C0 holds 5,967 taps and
 row ends, 30,683 fillers and 69,285 decaps. The attempts and trials that
 led to this layout and the census of each are in run "C0 attempts".
 
-5 Not checked
+5 D0
+----
+
+The D0 layout of run "D0 sign-off" was counted with ``make cell-census
+REVISION=d0 REVISION_SIGNOFF=build/signoff/d0_first``, the folder of that
+run. Its total of 68,608 equals sign-off's ``placed_cells``. The spare
+cells form a kind of their own, outside the repair and hold groups, and a
+table of their masters gives how many are in use (none in D0). D1 keeps
+D0's cells and places, and takes 19 of the spares. The kinds and groups of
+D0 are set against C0 below.
+
+==================================  ========  ========
+Kind or group                       C0        D0
+==================================  ========  ========
+flip-flops                          13,765    13,765
+synthesized logic                   35,313    35,348
+logic rebuilt by setup repair       741       857
+clock gates                         26        26
+clock-tree buffers                  529       541
+port buffers                        2,267     2,267
+scan_en tree and scan_out drivers   626       631
+repair buffers                      13,696    13,351
+hold buffers                        1,427     1,284
+spare cells                         none      538
+placed cells                        68,390    68,608
+SRAM input pins (repair)            3,560     3,421
+skid-buffer data (repair)           1,733     1,762
+scan inputs only (repair)           443       420
+on register-port pin nets (repair)  197       195
+hold, skid-buffer entries           1,292     1,107
+hold, scan inputs only              121       119
+hold, SRAM input pins               0         55
+==================================  ========  ========
+
+D0 holds 218 placed cells more than C0, where its 538 spares alone would
+add 538, since it holds 345 repair buffers and 143 hold buffers fewer and
+116 cells of rebuilt logic more. Its layout is a new placement, not C0's
+with spares added, and C0's trials moved these counts by as much (run "C0
+attempts"). The 55 hold buffers at SRAM input pins are new against C0 and
+were not traced further. Outside the placed count D0 holds 5,967 taps and
+row ends, 31,224 fillers and 69,755 decaps.
+
+6 Not checked
 -------------
 
 * The group of a repair buffer follows from what it drives, not from the

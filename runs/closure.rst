@@ -469,7 +469,46 @@ to the entries of the program input buffer, whose fan-out setup repair at
 the tree no longer rebuffers, as in trial 10; the worst hold, +6.1 ps, is
 the scan input of a read staging bank from the port ``scan_in[9]``.
 
-6 Not checked
+6 D0
+----
+
+The D0 layout of run "D0 sign-off" was read by the same sessions, with the
+B0 mode constraints and that run's sign-off folder::
+
+   make path-classes REVISION=d0 REVISION_SIGNOFF=build/signoff/d0_first
+
+Each session found its worst class equal to sign-off's figure (setup
++16.311 ps, hold +3.518 ps, shift setup +5,082.196 ps). The classes of
+section 5 are set against C0 below, in ps, setup at SS and hold at FF in
+the functional mode.
+
+==========================  ======  ======  ======  ======
+Class                       Setup           Hold
+--------------------------  --------------  --------------
+\                           C0      D0      C0      D0
+==========================  ======  ======  ======  ======
+all paths                   +12.3   +16.3   +6.1    +3.5
+register to register, clk   +20.2   +22.8   +9.6    +7.3
+SRAM outputs                +161.9  +161.6  +121.1  +138.1
+SRAM inputs                 +75.0   +163.5  +16.4   +15.3
+clock-gate enables          +114.0  +190.6  +81.0   +72.5
+page-side inputs            +12.3   +16.3   +8.1    +6.8
+NAND-side inputs            +40.8   +42.7   +12.9   +16.5
+scan inputs                 +272.3  +272.3  +6.1    +7.2
+==========================  ======  ======  ======  ======
+
+The worst setup path of D0 is C0's, from ``pg_in_tvalid`` into the program
+input buffer, with 4.0 ps more. The worst hold, +3.5 ps, is a scan input of
+the program input buffer fed by the flip-flop before it on its chain, not a
+path that C0's classes above name. The SRAM inputs keep far more setup
+slack than in C0 (+163.5 against +75.0 ps), and D0 has 55 hold buffers at
+SRAM input pins where C0 has none (run "cell census", section 5), which
+suggests that some SRAM clock gates lead by less than in C0; the leads of
+D0 were not measured. Two classes start their worst path at a spare
+flip-flop, register to scan input at setup (+411.5 ps) and scan outputs at
+hold (+53.2 ps), both far from their limits.
+
+7 Not checked
 -------------
 
 * The typical corner, setup at FF and hold at SS are not split into
