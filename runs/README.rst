@@ -88,6 +88,11 @@ Release 1.1, C0         B        sign-off, PASS  +12.3  0       +6.1  n/a       
 D0 sign-off             B        sign-off, PASS  +16.3  0       +3.5  n/a       0    24,444  ``d0_signoff.rst``
 D1 ECO trials 1 to 4    B        ECO route       +12.6  0       +5.6  n/a       0    n/a     ``d1_eco.rst``
 D1 ECO sign-off         B        sign-off, PASS  +16.3  0       +3.5  n/a       0    24,444  ``d1_eco.rst``
+Release 1.2, A0         B        sign-off, PASS  +23.5  0       +8.3  n/a       0    24,153  ``release_1_2.rst``
+Release 1.2, B0         B        sign-off, PASS  +23.3  0       +5.1  n/a       0    24,156  ``release_1_2.rst``
+Release 1.2, C0         B        sign-off, PASS  +12.3  0       +6.1  n/a       0    24,505  ``release_1_2.rst``
+Release 1.2, D0         B        sign-off, PASS  +16.3  0       +3.5  n/a       0    24,444  ``release_1_2.rst``
+Release 1.2, D1         B        sign-off, PASS  +16.3  0       +3.5  n/a       0    24,444  ``release_1_2.rst``
 ======================  =======  ==============  =====  ======  ====  ========  ===  ======  ======================
 
 The B0, C0, D0 and D1 rows are timed with the B0 constraints, whose hold

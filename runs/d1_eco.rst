@@ -146,7 +146,12 @@ Mutants caught, all and control             26/30, 14/20      (A0 bench)      30
 ==========================================  ================  ==============  ==============
 
 The surviving control mutant is the one that A0's testbench leaves,
-``map_start`` stuck at 1 (testbench notes). The power is that of the
+``map_start`` stuck at 1 (testbench notes). This sign-off ran on an
+earlier state of the testbench patch, before three cases were added
+against hand-made mutants of the new logic, which the sign-off draw did not
+reach. The final patch passed the design, bench, coverage and mutant checks
+with the same figures in runs of its own (testbench notes, section 10) and
+in CI, and the whole sign-off of run "release 1.2". The power is that of the
 workload run, in which STOP_ON_ERR stays 0, so the new gates barely switch.
 
 5 Not checked
