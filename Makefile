@@ -333,6 +333,26 @@ path-classes:
 	done; \
 	test $$failed -eq 0
 
+# Hold paths into one SRAM's inputs at FF. HOLD_COMPARE names the table of
+# another layout, whose hold-buffered pins are then summarised here.
+HOLD_MACRO   ?= u_read.u_pgbuf.u_pb1.u_macro
+HOLD_COMPARE ?=
+
+.PHONY: sram-hold
+
+sram-hold: THREADS = 2
+sram-hold:
+	@mkdir -p $(REVISION_OUT)/sram_hold
+	@HOLD_DEF=$(REVISION_LAYOUT)/6_final.def HOLD_SIGNOFF=$(REVISION_SIGNOFF) \
+	  HOLD_SDC=$(CLOCK_CONSTRAINTS)_func.sdc HOLD_MACRO=$(HOLD_MACRO) HOLD_COMPARE=$(HOLD_COMPARE) \
+	  HOLD_OUT=$(REVISION_OUT)/sram_hold/$(HOLD_MACRO).tsv $(call run_layout,flow/sram_hold.tcl) \
+	  > $(REVISION_OUT)/sram_hold/$(HOLD_MACRO).log 2>&1; \
+	status=$$?; \
+	grep -E '^(sram_hold|PASS sram_hold|FAIL sram_hold)' $(REVISION_OUT)/sram_hold/$(HOLD_MACRO).log; \
+	grep -q '^PASS sram_hold' $(REVISION_OUT)/sram_hold/$(HOLD_MACRO).log \
+	  || echo "FAIL sram_hold: the session ended without a result (exit $$status)"; \
+	test $$status -eq 0 && grep -q '^PASS sram_hold' $(REVISION_OUT)/sram_hold/$(HOLD_MACRO).log
+
 # The router's timing of a final layout against sign-off's, and the slew and
 # hold margins derived from it. MARGIN_LAYOUT and MARGIN_SIGNOFF must name
 # the same layout, which the router's session checks by the DEF's hash.

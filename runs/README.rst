@@ -86,6 +86,7 @@ Release 1.1, A0         B        sign-off, PASS  +23.5  0       +8.3  n/a       
 Release 1.1, B0         B        sign-off, PASS  +23.3  0       +5.1  n/a       0    24,156  ``release_1_1.rst``
 Release 1.1, C0         B        sign-off, PASS  +12.3  0       +6.1  n/a       0    24,505  ``release_1_1.rst``
 D0 sign-off             B        sign-off, PASS  +16.3  0       +3.5  n/a       0    24,444  ``d0_signoff.rst``
+D0 SRAM hold trace      B        timing report   n/a    n/a     n/a   n/a       n/a  24,444  ``cell_census.rst``
 D1 ECO trials 1 to 4    B        ECO route       +12.6  0       +5.6  n/a       0    n/a     ``d1_eco.rst``
 D1 ECO sign-off         B        sign-off, PASS  +16.3  0       +3.5  n/a       0    24,444  ``d1_eco.rst``
 Release 1.2, A0         B        sign-off, PASS  +23.5  0       +8.3  n/a       0    24,153  ``release_1_2.rst``
@@ -98,11 +99,11 @@ Release 1.2, D1         B        sign-off, PASS  +16.3  0       +3.5  n/a       
 The B0, C0, D0 and D1 rows are timed with the B0 constraints, whose hold
 uncertainty is 10 ps. D0 lays out netlist B with 538 spare cells, and D1
 keeps D0's cells and places, so its row gives the area of D0; the row of
-the D1 trials gives the router's figures of trial 4. The C0 attempt rows give the router's figures of
-their last stage (attempts 1 and 2 ran at 4 threads), and their area where
-a sign-off measured it; the rows of C0 trials 1 to 10 and 11 to 15 give
-those of trials 10 and 15. The
-sign-off rows give sign-off's own slacks, on its extraction. The DRC column
+the D1 trials gives the router's figures of trial 4. The C0 attempt rows
+give the router's figures of their last stage (attempts 1 and 2 ran at 4
+threads), and their area where a sign-off measured it; the rows of C0
+trials 1 to 10 and 11 to 15 give those of trials 10 and 15. The sign-off
+rows give sign-off's own slacks, on its extraction. The DRC column
 counts the router's markers after detailed routing, and for the full
 sign-off the markers of the kit's deck beyond the rules that stock blocks
 break too. The clock tree row times estimated wires. Global route rows time

@@ -335,9 +335,38 @@ D0 holds 218 placed cells more than C0, where its 538 spares alone would
 add 538, since it holds 345 repair buffers and 143 hold buffers fewer and
 116 cells of rebuilt logic more. Its layout is a new placement, not C0's
 with spares added, and C0's trials moved these counts by as much (run "C0
-attempts"). The 55 hold buffers at SRAM input pins are new against C0 and
-were not traced further. Outside the placed count D0 holds 5,967 taps and
-row ends, 31,224 fillers and 69,755 decaps.
+attempts"). Outside the placed count D0 holds 5,967 taps and row ends,
+31,224 fillers and 69,755 decaps.
+
+The 55 hold buffers at SRAM input pins are new against C0. All of them
+drive the write data of one page buffer, ``u_read.u_pgbuf.u_pb1``, on 53
+of its pins, and all came from the hold repair at global route, after the
+repair had resized 4,086 cells. The run "D0 SRAM hold trace" timed every
+input pin of that SRAM at FF with ``make sram-hold`` (``flow/sram_hold.tcl``)
+on the final layouts of D0 and C0, each with the B0 functional constraints
+and the FF parasitics of its own sign-off folder, ``d0_first`` and
+``glt_c0``. The means over the 53 pins are given below.
+
+==================================  ========  ========
+Mean over the 53 pins               C0        D0
+==================================  ========  ========
+Hold slack at FF                    29.0 ps   31.4 ps
+Delay of hold cells on the path     0         21.5 ps
+Slack without the hold cells        29.0 ps   9.9 ps
+Launch register's clock at FF       145.7 ps  138.2 ps
+SRAM clock at FF                    139.7 ps  137.5 ps
+Launch register to the pin          37.5 um   25.2 um
+Distance buffers on the path        1.40      1.00
+==================================  ========  ========
+
+In D0 the launching staging registers lie 12 um nearer to the SRAM, with
+fewer distance buffers, and their clock arrives 7.5 ps earlier while the
+SRAM's arrives 2.2 ps earlier. Without hold cells the paths would keep
+about 10 ps on the final parasitics, and the hold repair at global route
+of C0 and D0 keeps 10 ps beyond the uncertainty, so it buffered them. C0's placement of the same registers left
+29 ps. The trace reads the router's timer on sign-off's parasitics, not
+sign-off's own report, and the reason for the earlier clock of those
+registers was not traced.
 
 6 Not checked
 -------------
