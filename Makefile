@@ -629,6 +629,14 @@ early-d1: $(D1_BUILD)/1_synth.v $(D1_BUILD)/design.json
 	signoff run $(D1_SIGNOFF_CONFIG) --early $< $(call signoff_out,early_d1)
 
 # ----------------------------------------------------------------------------
+# E0 revision
+# ----------------------------------------------------------------------------
+
+# E0 is the 1.25 GHz grade with stop on error, laid out afresh from its own
+# netlist on D0's floorplan (flow/e0.mk).
+include flow/e0.mk
+
+# ----------------------------------------------------------------------------
 # Hand-off
 # ----------------------------------------------------------------------------
 

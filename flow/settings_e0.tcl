@@ -1,0 +1,14 @@
+# ----------------------------------------------------------------------------
+# settings_e0.tcl
+# Flow settings of the E0 revision
+# ----------------------------------------------------------------------------
+
+# E0 starts from D0: its wire values, repair margins, clock tree, spares and
+# hooks, with the core clock at 800 ps.
+source flow/settings_d0.tcl
+
+# ----------------------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------------------
+
+set sdc_file constraints/glt_e0_flow.sdc
