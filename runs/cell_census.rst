@@ -365,8 +365,117 @@ SRAM's arrives 2.2 ps earlier. Without hold cells the paths would keep
 about 10 ps on the final parasitics, and the hold repair at global route
 of C0 and D0 keeps 10 ps beyond the uncertainty, so it buffered them. C0's placement of the same registers left
 29 ps. The trace reads the router's timer on sign-off's parasitics, not
-sign-off's own report, and the reason for the earlier clock of those
-registers was not traced.
+sign-off's own report. The earlier clock of those registers is traced
+in 5.1.
+
+5.1 Clock of the launching registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 53 pins are launched by staging registers of ``u_read.u_stage``
+quarters 2 and 3. Each is clocked from clk through the root, two levels of
+the tree and a leaf buffer to its quarter's clock gate, and behind the gate
+through a root buffer and a leaf buffer of the gated branch. The run "D0
+clock trace" walked that path for every launching register in the router's
+timer, on the final layouts of C0 and D0 with the B0 functional
+constraints and the FF parasitics of ``glt_c0`` and ``d0_first``, as ``make
+sram-hold`` does. The stages, their loads and wire, and the mean clock
+arrival over the 53 registers are given below. The top four stages are the
+same nets for all 53 registers, and the gated stages span two gates and
+18 (C0) or 11 (D0) leaves.
+
+=======================  ===========  =======  =======  ========  ========  ========  ========
+Stage (output)           Cell         Loads    Loads    Wire      Wire      Arrival   Arrival
+                                      C0       D0       C0        D0        C0        D0
+=======================  ===========  =======  =======  ========  ========  ========  ========
+Root buffer              BUFx16f      1        1        123 um    116 um    16.8 ps   18.3 ps
+Level 1                  BUFx12f      3        2        206 um    128 um    44.5 ps   43.9 ps
+Level 2                  BUFx12f      6        5        210 um    162 um    67.3 ps   65.2 ps
+Leaf buffer input                                                           73.7 ps   69.8 ps
+Leaf buffer              BUFx12f      6        4        68 um     2.6 um    89.1 ps   83.0 ps
+Stage gate input                                                            91.3 ps   83.3 ps
+Stage gate               ICGx2        1        1        1.0 um    6.2 um    102.6 ps  94.2 ps
+Gated root buffer        BUFx16f      16       16, 17   163 um    171 um    117.8 ps  110.2 ps
+Gated leaf buffer        BUFx8        32       29-32    35 um     33 um     144.3 ps  136.8 ps
+Register clock pin                                                          145.7 ps  138.2 ps
+=======================  ===========  =======  =======  ========  ========  ========  ========
+
+The whole difference arises ahead of the stage gates, which see their
+clock 8.0 ps earlier in D0. The gates add 0.4 ps to that, and the gated
+branches behind them, built alike, give back 0.9 ps. Ahead of the gates
+the top levels account for 2.1 ps, the level 2 net for 1.7 ps and the leaf
+that feeds the gates for 4.2 ps. In C0 that leaf carried the four stage
+gates with ``u_read.u_lane_gate`` and a tree buffer about 45 um to the
+west, on 68 um of wire, so the gates saw 16.4 ps of slew. In D0 it carries
+the four gates alone, on 2.6 um, with 7.8 ps.
+No spare flip-flop is on any net of these paths. The two SRAM lead buffers
+that C0's clock lead hung on its level 2 net (one in D0) are not the cause
+either, since the trees as built, before the clock lead, repair and
+routing, already clock the gates 8.1 ps apart, against 8.0 ps in the final
+layouts.
+
+The cause is the tree builder's sink clustering, which rearranges leaves
+far from any change in the set of sinks. The run rebuilt the clock tree
+with the settings and SRAM gate moves of the tree stage on the placed
+databases of C0 and D0, and timed it at FF on the placement estimate.
+Both rebuilds gave the released trees again, with the same latency, skew
+and wire in the builder's report and the same leaf of the stage gates. The
+tree was then built on D0's placement with some or all of its 74 spare
+flip-flops cut from clk. The clock at quarter 2's stage gate and the
+means over the 1,024 registers of quarters 2 and 3 and over all 13,644
+registers of clk are given below.
+
+=======================  ==============  ==========  ==========  ==========  ================================
+Placement                Spare flops     Gate of     Quarters    All         Leaf of the quarter 2 gate
+                         on clk          quarter 2   2 and 3     registers
+=======================  ==============  ==========  ==========  ==========  ================================
+C0                       none            99.3 ps     156.2 ps    157.5 ps    4 stage gates, lane gate, buffer
+D0 (released)            74              91.2 ps     148.5 ps    151.1 ps    4 stage gates
+D0                       44 beyond       95.6 ps     151.8 ps    151.8 ps    3 stage gates, 2 buffers
+                         100 um
+D0                       30 within       98.7 ps     153.9 ps    155.7 ps    3 stage gates
+                         100 um
+D0                       none            99.1 ps     152.7 ps    150.5 ps    2 stage gates, 5 buffers
+=======================  ==============  ==========  ==========  ==========  ================================
+
+Spare flip-flops more than 100 um from the stage gates move the gates'
+clock by 7.5 ps, so they act through the builder's partition of the whole
+tree and not by load. On D0's placement the gates' clock spans 7.9 ps over
+the four sets of sinks, and the released tree clocks them earliest. Of the
+7.7 ps between the staging registers of the C0 and D0 rebuilds, 3.5 ps
+follow from D0's placement, on which the whole tree is earlier (150.5 ps
+against 157.5 ps on average without spares), and 4.2 ps from the leaf that
+the released set of sinks happened to give the gates.
+
+The SRAM clock does not follow the registers, because the clock lead puts
+each SRAM clock gate on a tree net that leads the SRAM's own balanced
+arrival by about 25 ps, and takes no account of the registers that launch
+its data. For ``u_read.u_pgbuf.u_slot0_gate``, which clocks ``u_pb1``, it
+chose a lead buffer on the level 2 net in C0 (20.8 ps of lead at
+placement) and the net of ``clkbuf_3_2_0_clk`` in D0 (16.2 ps). The SRAM
+clock therefore came 2.2 ps earlier where its launching registers came
+7.5 ps earlier.
+
+E0 is placed afresh on D0's floorplan, so its tree will be a new outcome
+of the clustering, and the stage gates' clock can land anywhere in a range
+of about 8 ps. Taking the spare flip-flops off clk or changing the leaf
+size or diameter would only draw another tree, so this trace gives no
+reason to change either. The hold margin at the page buffers' write data
+is the lead of the SRAM clock over the stage gates' clock, which no step
+of the flow sets. E0 therefore needs either hold cells on these pins
+(21.5 ps of delay per pin on average in D0) or a lead of the
+``u_read.u_pgbuf`` SRAM clocks set against the stage gates' clock. Its
+first layout should be checked with ``make sram-hold``.
+
+The walk and the rebuilt trees ran from scratch scripts kept with their
+outputs in ``build/e0_trace``, outside the repository. The following was
+not checked:
+
+* The rebuilt trees were timed on the placement estimate only, without the
+  clock lead, repair or routing, and at FF alone.
+* Why C0's level 1 buffer drives three level 2 buffers where D0's drives
+  two was not traced.
+* The setup cost at 800 ps of hold cells on the 53 write data paths was not
+  timed, and no lead set against the stage gates was tried.
 
 6 Not checked
 -------------
