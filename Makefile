@@ -224,14 +224,17 @@ tests:
 floorplan-check: $(BUILD)/3_place.def
 	python3 checks/floorplan_check.py
 
-# Every stage of the five revisions to GDS, the whole sign-off of each at the
+# Every stage of the six revisions to GDS, the whole sign-off of each at the
 # release bars, where nothing may be open, then the project's own checks. The
 # own checks run even when sign-off fails, and either failure fails the
-# target. The sign-off lines hold no $(MAKE), so that make -n only prints them.
+# target. E0, the newest layout, is judged first, so that its verdict comes
+# before the five released ones. The sign-off lines hold no $(MAKE), so that
+# make -n only prints them.
 SIGNOFF_BARS ?= --release
 
 signoff: $(BUILD)/6_final.def $(BUILD)/6_final.gds
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_BARS) $(call signoff_out,full); echo $$? > $(BUILD)/signoff.status
+	signoff run $(E0_SIGNOFF_CONFIG) $(SIGNOFF_BARS) $(call signoff_out,full_e0); echo $$? > $(BUILD)/signoff.status
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_BARS) $(call signoff_out,full) || echo 1 > $(BUILD)/signoff.status
 	signoff run $(B0_SIGNOFF_CONFIG) $(SIGNOFF_BARS) $(call signoff_out,full_b0) || echo 1 > $(BUILD)/signoff.status
 	signoff run $(C0_SIGNOFF_CONFIG) $(SIGNOFF_BARS) $(call signoff_out,full_c0) || echo 1 > $(BUILD)/signoff.status
 	signoff run $(D0_SIGNOFF_CONFIG) $(SIGNOFF_BARS) $(call signoff_out,full_d0) || echo 1 > $(BUILD)/signoff.status
@@ -247,8 +250,8 @@ signoff: $(BUILD)/6_final.def $(BUILD)/6_final.gds
 # testbench runs beside the flow, since its build takes longest and needs no
 # layout.
 CI_STEPS      := tests synth place equivalence early floorplan-check place-c0 early-c0 floorplan-check-c0 \
-                 place-d0 early-d0 floorplan-check-d0 synth-d1 early-d1
-CI_BACKGROUND := bench bench-d1
+                 place-d0 early-d0 floorplan-check-d0 synth-d1 early-d1 test-e0-counters place-e0 early-e0 floorplan-check-e0
+CI_BACKGROUND := bench bench-d1 bench-e0
 
 ci:
 	@mkdir -p $(BUILD)
@@ -635,6 +638,9 @@ early-d1: $(D1_BUILD)/1_synth.v $(D1_BUILD)/design.json
 # E0 is the 1.25 GHz grade with stop on error, laid out afresh from its own
 # netlist on D0's floorplan (flow/e0.mk).
 include flow/e0.mk
+
+# Unit testbenches of tests/, run by the simulator
+include tools/tests_tools.mk
 
 # ----------------------------------------------------------------------------
 # Hand-off

@@ -16,7 +16,7 @@ E0_PATCHES        := $(D1_PATCHES) $(E0_RTL_PATCHES)
 E0_RTL_FILES      := $(addprefix $(E0_SOURCES)/,$(RTL_FILES))
 SDC_E0            := constraints/glt_e0_func.sdc constraints/glt_b0_func.sdc constraints/glt_func.sdc
 SDC_E0_FLOW       := constraints/glt_e0_flow.sdc $(SDC_E0)
-E0_STAMP_INPUTS   := $(FLOW_SETUP) $(C0_SETTINGS) $(D0_SETTINGS) $(E0_SETTINGS) $(C0_SCRIPTS) $(D0_SCRIPTS) \
+E0_STAMP_INPUTS   := $(FLOW_SETUP) $(C0_SETTINGS) $(D0_SETTINGS) $(E0_SETTINGS) $(C0_SCRIPTS) $(D0_SCRIPTS) flow/spares_e0.tcl \
                      $(SDC_E0_FLOW) tools/c0_hooks.tcl
 
 e0_layout = BUILD=$(E0_BUILD) FLOW_SETTINGS=$(E0_SETTINGS) $(call run_layout,$(1))
@@ -142,3 +142,22 @@ early-e0: $(E0_BUILD)/3_place.def $(E0_BUILD)/design.json
 
 signoff-e0: $(E0_BUILD)/1_synth.v $(E0_BUILD)/design.json $(E0_BUILD)/6_final.def $(E0_BUILD)/6_final.gds
 	signoff run $(E0_SIGNOFF_CONFIG) $(call signoff_out,e0)
+
+signoff: $(E0_BUILD)/1_synth.v $(E0_BUILD)/design.json $(E0_BUILD)/6_final.def $(E0_BUILD)/6_final.gds
+
+# ----------------------------------------------------------------------------
+# Checks and picture
+# ----------------------------------------------------------------------------
+
+.PHONY: floorplan-check-e0
+
+floorplan-check-e0: $(E0_BUILD)/3_place.def
+	$(MAKE) --no-print-directory check-floorplan REVISION=e0
+
+# doc/layout_e0.png, committed beside the D0 picture
+E0_PICTURE ?= doc/layout_e0.png
+
+picture-e0: $(E0_BUILD)/6_final.def
+	IMAGE_DEF=$< IMAGE_PNG=$(E0_PICTURE) IMAGE_WIDTH=500 QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -no_splash -exit flow/image.tcl > $(E0_BUILD)/picture.log 2>&1 \
+	  || { tail -n 20 $(E0_BUILD)/picture.log; exit 1; }

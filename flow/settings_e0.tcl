@@ -12,3 +12,10 @@ source flow/settings_d0.tcl
 # ----------------------------------------------------------------------------
 
 set sdc_file constraints/glt_e0_flow.sdc
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# D0's islands, cluster and hooks, with E0's own list of register-port nets
+source flow/spares_e0.tcl
