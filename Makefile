@@ -325,7 +325,7 @@ path-classes:
 	  for corner in slow fast; do \
 	    log=$(REVISION_OUT)/path_classes/$${mode}_$$corner.log; \
 	    CLASS_DEF=$(REVISION_LAYOUT)/6_final.def CLASS_SIGNOFF=$(REVISION_SIGNOFF) \
-	    CLASS_SDC=$(CLOCK_CONSTRAINTS)_$$mode.sdc CLASS_CORNER=$$corner CLASS_MODE=$$mode \
+	    CLASS_SDC=$(call clock_sdc,$$mode) CLASS_CORNER=$$corner CLASS_MODE=$$mode \
 	    CLASS_OUT=$(REVISION_OUT)/path_classes/$${mode}_$$corner.tsv \
 	      timeout 1800 $(OPENROAD) -no_init -no_splash -exit -threads 2 flow/path_classes.tcl > $$log 2>&1; \
 	    status=$$?; \
@@ -347,7 +347,7 @@ sram-hold: THREADS = 2
 sram-hold:
 	@mkdir -p $(REVISION_OUT)/sram_hold
 	@HOLD_DEF=$(REVISION_LAYOUT)/6_final.def HOLD_SIGNOFF=$(REVISION_SIGNOFF) \
-	  HOLD_SDC=$(CLOCK_CONSTRAINTS)_func.sdc HOLD_MACRO=$(HOLD_MACRO) HOLD_COMPARE=$(HOLD_COMPARE) \
+	  HOLD_SDC=$(call clock_sdc,func) HOLD_MACRO=$(HOLD_MACRO) HOLD_COMPARE=$(HOLD_COMPARE) \
 	  HOLD_OUT=$(REVISION_OUT)/sram_hold/$(HOLD_MACRO).tsv $(call run_layout,flow/sram_hold.tcl) \
 	  > $(REVISION_OUT)/sram_hold/$(HOLD_MACRO).log 2>&1; \
 	status=$$?; \
@@ -648,22 +648,25 @@ include tools/tests_tools.mk
 
 # The pin order is made from the final DEFs that exist, so the target starts
 # no layout stage. It fails when the pins of a later revision differ from
-# those of A0. D0 and D1 join it once their signed-off run is named, and a
+# those of A0. D0, D1 and E0 join it once their signed-off run is named, and a
 # named revision whose final DEF is missing fails the target.
 PIN_ORDER_A0_RUN ?= release 1.0
 PIN_ORDER_B0_RUN ?= release 1.0
 PIN_ORDER_C0_RUN ?= release 1.1
 PIN_ORDER_D0_RUN ?= D0 sign-off
 PIN_ORDER_D1_RUN ?= D1 ECO
+PIN_ORDER_E0_RUN ?=
 
 .PHONY: pin-order
 
 pin-order:
 	$(if $(PIN_ORDER_D0_RUN),,@echo "pin_order: D0 not compared, since PIN_ORDER_D0_RUN names no signed-off run")
 	$(if $(PIN_ORDER_D1_RUN),,@echo "pin_order: D1 not compared, since PIN_ORDER_D1_RUN names no signed-off run")
+	$(if $(PIN_ORDER_E0_RUN),,@echo "pin_order: E0 not compared, since PIN_ORDER_E0_RUN names no signed-off run")
 	python3 flow/pin_order.py --a0 $(BUILD)/6_final.def --b0 $(B0_BUILD)/6_final.def --c0 $(C0_BUILD)/6_final.def \
 	  $(if $(PIN_ORDER_D0_RUN),--d0 $(D0_BUILD)/6_final.def --d0-run "$(PIN_ORDER_D0_RUN)") \
 	  $(if $(PIN_ORDER_D1_RUN),--d1 $(D1_BUILD)/6_final.def --d1-run "$(PIN_ORDER_D1_RUN)") \
+	  $(if $(PIN_ORDER_E0_RUN),--e0 $(E0_BUILD)/6_final.def --e0-run "$(PIN_ORDER_E0_RUN)") \
 	  --a0-run "$(PIN_ORDER_A0_RUN)" --b0-run "$(PIN_ORDER_B0_RUN)" --c0-run "$(PIN_ORDER_C0_RUN)" \
 	  --out doc/pin_order.rst
 

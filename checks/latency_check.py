@@ -101,10 +101,10 @@ def break_copy(text):
 
 def prepare(arguments):
     try:
-        with open("design.json") as stream:
+        with open(arguments.design) as stream:
             design = json.load(stream)
     except (OSError, ValueError) as error:
-        return fail(f"design.json: {error}")
+        return fail(f"{arguments.design}: {error}")
     rtl_files = design["files"]
     bench_files = design["bench"]["files"]
     missing = [path for path in rtl_files + bench_files if not os.path.isfile(path)]
@@ -119,8 +119,12 @@ def prepare(arguments):
     if len(holders) != 1:
         return fail(f"assertion {arguments.assertion} is in {len(holders)} RTL files, expected 1")
     holder = holders[0]
-    if BROKEN_FILE not in rtl_files:
-        return fail(f"{BROKEN_FILE} is not in design.json")
+    # A description of patched copies names the file under the copies' folder.
+    broken = [path for path in rtl_files if path == BROKEN_FILE or path.endswith("/" + BROKEN_FILE)]
+    if len(broken) != 1:
+        return fail(f"{BROKEN_FILE} is not in {arguments.design}" if not broken
+                    else f"{BROKEN_FILE} is named {len(broken)} times in {arguments.design}")
+    broken_file = broken[0]
 
     models = sorted(glob.glob("tb/macros/*.sv"))
     for variant in ("counted", "broken"):
@@ -131,11 +135,11 @@ def prepare(arguments):
             with open(holder) as stream:
                 replaced[holder] = instrument(stream.read(), arguments.assertion)
             if variant == "broken":
-                source = replaced.get(BROKEN_FILE)
+                source = replaced.get(broken_file)
                 if source is None:
-                    with open(BROKEN_FILE) as stream:
+                    with open(broken_file) as stream:
                         source = stream.read()
-                replaced[BROKEN_FILE] = break_copy(source)
+                replaced[broken_file] = break_copy(source)
         except CheckError as error:
             return fail(str(error))
         listed = []
@@ -216,6 +220,7 @@ def main():
     setup = commands.add_parser("prepare", help="write the counted and broken copies and their file lists")
     setup.add_argument("--out", required=True)
     setup.add_argument("--assertion", required=True)
+    setup.add_argument("--design", default="design.json", help="design description naming the RTL and bench files")
     verdict = commands.add_parser("judge", help="read both runs")
     verdict.add_argument("--assertion", required=True)
     verdict.add_argument("--log", required=True)

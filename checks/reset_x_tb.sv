@@ -20,7 +20,18 @@ module reset_x_tb;
   logic clk     = 1'b0;
   logic reg_clk = 1'b0;
 
-  initial forever #0.444 clk = ~clk;
+  // clk runs at 0.888 ns unless +period_ns gives the revision's period. Its
+  // half period is rounded to even picoseconds, and reg_clk's edges fall on
+  // odd ones, so the two clocks never share a time step.
+  real period_ns   = 0.888;
+  real clk_half_ns = 0.444;
+
+  initial begin
+    if ($value$plusargs("period_ns=%f", period_ns)) begin
+      clk_half_ns = 2.0 * $floor(period_ns * 250.0 + 0.5) / 1000.0;
+    end
+    forever #(clk_half_ns) clk = ~clk;
+  end
 
   initial begin
     #1.235;

@@ -10,6 +10,19 @@ set design [expr {[info exists ::env(CHECK_DESIGN)] ? $::env(CHECK_DESIGN) : ""}
 set spef   [expr {[info exists ::env(CHECK_SPEF)] ? $::env(CHECK_SPEF) : ""}]
 set sdc    [expr {[info exists ::env(CHECK_SDC)] ? $::env(CHECK_SDC) : "constraints/glt_b0_func.sdc"}]
 
+# A revision whose flow changes the spare plan, as E0 does for its
+# register-port nets, names its scripts in SPARE_SCRIPTS. They are sourced
+# after spares.tcl, as the revision's settings source them.
+set spare_scripts [expr {[info exists ::env(SPARE_SCRIPTS)] ? $::env(SPARE_SCRIPTS) : ""}]
+foreach script $spare_scripts {
+  if {![file isfile $script]} {
+    puts "FAIL spare_reach: no spare script '$script'"
+    exit 1
+  }
+  source $script
+  puts "spare_reach: spare plan changed by [file tail $script]"
+}
+
 # The limits are the plan's. REACH_LIMIT and SLEW_LIMIT override them, only
 # to see the check fail.
 set reach_limit [expr {[info exists ::env(REACH_LIMIT)] ? $::env(REACH_LIMIT) : $spare_reach_limit}]

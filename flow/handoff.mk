@@ -12,8 +12,9 @@ A0_MODE_SDC := constraints/glt_func.sdc constraints/glt_shift.sdc
 VIEW_NAMES := $(DESIGN).lef $(DESIGN).v $(DESIGN)_slow.lib $(DESIGN)_fast.lib \
               $(DESIGN)_slow.spef $(DESIGN)_fast.spef $(DESIGN)_func.sdc $(DESIGN)_shift.sdc
 
-.PHONY: views-b0 views-c0 views-d0 views-d1 handoff handoff-a0 handoff-b0 handoff-c0 handoff-d0 handoff-d1 \
-        readback readback-a0 readback-b0 readback-c0 readback-d0 readback-d1 readback-negative
+.PHONY: views-b0 views-c0 views-d0 views-d1 views-e0 \
+        handoff handoff-a0 handoff-b0 handoff-c0 handoff-d0 handoff-d1 handoff-e0 \
+        readback readback-a0 readback-b0 readback-c0 readback-d0 readback-d1 readback-e0 readback-negative
 
 # ----------------------------------------------------------------------------
 # Views
@@ -28,10 +29,11 @@ VIEW_NAMES := $(DESIGN).lef $(DESIGN).v $(DESIGN)_slow.lib $(DESIGN)_fast.lib \
 write_view = BUILD=$(1) VIEW=$(2) FUNC_SDC=$(3) SHIFT_SDC=$(4) $(call run_layout,flow/views.tcl) \
 	  > $(1)/views/$(2).log 2>&1 || { tail -n 20 $(1)/views/$(2).log; exit 1; }
 
-# $(1) build folder, $(2) functional SDC, $(3) shift SDC
+# $(1) build folder, $(2) functional SDC, $(3) shift SDC, $(4) constraints
+# that these source, other than A0's
 define revision_views
 $(1)/views/views.stamp: $(1)/6_final.odb FORCE
-	$$(call stamp,$$(PNR_VERSION),$(1)/6_final.odb flow/views.tcl flow/libraries.tcl $(sort $(2) $(3) $(A0_MODE_SDC)))
+	$$(call stamp,$$(PNR_VERSION),$(1)/6_final.odb flow/views.tcl flow/libraries.tcl $(sort $(2) $(3) $(4) $(A0_MODE_SDC)))
 
 $(1)/views/commit.txt: $(1)/views/views.stamp
 	{ git rev-parse HEAD; git status --porcelain; } > $$@
@@ -122,7 +124,7 @@ $$($(1)_FOLDER)/pin_order.rst: $(4)
 	$$(copy_file)
 
 $(HANDOFF)/readback/$(DESIGN)_$(1).stamp: $$($(1)_FILES) FORCE
-	$$(call stamp,$$(PNR_VERSION) $$(KLAYOUT_VERSION) marks $(3),$$($(1)_FILES) flow/readback.tcl flow/readback.py flow/libraries.tcl)
+	$$(call stamp,$$(PNR_VERSION) $$(KLAYOUT_VERSION) marks $(3),$$(strip $$($(1)_FILES) flow/readback.tcl flow/readback.py flow/libraries.tcl $$(READBACK_DESIGN_$(1))))
 
 $$($(1)_FOLDER)/readback.txt: $(HANDOFF)/readback/$(DESIGN)_$(1).stamp
 	$$(call read_back,$$($(1)_FOLDER),$(HANDOFF)/readback/$(DESIGN)_$(1),$(1),$(3))
@@ -202,9 +204,58 @@ views-d0 handoff-d0 handoff-d1 readback-d0 readback-d1:
 	@echo "FAIL $@: D0_BUILD is not set, since flow/d0.mk is not included ahead of flow/handoff.mk"; exit 1
 endif
 
-handoff: handoff-a0 handoff-b0 handoff-c0 handoff-d0 handoff-d1
+# ----------------------------------------------------------------------------
+# E0 folder
+# ----------------------------------------------------------------------------
 
-readback: readback-a0 readback-b0 readback-c0 readback-d0 readback-d1
+# E0 is signed off at the B0 rules with clk at 800 ps in the functional
+# mode, whose constraints source the B0 ones. It carries D0's spares, with
+# their dont_touch marks, and its spare map. Its clock periods are read back
+# against its own design description. E0_BUILD comes from flow/e0.mk, which
+# must be included ahead of this file.
+ifneq ($(E0_BUILD),)
+READBACK_DESIGN_e0 = $(E0_BUILD)/design.json
+
+$(eval $(call revision_views,$(E0_BUILD),constraints/glt_e0_func.sdc,constraints/glt_b0_shift.sdc,constraints/glt_b0_func.sdc))
+
+views-e0: $(addprefix $(E0_BUILD)/views/,$(VIEW_NAMES) commit.txt) $(E0_BUILD)/6_final.gds
+
+$(eval $(call revision_handoff,e0,$(E0_BUILD),spares,$(HANDOFF)/pin_order_e.rst))
+
+# The E0 folder's pin order compares every final DEF with A0's.
+$(HANDOFF)/pin_order_e.rst: $(BUILD)/6_final.def $(B0_BUILD)/6_final.def $(C0_BUILD)/6_final.def \
+                            $(D0_BUILD)/6_final.def $(D1_BUILD)/6_final.def $(E0_BUILD)/6_final.def flow/pin_order.py
+	@mkdir -p $(@D)
+	python3 flow/pin_order.py --a0 $(BUILD)/6_final.def --b0 $(B0_BUILD)/6_final.def --c0 $(C0_BUILD)/6_final.def \
+	  --d0 $(D0_BUILD)/6_final.def --d1 $(D1_BUILD)/6_final.def --e0 $(E0_BUILD)/6_final.def \
+	  --a0-run "$(PIN_ORDER_A0_RUN)" --b0-run "$(PIN_ORDER_B0_RUN)" --c0-run "$(PIN_ORDER_C0_RUN)" \
+	  --d0-run "$(PIN_ORDER_D0_RUN)" --d1-run "$(PIN_ORDER_D1_RUN)" --e0-run "$(PIN_ORDER_E0_RUN)" --out $@
+
+# The spare map of E0's final DEF, written and copied as D0's
+E0_SPARE_MAP = $(filter-out %.stamp %.log,$(wildcard $(E0_BUILD)/spare_map.*))
+
+.PHONY: spare-map-e0 handoff-spare-map-e0
+
+spare-map-e0: $(E0_BUILD)/spare_map.tsv
+
+$(E0_BUILD)/spare_map.tsv: $(E0_BUILD)/6_final.def flow/spare_map.py
+	python3 flow/spare_map.py --def $< --out $@
+
+handoff-spare-map-e0: spare-map-e0
+	@mkdir -p $(e0_FOLDER)
+	@rm -f $(e0_FOLDER)/spare_map.*
+	@test -n "$(E0_SPARE_MAP)" || { echo "FAIL hand-off: spare-map-e0 left no $(E0_BUILD)/spare_map.*"; exit 1; }
+	cp $(E0_SPARE_MAP) $(e0_FOLDER)/
+
+$(e0_FOLDER)/manifest.txt: handoff-spare-map-e0
+else
+views-e0 handoff-e0 readback-e0:
+	@echo "FAIL $@: E0_BUILD is not set, since flow/e0.mk is not included ahead of flow/handoff.mk"; exit 1
+endif
+
+handoff: handoff-a0 handoff-b0 handoff-c0 handoff-d0 handoff-d1 handoff-e0
+
+readback: readback-a0 readback-b0 readback-c0 readback-d0 readback-d1 readback-e0
 
 # ----------------------------------------------------------------------------
 # Read-back
@@ -241,10 +292,12 @@ $(foreach entry,$(READBACK_SESSIONS),@$(call read_session,$(1),$(2),$(entry),$(3
 )
 endef
 
-# $(1) hand-off folder, $(2) session folder, $(3) revision
+# $(1) hand-off folder, $(2) session folder, $(3) revision. A revision whose
+# clocks differ from A0's names its own design description in
+# READBACK_DESIGN_<revision>.
 summarize = $(PYTHON_EXE) flow/readback.py --folder $(1) --sessions $(2) --revision $(3) \
 	  --expect $(foreach entry,$(READBACK_SESSIONS),$(call session_name,$(entry))) \
-	  --design-json design.json --out $(2)/readback.txt
+	  --design-json $(or $(READBACK_DESIGN_$(3)),design.json) --out $(2)/readback.txt
 
 # $(1) hand-off folder, $(2) session folder, $(3) revision, $(4) marks
 define read_back

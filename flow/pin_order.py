@@ -622,7 +622,7 @@ def write_document(path, a0, others, placed, a0_run):
 # Main
 # ----------------------------------------------------------------------------
 
-LATER = ["b0", "c0", "d0", "d1"]
+LATER = ["b0", "c0", "d0", "d1", "e0"]
 
 def main():
     parser = argparse.ArgumentParser(description="Writes the pin order of glt and compares A0 with later revisions.")
