@@ -336,6 +336,12 @@ path-classes:
 	done; \
 	test $$failed -eq 0
 
+# Power by group and the leakage that SLVT cells add, from a sign-off folder
+.PHONY: power-split
+
+power-split:
+	@python3 flow/power_split.py --signoff $(REVISION_SIGNOFF)
+
 # Hold paths into one SRAM's inputs at FF. HOLD_COMPARE names the table of
 # another layout, whose hold-buffered pins are then summarised here.
 HOLD_MACRO   ?= u_read.u_pgbuf.u_pb1.u_macro
