@@ -13,7 +13,8 @@ Specification. The plan of revision C0, a new layout of the frozen netlist,
 was reviewed in the same way before any C0 work, with the four findings of
 section 4, and the plan of revisions D0 and D1, spare cells and a
 metal-only change built from them, before any D0 or D1 work, with the three
-findings of section 5.
+findings of section 5. The plan of revision E0, the 1.25 GHz grade with D1's
+function in its RTL, was reviewed with the five findings of section 6.
 
 The last column names the testbench run, RTL assertion or flow run that must
 show each fault gone. The table records the review and its fixes, not the
@@ -321,3 +322,79 @@ the Escallonia-GLT Interface Specification, section 10.
      - A0's RTL and testbench unchanged (sign-off lock, and the patches
        applied to copies); D1's sign-off bench, coverage and mutants on the
        patched copies
+
+
+6 Review of the E0 revision
+===========================
+
+The five findings of the review of the E0 plan are listed below. The fixes
+are adopted in the Escallonia-GLT Specification, section 17, and in the
+Escallonia-GLT Interface Specification, section 11.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 9 31 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - E1
+     - A registered ready on the output side brings ``nd_out_ready`` or
+       ``pg_out_tready`` to the buffer one cycle late. A head that stays
+       valid after the sink has taken its beat offers that beat again in
+       the next cycle, and the sink takes it twice. A head that waits until
+       the registered ready shows the transfer offers a beat every other
+       cycle, which halves the rate.
+     - serious
+     - The live ready stays on the head register's load. The head and ring
+       buffer cuts its fan-out to the head's load through one gate and the
+       flags, and timing repair builds the select tree into the 529 head
+       bits, with no clock gate added.
+     - path classes ``pg_out_tready`` and ``nd_out_ready`` at 800 ps in
+       E0's part of the record "Closure by path class"; the locked
+       testbench's workload run at full rate and its stalls and
+       pgout_window runs under backpressure, on E0's RTL and netlists
+   * - E2
+     - One more cycle of input latency fails the locked stop cases. A
+       misframed last beat accepted on edge a sets the event register on
+       a+1, and STATUS and PROG_EN change on a+2, so the first beat of the
+       next chunk, offered for a+4, must wait. An added input cycle moves
+       STATUS and PROG_EN to a+3, and that beat is then taken on a+4 and
+       its chunk delivered.
+     - serious
+     - No cycle is added. A free entry loads the port's data on every edge
+       with an enable from flip-flops only, and the valid input steers only
+       the pointer and valid bits.
+     - the locked stop cases of D1's testbench patch, on E0's RTL and final
+       netlist
+   * - E3
+     - The SRAM clock lead is paid from the SRAM input setup slack, which C0
+       kept at +75.0 ps at 888.8 ps. With 88.8 ps less the same lead leaves
+       the SRAM inputs at about -13.8 ps at 800 ps.
+     - moderate
+     - Each lead is derived again at SS for E0, and the hold cells that a
+       shorter lead needs are placed at the SRAM pins, as in C0.
+     - SRAM-input and SRAM-output classes at SS and FF in E0's part of the
+       record "Closure by path class"
+   * - E4
+     - The power goal leaves no room for added registers. About 1,060 input
+       flip-flops would take about 1.2 mW, half of the 2.4 mW that the goal
+       allows above D0's power scaled to 1.25 GHz for the faster cells and
+       their leakage.
+     - moderate
+     - No input register is added. The allowance is 8% over D0's 27.55 mW
+       scaled to 1.25 GHz (30.61 mW), which gives the goal of 33.0 mW.
+     - sign-off's power goal of glt_e0; E0's power split beside D0's in its
+       sign-off record
+   * - E5
+     - A chunk counter split into two halves, with the carry into the high
+       half taken an edge later, can return a value that it never held. At
+       0x0000FFFF the low half wraps one edge before the high half is
+       incremented, so a read in that cycle returns 0x00000000.
+     - moderate
+     - The event is registered a cycle before the increment, and the 32-bit
+       sum is not split.
+     - counter test across a carry of the low half
+       (``make test-e0-counters``), outside the locked testbench

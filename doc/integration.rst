@@ -14,7 +14,8 @@ transition rules, with the clock tree, SRAMs, flip-flops, pins and outline
 frozen (section 8). C0 is a new layout of the same netlist at the B0 rules,
 in the outline and pins of A0 (section 9). D0 is C0 with spare cells in its
 base layers, and D1 is a metal-only change of D0 that adds stop on error,
-CONTROL bit 2 (section 12).
+CONTROL bit 2 (section 12). E0, the 1.25 GHz grade, holds D1's function in
+its RTL and is laid out afresh in the outline and pins of A0 (section 13).
 
 Every figure below names the run that made it. Runs are named by the titles
 of their records. Release 1.0 ran A0 and B0 at the release bars from a
@@ -799,3 +800,71 @@ Pins against A0                              identical           identical      
 The workload run keeps STOP_ON_ERR at 0, so D1's power on it is D0's. D0
 takes 0.14 mW more than C0, nearly all of it in the clock network that the 74
 spare flip-flops load.
+
+
+13 E0 revision
+==============
+
+13.1 What differs
+-----------------
+
+E0 is the 1.25 GHz grade, for the faster bin of the controller. It holds
+D1's function in its RTL and is laid out afresh on D0's floorplan and spare
+plan, at the B0 rules with ``clk`` at 800 ps. It drops into the chip in the
+place of A0, with A0's outline, pins and pin order, which its sign-off
+keeps frozen against the A0 final DEF. What the chip team changes for the
+1.25 GHz bin is listed below.
+
+==================================  ==============================  ==============================
+Item                                A0 to D1                        E0
+==================================  ==============================  ==============================
+``clk``, func                       1.125 GHz (888.8 ps)            1.25 GHz (800 ps)
+``reg_clk``, and both clocks in     5 ns, 10 ns                     unchanged
+shift
+``pg_*``, ``nd_*``, ``rp_*``        450, 330 and 2,000 ps           unchanged
+outside the block
+``scan_in[31:0]``,                  355.5 ps                        320 ps (40% of 800 ps)
+``scan_out[31:0]``, func
+``rst_n``, ``reg_rst_n`` and the    one core period, 888.8 ps       one core period, 800 ps
+crossings
+port registers from the mean        at most 44.4 ps                 at most 40.0 ps
+clock arrival, sign-off limit
+minimum reset length                20 ns, 23 ``clk`` cycles        20 ns, 25 ``clk`` cycles
+outline, pins and pin order         A0's                            A0's
+firmware view                       CONTROL bit 2 in D1             as D1 (section 13.3)
+spare map                           D0's hand-off folder            E0's hand-off folder
+==================================  ==============================  ==============================
+
+13.2 Constraints and views
+--------------------------
+
+``make handoff-e0`` writes E0's hand-off folder, ``build/handoff/glt_e0``,
+with the views of section 10.1. Its functional SDC sets ``clk`` at 800 ps
+over the B0 constraints and keeps every port delay in ps and every
+exception, and its shift SDC is B0's. The Liberty views are
+written from that functional SDC, so a parent timed at 888.8 ps on the
+views of A0 to D1 must take E0's views for the faster bin. E0's own mean
+clock arrival, reported by its sign-off, takes the place of the figures of
+section 4.2 when the parent balances its spine. The Escallonia-GLT Pin
+Order in the same folder compares E0's pins with A0's.
+
+13.3 Firmware view
+------------------
+
+Stop on error works in E0 as in D1, and section 12.2 applies to E0
+unchanged. CONTROL reads 4 after a write of 0xFFFFFFFC, and every register
+reads as in D1, so firmware cannot tell E0 from D1 through the register
+port and needs no change. E0's counters change one ``clk`` edge later than
+D1's, which firmware cannot see (Escallonia-GLT Interface Specification,
+section 11.3).
+
+13.4 Spare map
+--------------
+
+E0 carries D0's spare plan, the 36 islands of 14 cells and the cluster of
+34 beside CONTROL and STATUS, with the rules of section 12.3. D1's change is
+in E0's RTL, so E0 uses none of the spares. The islands stand on D0's grid,
+but their cells are placed with E0's layout, so a later metal change of E0
+takes its spares from E0's own ``spare_map.tsv`` in its hand-off folder,
+generated from E0's final DEF in the form of section 12.3, and not from
+D0's.

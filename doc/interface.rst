@@ -177,8 +177,8 @@ beat 0 about to be accepted. While disabled at a boundary the input's ready is
 low. A chunk whose first beat has been accepted is taken to its end and
 delivered, and chunks already buffered are delivered. Clearing an enable
 therefore takes effect at the next chunk boundary of the input, and setting it
-takes effect at once if the input waits at a boundary. In revision D1 stop
-on error can also clear an enable (section 10).
+takes effect at once if the input waits at a boundary. In revisions D1 and
+E0 stop on error can also clear an enable (section 10).
 
 
 5 Register port
@@ -208,7 +208,7 @@ Addr   Name                Access  Domain   Reset          Contents
 =====  ==================  ======  =======  =============  ==================================================
 0x00   ID                  RO      reg_clk  constant       0x474C5480
 0x01   CONTROL             RW      clk      0 (core)       bit 0 PROG_EN, bit 1 READ_EN,
-                                                           bit 2 STOP_ON_ERR (D1 only)
+                                                           bit 2 STOP_ON_ERR (D1 and E0)
 0x02   STATUS              RW1C    clk      0 (core)       bit 0 PROG_FRAME_ERR, bit 1 PROG_MAP_INVALID,
                                                            bit 2 READ_FRAME_ERR, bit 3 READ_MAP_INVALID
 0x03   MAP_SEL             RW      reg_clk  not reset      bit 7 DIR, bits 6:0 SET
@@ -226,8 +226,9 @@ The fields behave as follows.
 
 * PROG_EN and READ_EN enable the program and read inputs (section 4.5).
 * STOP_ON_ERR stops a direction at its first error (section 10). It exists
-  in revision D1 only. In A0 to D0 bit 2 reads 0 and writes to it are
-  ignored, so CONTROL reads 0 after a write of 0xFFFFFFFC, where D1 reads 4.
+  in revisions D1 and E0 only. In A0 to D0 bit 2 reads 0 and writes to it
+  are ignored, so CONTROL reads 0 after a write of 0xFFFFFFFC, where D1 and
+  E0 read 4.
 * A STATUS bit is set by its event and cleared by writing 1 to it. The
   frame-error bits are set by dropped chunks (section 4.4) and the map-invalid
   bits by chunks that name an invalid set (section 9).
@@ -391,7 +392,7 @@ fact that the order is free, is given below.
        fetch. A misframed program chunk does not set it.
    * - STATUS event and a write of 1 to the same bit
      - The bit stays set.
-   * - Stop on error and a CONTROL or STATUS write (D1)
+   * - Stop on error and a CONTROL or STATUS write (D1 and E0)
      - The outcomes are given in section 10.4.
    * - Counter read and an increment
      - The order is free. The value read lies between the counts at the rise
@@ -401,8 +402,8 @@ fact that the order is free, is given below.
        after it are not affected.
 
 
-10 Stop on error (D1 only)
-==========================
+10 Stop on error (D1 and E0)
+============================
 
 10.1 Rule
 ---------
@@ -558,3 +559,92 @@ performed on edge w, and an event sets its STATUS bit on edge e.
      - STOP_ON_ERR, both enables and STATUS are 0 after the reset. A CONTROL
        write after it, or the repeat of one performed just before it
        (section 9), takes the written value.
+
+
+11 E0 revision
+==============
+
+E0 is the 1.25 GHz grade of the block. It has A0's outline and the pins
+and pin order of section 3, and at its ports it behaves as D1, with ``clk``
+at 800 ps. Sections 2 to 10 apply to E0, with the clock and the
+differences given below.
+
+11.1 Clocks and port budgets
+----------------------------
+
+The clocks of E0 are listed below. They stay asynchronous to each other.
+
+=========  ========================  ========================
+Clock      func                      shift
+=========  ========================  ========================
+clk        1.25 GHz (800 ps)         100 MHz (10 ns)
+reg_clk    200 MHz (5 ns)            100 MHz (10 ns)
+=========  ========================  ========================
+
+The time that the parent takes outside the block stays the same in ps as
+for A0 to D1, as listed below, with a minimum of 0 ps throughout. Each
+``clk`` port path therefore has 88.8 ps less inside the block.
+
+===========  ========  ======================================
+Ports        Clock     Input and output delay outside, max
+===========  ========  ======================================
+``pg_*``     clk       450 ps
+``nd_*``     clk       330 ps
+``rp_*``     reg_clk   2,000 ps, 40% of 5 ns
+===========  ========  ======================================
+
+11.2 Throughput and latency
+---------------------------
+
+With the source always valid and the sink always ready, each direction
+moves one 512-bit beat, 128 cells of 4 bits, per ``clk`` cycle. At
+1.25 GHz that is 640 Gbit/s, or 80 GB/s of cells, per direction. The
+latencies of section 4.3 stay the same in cycles and are shorter in time,
+as listed below.
+
+==========================================  ======  ==========  ==========
+Latency at full rate                        Cycles  A0 to D1    E0
+==========================================  ======  ==========  ==========
+``pg_in`` beat 0 accepted to ``nd_out``     69      61.3 ns     55.2 ns
+beat 0 offered
+``nd_in`` beat 0 accepted to ``pg_out``     72      64.0 ns     57.6 ns
+beat 0 offered
+==========================================  ======  ==========  ==========
+
+Every stream keeps the handshake of section 4.1 edge for edge, and the
+ready outputs stay registered. While an output's valid is low, its data
+and user bits follow the block's datapath and can change on any edge,
+where D1 kept them. Section 2 leaves them undefined there.
+
+11.3 Counters
+-------------
+
+The four counters of section 6 change one ``clk`` edge later than in D1. A
+chunk counter changes on the second edge after the edge on which the sink
+takes the chunk's last beat, and a frame-error counter on the edge after
+the one on which its frame-error bit is set in STATUS. STATUS, CONTROL and
+stop on error keep D1's edges (section 10.2).
+
+The difference cannot be seen through the register port. A request takes
+two ``clk`` edges to pass the core's synchronizer alone, so a counter read
+requested after an event, or after a STATUS read that shows it, finds the
+counter changed. The outcome of a counter read that meets an increment
+(section 9) holds as before. A counter changes by whole increments, so a
+read never returns a value that the counter did not hold.
+
+11.4 Resets
+-----------
+
+The minimum reset length of section 8.1 is given in ns and holds for E0.
+Each reset must be held low for at least 20 ns with both clocks running,
+which is 4 ``reg_clk`` cycles and 25 ``clk`` cycles at 800 ps. A reset of
+23 ``clk`` cycles, the count for A0 to D1, lasts 18.4 ns in E0 and is too
+short. The edges of section 8.1 are counted in cycles and are unchanged.
+
+11.5 Registers and stop on error
+--------------------------------
+
+The registers are those of section 6, and stop on error is D1's, so
+section 10 applies to E0 unchanged. CONTROL reads 4 after a write of
+0xFFFFFFFC and ID reads 0x474C5480, as in D1, so firmware written for D1
+runs on E0 without change.

@@ -422,7 +422,7 @@ Addr   Name                Access  Domain   Reset          Contents
 =====  ==================  ======  =======  =============  ==================================================
 0x00   ID                  RO      reg_clk  constant       0x474C5480
 0x01   CONTROL             RW      clk      0 (core)       bit 0 PROG_EN, bit 1 READ_EN,
-                                                           bit 2 STOP_ON_ERR (D1 only)
+                                                           bit 2 STOP_ON_ERR (D1 and E0)
 0x02   STATUS              RW1C    clk      0 (core)       bit 0 PROG_FRAME_ERR, bit 1 PROG_MAP_INVALID,
                                                            bit 2 READ_FRAME_ERR, bit 3 READ_MAP_INVALID
 0x03   MAP_SEL             RW      reg_clk  not reset      bit 7 DIR, bits 6:0 SET
@@ -449,9 +449,9 @@ The fields behave as follows.
   by the sink. Every counter wraps at 2^32.
 * A STATUS bit that is set in the same cycle as a write of 1 clears it stays
   set, so no event is lost.
-* CONTROL bit 2, STOP_ON_ERR, exists in revision D1 only (section 10.1). In
-  A0 to D0 it reads 0 and writes to it are ignored, so CONTROL reads 0 after
-  a write of 0xFFFFFFFC, where D1 reads 4.
+* CONTROL bit 2, STOP_ON_ERR, exists in revisions D1 and E0 only (section
+  10.1). In A0 to D0 it reads 0 and writes to it are ignored, so CONTROL
+  reads 0 after a write of 0xFFFFFFFC, where D1 and E0 read 4.
 * Writes to read-only registers are ignored. For ID and the unused addresses
   they are answered in the ``reg_clk`` domain, and for the counters they pass
   through the core and change nothing.
@@ -461,8 +461,8 @@ command that is repeated after a register-port reset acts on the set that
 firmware selected. Their contents are undefined after power-up until
 written.
 
-10.1 Stop on error (D1 only)
-----------------------------
+10.1 Stop on error (D1 and E0)
+------------------------------
 
 Stop on error lets firmware halt a direction at its first misframed chunk or
 invalid map and inspect the state. It is switched on by STOP_ON_ERR, CONTROL
@@ -1499,3 +1499,244 @@ response register, since the AND2 that joins the two acknowledges is routed
 on M5 in D0. The gates use seven NAND2, two NOR2, four OAI22 and five INV,
 which the register-port cluster alone holds, and every net lies within the
 cluster and the register port between the map stores (run "D1 ECO").
+
+
+17 E0 revision
+==============
+
+E0 is the 1.25 GHz grade of the block, for the faster bin of the
+controller, which runs the core spine at 800 ps in place of the 888.8 ps of
+A0 to D1. Its function is D1's, A0 with stop on error (section 10.1), held
+in the RTL and not in spare cells. It drops into the chip in the place of
+A0, with A0's outline, pins and pin order, and it is laid out afresh from
+D0's floorplan, SRAM places and spare plan. Every other timing rule stays,
+the port budgets in ps included, so every ``clk`` path has 88.8 ps less
+than in D1. The layouts of releases 1.0 to 1.2 stay as they
+are.
+
+The RTL of E0 is A0's with D1's patch and then E0's own applied to copies in
+E0's build folder, as for D1 (section 16.4). E0's patch changes the
+valid/ready buffers (section 17.2) and the counters (section 17.3). The
+reasons for it come from run "E0 trial 1", in which D1's patched RTL was
+synthesized and placed at 800 ps on D0's floorplan and timed at SS at the
+clock tree with estimated wires. The classes that the patch addresses are
+listed below from that run, which held 69,454 cells at the tree.
+
+===========================  ========  ===================================================
+Class                        Setup     Worst path
+===========================  ========  ===================================================
+all paths                    -14.3 ps  ``pg_out_tready`` into entry 1 of ``u_read.u_output``
+``pg_out_tready``            -14.3 ps  as above
+``pg_in_tvalid``             +0.5 ps
+``nd_out_ready``             +18.6 ps
+counters                     +18.3 ps  ``read_frame_errors[0]`` to ``[31]``
+SRAM inputs                  +34.2 ps
+===========================  ========  ===================================================
+
+17.1 Clock and targets
+----------------------
+
+The core clock runs at 800 ps (1.25 GHz). ``reg_clk`` stays at 5 ns, and in
+shift mode both clocks run at 10 ns (section 12). E0 is signed off at the B0
+rules, 10 ps of hold uncertainty and 80 ps of data transition, with the
+setup uncertainty and derates of section 14.1. The parent keeps 450 ps
+outside the block on the page side and 330 ps on the NAND side, and 40% of
+5 ns on the register port. The budgets of section 14.1 therefore become
+those below.
+
+=================================  ===========================================  ========  ============
+Path                               Arithmetic (ps)                              As timed  Before derate
+=================================  ===========================================  ========  ============
+register to register               800 - 27 - 115.5 - 30 - 7.5                  620.0 ps  590 ps
+same, LVT flip-flops (90 ps)       800 - 27 - 94.5 - 30 - 7.5                   641.0 ps  610 ps
+page buffer to staging             800 - 27 - 240 - 30 - 7.5                    495.5 ps  472 ps
+register to SRAM input             800 - 27 - 115.5 - 55 - 7.5                  595.0 ps  567 ps
+page-side input                    800 - 450 - 27 - 30 - 17.5                   275.5 ps  262 ps
+NAND-side input                    800 - 330 - 27 - 30 - 17.5                   395.5 ps  377 ps
+page-side output                   800 - 450 - 27 - 115.5 - 17.5                190.0 ps  181 ps
+NAND-side output                   800 - 330 - 27 - 115.5 - 17.5                310.0 ps  295 ps
+register-port input                5000 - 2000 - 27 - 30 - 17.5                 2.93 ns   2.79 ns
+=================================  ===========================================  ========  ============
+
+Sign-off holds the port registers within 5% of the period of the mean clock
+arrival, which is 40.0 ps at 800 ps. The minimum reset length of section
+11.4 stays 20 ns, which is 25 ``clk`` cycles at 800 ps. The core's own need
+falls to about 14.0 ns, 12.4 ns in reset with one ``clk`` cycle lost at each
+end. The throughput bound of section 14.2 stays at 364.1 bits per cycle,
+although 327.7 would give 51.2 GB/s at 1.25 GHz.
+
+The targets of E0 are taken against D0 of release 1.2 (run "D0 sign-off")
+and are listed below.
+
+==========================================  ======================================  ==========================
+Target                                      Limit                                   D0
+==========================================  ======================================  ==========================
+sign-off                                    pass at the B0 rules, ``clk`` at        PASS, 29 passed, at
+                                            800 ps                                  888.8 ps
+placed cells, spares included               at most 75,000                          68,608
+power on the workload at TT                 at most 33.0 mW                         27.55 mW
+static IR drop, each rail                   at most 3%                              0.70 %
+clock insertion delay at SS                 at most 350 ps                          290.0 ps
+clock transition                            at most 80 ps                           66.9 ps
+SLVT cells, share of cells                  at most 25%                             2.27 %
+hold buffers, share of cell area            at most 8%                              1.00 %
+last read to NAND-side output register      at most 5 cycles                        3 or 4 cycles
+throughput, each direction                  100% lane use and at least 364.1        512 bits per cycle
+                                            bits per cycle
+scan chains                                 shift at 100 MHz                        33 chains
+spare cells                                 D0's islands and cluster                538 cells
+largest distance to a spare group           at most 25 um                           23.98 um
+spare flip-flops                            each on the chain of its nearest        74 of 74
+                                            chain flip-flop
+register-port control and status nets       at most 60 ps of slew at SS             50.0 ps
+ports, pins, pin order and outline          those of the A0 final DEF               identical
+==========================================  ======================================  ==========================
+
+The power goal is D0's 27.55 mW scaled to 1.25 GHz, 30.61 mW, with 8% for
+faster cells and their leakage. That leaves about 2.4 mW above the scaled
+figure, and about 1,060 input flip-flops would take about 1.2 mW of it
+(estimate), so E0 adds no input register.
+
+17.2 Valid/ready buffers
+------------------------
+
+Each ``glt_skid`` of E0 holds a head register, which drives the output, and
+a ring of DEPTH-1 entries behind it. The head loads on every edge on which
+it is free, that is while ``out_ready`` is high or the head is empty. It
+loads from the ring while the ring holds entries and from the input
+otherwise. The ring's free entry, named by a write pointer, loads
+``in_data`` on every edge while the ring is not full, so its enable comes
+from flip-flops only. A beat that goes to the ring is thus in its entry
+after the edge that takes it, and only the write pointer needs to know. The
+occupancy count and the registered ``in_ready`` and ``out_valid`` are those
+of D1's buffer. Within the buffer the handshake inputs reach the registers
+listed below.
+
+=================================  ==================================================================
+Input                              Registers reached
+=================================  ==================================================================
+``in_valid``                       occupancy count, ``in_ready`` and ``out_valid``, the ring's write
+                                   pointer and the head's last flag
+``out_ready``                      the load of every head bit through one gate, the occupancy count,
+                                   ``in_ready`` and ``out_valid``, the ring's read pointer and the
+                                   head's last flag
+``in_data``                        the ring's free entry, and the head through a 2:1 select steered
+                                   by the occupancy count
+=================================  ==================================================================
+
+The pointers exist only where the ring has two entries, and only the output
+buffers have a last flag in the head, so at ``pg_in_tvalid`` and
+``nd_in_valid`` the valid input reaches four flip-flops of its buffer, the
+two count bits, ``in_ready`` and ``out_valid``. The
+fan-out of ``out_ready`` into the 529 head bits is left to timing repair,
+which builds it as a buffer tree, and no clock gate is added. The last flag
+of an output head reads 0 after reset and loads only a beat that the buffer
+has taken. The other head bits load whatever the input offers while the
+buffer is empty, so the output's data and user bits can change while its
+valid is low, which the Escallonia-GLT Interface Specification, section 2,
+allows.
+
+The buffer is cycle for cycle the same as D1's at its ports. ``in_ready``
+and ``out_valid`` are registered from the next occupancy as in D1, beats
+leave in the order they were taken, and no cycle is added, since a beat
+taken into an empty buffer is in the head after the edge that takes it, as
+it was in entry 0. Every event, enable change and chunk start therefore
+falls on the edge of D1, and the stop cases of section 10.1 hold unchanged.
+The four instances are listed below.
+
+==========================  =====  =====  =====  ==============================  ==============================
+Instance                    Depth  Ring   Width  Input                           Output
+==========================  =====  =====  =====  ==============================  ==============================
+``u_prog.u_input_skid``     2      1      529    ``pg_in_*``                     program page-buffer write data
+``u_prog.u_output_skid``    2      1      529    lane results                    ``nd_out_*``
+``u_read.u_input``          2      1      530    ``nd_in_*``                     delay register 1, sequencer
+``u_read.u_output``         3      2      529    read page-buffer data           ``pg_out_*``
+==========================  =====  =====  =====  ==============================  ==============================
+
+17.3 Counters
+-------------
+
+The four 32-bit counters (PROG_CHUNKS, READ_CHUNKS, PROG_FRAME_ERRORS and
+READ_FRAME_ERRORS) take their events one edge late, from a 4-bit event
+register beside them, and each adds 1 to its whole word on one edge. The
+enable of each increment then comes from a flip-flop beside the counter.
+The edges on which a counter changes are listed below, with edge T the edge
+on which the sink takes a delivered chunk's last beat and edge c the edge on
+which a frame error sets its bit in STATUS.
+
+==================================  ==============  ==============
+Counters                            Change in D1    Change in E0
+==================================  ==============  ==============
+PROG_CHUNKS, READ_CHUNKS            T+1             T+2
+PROG_FRAME_ERRORS,                  c               c+1
+READ_FRAME_ERRORS
+==================================  ==============  ==============
+
+STATUS and the stop rule of section 10.1 take the events directly and keep
+D1's edges. The event register is cleared by the core reset, together with
+the counters.
+
+The sum is not split. A counter built as two 16-bit halves, with the carry
+into the high half taken an edge later, would read 0x00000000 for one cycle
+on its way from 0x0000FFFF to 0x00010000, a value that it never held. An
+E0 counter only ever holds whole counts, and the core copies it into its
+response register on one edge (section 4.6), so a read returns a count that
+the counter held.
+
+Synthesis of E0's RTL counts 48,780 cells, 13,772 of them registers (run
+"E0 layout 1"). That is seven registers more than A0's 13,765, which are
+STOP_ON_ERR, the four event bits and the two ring pointers of
+``u_read.u_output``.
+
+17.4 Latency schedule and its bound
+-----------------------------------
+
+The program direction keeps the schedule of section 5 edge for edge. It is
+listed below with the time after edge t at 800 ps.
+
+======  ==============================  ====================
+Edge    Register                        Time after t
+======  ==============================  ====================
+t       page-buffer read                0 ns
+t+1     staging bank                    0.8 ns
+t+2     lane result                     1.6 ns
+t+3     NAND-side output register       2.4 ns
+======  ==============================  ====================
+
+The head of the output buffer is the output register and loads the lane
+result directly while its ring is empty, as entry 0 did, and the head of
+the input buffer drives the page-buffer data pins, so a beat accepted on
+edge a is still written on edge a+1. The last read of a cell reaches the
+output register 3 or 4 cycles later (2.4 or 3.2 ns), against the limit of
+5 cycles of section 14.2, and the spare cycle is not spent. The latency
+assertion in ``glt_prog`` checks the limit as in A0. The locked testbench
+requires beat 0 of a chunk in the output register by the ninth ``clk`` edge
+after the edge that accepts the chunk's last page beat (1 + 1 + 1 + 1 + 5),
+and the schedule takes six. The read direction keeps the edges of section
+6.
+
+17.5 Layout
+-----------
+
+E0's netlist is laid out as D0's was (section 16.2), from A0's outline,
+rows and pins, C0's SRAM places, and D0's spare islands and cluster,
+placed and fixed before global placement. The ports, pins, pin
+order and outline are frozen against the A0 final DEF, and equivalence is
+checked against the netlist synthesized from E0's RTL. The spares follow
+the rules of section 16.3, and the register port's control and status nets,
+STOP_ON_ERR among them, are held to at most 60 ps of slew at SS.
+
+The clock tree must keep its insertion delay at most 350 ps and its
+transition at most 80 ps at SS (section 14.5). Useful skew is allowed
+within those limits. SLVT cells are
+used where closure needs them, at most 25% of the cells.
+
+The SRAM clock lead of section 15.4 is derived again for E0. The hold of an
+SRAM input at FF does not depend on the period, so hold still asks for the
+lead of about 25 ps at FF that section 15.4 derives. The lead is paid from the SRAM input setup slack
+at SS, which at 800 ps is 88.8 ps smaller, and the +75.0 ps that C0 kept
+there would be about -13.8 ps (record "Closure by path class", section 5).
+Each SRAM clock gate's lead is therefore set from the setup slack of its
+own SRAM inputs at SS at 800 ps. Where that allows less lead than hold
+needs, hold cells stand at those SRAM pins as in C0, with a BUFx2-class
+buffer at each pin and any hold delay ahead of it (section 14.1).
