@@ -661,7 +661,7 @@ PIN_ORDER_B0_RUN ?= release 1.0
 PIN_ORDER_C0_RUN ?= release 1.1
 PIN_ORDER_D0_RUN ?= D0 sign-off
 PIN_ORDER_D1_RUN ?= D1 ECO
-PIN_ORDER_E0_RUN ?=
+PIN_ORDER_E0_RUN ?= E0 sign-off
 
 .PHONY: pin-order
 
