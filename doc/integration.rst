@@ -848,6 +848,20 @@ clock arrival, reported by its sign-off, takes the place of the figures of
 section 4.2 when the parent balances its spine. The Escallonia-GLT Pin
 Order in the same folder compares E0's pins with A0's.
 
+The figures of E0 that the parent uses are listed below, from run "E0
+sign-off". Power and drop rest on the SRAMs' typical views and are
+estimates.
+
+==========================================  ======================
+Figure                                      E0
+==========================================  ======================
+mean ``clk`` arrival at SS, TT, FF          255.4, 193.1, 158.0 ps
+mean ``reg_clk`` arrival at SS              107.8 ps
+power on the workload at TT                 30.48 mW
+static IR drop, worst rail                  0.91 % (6.4 mV)
+placed cells, spares included               68,482
+==========================================  ======================
+
 13.3 Firmware view
 ------------------
 

@@ -1733,10 +1733,20 @@ used where closure needs them, at most 25% of the cells.
 
 The SRAM clock lead of section 15.4 is derived again for E0. The hold of an
 SRAM input at FF does not depend on the period, so hold still asks for the
-lead of about 25 ps at FF that section 15.4 derives. The lead is paid from the SRAM input setup slack
-at SS, which at 800 ps is 88.8 ps smaller, and the +75.0 ps that C0 kept
-there would be about -13.8 ps (record "Closure by path class", section 5).
-Each SRAM clock gate's lead is therefore set from the setup slack of its
-own SRAM inputs at SS at 800 ps. Where that allows less lead than hold
-needs, hold cells stand at those SRAM pins as in C0, with a BUFx2-class
-buffer at each pin and any hold delay ahead of it (section 14.1).
+lead of about 25 ps at FF that section 15.4 derives. The lead is paid from
+the SRAM input setup slack at SS, which is 88.8 ps smaller at 800 ps, so
+C0's +75.0 ps there would become about -13.8 ps (record "Closure by path
+class", section 5). On E0's own layout that slack is the limit of the lead.
+With the lead of 25 ps at FF the SRAM inputs keep +45.9 ps of setup at SS
+at the clock tree and +130.2 ps after routing, and +19.6 ps of hold at FF,
+so E0 keeps the lead of 25 ps (run "E0 sign-off"). Where a lead leaves an
+input short of hold, hold cells stand at that SRAM pin as in C0, with a
+BUFx2-class buffer at the pin and any hold delay ahead of it (section
+14.1).
+
+The layout of run "E0 sign-off" holds 68,482 cells, 2,718 of them SLVT
+(3.97 %), with 2,109 hold buffers at 1.56 % of the cell area. It meets
+setup at SS by +6.5 ps and hold at FF by +7.5 ps, takes 30.48 mW on the
+workload at TT and drops 0.91 % of the supply. Its clock tree has an
+insertion delay of 289.5 ps at SS and a transition of at most 68.4 ps, with
+no useful skew.
