@@ -7,7 +7,8 @@ functional mode at the 888.8 ps core period and in the shift mode at
 its endpoint and startpoint, for A0 (run "third full sign-off") and for the
 B0 layout of run "B0 margins", which release 1.0 delivers, reads the worst
 setup path of the block, and sets the C0 layout of release 1.1 against A0
-(section 5).
+(section 5). D0 is set against C0 in section 6, and E0, whose core period
+is 800 ps, against D0 in section 7.
 
 1 Sessions
 ----------
@@ -508,7 +509,60 @@ D0 were not measured. Two classes start their worst path at a spare
 flip-flop, register to scan input at setup (+411.5 ps) and scan outputs at
 hold (+53.2 ps), both far from their limits.
 
-7 Not checked
+7 E0
+----
+
+The E0 layout of run "E0 sign-off" was read by the same sessions, with
+E0's mode constraints (``glt_e0_func.sdc`` at 800 ps and
+``glt_b0_shift.sdc``) and the sign-off folder of run "E0 layout 1
+sign-off", whose layout is the same::
+
+   make path-classes REVISION=e0 REVISION_SIGNOFF=build/signoff/e0_layout1
+
+Each functional session found its worst class equal to sign-off's figure
+(setup +6.512 ps, hold +7.496 ps). The classes at 800 ps are set against
+D0's at 888.8 ps below, in ps, setup at SS and hold at FF in the
+functional mode. A D0 path at 888.8 ps with less than 88.8 ps of setup
+slack would fail at 800 ps as it stood.
+
+==========================  ======  ======  ======  ======
+Class                       Setup           Hold
+--------------------------  --------------  --------------
+\                           D0      E0      D0      E0
+==========================  ======  ======  ======  ======
+all paths                   +16.3   +6.5    +3.5    +7.5
+register to register, clk   +22.8   +21.8   +7.3    +7.7
+SRAM outputs                +161.6  +89.3   +138.1  +134.4
+SRAM inputs                 +163.5  +130.2  +15.3   +19.6
+clock-gate enables          +190.6  +116.9  +72.5   +76.4
+page-side inputs            +16.3   +6.5    +6.8    +12.1
+page-side outputs           +129.2  +70.2   +60.3   +62.3
+NAND-side inputs            +42.7   +61.3   +16.5   +14.4
+NAND-side outputs           +167.6  +80.3   +47.4   +48.8
+scan inputs                 +272.3  +190.0  +7.2    +13.6
+pg_in_tvalid                +16.3   +17.5   +16.7   +16.3
+pg_out_tready               +22.5   +6.5    +28.9   +16.5
+nd_out_ready                +48.6   +61.3   +20.0   +20.6
+==========================  ======  ======  ======  ======
+
+The handshake inputs that fan out into the buffers kept or gained slack
+with 88.8 ps less period: ``pg_in_tvalid`` now reaches only the input
+buffer's flags and the sequencer's framing (+17.5 ps, into
+``u_prog.u_seq.input_open``), and ``nd_out_ready`` the program output head
+(+61.3 ps). The worst setup path of E0 is ``pg_out_tready`` into the read
+output head, +6.5 ps, through the head's load gate and a buffer tree that
+holds one hold buffer. The worst register-to-register path is the program
+chunk counter's carry, ``u_regport.prog_chunks[0]`` to ``[28]``
+(+21.8 ps), with its event registered beside it. The SRAM inputs keep
++130.2 ps of setup with the lead of 25 ps at FF, and +19.6 ps of hold, so
+the lead stands (run "E0 sign-off", section 4). ``make sram-hold`` on E0
+found ``u_read.u_pgbuf.u_pb1`` clocked at 127.1 ps at FF, its 256 write
+data pins launched at a mean of 147.2 ps, and none of its 264 input pins
+with a hold cell, at a worst hold slack of +23.4 ps, where D0 had 55.
+The worst hold path, +7.5 ps, is a scan input fed by a spare flip-flop on
+its chain. The shift sessions were not run for E0.
+
+8 Not checked
 -------------
 
 * The typical corner, setup at FF and hold at SS are not split into
