@@ -519,8 +519,9 @@ sign-off", whose layout is the same::
 
    make path-classes REVISION=e0 REVISION_SIGNOFF=build/signoff/e0_layout1
 
-Each functional session found its worst class equal to sign-off's figure
-(setup +6.512 ps, hold +7.496 ps). The classes at 800 ps are set against
+Each session found its worst class equal to sign-off's figure (setup
++6.512 ps, hold +7.496 ps, shift setup +5,027.223 ps, shift hold
++7.496 ps). The classes at 800 ps are set against
 D0's at 888.8 ps below, in ps, setup at SS and hold at FF in the
 functional mode. A D0 path at 888.8 ps with less than 88.8 ps of setup
 slack would fail at 800 ps as it stood.
@@ -560,7 +561,7 @@ found ``u_read.u_pgbuf.u_pb1`` clocked at 127.1 ps at FF, its 256 write
 data pins launched at a mean of 147.2 ps, and none of its 264 input pins
 with a hold cell, at a worst hold slack of +23.4 ps, where D0 had 55.
 The worst hold path, +7.5 ps, is a scan input fed by a spare flip-flop on
-its chain. The shift sessions were not run for E0.
+its chain.
 
 8 Not checked
 -------------
