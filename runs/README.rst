@@ -3,25 +3,31 @@ Runs of the glt flow
 
 The glt block is built by ``make`` from synthesis to GDS and hand-off views,
 at 8 threads, in ``build/glt``, with B0 in ``build/glt_b0``, C0 in
-``build/glt_c0``, D0 in ``build/glt_d0`` and D1 in ``build/glt_d1``. This
+``build/glt_c0``, D0 in ``build/glt_d0``, D1 in ``build/glt_d1`` and E0 in
+``build/glt_e0``. This
 folder keeps a record of each run that decided something about the flow,
 and ``signoff.csv``, which ``signoff run --record`` writes. Its ``glt`` rows
 hold the figures of the run "A0 record renewal" on the released A0, its
 ``glt_b0`` rows those of the run "B0 margins", its ``glt_c0`` rows those of
-the fifth run of "C0 sign-off", and its ``glt_d0`` and ``glt_d1`` rows those
-of the runs "D0 sign-off" and "D1 ECO".
+the fifth run of "C0 sign-off", its ``glt_d0`` and ``glt_d1`` rows those
+of the runs "D0 sign-off" and "D1 ECO", and its ``glt_e0`` rows those of
+the run "E0 sign-off".
 
 1 Netlists
 ----------
 
 The RTL changed while the layout was closed, so two synthesized netlists were
-laid out. They are named below by their cell count.
+laid out for A0, and B0 to D0 lay out netlist B. E0 is synthesized at
+800 ps, first from D1's patched RTL and then from its own. The netlists are
+named below with their cell count as synthesis reported it.
 
 =========  ===========  ===========  ================================
 Netlist    Cells        Registers    Runs
 =========  ===========  ===========  ================================
 A          48,676       13,765       trial synthesis to first sign-off
 B          50,304       13,765       second route, second sign-off
+C          49,901       13,766       E0 trial 1, D1's RTL at 800 ps
+D          48,780       13,772       E0 layout 1 and E0 sign-off
 =========  ===========  ===========  ================================
 
 2 Table of runs
@@ -94,6 +100,11 @@ Release 1.2, B0         B        sign-off, PASS  +23.3  0       +5.1  n/a       
 Release 1.2, C0         B        sign-off, PASS  +12.3  0       +6.1  n/a       0    24,505  ``release_1_2.rst``
 Release 1.2, D0         B        sign-off, PASS  +16.3  0       +3.5  n/a       0    24,444  ``release_1_2.rst``
 Release 1.2, D1         B        sign-off, PASS  +16.3  0       +3.5  n/a       0    24,444  ``release_1_2.rst``
+D0 clock trace          B        timing report   n/a    n/a     n/a   n/a       n/a  24,444  ``cell_census.rst``
+E0 trial 1              C        clock tree      -14.3  -3,349  +5.2  n/a       n/a  n/a     ``e0_layout.rst``
+E0 layout 1             D        detailed route  +9.2   0       +5.5  0         0    n/a     ``e0_layout.rst``
+E0 layout 1 sign-off    D        sign-off, FAIL  +6.5   0       +7.5  n/a       0    24,549  ``e0_layout.rst``
+E0 sign-off             D        sign-off, PASS  +6.5   0       +7.5  n/a       0    24,549  ``e0_layout.rst``
 ======================  =======  ==============  =====  ======  ====  ========  ===  ======  ======================
 
 The B0, C0, D0 and D1 rows are timed with the B0 constraints, whose hold
@@ -106,5 +117,9 @@ trials 1 to 10 and 11 to 15 give those of trials 10 and 15. The sign-off
 rows give sign-off's own slacks, on its extraction. The DRC column
 counts the router's markers after detailed routing, and for the full
 sign-off the markers of the kit's deck beyond the rules that stock blocks
-break too. The clock tree row times estimated wires. Global route rows time
-the routes before repair.
+break too. The clock tree rows time estimated wires. Global route rows time
+the routes before repair. The E0 rows are timed with the E0 constraints,
+the B0 rules with ``clk`` at 800 ps, and its sign-off rows hold 68,482
+cells with D0's 538 spares. The sign-off of E0 layout 1 failed only on the
+record check, which had no E0 row yet; run "E0 sign-off" wrote the rows on
+the same layout.

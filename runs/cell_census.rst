@@ -477,7 +477,51 @@ not checked:
 * The setup cost at 800 ps of hold cells on the 53 write data paths was not
   timed, and no lead set against the stage gates was tried.
 
-6 Not checked
+6 E0
+----
+
+The E0 layout of run "E0 sign-off" was counted with ``make cell-census
+REVISION=e0 REVISION_SIGNOFF=build/signoff/e0_layout1``, the folder of run
+"E0 layout 1 sign-off", whose layout is the same. Its total of 68,482
+equals sign-off's ``placed_cells``. E0 lays out its own netlist, at 800 ps,
+so its kinds are set against D0 below as a new layout and not as a change.
+
+==================================  ========  ========
+Kind or group                       D0        E0
+==================================  ========  ========
+flip-flops                          13,765    13,772
+synthesized logic                   35,348    34,483
+logic rebuilt by setup repair       857       0
+clock gates                         26        26
+clock-tree buffers                  541       559
+port buffers                        2,267     2,267
+scan_en tree and scan_out drivers   631       629
+repair buffers                      13,351    14,099
+hold buffers                        1,284     2,109
+spare cells                         538       538
+placed cells                        68,608    68,482
+SRAM input pins (repair)            3,421     3,765
+scan inputs only (repair)           420       512
+on register-port pin nets (repair)  195       153
+hold, SRAM input pins               55        0
+hold, scan inputs only              119       151
+==================================  ========  ========
+
+E0 holds 126 placed cells fewer than D0 with 88.8 ps less period. Its
+synthesized logic is 865 cells smaller, since the head-and-ring buffers
+need no shift multiplexers, and it holds 748 repair buffers and 825 hold
+buffers more. No hold buffer stands at an SRAM input pin, where D0 had 55
+at ``u_read.u_pgbuf.u_pb1``. The census finds the buffer registers by the
+name ``entry``, which E0's buffers do not use (they hold ``head`` and
+``ring``), so in E0 the groups of skid-buffer data, enables and entries
+count 0 and their buffers fall into the group "other". For the same reason
+no row is given for them above. The count of logic rebuilt by setup repair
+reads 0 in E0, since no cell of its final layout carries the name
+(``remap``) that setup repair gives the logic that it rebuilds.
+Outside the placed count E0 holds 5,967 taps and row ends, 31,654 fillers
+and 69,013 decaps.
+
+7 Not checked
 -------------
 
 * The group of a repair buffer follows from what it drives, not from the

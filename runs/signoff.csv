@@ -85,3 +85,20 @@ glt_d1,setup_slack_ns,0.016311
 glt_d1,synth_cells,50487
 glt_d1,timed_endpoints,62032
 glt_d1,wire_length_um,547784
+glt_e0,bench_prog_bits_per_cycle,512
+glt_e0,bench_prog_lane_use_pct,100
+glt_e0,bench_read_bits_per_cycle,512
+glt_e0,bench_read_lane_use_pct,100
+glt_e0,cell_area_um2,11377.9
+glt_e0,core_area_um2,45416.8
+glt_e0,die_area_um2,47775.7
+glt_e0,excepted_endpoints,1236
+glt_e0,exceptions,20
+glt_e0,hold_slack_ns,0.007496
+glt_e0,max_delays_ns,10.8
+glt_e0,period_ns,0.8
+glt_e0,power_mw,30.4813
+glt_e0,setup_slack_ns,0.006512
+glt_e0,synth_cells,48770
+glt_e0,timed_endpoints,62058
+glt_e0,wire_length_um,535342

@@ -1,0 +1,218 @@
+E0 trial and layout
+===================
+
+E0 runs the core clock at 800 ps, with D1's function in its RTL, laid out
+afresh on D0's floorplan and spare plan at the B0 rules (specification
+section 17). This record holds the runs that set its RTL and layout: the
+first trial of D1's patched RTL at 800 ps (run "E0 trial 1"), the first
+layout of E0's own RTL (run "E0 layout 1") and its sign-off (runs "E0
+layout 1 sign-off" and "E0 sign-off"). Each trial was judged at the clock
+tree with the router's estimated wires, by ``flow/trial_classes.tcl``::
+
+   TRIAL_DB=BUILD/4_cts.odb TRIAL_OUT=BUILD/classes/cts.tsv BUILD=BUILD \
+     FLOW_SETTINGS=flow/settings_e0.tcl ROUTER -threads 2 flow/trial_classes.tcl
+
+The session times setup at SS and hold at FF with propagated clocks, the
+derates and uncertainty of the E0 constraints, ``scan_en`` held at 0 and
+the clock-gate and recovery checks on, and it reports power at SS with
+the router's default activity, which compares trials with each other but
+not with sign-off's figure on the workload at TT.
+
+1 Trial 1, D1's RTL at 800 ps
+-----------------------------
+
+Run "E0 trial 1" synthesized D1's patched RTL with the E0 constraints and
+laid it out through the clock tree on D0's floorplan chain in
+``build/glt_e0_trial1``::
+
+   make build/glt_e0_trial1/4_cts.odb E0_BUILD=build/glt_e0_trial1 E0_RTL_PATCHES= THREADS=8
+
+Synthesis gave 49,901 cells and 13,766 registers, and estimated the clock
+missed by 77 ps on a path from ``pg_out_tready``. At the clock tree the
+layout held 69,454 cells, 5,550 of them SLVT (7.99%), against D0's 68,378
+at the same stage. Timing repair at the tree left a worst setup slack of
+-14.3 ps and a total of -3,349 ps. The classes that set E0's RTL changes
+are listed below with the placement picture ``runs/e0_trial1_cts.png``.
+
+=================================  =========  ==============================================
+Class at SS                        Setup      Worst path
+=================================  =========  ==============================================
+all paths                          -14.3 ps   ``pg_out_tready`` to ``u_read.u_output``
+                                              ``entry[1][144]``
+``pg_out_tready``                  -14.3 ps   as above
+``pg_in_tvalid``                   +0.5 ps    to ``u_prog.u_input_skid.entry[0][428]``
+``nd_out_ready``                   +18.6 ps   to ``u_prog.u_output_skid.entry[0][202]``
+register to register, clk          +18.3 ps   ``u_regport.read_frame_errors[0]`` to ``[31]``
+read direction, register to        +21.7 ps   ``u_read.u_pgbuf.rd_slot_q`` to
+register                                      ``u_read.u_output.entry[0][128]``
+SRAM inputs                        +34.2 ps   to ``u_read.u_pgbuf.u_pb0`` ``wd_in[251]``
+=================================  =========  ==============================================
+
+The worst path runs from ``pg_out_tready`` through an input buffer and six
+cells of the shifting buffer's fill and shift decode (NAND2, XOR2 and AND2
+among them) into a tree of four buffers and two AO22 selects at entry 1,
+276 ps inside the block against 263 ps available. The path from
+``rd_slot_q`` is the same decode seen from the read side. Both the valid
+inputs and the ready inputs reach every entry's enable, which is the cause
+that the E0 plan names. The counters' worst path is their own 32-bit
+carry. E0's RTL patch (``eco/glt_e0_rtl.patch``) therefore replaces the
+shifting buffer with a head register and a ring whose enables come from
+flip-flops (specification section 17.2), and registers the counters'
+events beside them (section 17.3).
+
+2 Layout 1, E0's RTL
+--------------------
+
+Run "E0 layout 1" is ``make e0`` at 8 threads on E0's patched RTL, with
+the settings of D0 and the E0 constraints (``flow/settings_e0.tcl``), the
+SRAM clock lead of 25 ps at FF and no option of its own beyond the list of
+register-port nets that the spare guard holds (``flow/spares_e0.tcl``).
+Synthesis gave 48,780 cells and 13,772 registers and estimated the clock
+missed by 3 ps, on the core reset's path to ``pg_in_tready``. The layout
+took about 7 minutes. The classes at the tree are set against trial 1
+below, with the placement picture ``runs/e0_layout1_cts.png``.
+
+=================================  ==========  ==========
+Class at SS, at the tree           Trial 1     Layout 1
+=================================  ==========  ==========
+all paths                          -14.3 ps    +7.2 ps
+``pg_in_tvalid``                   +0.5 ps     +45.0 ps
+``pg_out_tready``                  -14.3 ps    +34.9 ps
+``nd_in_valid``                    +33.5 ps    +58.7 ps
+``nd_out_ready``                   +18.6 ps    +66.9 ps
+register to register, clk          +18.3 ps    +26.6 ps
+from the register port             +18.3 ps    +32.2 ps
+SRAM inputs                        +34.2 ps    +45.9 ps
+SRAM outputs                       +142.1 ps   +130.3 ps
+page-side outputs                  +14.4 ps    +7.2 ps
+cells at the tree                  69,454      67,876
+SLVT share at the tree             7.99 %      3.88 %
+power at SS, default activity      120.1 mW    113.2 mW
+of which combinational             53.5 mW     50.1 mW
+of which sequential                34.0 mW     31.3 mW
+of which clock                     6.4 mW      6.1 mW
+of which SRAMs                     26.4 mW     25.0 mW
+=================================  ==========  ==========
+
+The four handshake classes gained 35 to 49 ps each, and the layout met
+setup at the tree with 3.88% SLVT cells where trial 1 needed 7.99% and
+still missed. The worst path moved to the core reset synchronizer's path
+to ``pg_in_tready``, an output that the reset clears one edge ahead of the
+logic behind it (specification section 11.3). The router's figures after
+each later stage were as follows::
+
+   route: ---- global route            worst slack max 5.86   min -6.31
+   route: ---- global route repaired   worst slack max 4.80   min 10.04
+   route: ---- detailed route          worst slack max 9.19   min 5.50
+
+Global routing had no overflow and detailed routing ended with no
+violation, on 535,342 um of wire. The final layout holds 68,482 cells,
+2,718 of them SLVT (3.97%). Its picture is ``doc/layout_e0.png`` (``make
+picture-e0``).
+
+3 Sign-off
+----------
+
+Run "E0 layout 1 sign-off" was ``signoff run signoff/glt_e0.toml`` on that
+layout (final DEF d5dcccb586e4...). Every check passed but ``record``,
+which found no row of glt_e0 in ``runs/signoff.csv`` yet::
+
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for glt_e0: run once with --record, and commit it
+   SIGNOFF FAIL glt_e0 (not signed off): 29 passed; failed: record; not applicable: antenna, rebuilt, levels, faults
+
+Run "E0 sign-off" repeated it with ``--record`` on the same layout, which
+wrote the 17 rows of glt_e0 in ``runs/signoff.csv`` and passed::
+
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS glt_e0: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The figures of both runs are the same. They are set against D0 of release
+1.2 below.
+
+==========================================  ==================  ============  ============
+Figure                                      Limit               D0            E0
+==========================================  ==================  ============  ============
+Core period                                 888.8 ps, 800 ps    888.8 ps      800 ps
+Setup WNS at SS, func                       at least 0          +16.3 ps      +6.5 ps
+Hold WNS at FF, 10 ps uncertainty           at least 0          +3.5 ps       +7.5 ps
+Placed cells, spares included               at most 75,000      68,608        68,482
+Synthesized cells                           recorded            50,294        48,770
+Power on the workload at TT                 at most 33.0 mW     27.55 mW      30.48 mW
+Static IR drop                              at most 3 %         0.70 %        0.91 %
+Clock latency at SS (sign-off)              recorded            253.7 ps      255.4 ps
+Port skew at port registers                 at most 40.0 ps     19.9 ps       14.4 ps
+Wire length                                 recorded            547,725 um    535,342 um
+Line and branch coverage                    90 %                100 %         100 %, 100 %
+Mutants caught, all and control             26/30, 14/20        30/30, 19/20  30/30, 19/20
+==========================================  ==================  ============  ============
+
+The worst setup path runs from ``pg_out_tready`` through its input buffer,
+the OR gate of the head's load and a tree of four buffers into an AO32
+select of ``u_read.u_output.head[316]``, +6.5 ps. One cell of that tree is
+a hold buffer (BUFx2, 31.7 ps), which the port's hold margin of the layout
+constraints put there. The worst hold path, +7.5 ps, is at FF.
+
+Power is split below by the groups of sign-off's report, beside D0's on
+the same workload at TT (``make power-split``). The total grows by
+10.6 %, against the 12.5 % of the faster clock, the clock network and the
+combinational group by 15 %, the sequential group by 12.8 % and the SRAMs
+with the map stores' fixed 2 mW by 3.6 %.
+
+==========================  ==========  ==========
+Group                       D0          E0
+==========================  ==========  ==========
+total                       27.55 mW    30.48 mW
+clock network               3.66 mW     4.21 mW
+sequential                  10.75 mW    12.13 mW
+combinational               4.65 mW     5.35 mW
+SRAMs and map-store adder   8.49 mW     8.80 mW
+leakage, all groups         1.33 mW     1.34 mW
+==========================  ==========  ==========
+
+The 2,718 SLVT cells leak 0.034 mW on the workload at TT, against an
+estimated 0.003 mW for the same cells in LVT, so SLVT adds about 0.030 mW
+of leakage (``make power-split``, which scales each cell by the mean of its
+Liberty states).
+
+The own checks passed 7 of 7 on this layout (``make own-checks-e0``): the
+floorplan check 11 of 11 and 10 of 10 on the final DEF, the scan shift of
+15,458 bits through 33 chains with no mismatch, the reset check with
+``clk`` at 800 ps, the latency assertion 512 times with no failure, the
+clock insertion delay at SS of 289.5 ps with derates and a worst clock
+transition of 68.4, 61.4 and 59.5 ps at SS, TT and FF, 3.97 % SLVT cells
+and 2,109 hold buffers at 1.56 % of the cell area, and the spare check
+with 538 spare cells, every standard cell within 23.79 um of a spare
+group, 74 spare flip-flops on their nearest chains and 19 register-port
+nets at most 49.3 ps at SS.
+
+4 Clock tree and SRAM clock lead
+--------------------------------
+
+E0 keeps D0's tree settings (LVT buffers, leaves of up to 32 sinks within
+50 um) and used no useful skew, since setup was met at the tree without
+it. The SRAM clock lead was derived again at 800 ps on layout 1. The lead
+of 25 ps at FF that C0 set for hold is paid from the SRAM input setup
+slack at SS, which kept +45.9 ps at the tree and +130.2 ps after routing
+with that lead. The lead therefore stays at 25 ps, and the hold classes of
+the SRAM inputs are given in the record "Closure by path class", section 7.
+The run "D0 clock trace" (record "Cell census", section 5.1) found that
+the hold at the write data of ``u_read.u_pgbuf.u_pb1`` depends on how the
+tree builder clusters the staging registers' clock gates, which E0 draws
+anew. ``make sram-hold`` on layout 1 gives E0's figures for that SRAM in
+the same record.
+
+5 Not checked
+-------------
+
+* The trials were judged with the router's estimated wires at the tree,
+  and their power with its default activity at SS. Only layout 1 was
+  routed and signed off.
+* The choice of the select tree over clock gates on groups of the head
+  register (review finding E1) was made on layout 1 alone. The clock-gate
+  variant was not built, since the select tree met the ready classes with
+  35 to 67 ps at the tree.
+* Power, drop and every SRAM path rest on the SRAMs' typical views and
+  are estimates.
+* The LVT figure of the SLVT leakage is an estimate from the Liberty
+  states, not a second power run.
