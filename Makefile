@@ -303,7 +303,7 @@ REVISION_LAYOUT  ?= $(revision_build)
 REVISION_SIGNOFF ?= build/signoff/glt$(if $(filter-out a0,$(REVISION)),_$(REVISION))
 REVISION_OUT     ?= $(CHECKS_OUT)
 
-.PHONY: cell-census path-classes margins
+.PHONY: cell-census hold-sources path-classes margins
 
 cell-census: THREADS = 2
 cell-census:
@@ -316,6 +316,17 @@ cell-census:
 	grep -q '^PASS cell_census' $(REVISION_OUT)/cell_census.log \
 	  || echo "FAIL cell_census: the session ended without a result (exit $$status)"; \
 	test $$status -eq 0 && grep -q '^PASS cell_census' $(REVISION_OUT)/cell_census.log
+
+# The repair hold buffers of a final layout by where they start and end
+hold-sources: THREADS = 2
+hold-sources:
+	@mkdir -p $(REVISION_OUT)
+	@HOLD_DB=$(REVISION_LAYOUT)/6_final.odb $(call run_layout,flow/hold_sources.tcl) \
+	  > $(REVISION_OUT)/hold_sources.log 2>&1; \
+	status=$$?; \
+	sed -n '/^hold_sources:/,$$p' $(REVISION_OUT)/hold_sources.log; \
+	test $$status -eq 0 && grep -q '^hold_sources: [0-9]* repair hold buffers' $(REVISION_OUT)/hold_sources.log \
+	  || { echo "FAIL hold_sources: the session ended without a result (exit $$status)"; exit 1; }
 
 # One timing session for each mode and corner, one after another
 path-classes:

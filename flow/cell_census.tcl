@@ -179,7 +179,8 @@ proc is_endpoint {name} {
 # The hierarchy of the register or SRAM that a path ends at or starts from
 # names its unit. The read lane input (delay register 3) and the program
 # quarter selects count as staging, since they feed the lanes as the
-# program staging bank does.
+# program staging bank does. The buffers' data registers are named entry up
+# to D1, and head and ring in E0.
 proc endpoint_category {name pin} {
   if {[string match port:* $name]} {
     return port
@@ -201,7 +202,15 @@ proc endpoint_category {name pin} {
     u_prog.u_input_skid.entry* -
     u_prog.u_output_skid.entry* -
     u_read.u_input.entry* -
-    u_read.u_output.entry*          { return skid }
+    u_read.u_output.entry* -
+    u_prog.u_input_skid.head* -
+    u_prog.u_input_skid.ring* -
+    u_prog.u_output_skid.head* -
+    u_prog.u_output_skid.ring* -
+    u_read.u_input.head* -
+    u_read.u_input.ring* -
+    u_read.u_output.head* -
+    u_read.u_output.ring*           { return skid }
     u_prog.u_stage.* -
     u_read.u_stage.*                { return staging }
   }

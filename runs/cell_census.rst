@@ -481,10 +481,16 @@ not checked:
 ----
 
 The E0 layout of run "E0 sign-off" was counted with ``make cell-census
-REVISION=e0 REVISION_SIGNOFF=build/signoff/e0_layout1``, the folder of run
-"E0 layout 1 sign-off", whose layout is the same. Its total of 68,482
-equals sign-off's ``placed_cells``. E0 lays out its own netlist, at 800 ps,
-so its kinds are set against D0 below as a new layout and not as a change.
+REVISION=e0 REVISION_LAYOUT=<clone>/build/glt_e0 REVISION_SIGNOFF=<clone>/build/signoff/glt_e0``
+on the layout and sign-off folder of run "release 1.3", whose final DEF is
+that of run "E0 sign-off". Its total of 68,482 equals sign-off's
+``placed_cells``. E0 lays out its own netlist, at 800 ps, so its kinds are
+set against D0 below as a new layout and not as a change. The buffers'
+data registers are named ``entry`` up to D1 and ``head`` and ``ring`` in
+E0, and the census takes both names as skid-buffer entries. With both
+names the census gives the same tables as before for A0, D0 and D1 (each
+run on the layouts of run "release 1.3", with the two scripts side by
+side), since no A0 to D1 register is named ``head`` or ``ring``.
 
 ==================================  ========  ========
 Kind or group                       D0        E0
@@ -500,26 +506,63 @@ repair buffers                      13,351    14,099
 hold buffers                        1,284     2,109
 spare cells                         538       538
 placed cells                        68,608    68,482
-SRAM input pins (repair)            3,421     3,765
-scan inputs only (repair)           420       512
-on register-port pin nets (repair)  195       153
-hold, SRAM input pins               55        0
-hold, scan inputs only              119       151
 ==================================  ========  ========
+
+The repair buffers are grouped below by the nets that they drive. Nets,
+sinks and span are those of E0.
+
+=================================  ======  ======  =====  ===========  ======
+Group                              E0      Nets    Sinks  Span (um)    D0
+=================================  ======  ======  =====  ===========  ======
+SRAM input pins                    3,765   1,929   2      50.0         3,421
+skid-buffer data                   2,105   1,681   3      30.0         1,762
+into the staging banks             1,469   964     4      34.5         1,416
+skid-buffer enables and selects    1,473   51      70     48.5         1,518
+staging to lanes                   1,390   1,130   6      13.6         1,374
+active-map copies to lanes         1,170   1,153   16     14.7         1,190
+shadow to active copies            352     134     8      64.1         308
+scan_en tree                       854     141     32     9.6          848
+scan inputs only                   512     379     2      24.2         420
+other                              1,009   635     3      21.2         1,094
+total                              14,099                              13,351
+of these, on register-port nets    153                                 195
+=================================  ======  ======  =====  ===========  ======
+
+=================================  ======  ======
+Hold buffers by what they reach    E0      D0
+=================================  ======  ======
+skid-buffer entries                1,945   1,107
+scan inputs only                   151     119
+SRAM input pins                    0       55
+other registers and ports          13      3
+=================================  ======  ======
 
 E0 holds 126 placed cells fewer than D0 with 88.8 ps less period. Its
 synthesized logic is 865 cells smaller, since the head-and-ring buffers
 need no shift multiplexers, and it holds 748 repair buffers and 825 hold
-buffers more. No hold buffer stands at an SRAM input pin, where D0 had 55
-at ``u_read.u_pgbuf.u_pb1``. The census finds the buffer registers by the
-name ``entry``, which E0's buffers do not use (they hold ``head`` and
-``ring``), so in E0 the groups of skid-buffer data, enables and entries
-count 0 and their buffers fall into the group "other". For the same reason
-no row is given for them above. The count of logic rebuilt by setup repair
-reads 0 in E0, since no cell of its final layout carries the name
-(``remap``) that setup repair gives the logic that it rebuilds.
-Outside the placed count E0 holds 5,967 taps and row ends, 31,654 fillers
-and 69,013 decaps.
+buffers more. Of the repair buffers, 343 more drive skid-buffer data and
+344 more reach SRAM input pins, and 45 fewer drive skid-buffer enables and
+selects, on 51 trees where D0 had 99.
+
+The hold buffers count both the hold cells that the tree stage puts behind
+the input ports (``port_hold_N``, ``flow/port_hold.tcl``) and those of hold
+repair (``holdN``). The tree stage's log gives 553 port hold cells and 483
+ports still under the port's hold target in E0, against 1,055 and 39 in D0:
+a port gets a hold cell only while its setup slack stays above the setup
+floor of 150 ps, which fewer ports keep at 800 ps. Hold repair bought the
+rest in buffers, 1,556 in E0 against 229 in D0. A trace of each repair hold
+buffer back to its first driver that is not a buffer, and forward to its
+first register, on the final databases of both (``make hold-sources
+REVISION_LAYOUT=<clone>/build/glt_e0``, and ``glt_d0``, which runs
+``flow/hold_sources.tcl``) puts 462 of E0's before the program input
+buffer's ring entries and 177 before its head register, on paths from
+``pg_in_tdata`` and ``pg_in_tuser``, and 43 before the NAND-side input
+buffer's ring; D0 had 53 on its program input buffer's entries.
+No hold buffer stands at an SRAM input pin, where D0 had 55 at
+``u_read.u_pgbuf.u_pb1``. The count of logic rebuilt by setup repair reads
+0 in E0, since no cell of its final layout carries the name (``remap``)
+that setup repair gives the logic that it rebuilds. Outside the placed
+count E0 holds 5,967 taps and row ends, 31,654 fillers and 69,013 decaps.
 
 7 Not checked
 -------------
