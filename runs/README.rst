@@ -105,6 +105,12 @@ E0 trial 1              C        clock tree      -14.3  -3,349  +5.2  n/a       
 E0 layout 1             D        detailed route  +9.2   0       +5.5  0         0    n/a     ``e0_layout.rst``
 E0 layout 1 sign-off    D        sign-off, FAIL  +6.5   0       +7.5  n/a       0    24,549  ``e0_layout.rst``
 E0 sign-off             D        sign-off, PASS  +6.5   0       +7.5  n/a       0    24,549  ``e0_layout.rst``
+Release 1.3, A0         B        sign-off, PASS  +23.5  0       +8.3  n/a       0    24,153  ``release_1_3.rst``
+Release 1.3, B0         B        sign-off, PASS  +23.3  0       +5.1  n/a       0    24,156  ``release_1_3.rst``
+Release 1.3, C0         B        sign-off, PASS  +12.3  0       +6.1  n/a       0    24,505  ``release_1_3.rst``
+Release 1.3, D0         B        sign-off, PASS  +16.3  0       +3.5  n/a       0    24,444  ``release_1_3.rst``
+Release 1.3, D1         B        sign-off, PASS  +16.3  0       +3.5  n/a       0    24,444  ``release_1_3.rst``
+Release 1.3, E0         D        sign-off, PASS  +6.5   0       +7.5  n/a       0    24,549  ``release_1_3.rst``
 ======================  =======  ==============  =====  ======  ====  ========  ===  ======  ======================
 
 The B0, C0, D0 and D1 rows are timed with the B0 constraints, whose hold
