@@ -151,6 +151,6 @@ report_checks -path_delay max -to $sram_input_pins -format full_clock_expanded \
   -fields {slew cap fanout} -digits 1 > [file rootname $out].sram_inputs.rpt
 # Power at SS with the router's default activity, which is comparable
 # between trials but not with sign-off's figure on the workload at TT
-report_power -corner slow > [file rootname $out].power.rpt
+report_power -corner slow -digits 4 > [file rootname $out].power.rpt
 
 puts "PASS trial_classes: $out"

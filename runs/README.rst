@@ -18,7 +18,8 @@ the run "E0 sign-off".
 
 The RTL changed while the layout was closed, so two synthesized netlists were
 laid out for A0, and B0 to D0 lay out netlist B. E0 is synthesized at
-800 ps, first from D1's patched RTL and then from its own. The netlists are
+800 ps, first from D1's patched RTL and then from its own, and once more
+with the clock gates of trial 2 on its own. The netlists are
 named below with their cell count as synthesis reported it.
 
 =========  ===========  ===========  ================================
@@ -28,6 +29,7 @@ A          48,676       13,765       trial synthesis to first sign-off
 B          50,304       13,765       second route, second sign-off
 C          49,901       13,766       E0 trial 1, D1's RTL at 800 ps
 D          48,780       13,772       E0 layout 1 and E0 sign-off
+E          47,709       13,772       E0 trial 2, gated output heads
 =========  ===========  ===========  ================================
 
 2 Table of runs
@@ -111,6 +113,7 @@ Release 1.3, C0         B        sign-off, PASS  +12.3  0       +6.1  n/a       
 Release 1.3, D0         B        sign-off, PASS  +16.3  0       +3.5  n/a       0    24,444  ``release_1_3.rst``
 Release 1.3, D1         B        sign-off, PASS  +16.3  0       +3.5  n/a       0    24,444  ``release_1_3.rst``
 Release 1.3, E0         D        sign-off, PASS  +6.5   0       +7.5  n/a       0    24,549  ``release_1_3.rst``
+E0 trial 2              E        clock tree      +14.1  0       +5.2  n/a       n/a  n/a     ``e0_layout.rst``
 ======================  =======  ==============  =====  ======  ====  ========  ===  ======  ======================
 
 The B0, C0, D0 and D1 rows are timed with the B0 constraints, whose hold

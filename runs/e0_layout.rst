@@ -6,7 +6,8 @@ afresh on D0's floorplan and spare plan at the B0 rules (specification
 section 17). This record holds the runs that set its RTL and layout: the
 first trial of D1's patched RTL at 800 ps (run "E0 trial 1"), the first
 layout of E0's own RTL (run "E0 layout 1") and its sign-off (runs "E0
-layout 1 sign-off" and "E0 sign-off"). Each trial was judged at the clock
+layout 1 sign-off" and "E0 sign-off"), and a later trial of clock gates on
+the output buffers' heads (run "E0 trial 2"). Each trial was judged at the clock
 tree with the router's estimated wires, by ``flow/trial_classes.tcl``::
 
    TRIAL_DB=BUILD/4_cts.odb TRIAL_OUT=BUILD/classes/cts.tsv BUILD=BUILD \
@@ -87,12 +88,18 @@ SRAM outputs                       +142.1 ps   +130.3 ps
 page-side outputs                  +14.4 ps    +7.2 ps
 cells at the tree                  69,454      67,876
 SLVT share at the tree             7.99 %      3.88 %
-power at SS, default activity      120.1 mW    113.2 mW
+power at SS, default activity      120.2 mW    112.5 mW
 of which combinational             53.5 mW     50.1 mW
 of which sequential                34.0 mW     31.3 mW
-of which clock                     6.4 mW      6.1 mW
+of which clock                     6.3 mW      6.1 mW
 of which SRAMs                     26.4 mW     25.0 mW
 =================================  ==========  ==========
+
+The power totals above were read again with four digits from the same
+tree stages, rebuilt when trial 2 was added (the tree stage of trial 1
+rebuilt by the command above gave the same classes and cells): they are
+120.2 and 112.5 mW, where this record first gave 120.1 and 113.2 mW, and
+trial 1's clock group is 6.3 mW where it first gave 6.4 mW.
 
 The four handshake classes gained 35 to 49 ps each, and the layout met
 setup at the tree with 3.88% SLVT cells where trial 1 needed 7.99% and
@@ -202,16 +209,82 @@ tree builder clusters the staging registers' clock gates, which E0 draws
 anew. ``make sram-hold`` on layout 1 gives E0's figures for that SRAM in
 the same record.
 
-5 Not checked
+5 Trial 2, clock gates on the output heads
+------------------------------------------
+
+Review finding E1 names two ways to cut the live ready's fan-out on the
+output side: a select tree into the head bits, which E0 uses, or clock
+gates on groups of the head register with the ready in their enable. Run
+"E0 trial 2" built the second on E0's RTL, after the release run, to set
+the two side by side at the tree. Its patch (``eco/glt_e0_trial2_gates.patch``,
+applied after E0's and not part of E0) clocks the kept head bits of the
+``pg_out`` and ``nd_out`` buffers from one ``glt_clock_gate`` for each
+group of 32 bits, with the head's load as the enable and ``scan_en`` as
+the test enable, 34 gates in all; the cleared last bit keeps its select::
+
+   make build/glt_e0_trial2/4_cts.odb E0_BUILD=build/glt_e0_trial2 \
+     E0_RTL_PATCHES="eco/glt_e0_rtl.patch eco/glt_e0_trial2_gates.patch" THREADS=8
+
+Synthesis gave 47,709 cells and 13,772 registers and estimated the clock
+missed by 7 ps, on the core reset's path to ``pg_in_tready`` as in layout
+1. Placement and the tree took under a minute. The locked testbench with
+D1's locked bench patch passed on the trial's RTL (``signoff run --only
+design,bench,coverage,mutants`` with the E0 configuration pointed at the
+trial's design description, not committed): 16 of 16 bench items, the
+coverage items and the mutant items, with the same surviving control
+mutant (``map_start`` stuck at 1). Both columns below come from
+``flow/trial_classes.tcl`` at the tree, layout 1's from the tree stage of
+run "release 1.3", whose final DEF is that of layout 1. The picture is
+``runs/e0_trial2_cts.png``.
+
+=================================  ==========  ==========
+Class at SS, at the tree           Layout 1    Trial 2
+=================================  ==========  ==========
+all paths                          +7.2 ps     +14.1 ps
+``pg_out_tready``                  +34.9 ps    +36.0 ps
+of which into a head gate          none        +58.9 ps
+``nd_out_ready``                   +66.9 ps    +96.7 ps
+``pg_in_tvalid``                   +45.0 ps    +20.6 ps
+``pg_in_tdata``                    +76.9 ps    +25.3 ps
+``nd_in_valid``                    +58.7 ps    +28.3 ps
+register to register, clk          +26.6 ps    +14.1 ps
+SRAM inputs                        +45.9 ps    +123.3 ps
+page-side outputs                  +7.2 ps     +47.6 ps
+hold at FF, all paths              -0.1 ps     +5.2 ps
+cells at the tree                  67,876      63,676
+SLVT share at the tree             3.88 %      2.32 %
+clock gates                        26          60
+power at SS, default activity      112.5 mW    108.6 mW
+of which combinational             50.1 mW     46.3 mW
+of which sequential                31.3 mW     31.4 mW
+of which clock                     6.1 mW      6.3 mW
+=================================  ==========  ==========
+
+The gates take the ready's fan-out off the data path: the worst path from
+``pg_out_tready`` now ends at the ring's write pointer, and those into the
+gates' enables keep +58.9 ps, against +34.9 ps into the select tree of
+layout 1. The trial holds 4,200 cells fewer at the tree, 1,153 SLVT cells
+fewer and 3.9 mW less at SS with the router's default activity. The
+input-side classes and the register-to-register class lost 12 to 52 ps
+on this placement, with no change of their logic, which shows how far one
+placement of this netlist moves from another; the trial's worst path is
+register to register in the program direction. The trial was not routed,
+nor timed by sign-off, nor were its clock insertion, transition and skew
+at the 34 new gates measured. E0 stays the select tree of layout 1, which
+is signed off and released; the gates are the better cut at the tree and
+a candidate for the next stepping.
+
+6 Not checked
 -------------
 
 * The trials were judged with the router's estimated wires at the tree,
   and their power with its default activity at SS. Only layout 1 was
   routed and signed off.
-* The choice of the select tree over clock gates on groups of the head
-  register (review finding E1) was made on layout 1 alone. The clock-gate
-  variant was not built, since the select tree met the ready classes with
-  35 to 67 ps at the tree.
+* The select tree of layout 1 was chosen over clock gates on groups of the
+  head register (review finding E1) before the clock-gate variant was
+  built. Trial 2 built that variant after the release run and was judged
+  at the tree only, where it was better on slack, cells and power; it was
+  not routed or signed off.
 * Power, drop and every SRAM path rest on the SRAMs' typical views and
   are estimates.
 * The LVT figure of the SLVT leakage is an estimate from the Liberty
