@@ -63,10 +63,12 @@ changed masks as M1, V1, M2, V2, M3, V3 and M4, and E0's folder holds its
 spare map of 538 cells. The manifests give commit 63f9ef4 with a clean
 working tree.
 
-The commits after 63f9ef4 change the README, the run records and the cell
-census, and add a report target (``make hold-sources``). ``make -n release``
-prints the same 1,211 lines at 63f9ef4 and at the commit that adds that
-target, in clean clones of both.
+The commits after 63f9ef4 change the README, the run records, the design
+review table, the cell census and the power digits of the trial report,
+and add a report target (``make hold-sources``) and the patch of E0's
+trial 2, which only an explicit ``E0_RTL_PATCHES`` applies. ``make -n
+release`` prints the same 1,211 lines at 63f9ef4 and at the commit of E0's
+trial 2, in clean clones of both.
 
 3 Figures
 ---------
