@@ -352,8 +352,9 @@ Escallonia-GLT Interface Specification, section 11.
        buffer cuts its fan-out to the head's load through one gate and the
        flags, and timing repair builds the select tree into the 529 head
        bits, with no clock gate added. Clock gates on groups of 32 head
-       bits were built later as a trial and judged at the clock tree only
-       (run "E0 trial 2").
+       bits were built later as a trial, routed and run through sign-off,
+       and are not released (runs "E0 trial 2" and "E0 trial 2
+       sign-off").
      - path classes ``pg_out_tready`` and ``nd_out_ready`` at 800 ps in
        E0's part of the record "Closure by path class"; the locked
        testbench's workload run at full rate and its stalls and

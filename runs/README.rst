@@ -114,6 +114,7 @@ Release 1.3, D0         B        sign-off, PASS  +16.3  0       +3.5  n/a       
 Release 1.3, D1         B        sign-off, PASS  +16.3  0       +3.5  n/a       0    24,444  ``release_1_3.rst``
 Release 1.3, E0         D        sign-off, PASS  +6.5   0       +7.5  n/a       0    24,549  ``release_1_3.rst``
 E0 trial 2              E        clock tree      +14.1  0       +5.2  n/a       n/a  n/a     ``e0_layout.rst``
+E0 trial 2 sign-off     E        sign-off, FAIL  +21.1  0       +5.7  n/a       0    24,355  ``e0_layout.rst``
 ======================  =======  ==============  =====  ======  ====  ========  ===  ======  ======================
 
 The B0, C0, D0 and D1 rows are timed with the B0 constraints, whose hold
@@ -129,6 +130,8 @@ sign-off the markers of the kit's deck beyond the rules that stock blocks
 break too. The clock tree rows time estimated wires. Global route rows time
 the routes before repair. The E0 rows are timed with the E0 constraints,
 the B0 rules with ``clk`` at 800 ps, and its sign-off rows hold 68,482
-cells with D0's 538 spares. The sign-off of E0 layout 1 failed only on the
+cells with D0's 538 spares (trial 2 63,939). The sign-off of E0 layout 1 failed only on the
 record check, which had no E0 row yet; run "E0 sign-off" wrote the rows on
-the same layout.
+the same layout. The sign-off of E0 trial 2 failed only on the record
+check too, on a copy of E0's configuration under another name; the trial
+is not released and has no rows.

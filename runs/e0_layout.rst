@@ -6,9 +6,10 @@ afresh on D0's floorplan and spare plan at the B0 rules (specification
 section 17). This record holds the runs that set its RTL and layout: the
 first trial of D1's patched RTL at 800 ps (run "E0 trial 1"), the first
 layout of E0's own RTL (run "E0 layout 1") and its sign-off (runs "E0
-layout 1 sign-off" and "E0 sign-off"), and a later trial of clock gates on
-the output buffers' heads (run "E0 trial 2"). Each trial was judged at the clock
-tree with the router's estimated wires, by ``flow/trial_classes.tcl``::
+layout 1 sign-off" and "E0 sign-off"), and a later trial of clock gates
+on the output buffers' heads (runs "E0 trial 2" and "E0 trial 2
+sign-off"). Each trial was judged at the clock tree with the router's
+estimated wires, by ``flow/trial_classes.tcl``::
 
    TRIAL_DB=BUILD/4_cts.odb TRIAL_OUT=BUILD/classes/cts.tsv BUILD=BUILD \
      FLOW_SETTINGS=flow/settings_e0.tcl ROUTER -threads 2 flow/trial_classes.tcl
@@ -268,11 +269,48 @@ fewer and 3.9 mW less at SS with the router's default activity. The
 input-side classes and the register-to-register class lost 12 to 52 ps
 on this placement, with no change of their logic, which shows how far one
 placement of this netlist moves from another; the trial's worst path is
-register to register in the program direction. The trial was not routed,
-nor timed by sign-off, nor were its clock insertion, transition and skew
-at the 34 new gates measured. E0 stays the select tree of layout 1, which
-is signed off and released; the gates are the better cut at the tree and
-a candidate for the next stepping.
+register to register in the program direction.
+
+The trial was then routed with the same command and ``6_final.def``
+(under a minute; the router gave +12.3, +1.6 and +4.8 ps of setup after
+global route, its repair and detailed route, with no violation) and run
+through sign-off as "E0 trial 2 sign-off": ``signoff run`` on a copy of
+E0's configuration that names the trial's folder and design description,
+outside the repository, with its own ``--out``. Every check passed but
+``record``, which has no row for the copy's name::
+
+   ERROR record       0 of 1 items passed, 0 s
+   SIGNOFF FAIL glt_e0_trial2_tmp (not signed off): 29 passed; failed: record; not applicable: antenna, rebuilt, levels, faults
+
+The own checks passed 7 of 7 on it (``make own-checks-e0`` with the
+trial's folder). Its figures are set against E0's below.
+
+==========================================  ============  ============
+Figure                                      E0, layout 1  Trial 2
+==========================================  ============  ============
+Setup WNS at SS, func (sign-off)            +6.5 ps       +21.1 ps
+Hold WNS at FF (sign-off)                   +7.5 ps       +5.7 ps
+Placed cells, spares included               68,482        63,939
+Synthesized cells (sign-off)                48,770        47,699
+Power on the workload at TT                 30.48 mW      30.67 mW
+of which clock network                      4.21 mW       4.43 mW
+of which sequential                         12.13 mW      12.18 mW
+of which combinational                      5.35 mW       5.26 mW
+Static IR drop                              0.91 %        0.83 %
+Wire length                                 535,342 um    533,804 um
+Clock insertion at SS, own check            289.5 ps      288.2 ps
+Clock transition at SS, own check           68.4 ps       61.4 ps
+SLVT share, own check                       3.97 %        2.36 %
+Hold buffers, share of cell area            1.56 %        1.43 %
+Register-port nets at SS, spare check       49.3 ps       56.6 ps
+==========================================  ============  ============
+
+The gated heads give 14.6 ps more setup margin, 4,543 cells fewer and a
+shorter worst clock transition, for 0.19 mW more on the workload, of
+which the clock network takes 0.23 mW more with its 34 added gates. The trial
+is signable by every check but the record; E0 stays layout 1, which is
+signed off, recorded and released in release 1.3, and the gated heads are
+the candidate cut for the next stepping of E0.
 
 6 Not checked
 -------------
@@ -282,9 +320,9 @@ a candidate for the next stepping.
   routed and signed off.
 * The select tree of layout 1 was chosen over clock gates on groups of the
   head register (review finding E1) before the clock-gate variant was
-  built. Trial 2 built that variant after the release run and was judged
-  at the tree only, where it was better on slack, cells and power; it was
-  not routed or signed off.
+  built. Trial 2 built that variant after the release run; it passed
+  sign-off but for the record and the own checks, with more setup margin
+  and fewer cells but more power than layout 1, and it is not released.
 * Power, drop and every SRAM path rest on the SRAMs' typical views and
   are estimates.
 * The LVT figure of the SLVT leakage is an estimate from the Liberty
