@@ -275,8 +275,9 @@ The trial was then routed with the same command and ``6_final.def``
 (under a minute; the router gave +12.3, +1.6 and +4.8 ps of setup after
 global route, its repair and detailed route, with no violation) and run
 through sign-off as "E0 trial 2 sign-off": ``signoff run`` on a copy of
-E0's configuration that names the trial's folder and design description,
-outside the repository, with its own ``--out``. Every check passed but
+E0's configuration that names the trial's folder, its design description
+and the released A0 DEF as the frozen start, with its own ``--out``; the
+copy was not committed and was removed after the run. Every check passed but
 ``record``, which has no row for the copy's name::
 
    ERROR record       0 of 1 items passed, 0 s
