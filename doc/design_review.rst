@@ -14,7 +14,8 @@ was reviewed in the same way before any C0 work, with the four findings of
 section 4, and the plan of revisions D0 and D1, spare cells and a
 metal-only change built from them, before any D0 or D1 work, with the three
 findings of section 5. The plan of revision E0, the 1.25 GHz grade with D1's
-function in its RTL, was reviewed with the five findings of section 6.
+function in its RTL, was reviewed before E0's RTL and layout work, with the
+five findings of section 6.
 
 The last column names the testbench run, RTL assertion or flow run that must
 show each fault gone. The table records the review and its fixes, not the
@@ -369,7 +370,8 @@ Escallonia-GLT Interface Specification, section 11.
      - serious
      - No cycle is added. A free entry loads the port's data on every edge
        with an enable from flip-flops only, and the valid input steers only
-       the pointer and valid bits.
+       the occupancy count, the registered ready and valid, the write
+       pointer and the head's last flag.
      - the locked stop cases of D1's testbench patch, on E0's RTL and final
        netlist
    * - E3

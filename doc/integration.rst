@@ -6,8 +6,9 @@ Escallonia-GLT Integration Notes
 =======
 
 Escallonia-GLT is delivered as one flat hard block, ``glt``, built in ASAP7
-for a 1.125 GHz core clock. It contains ten SRAMs and about 74,000 placed
-standard cells, and it is delivered in five revisions. A0 is the routed
+for a 1.125 GHz core clock, and in revision E0 for 1.25 GHz. It contains
+ten SRAMs and 68,000 to 74,000 placed standard cells, and it is delivered
+in six revisions. A0 is the routed
 layout signed off at the rules of the Escallonia-GLT Specification. B0 is an
 ECO on the A0 database that re-signs the same layout to the B0 hold and
 transition rules, with the clock tree, SRAMs, flip-flops, pins and outline
@@ -20,7 +21,8 @@ its RTL and is laid out afresh in the outline and pins of A0 (section 13).
 Every figure below names the run that made it. Runs are named by the titles
 of their records. Release 1.0 ran A0 and B0 at the release bars from a
 clean clone, with the project's own checks on both revisions, and release
-1.1 repeated them with the same layouts and added C0. The A0 layout of
+1.1 repeated them with the same layouts and added C0. Release 1.2 added D0
+and D1, and release 1.3 added E0, each with the earlier layouts unchanged. The A0 layout of
 both releases is byte for byte that of run "third full sign-off", so the A0
 figures below that name that run hold for both. The revisions and the run that
 signed them off are listed below.
@@ -34,6 +36,8 @@ C0        ``build/glt_c0``        "C0 sign-off", fifth run,   SIGNOFF PASS glt_c
                                   "release 1.1"
 D0        ``build/glt_d0``        "D0 sign-off"               SIGNOFF PASS glt_d0, 29 passed
 D1        ``build/glt_d1``        "D1 ECO"                    SIGNOFF PASS glt_d1, 29 passed
+E0        ``build/glt_e0``        "E0 sign-off",              SIGNOFF PASS glt_e0, 29 passed
+                                  "release 1.3"
 ========  ======================  ==========================  ===============================
 
 Figures without a revision are those of A0 and hold for B0 unless section
@@ -617,15 +621,17 @@ neither is delivered.
 ----------
 
 Each revision is handed off as the views listed below. ``make views`` writes
-the A0 views, ``make views-b0`` and ``make views-c0`` those of B0 and C0, and
-``make handoff`` gathers the three revisions into hand-off folders. Each revision's timing views and
-constraints are written from that revision's own mode constraints. Each
-folder carries a manifest with the size and SHA-256 sum of every file, the
-commit at which the views and the manifest were written and whether the
-working tree was clean then. The databases themselves carry no commit. In
-run "release 1.1" the three folders were written at commit a2a403d from a
-clean tree, and in run "release 1.0" the folders of A0 and B0 at commit
-0d6a23d, with the same layouts.
+the A0 views, ``make views-b0`` to ``make views-e0`` those of B0 to E0, and
+``make handoff`` gathers the six revisions into hand-off folders. Each
+revision's timing views and constraints are written from that revision's
+own mode constraints. Each folder carries a manifest with the size and
+SHA-256 sum of every file, the commit at which the views and the manifest
+were written and whether the working tree was clean then. The databases
+themselves carry no commit. In run "release 1.3" the six folders were
+written at commit 63f9ef4 from a clean tree, in run "release 1.2" five at
+f613e37, in run "release 1.1" three at 3dc2a09, and in run "release 1.0"
+the folders of A0 and B0 at 0d6a23d, with the same layouts of A0 and B0
+throughout.
 
 =========================================  ==========================================================
 View                                       Form

@@ -546,17 +546,17 @@ pg_out_tready               +22.5   +6.5    +28.9   +16.5
 nd_out_ready                +48.6   +61.3   +20.0   +20.6
 ==========================  ======  ======  ======  ======
 
-The handshake inputs that fan out into the buffers kept or gained slack
-with 88.8 ps less period: ``pg_in_tvalid`` now reaches only the input
-buffer's flags and the sequencer's framing (+17.5 ps, into
-``u_prog.u_seq.input_open``), and ``nd_out_ready`` the program output head
-(+61.3 ps). The worst setup path of E0 is ``pg_out_tready`` into the read
-output head, +6.5 ps, through the head's load gate and a buffer tree that
+With 88.8 ps less period, ``pg_in_tvalid`` and ``nd_out_ready`` kept or
+gained slack: ``pg_in_tvalid`` now reaches only the input buffer's flags
+and the sequencer's framing (+17.5 ps, into ``u_prog.u_seq.input_open``),
+and ``nd_out_ready`` the program output head (+61.3 ps).
+``pg_out_tready`` lost 16.0 ps. It is the worst setup path of E0, into the
+read output head, +6.5 ps, through the head's load gate and a buffer tree that
 holds one hold buffer. The worst register-to-register path is the program
 chunk counter's carry, ``u_regport.prog_chunks[0]`` to ``[28]``
 (+21.8 ps), with its event registered beside it. The SRAM inputs keep
 +130.2 ps of setup with the lead of 25 ps at FF, and +19.6 ps of hold, so
-the lead stands (run "E0 sign-off", section 4). ``make sram-hold`` on E0
+the lead stands (record "E0 trials and layouts", section 4). ``make sram-hold`` on E0
 found ``u_read.u_pgbuf.u_pb1`` clocked at 127.1 ps at FF, its 256 write
 data pins launched at a mean of 147.2 ps, and none of its 264 input pins
 with a hold cell, at a worst hold slack of +23.4 ps, where D0 had 55.

@@ -1,5 +1,5 @@
-E0 trial and layout
-===================
+E0 trials and layouts
+=====================
 
 E0 runs the core clock at 800 ps, with D1's function in its RTL, laid out
 afresh on D0's floorplan and spare plan at the B0 rules (specification
@@ -69,7 +69,7 @@ Run "E0 layout 1" is ``make e0`` at 8 threads on E0's patched RTL, with
 the settings of D0 and the E0 constraints (``flow/settings_e0.tcl``), the
 SRAM clock lead of 25 ps at FF and no option of its own beyond the list of
 register-port nets that the spare guard holds (``flow/spares_e0.tcl``).
-Synthesis gave 48,780 cells and 13,772 registers and estimated the clock
+Synthesis gave 48,780 cells with the ten SRAMs and 13,772 registers and estimated the clock
 missed by 3 ps, on the core reset's path to ``pg_in_tready``. The layout
 took about 7 minutes. The classes at the tree are set against trial 1
 below, with the placement picture ``runs/e0_layout1_cts.png``.
@@ -102,7 +102,7 @@ rebuilt by the command above gave the same classes and cells): they are
 120.2 and 112.5 mW, where this record first gave 120.1 and 113.2 mW, and
 trial 1's clock group is 6.3 mW where it first gave 6.4 mW.
 
-The four handshake classes gained 35 to 49 ps each, and the layout met
+The four handshake classes gained 25 to 49 ps each, and the layout met
 setup at the tree with 3.88% SLVT cells where trial 1 needed 7.99% and
 still missed. The worst path moved to the core reset synchronizer's path
 to ``pg_in_tready``, an output that the reset clears one edge ahead of the
@@ -145,7 +145,7 @@ Core period                                 888.8 ps, 800 ps    888.8 ps      80
 Setup WNS at SS, func                       at least 0          +16.3 ps      +6.5 ps
 Hold WNS at FF, 10 ps uncertainty           at least 0          +3.5 ps       +7.5 ps
 Placed cells, spares included               at most 75,000      68,608        68,482
-Synthesized cells                           recorded            50,294        48,770
+Synthesized cells, SRAMs not counted        recorded            50,294        48,770
 Power on the workload at TT                 at most 33.0 mW     27.55 mW      30.48 mW
 Static IR drop                              at most 3 %         0.70 %        0.91 %
 Clock latency at SS (sign-off)              recorded            253.7 ps      255.4 ps
@@ -163,7 +163,7 @@ constraints put there. The worst hold path, +7.5 ps, is at FF.
 
 Power is split below by the groups of sign-off's report, beside D0's on
 the same workload at TT (``make power-split``). The total grows by
-10.6 %, against the 12.5 % of the faster clock, the clock network and the
+10.6 %, against the 11.1 % of the faster clock, the clock network and the
 combinational group by 15 %, the sequential group by 12.8 % and the SRAMs
 with the map stores' fixed 2 mW by 3.6 %.
 
@@ -208,7 +208,7 @@ The run "D0 clock trace" (record "Cell census", section 5.1) found that
 the hold at the write data of ``u_read.u_pgbuf.u_pb1`` depends on how the
 tree builder clusters the staging registers' clock gates, which E0 draws
 anew. ``make sram-hold`` on layout 1 gives E0's figures for that SRAM in
-the same record.
+the record "Closure by path class", section 7.
 
 5 Trial 2, clock gates on the output heads
 ------------------------------------------
@@ -221,7 +221,7 @@ the two side by side at the tree. Its patch (``eco/glt_e0_trial2_gates.patch``,
 applied after E0's and not part of E0) clocks the kept head bits of the
 ``pg_out`` and ``nd_out`` buffers from one ``glt_clock_gate`` for each
 group of 32 bits, with the head's load as the enable and ``scan_en`` as
-the test enable, 34 gates in all; the cleared last bit keeps its select::
+the test enable, 34 gates in all. The cleared last bit keeps its select::
 
    make build/glt_e0_trial2/4_cts.odb E0_BUILD=build/glt_e0_trial2 \
      E0_RTL_PATCHES="eco/glt_e0_rtl.patch eco/glt_e0_trial2_gates.patch" THREADS=8
@@ -268,17 +268,17 @@ layout 1. The trial holds 4,200 cells fewer at the tree, 1,153 SLVT cells
 fewer and 3.9 mW less at SS with the router's default activity. The
 input-side classes and the register-to-register class lost 12 to 52 ps
 on this placement, with no change of their logic, which shows how far one
-placement of this netlist moves from another; the trial's worst path is
+placement of this netlist moves from another. The trial's worst path is
 register to register in the program direction.
 
-The trial was then routed with the same command and ``6_final.def``
-(under a minute; the router gave +12.3, +1.6 and +4.8 ps of setup after
-global route, its repair and detailed route, with no violation) and run
-through sign-off as "E0 trial 2 sign-off": ``signoff run`` on a copy of
-E0's configuration that names the trial's folder, its design description
-and the released A0 DEF as the frozen start, with its own ``--out``; the
-copy was not committed and was removed after the run. Every check passed but
-``record``, which has no row for the copy's name::
+The trial was then routed with the same command and ``6_final.def`` in
+under a minute. The router gave +12.3, +1.6 and +4.8 ps of setup after
+global route, its repair and detailed route, with no violation. Run "E0
+trial 2 sign-off" was ``signoff run`` on a copy of E0's configuration that
+names the trial's folder, its design description and the released A0 DEF
+as the frozen start, with its own ``--out``. The copy was not committed
+and was removed after the run. Every check passed but ``record``, which
+has no row for the copy's name::
 
    ERROR record       0 of 1 items passed, 0 s
    SIGNOFF FAIL glt_e0_trial2_tmp (not signed off): 29 passed; failed: record; not applicable: antenna, rebuilt, levels, faults
@@ -292,7 +292,7 @@ Figure                                      E0, layout 1  Trial 2
 Setup WNS at SS, func (sign-off)            +6.5 ps       +21.1 ps
 Hold WNS at FF (sign-off)                   +7.5 ps       +5.7 ps
 Placed cells, spares included               68,482        63,939
-Synthesized cells (sign-off)                48,770        47,699
+Synthesized cells, SRAMs not counted        48,770        47,699
 Power on the workload at TT                 30.48 mW      30.67 mW
 of which clock network                      4.21 mW       4.43 mW
 of which sequential                         12.13 mW      12.18 mW
@@ -309,7 +309,7 @@ Register-port nets at SS, spare check       49.3 ps       56.6 ps
 The gated heads give 14.6 ps more setup margin, 4,543 cells fewer and a
 shorter worst clock transition, for 0.19 mW more on the workload, of
 which the clock network takes 0.23 mW more with its 34 added gates. The trial
-is signable by every check but the record; E0 stays layout 1, which is
+is signable by every check but the record. E0 stays layout 1, which is
 signed off, recorded and released in release 1.3, and the gated heads are
 the candidate cut for the next stepping of E0.
 
@@ -317,13 +317,15 @@ the candidate cut for the next stepping of E0.
 -------------
 
 * The trials were judged with the router's estimated wires at the tree,
-  and their power with its default activity at SS. Only layout 1 was
-  routed and signed off.
+  and their power with its default activity at SS. Trial 1 was not
+  routed. Layout 1 and trial 2 were routed and run through sign-off, and
+  only layout 1 is released.
 * The select tree of layout 1 was chosen over clock gates on groups of the
   head register (review finding E1) before the clock-gate variant was
-  built. Trial 2 built that variant after the release run; it passed
-  sign-off but for the record and the own checks, with more setup margin
-  and fewer cells but more power than layout 1, and it is not released.
+  built. Trial 2 built that variant after the release run. Every sign-off
+  check but the record passed on it, and so did the own checks, with more
+  setup margin and fewer cells but more power than layout 1. It is not
+  released.
 * Power, drop and every SRAM path rest on the SRAMs' typical views and
   are estimates.
 * The LVT figure of the SLVT leakage is an estimate from the Liberty

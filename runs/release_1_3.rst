@@ -4,7 +4,7 @@ Release 1.3
 Release 1.3 of glt is revisions A0, B0, C0, D0, D1 and E0 as ``make
 release`` built and judged them from a clean clone of commit 63f9ef4. The
 clone started with no build folder and ran at 8 threads with an empty home
-folder; the command took 10,650 s (178 min) of wall time, beside a few
+folder. The command took 10,650 s (178 min) of wall time, beside a few
 report sessions of 2 threads on its finished layouts, and its log was
 written outside the clone. It built A0 from synthesis to GDS, the B0 ECO on
 the routed A0 database, the C0 layout, the D0 layout with its spares, D1's
@@ -56,7 +56,7 @@ E0        d5dcccb586e4                  run "E0 sign-off"
 ========  ============================  ==================================
 
 The hand-off folders of the six revisions were read back with 101 checks
-each and no failure; E0's read-back found its SDC and design description
+each and no failure. E0's read-back found its SDC and design description
 at 800 ps for ``clk`` and 5,000 ps for ``reg_clk``. The pin order generated
 from the six DEFs found their 2,272 pins identical. D1's folder lists its
 changed masks as M1, V1, M2, V2, M3, V3 and M4, and E0's folder holds its
@@ -79,7 +79,8 @@ at 800 ps, 68,482 placed cells, 30.48 mW on the workload at TT and 0.91 %
 of static drop. Its testbench, the locked one with D1's locked bench patch
 on E0's RTL, gave 100 % of lines and branches, 30 of 30 mutants and 19 of
 20 control mutants, with the twelve runs taking 2.0 s together. The own
-checks of E0 gave the figures of run "E0 sign-off" (``runs/e0_layout.rst``).
+checks of E0 gave the figures that they gave on the same layout after run
+"E0 sign-off" (record "E0 trials and layouts", section 3).
 D0 and D1 gave +16.3 ps and +3.5 ps, 68,608 cells and 27.55 mW as in
 release 1.2, and A0, B0 and C0 the figures of release 1.1.
 
