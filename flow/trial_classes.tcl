@@ -153,4 +153,21 @@ report_checks -path_delay max -to $sram_input_pins -format full_clock_expanded \
 # between trials but not with sign-off's figure on the workload at TT
 report_power -corner slow -digits 4 > [file rootname $out].power.rpt
 
+# Cells and SLVT share, as the cell-mix check counts them
+set cells 0
+set slvt  0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  set name   [$master getName]
+  if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} $name]} continue
+  incr cells
+  if {[string match *_ASAP7_75t_SL $name]} {
+    incr slvt
+  }
+}
+set channel [open [file rootname $out].cells.txt w]
+puts $channel [format "cells %d\nslvt %d\nslvt_share_pct %.2f" $cells $slvt [expr {100.0 * $slvt / $cells}]]
+close $channel
+puts [format "trial_classes: %d cells, %d SLVT (%.2f %%)" $cells $slvt [expr {100.0 * $slvt / $cells}]]
+
 puts "PASS trial_classes: $out"
