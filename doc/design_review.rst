@@ -355,7 +355,7 @@ Escallonia-GLT Interface Specification, section 11.
        bits, with no clock gate added. Clock gates on groups of 32 head
        bits were built later as a trial, routed and run through sign-off,
        and are not released (runs "E0 trial 2" and "E0 trial 2
-       sign-off").
+       sign-off", and with a lower port hold floor "E0 trial 4 sign-off").
      - path classes ``pg_out_tready`` and ``nd_out_ready`` at 800 ps in
        E0's part of the record "Closure by path class"; the locked
        testbench's workload run at full rate and its stalls and

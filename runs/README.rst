@@ -28,8 +28,8 @@ Netlist    Cells        Registers    Runs
 A          48,676       13,765       trial synthesis to first sign-off
 B          50,304       13,765       second route, second sign-off
 C          49,901       13,766       E0 trial 1, D1's RTL at 800 ps
-D          48,780       13,772       E0 layout 1 and E0 sign-off
-E          47,709       13,772       E0 trial 2, gated output heads
+D          48,780       13,772       E0 layout 1, its sign-offs and E0 trial 3
+E          47,709       13,772       E0 trials 2 and 4, gated output heads
 =========  ===========  ===========  ================================
 
 2 Table of runs
@@ -115,6 +115,10 @@ Release 1.3, D1         B        sign-off, PASS  +16.3  0       +3.5  n/a       
 Release 1.3, E0         D        sign-off, PASS  +6.5   0       +7.5  n/a       0    24,549  ``release_1_3.rst``
 E0 trial 2              E        clock tree      +14.1  0       +5.2  n/a       n/a  n/a     ``e0_layout.rst``
 E0 trial 2 sign-off     E        sign-off, FAIL  +21.1  0       +5.7  n/a       0    24,355  ``e0_layout.rst``
+E0 trial 3              D        clock tree      +7.4   0       -0.2  n/a       n/a  n/a     ``e0_layout.rst``
+E0 trial 3 sign-off     D        sign-off, FAIL  +7.0   0       +7.5  n/a       0    24,519  ``e0_layout.rst``
+E0 trial 4              E        clock tree      +13.8  0       +5.2  n/a       n/a  n/a     ``e0_layout.rst``
+E0 trial 4 sign-off     E        sign-off, FAIL  +43.8  0       +5.6  n/a       0    24,332  ``e0_layout.rst``
 ======================  =======  ==============  =====  ======  ====  ========  ===  ======  ======================
 
 The B0, C0, D0 and D1 rows are timed with the B0 constraints, whose hold
@@ -130,8 +134,9 @@ sign-off the markers of the kit's deck beyond the rules that stock blocks
 break too. The clock tree rows time estimated wires. Global route rows time
 the routes before repair. The E0 rows are timed with the E0 constraints,
 the B0 rules with ``clk`` at 800 ps, and its sign-off rows hold 68,482
-cells with D0's 538 spares (trial 2 63,939). The sign-off of E0 layout 1 failed only on the
-record check, which had no E0 row yet; run "E0 sign-off" wrote the rows on
-the same layout. The sign-off of E0 trial 2 failed only on the record
-check too, on a copy of E0's configuration under another name; the trial
-is not released and has no rows.
+cells with D0's 538 spares (trials 2, 3 and 4 63,939, 67,686 and 63,599).
+The sign-off of E0 layout 1 failed only on the record check, which had no
+E0 row yet, and run "E0 sign-off" wrote the rows on the same layout. The
+sign-offs of E0 trials 2 to 4 failed only on the record check too, each on
+a copy of E0's configuration under another name. The trials are not
+released and have no rows.

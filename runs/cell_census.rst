@@ -557,7 +557,11 @@ REVISION_LAYOUT=<clone>/build/glt_e0``, and ``glt_d0``, which runs
 ``flow/hold_sources.tcl``) puts 462 of E0's before the program input
 buffer's ring entries and 177 before its head register, on paths from
 ``pg_in_tdata`` and ``pg_in_tuser``, and 43 before the NAND-side input
-buffer's ring; D0 had 53 on its program input buffer's entries.
+buffer's ring. D0 had 53 on its program input buffer's entries. Run "E0
+trial 3" laid out E0's netlist again with the floor at 60 ps (record "E0
+trials and layouts", section 6), which gave 1,076 port hold cells with 96
+ports under the target and 319 repair hold buffers, 163 of them on those
+paths.
 No hold buffer stands at an SRAM input pin, where D0 had 55 at
 ``u_read.u_pgbuf.u_pb1``. The count of logic rebuilt by setup repair reads
 0 in E0, since no cell of its final layout carries the name (``remap``)

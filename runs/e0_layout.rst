@@ -6,10 +6,12 @@ afresh on D0's floorplan and spare plan at the B0 rules (specification
 section 17). This record holds the runs that set its RTL and layout: the
 first trial of D1's patched RTL at 800 ps (run "E0 trial 1"), the first
 layout of E0's own RTL (run "E0 layout 1") and its sign-off (runs "E0
-layout 1 sign-off" and "E0 sign-off"), and a later trial of clock gates
-on the output buffers' heads (runs "E0 trial 2" and "E0 trial 2
-sign-off"). Each trial was judged at the clock tree with the router's
-estimated wires, by ``flow/trial_classes.tcl``::
+layout 1 sign-off" and "E0 sign-off"), and three later trials for E0's
+next stepping: clock gates on the output buffers' heads (runs "E0 trial
+2" and "E0 trial 2 sign-off"), a lower setup floor for the port hold cells
+(runs "E0 trial 3" and "E0 trial 3 sign-off") and both together (runs "E0
+trial 4" and "E0 trial 4 sign-off"). Each trial was judged at the clock
+tree with the router's estimated wires, by ``flow/trial_classes.tcl``::
 
    TRIAL_DB=BUILD/4_cts.odb TRIAL_OUT=BUILD/classes/cts.tsv BUILD=BUILD \
      FLOW_SETTINGS=flow/settings_e0.tcl ROUTER -threads 2 flow/trial_classes.tcl
@@ -313,13 +315,158 @@ is signable by every check but the record. E0 stays layout 1, which is
 signed off, recorded and released in release 1.3, and the gated heads are
 the candidate cut for the next stepping of E0.
 
-6 Not checked
+6 Trials 3 and 4, the port hold cells' setup floor
+--------------------------------------------------
+
+The census of layout 1 (record "Cell census", section 6) traced 682 of its
+1,556 repair hold buffers to the paths from the input ports into their
+buffers' head and ring registers. The tree stage puts a hold cell behind an
+input port only while the port keeps its setup slack above a floor, set to
+150 ps for C0 at 888.8 ps. The input budgets are fixed in ps, so at 800 ps
+every input port keeps 88.8 ps less setup slack, and layout 1 left 483
+ports under the port hold target where D0 left 39. Trial 3 lowers the floor
+to 60 ps, so that the hold cells reach the ports whose path inside the
+block is as long as the 150 ps floor allowed at D0's period, and changes
+nothing else (``flow/settings_e0_trial3.tcl``). Its netlist is that of
+layout 1, byte for byte. Trial 4 adds the same floor to trial 2's gated
+heads. Each was laid out from its sources to the final DEF in about three
+and a half minutes at 8 threads::
+
+   make build/glt_e0_trial3/6_final.gds E0_BUILD=build/glt_e0_trial3 \
+     E0_SETTINGS=flow/settings_e0_trial3.tcl THREADS=8
+   make build/glt_e0_trial4/6_final.gds E0_BUILD=build/glt_e0_trial4 \
+     E0_SETTINGS=flow/settings_e0_trial3.tcl \
+     E0_RTL_PATCHES="eco/glt_e0_rtl.patch eco/glt_e0_trial2_gates.patch" THREADS=8
+
+The classes at the tree, from ``flow/trial_classes.tcl``, are set below
+beside those of layout 1 and trial 2. The session now also counts the
+cells at the tree as the cell-mix check does, without taps, fillers, decaps
+and SRAMs, and it gave the counts and SLVT shares of this record for all
+five tree databases. The pictures are ``runs/e0_trial3_cts.png`` and
+``runs/e0_trial4_cts.png``.
+
+=================================  ==========  ==========  ==========  ==========
+At the tree                        Layout 1    Trial 3     Trial 2     Trial 4
+=================================  ==========  ==========  ==========  ==========
+port hold cells                    553         1,076       553         1,083
+ports still under the target       483         96          536         218
+setup at SS, all paths             +7.2 ps     +7.4 ps     +14.1 ps    +13.8 ps
+``pg_in_tvalid``                   +45.0 ps    +53.1 ps    +20.6 ps    +13.9 ps
+``pg_in_tdata``                    +76.9 ps    +49.7 ps    +25.3 ps    +34.1 ps
+``pg_out_tready``                  +34.9 ps    +36.2 ps    +36.0 ps    +19.9 ps
+``nd_in_valid``                    +58.7 ps    +57.7 ps    +28.3 ps    +34.6 ps
+``nd_in_data``                     +137.7 ps   +108.2 ps   +126.1 ps   +93.8 ps
+``nd_out_ready``                   +66.9 ps    +74.4 ps    +96.7 ps    +88.5 ps
+register to register, clk          +26.6 ps    +22.7 ps    +14.1 ps    +13.8 ps
+hold at FF, all paths              -0.1 ps     -0.2 ps     +5.2 ps     +5.2 ps
+cells at the tree                  67,876      67,383      63,676      63,110
+SLVT share at the tree             3.88 %      3.44 %      2.32 %      2.21 %
+power at SS, default activity      112.5 mW    112.3 mW    108.6 mW    108.8 mW
+of which combinational             50.1 mW     49.8 mW     46.3 mW     46.4 mW
+of which sequential                31.3 mW     31.3 mW     31.4 mW     31.4 mW
+of which clock                     6.1 mW      6.1 mW      6.3 mW      6.5 mW
+of which SRAMs                     25.0 mW     25.0 mW     24.5 mW     24.5 mW
+=================================  ==========  ==========  ==========  ==========
+
+The lower floor doubled the port hold cells in both netlists and cut the
+ports left under the target to 96 and 218. The hold cells cost the data
+inputs 27 ps (``pg_in_tdata``) and 29 ps (``nd_in_data``) of setup in
+trial 3, which both keep over 49 ps, and the worst path stayed the core
+reset's path to ``pg_in_tready`` at +7.4 ps. In trial 4, ``pg_out_tready``
+lost 16 ps against trial 2 with no change of its logic, as the input-side
+classes of trial 2 moved against layout 1 (section 5). The router's figures
+after the tree are set below, with the hold buffers that each routed layout
+holds: the port hold cells of the tree stage and the repair hold buffers
+that ``make hold-sources`` traces on the final database.
+
+=================================  ==========  ==========  ==========  ==========
+Routed                             Layout 1    Trial 3     Trial 2     Trial 4
+=================================  ==========  ==========  ==========  ==========
+setup after global route           +5.9 ps     +11.4 ps    +12.3 ps    +4.5 ps
+hold after global route            -6.3 ps     -3.9 ps     +1.4 ps     +0.2 ps
+setup after detailed route         +9.2 ps     +10.9 ps    +4.8 ps     +24.4 ps
+hold after detailed route          +5.5 ps     +5.8 ps     +6.2 ps     +6.6 ps
+port hold cells                    553         1,076       553         1,083
+repair hold buffers                1,556       319         1,313       226
+hold buffers in all                2,109       1,395       1,866       1,309
+=================================  ==========  ==========  ==========  ==========
+
+Hold repair bought 1,237 buffers fewer in trial 3 than in layout 1 and
+1,087 fewer in trial 4 than in trial 2. Of trial 3's 319, 163 still lie on
+paths from the input ports into the program input buffer's ring and head,
+against 639 in layout 1. Global and detailed routing ended with no
+overflow and no violation in both trials.
+
+Both trials were run through sign-off as trial 2 was, on a copy of E0's
+configuration that names the trial's folder and design description and
+the released A0 DEF as the frozen start, with its own ``--out``, and each
+copy was removed after its run. Run "E0 trial 3 sign-off" passed every
+check but ``record``, which has no row for the copy's name::
+
+   ERROR record       0 of 1 items passed, 0 s
+   SIGNOFF FAIL glt_e0_trial3_tmp (not signed off): 29 passed; failed: record; not applicable: antenna, rebuilt, levels, faults
+
+Run "E0 trial 4 sign-off" ended the same way::
+
+   ERROR record       0 of 1 items passed, 0 s
+   SIGNOFF FAIL glt_e0_trial4_tmp (not signed off): 29 passed; failed: record; not applicable: antenna, rebuilt, levels, faults
+
+The layouts that were signed off were built at 8 threads and then laid out
+again at 4 and 2 threads by the make call that wrote their GDS, since the
+thread count is an input of every layout stage. Both trials were therefore
+laid out once more in fresh folders with the commands above at 8 threads,
+which gave the same tree and final DEFs byte for byte (final DEFs
+1d753bf8ae63... for trial 3 and 827e0e6d7d4e... for trial 4).
+
+The own checks passed 7 of 7 on both (``make own-checks-e0`` with the
+trial's folder and settings). The figures of sign-off and the own checks
+are set against layout 1's and trial 2's below.
+
+==========================================  ==========  ==========  ==========  ==========
+Figure                                      Layout 1    Trial 3     Trial 2     Trial 4
+==========================================  ==========  ==========  ==========  ==========
+Setup WNS at SS, func (sign-off)            +6.5 ps     +7.0 ps     +21.1 ps    +43.8 ps
+Hold WNS at FF (sign-off)                   +7.5 ps     +7.5 ps     +5.7 ps     +5.6 ps
+Placed cells, spares included               68,482      67,686      63,939      63,599
+Power on the workload at TT                 30.48 mW    30.40 mW    30.67 mW    30.65 mW
+of which clock network                      4.21 mW     4.20 mW     4.43 mW     4.49 mW
+of which sequential                         12.13 mW    12.14 mW    12.18 mW    12.18 mW
+of which combinational                      5.35 mW     5.26 mW     5.26 mW     5.18 mW
+Static IR drop                              0.91 %      0.85 %      0.83 %      0.83 %
+Wire length                                 535,342 um  533,443 um  533,804 um  546,462 um
+Clock insertion at SS, own check            289.5 ps    288.9 ps    288.2 ps    288.9 ps
+Clock transition at SS, own check           68.4 ps     69.9 ps     61.4 ps     62.4 ps
+SLVT share, own check                       3.97 %      4.60 %      2.36 %      2.25 %
+Hold buffers, own check                     2,109       1,395       1,866       1,309
+Hold buffers, share of cell area            1.56 %      1.09 %      1.43 %      1.08 %
+Register-port nets at SS, spare check       49.3 ps     47.6 ps     56.6 ps     51.5 ps
+==========================================  ==========  ==========  ==========  ==========
+
+The lower floor takes 714 hold buffers out of layout 1's netlist (34 %)
+and 557 out of trial 2's (30 %), with the hold slack at FF unchanged
+within 0.2 ps and 0.08 mW less on the workload in trial 3. The worst setup
+path of all four layouts runs from ``pg_out_tready``, into the read output
+head in layout 1 and into the output buffer's registered ready in the
+three trials. It kept +7.0 ps in trial 3, where the lower floor also moved
+the SLVT share up from 3.97 % to 4.60 %, and +43.8 ps in trial 4 against
+trial 2's +21.1 ps. Trial 4's worst hold path is a scan input at FF, +5.6
+ps, and its wire grew by 2.4 % over trial 2's. Trial 4 is the lowest in
+cells and hold buffers and the highest in setup margin of the four routed
+E0 layouts, for 0.17 mW more than layout 1 on the workload, still 2.35 mW
+under the goal. Neither trial is released. E0 stays layout 1 of release
+1.3, and trial 4's two changes are the candidates for E0's next stepping.
+
+7 Not checked
 -------------
 
 * The trials were judged with the router's estimated wires at the tree,
   and their power with its default activity at SS. Trial 1 was not
-  routed. Layout 1 and trial 2 were routed and run through sign-off, and
-  only layout 1 is released.
+  routed. Layout 1 and trials 2 to 4 were routed and run through
+  sign-off, and only layout 1 is released.
+* Each trial ran once. Trial 2 showed classes that its change does not
+  touch moving by 12 to 52 ps from one placement to another, so the setup
+  figures of trials 3 and 4 tell less than their hold buffer counts. The
+  floor of 60 ps is the only lower value tried.
 * The select tree of layout 1 was chosen over clock gates on groups of the
   head register (review finding E1) before the clock-gate variant was
   built. Trial 2 built that variant after the release run. Every sign-off
