@@ -64,11 +64,13 @@ spare map of 538 cells. The manifests give commit 63f9ef4 with a clean
 working tree.
 
 The commits after 63f9ef4 change the README, the run records, the design
-review table, the cell census and the power digits of the trial report,
-and add a report target (``make hold-sources``) and the patch of E0's
-trial 2, which only an explicit ``E0_RTL_PATCHES`` applies. ``make -n
-release`` prints the same 1,211 lines at 63f9ef4 and at the commit of E0's
-trial 2, in clean clones of both.
+review table, the integration notes, the tool notes, the cell census and
+the power digits and cell count of the trial report, and add a report
+target (``make hold-sources``), the patch of E0's trial 2, which only an
+explicit ``E0_RTL_PATCHES`` applies, and the settings of E0's trial 3,
+which only an explicit ``E0_SETTINGS`` reads. ``make -n release`` prints
+the same 1,211 lines at 63f9ef4, at the commit of E0's trial 2 and at
+0f3cf5d, which adds trials 3 and 4, in clean clones of each.
 
 3 Figures
 ---------
