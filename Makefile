@@ -689,6 +689,7 @@ pin-order:
 
 # Views of every revision and their hand-off folders
 -include flow/handoff.mk
+include flow/supply_drop.mk
 
 # ----------------------------------------------------------------------------
 # Release
