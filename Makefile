@@ -656,6 +656,14 @@ early-d1: $(D1_BUILD)/1_synth.v $(D1_BUILD)/design.json
 # netlist on D0's floorplan (flow/e0.mk).
 include flow/e0.mk
 
+# ----------------------------------------------------------------------------
+# F0 revision
+# ----------------------------------------------------------------------------
+
+# F0 is E0's RTL at 888.8 ps in a smaller outline, on a floorplan of its own
+# (flow/f0.mk).
+include flow/f0.mk
+
 # Unit testbenches of tests/, run by the simulator
 include tools/tests_tools.mk
 

@@ -1,0 +1,129 @@
+# ----------------------------------------------------------------------------
+# f0.mk
+# Synthesis and layout of the F0 revision
+# ----------------------------------------------------------------------------
+
+# F0 is E0's RTL at 888.8 ps in a smaller outline, laid out afresh from its
+# own netlist on a floorplan of its own, with D0's spare plan. It reads the
+# patched copies that flow/e0.mk writes, and its design description sets
+# the core clock back to 888.8 ps. Included after flow/e0.mk, whose
+# variables it uses.
+F0_BUILD          ?= build/$(DESIGN)_f0
+F0_SIGNOFF_CONFIG := signoff/$(DESIGN)_f0.toml
+F0_SETTINGS       ?= flow/settings_f0.tcl
+SDC_F0            := constraints/glt_b0_func.sdc constraints/glt_func.sdc
+SDC_F0_FLOW       := constraints/glt_c0_flow.sdc $(SDC_F0)
+F0_STAMP_INPUTS   := $(FLOW_SETUP) $(C0_SETTINGS) $(D0_SETTINGS) $(F0_SETTINGS) $(C0_SCRIPTS) $(D0_SCRIPTS) flow/spares_e0.tcl \
+                     $(SDC_F0_FLOW) tools/c0_hooks.tcl
+
+f0_layout = BUILD=$(F0_BUILD) FLOW_SETTINGS=$(F0_SETTINGS) $(call run_layout,$(1))
+
+.PHONY: f0 f0-sources synth-f0 place-f0 groute-f0 early-f0 signoff-f0 picture-f0 floorplan-check-f0
+
+# ----------------------------------------------------------------------------
+# Sources
+# ----------------------------------------------------------------------------
+
+f0-sources: $(F0_BUILD)/design.json
+
+$(F0_BUILD)/sources.stamp: $(E0_BUILD)/design.json FORCE
+	$(call stamp,design,$< flow/e0_design.py)
+
+$(F0_BUILD)/design.json: $(F0_BUILD)/sources.stamp
+	python3 flow/e0_design.py --period-ns 0.8888 < $(E0_BUILD)/design.json > $@
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+synth-f0: $(F0_BUILD)/1_synth.v
+
+$(F0_BUILD)/1_synth.stamp: $(F0_BUILD)/design.json FORCE
+	$(call stamp,$(SYNTH_VERSION),$(E0_RTL_FILES) $(SDC_F0) $(SYNTH_SCRIPT) flow/libraries.tcl)
+
+$(F0_BUILD)/1_synth.v: $(F0_BUILD)/1_synth.stamp
+	$(call synthesize,$(F0_BUILD),constraints/glt_b0_func.sdc,$(E0_RTL_FILES)) > $(F0_BUILD)/1_synth.log 2>&1 \
+	  || { tail -n 20 $(F0_BUILD)/1_synth.log; exit 1; }
+	@$(call synthesis_summary,$(F0_BUILD)/1_synth.log)
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# The outline, macros, taps, pins and grid come first, in a folder of their
+# own, and D0's spare islands are then fitted to that core.
+$(F0_BUILD)/base/2_floorplan.stamp: $(F0_BUILD)/1_synth.v FORCE
+	$(call stamp,$(PNR_VERSION) threads $(THREADS),$< flow/floorplan_f0.tcl flow/pdn.tcl $(F0_STAMP_INPUTS))
+
+$(F0_BUILD)/base/2_floorplan.odb: $(F0_BUILD)/base/2_floorplan.stamp
+	ln -sf ../1_synth.v $(F0_BUILD)/base/1_synth.v
+	BUILD=$(F0_BUILD)/base FLOW_SETTINGS=$(F0_SETTINGS) $(call run_layout,flow/floorplan_f0.tcl) \
+	  > $(F0_BUILD)/base/2_floorplan.log 2>&1 || { tail -n 20 $(F0_BUILD)/base/2_floorplan.log; exit 1; }
+	@grep -E '^floorplan: (core|utilization|region)' $(F0_BUILD)/base/2_floorplan.log
+	@test -f $@
+
+$(F0_BUILD)/2_floorplan.stamp: $(F0_BUILD)/base/2_floorplan.odb FORCE
+	$(call stamp,$(PNR_VERSION) threads $(THREADS),$< flow/floorplan_d0.tcl $(F0_STAMP_INPUTS))
+
+$(F0_BUILD)/2_floorplan.odb: $(F0_BUILD)/2_floorplan.stamp
+	C0_FLOORPLAN=$(F0_BUILD)/base/2_floorplan.odb $(call f0_layout,flow/floorplan_d0.tcl) > $(F0_BUILD)/2_floorplan.log 2>&1 \
+	  || { tail -n 20 $(F0_BUILD)/2_floorplan.log; exit 1; }
+	@grep -E '^floorplan: [0-9]+ by' $(F0_BUILD)/2_floorplan.log
+	@test -f $@
+
+# ----------------------------------------------------------------------------
+# Placement, clock tree, routing
+# ----------------------------------------------------------------------------
+
+# $(1) stage, $(2) result of the stage before, $(3) stage scripts, the one
+# that runs first
+define f0_stage
+$(F0_BUILD)/$(1).stamp: $(2) FORCE
+	$$(call stamp,$$(PNR_VERSION) threads $$(THREADS),$$< $(3) $$(F0_STAMP_INPUTS))
+
+$(F0_BUILD)/$(1).odb: $(F0_BUILD)/$(1).stamp
+	$$(call f0_layout,$(firstword $(3))) > $(F0_BUILD)/$(1).log 2>&1 \
+	  || { tail -n 20 $(F0_BUILD)/$(1).log; exit 1; }
+	@test -f $$@
+endef
+
+$(eval $(call f0_stage,3_place,$(F0_BUILD)/2_floorplan.odb,$(PLACE_SCRIPTS)))
+$(eval $(call f0_stage,4_cts,$(F0_BUILD)/3_place.odb,flow/cts.tcl flow/clock_lead.tcl))
+$(eval $(call f0_stage,5_route,$(F0_BUILD)/4_cts.odb,flow/route.tcl))
+$(eval $(call f0_stage,6_final,$(F0_BUILD)/5_route.odb,flow/finish.tcl))
+
+$(F0_BUILD)/3_place.def: $(F0_BUILD)/3_place.odb
+	@test -f $@
+
+$(F0_BUILD)/6_final.def $(F0_BUILD)/6_final.v $(F0_BUILD)/6_final.spef: $(F0_BUILD)/6_final.odb
+	@test -f $@
+
+$(F0_BUILD)/6_final_gds.stamp: $(F0_BUILD)/6_final.def FORCE
+	$(call stamp,$(KLAYOUT_VERSION),$< flow/gds.py)
+
+$(F0_BUILD)/6_final.gds: $(F0_BUILD)/6_final_gds.stamp
+	$(PYTHON_EXE) flow/gds.py --def $(F0_BUILD)/6_final.def --top $(DESIGN) --out $@ > $(F0_BUILD)/6_final_gds.log 2>&1 \
+	  || { tail -n 20 $(F0_BUILD)/6_final_gds.log; exit 1; }
+	@tail -n 2 $(F0_BUILD)/6_final_gds.log
+
+place-f0: $(F0_BUILD)/3_place.def
+
+f0: $(F0_BUILD)/6_final.def $(F0_BUILD)/6_final.gds
+
+# ----------------------------------------------------------------------------
+# Trials
+# ----------------------------------------------------------------------------
+
+# A trial is judged on its clock-tree database before detailed routing: the
+# worst slack of each path class at SS and FF with estimated wires, and the
+# global route's overflow and cell density by floorplan region.
+TRIAL_OUT ?= $(F0_BUILD)/trial
+
+trial-f0: $(F0_BUILD)/4_cts.odb
+	@mkdir -p $(TRIAL_OUT)
+	TRIAL_DB=$(F0_BUILD)/4_cts.odb TRIAL_OUT=$(TRIAL_OUT)/classes.tsv $(call f0_layout,flow/trial_classes.tcl) \
+	  > $(TRIAL_OUT)/classes.log 2>&1 || { tail -n 20 $(TRIAL_OUT)/classes.log; exit 1; }
+	@grep -E '^(setup|hold) |^trial_classes' $(TRIAL_OUT)/classes.log
+	TRIAL_DB=$(F0_BUILD)/4_cts.odb TRIAL_OUT=$(TRIAL_OUT)/route.tsv $(call f0_layout,flow/trial_route.tcl) \
+	  > $(TRIAL_OUT)/route.log 2>&1 || { tail -n 20 $(TRIAL_OUT)/route.log; exit 1; }
+	@grep -E '^trial_route|^worst slack|^tns|^(setup|hold) ' $(TRIAL_OUT)/route.log
