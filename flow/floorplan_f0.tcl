@@ -134,10 +134,13 @@ set cluster_bottom $lower_row_y
 # Columns west to east: a west column at the clock and register-port pins,
 # the program cluster, a middle column that holds both map stores and the
 # register port, the read cluster, and an east column that the heavier read
-# direction takes.
-set west_column   8.64
-set channel_width 22.0
-set middle_column 24.0
+# direction takes. The channels hold the staging banks and the page-buffer
+# paths, and at 22 um the read channel reached 70% at the tree and overflowed
+# on the global routes (run "F0 trial 1"), so each takes 4 um more, from the
+# west and middle columns and the east column.
+set west_column   6.48
+set channel_width 26.0
+set middle_column 21.6
 set cluster_width [expr {2 * $buffer_width + $channel_width}]
 
 set prog_x0 [snap [expr {$core_x0 + $west_column}] $site_width $core_x0]

@@ -16,3 +16,16 @@ source flow/spares_e0.tcl
 # The B0 rules at 888.8 ps, with scan_en free and the ports' hold 3 ps
 # harder than sign-off's, as C0 and D0 were laid out
 set sdc_file constraints/glt_c0_flow.sdc
+
+# ----------------------------------------------------------------------------
+# Port hold cells
+# ----------------------------------------------------------------------------
+
+# F0's input paths are a port buffer and a short wire to their register, so
+# each needs more hold delay than in D0, and at C0's setup floor of 150 ps
+# 245 ports were left under the hold target (run "F0 trial 1"). On that
+# trial the port classes moved by under 4 ps from the tree to the global
+# routes, while the worst path of the design kept +32.7 ps there. A floor of
+# 60 ps lets the hold cells reach every data input and still leaves each
+# port path more than that worst path and the routes' change together.
+set port_setup_floor 60
