@@ -18,7 +18,7 @@ F0_STAMP_INPUTS   := $(FLOW_SETUP) $(C0_SETTINGS) $(D0_SETTINGS) $(F0_SETTINGS) 
 
 f0_layout = BUILD=$(F0_BUILD) FLOW_SETTINGS=$(F0_SETTINGS) $(call run_layout,$(1))
 
-.PHONY: f0 f0-sources synth-f0 place-f0 groute-f0 early-f0 signoff-f0 picture-f0 floorplan-check-f0
+.PHONY: f0 f0-sources synth-f0 place-f0 trial-f0 early-f0 signoff-f0 picture-f0 floorplan-check-f0
 
 # ----------------------------------------------------------------------------
 # Sources
@@ -127,3 +127,32 @@ trial-f0: $(F0_BUILD)/4_cts.odb
 	TRIAL_DB=$(F0_BUILD)/4_cts.odb TRIAL_OUT=$(TRIAL_OUT)/route.tsv $(call f0_layout,flow/trial_route.tcl) \
 	  > $(TRIAL_OUT)/route.log 2>&1 || { tail -n 20 $(TRIAL_OUT)/route.log; exit 1; }
 	@grep -E '^trial_route|^worst slack|^tns|^(setup|hold) ' $(TRIAL_OUT)/route.log
+	@grep -E '^Total +[0-9]+ +[0-9]+ +[0-9.]+% +[0-9]+ / +[0-9]+ / +[0-9]+$$' $(TRIAL_OUT)/route.log \
+	  || { echo "FAIL trial: the router's final congestion report is missing"; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+early-f0: $(F0_BUILD)/3_place.def $(F0_BUILD)/design.json
+	signoff run $(F0_SIGNOFF_CONFIG) --early $< $(call signoff_out,early_f0)
+
+signoff-f0: $(F0_BUILD)/1_synth.v $(F0_BUILD)/design.json $(F0_BUILD)/6_final.def $(F0_BUILD)/6_final.gds
+	signoff run $(F0_SIGNOFF_CONFIG) $(call signoff_out,f0)
+
+signoff: $(F0_BUILD)/1_synth.v $(F0_BUILD)/design.json $(F0_BUILD)/6_final.def $(F0_BUILD)/6_final.gds
+
+# ----------------------------------------------------------------------------
+# Checks and picture
+# ----------------------------------------------------------------------------
+
+floorplan-check-f0: $(F0_BUILD)/3_place.def
+	$(MAKE) --no-print-directory check-floorplan REVISION=f0
+
+# doc/layout_f0.png, committed beside the E0 picture
+F0_PICTURE ?= doc/layout_f0.png
+
+picture-f0: $(F0_BUILD)/6_final.def
+	IMAGE_DEF=$< IMAGE_PNG=$(F0_PICTURE) IMAGE_WIDTH=500 QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -no_splash -exit flow/image.tcl > $(F0_BUILD)/picture.log 2>&1 \
+	  || { tail -n 20 $(F0_BUILD)/picture.log; exit 1; }

@@ -210,6 +210,26 @@ tapcell \
   -halo_width_y   $macro_halo
 
 # ----------------------------------------------------------------------------
+# Channel density
+# ----------------------------------------------------------------------------
+
+# Every page-buffer pin of a cluster faces its channel on M4, so the channel
+# needs its horizontal tracks for those nets. The placer filled the channels
+# to 68% and 70% by the tree and the routes overflowed there, with 22 and
+# with 26 um of width (runs "F0 trial 1" and "F0 trial 2"). Global placement
+# therefore keeps them at 45%, which the tree's buffers and the repairs
+# bring to about 55%, and the staging banks spread to the channel mouths
+# and the columns beside the clusters. The keep-outs only steer global
+# placement and are removed before legalization (flow/place.tcl).
+set channel_density 45
+
+foreach direction {prog read} {
+  set x0 [expr {[cluster_x0 $direction] + $buffer_width + $macro_halo}]
+  set x1 [expr {[cluster_x0 $direction] + $buffer_width + $channel_width - $macro_halo}]
+  create_blockage -region [list $x0 $cluster_bottom $x1 $cluster_top] -max_density $channel_density
+}
+
+# ----------------------------------------------------------------------------
 # Regions
 # ----------------------------------------------------------------------------
 

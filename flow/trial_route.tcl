@@ -26,8 +26,12 @@ set_global_routing_layer_adjustment M2    0.50
 set_global_routing_layer_adjustment M3    0.30
 set_global_routing_layer_adjustment M4-M7 0.20
 
+# The router writes its report of overflowed edges only when some are left,
+# and its verbose summary ends with the overflow of each layer, which the
+# trial's make target reads.
 set report [file rootname $out].congestion.rpt
-global_route -congestion_report_file $report -allow_congestion
+file delete -force $report
+global_route -congestion_report_file $report -allow_congestion -verbose
 
 estimate_parasitics -global_routing
 set_case_analysis 0 [get_ports scan_en]
@@ -66,7 +70,12 @@ foreach {name box} $regions {
 dict set counts outside 0
 
 set markers 0
-set channel [open $report r]
+if {[file exists $report]} {
+  set channel [open $report r]
+} else {
+  puts "trial_route: the router wrote no congestion report"
+  set channel [open /dev/null r]
+}
 while {[gets $channel line] >= 0} {
   if {![regexp {\(\s*([-0-9.]+),\s*([-0-9.]+)\s*\)\s*-\s*\(\s*([-0-9.]+),\s*([-0-9.]+)\s*\)} $line -> x0 y0 x1 y1]} {
     continue
