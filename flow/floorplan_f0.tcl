@@ -137,10 +137,13 @@ set cluster_bottom $lower_row_y
 # direction takes. The channels hold the staging banks and the page-buffer
 # paths, and at 22 um the read channel reached 70% at the tree and overflowed
 # on the global routes (run "F0 trial 1"), so each takes 4 um more, from the
-# west and middle columns and the east column.
+# west and east columns. The middle column holds the register port and the
+# map stores' logic above the stores, 550 um2 by the estimate, and was at
+# 70% at the tree (run "F0 trial 3"), so it takes two halos more than the
+# stores need, from the east column, whose own units fill about 30%.
 set west_column   6.48
 set channel_width 26.0
-set middle_column 21.6
+set middle_column 25.92
 set cluster_width [expr {2 * $buffer_width + $channel_width}]
 
 set prog_x0 [snap [expr {$core_x0 + $west_column}] $site_width $core_x0]
