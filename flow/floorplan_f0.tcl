@@ -220,11 +220,12 @@ tapcell \
 # needs its horizontal tracks for those nets. The placer filled the channels
 # to 68% and 70% by the tree and the routes overflowed there, with 22 and
 # with 26 um of width (runs "F0 trial 1" and "F0 trial 2"). Global placement
-# therefore keeps them at 45%, which the tree's buffers and the repairs
-# bring to about 55%, and the staging banks spread to the channel mouths
-# and the columns beside the clusters. The keep-outs only steer global
+# therefore keeps them at 40%, which the tree's buffers and the repairs
+# bring to about 40%, and the staging banks spread to the channel mouths
+# and the columns beside the clusters. At 45% one edge of the read channel
+# still overflowed (run "F0 trial 4"). The keep-outs only steer global
 # placement and are removed before legalization (flow/place.tcl).
-set channel_density 45
+set channel_density 40
 
 foreach direction {prog read} {
   set x0 [expr {[cluster_x0 $direction] + $buffer_width + $macro_halo}]
