@@ -15,7 +15,9 @@ section 4, and the plan of revisions D0 and D1, spare cells and a
 metal-only change built from them, before any D0 or D1 work, with the three
 findings of section 5. The plan of revision E0, the 1.25 GHz grade with D1's
 function in its RTL, was reviewed before E0's RTL and layout work, with the
-five findings of section 6.
+five findings of section 6. The plan of revision F0, E0's function at
+1.125 GHz in a smaller outline, and its locked limits were reviewed before
+any F0 work, with the five findings of section 7.
 
 The last column names the testbench run, RTL assertion or flow run that must
 show each fault gone. The table records the review and its fixes, not the
@@ -403,3 +405,87 @@ Escallonia-GLT Interface Specification, section 11.
        sum is not split.
      - counter test across a carry of the low half
        (``make test-e0-counters``), outside the locked testbench
+
+
+7 Review of the F0 revision
+===========================
+
+The F0 plan and its locked limits were read against the specification, the
+pin order, the C0, D0 and E0 records, the cell census and the floorplan,
+grid and spare scripts of release 1.3. Its five findings are listed below.
+The fixes are adopted in the Escallonia-GLT Specification, section 18, and
+in the Escallonia-GLT Integration Notes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 9 31 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - F1
+     - The band below the clusters cannot hold A0's units. At 94.3 um of
+       cluster height about 43 um stay below the clusters, about 8,700 um2
+       of rows after the map stores and the halos. The flip-flops of the
+       staging banks, lane results, NAND-side buffers, delay registers and
+       map copies take 3,636 um2 there, and with the lanes and quarter
+       selects the band is at about 68% before repair and 75 to 80% after.
+     - serious
+     - Each region's cell area is taken from E0's placed database and set
+       against the floorplan's regions before the layout is judged. The map
+       stores move out of the band into a column between the clusters, and
+       the staging banks spread from their channels to the channel mouths
+       and the columns beside the clusters, until no region is estimated
+       above about 60% before repair.
+     - the region estimate (``flow/region_estimate.py``, specification
+       section 18.3); global routing with no overflow by region on each
+       trial before detailed routing (runs "F0 trial 1" to "F0 trial 5")
+   * - F2
+     - The grid would be set against a power that the specification does
+       not assume. Sign-off takes the drop at the workload's power, in
+       which each page buffer draws about 0.8 mW, while the specification
+       assumes 3 mW per page buffer and 1 mW per map store. A strap pitch
+       set for 3% at the workload's power could pass sign-off with the
+       specification's case near twice as high, in 23% less area.
+     - serious
+     - F0's limits add 3 mW to each page buffer and 1 mW to each map store,
+       so that sign-off judges the drop at no less than the specification's
+       budget, and the power goal rises by the same 24 mW. The drop of A0
+       to E0 at that budget is taken by sign-off's drop check on copies of
+       their configurations.
+     - sign-off's drop check of ``glt_f0``; the table of the six revisions'
+       drop at the budget in the integration notes (run "Supply drop of A0
+       to E0")
+   * - F3
+     - The east pins cannot keep A0's pitch. A0 places 67 east pins
+       2.448 um apart, a span of 161.6 um, and F0's die is 151.74 um tall.
+     - moderate
+     - The east pins keep their order and are spread again over the new
+       edge.
+     - the pin-order check of F0 against A0 by edge and order; sign-off's
+       frozen check of the pin order
+   * - F4
+     - The power goal leaves no margin for E0's RTL. E0 took 30.48 mW at
+       800 ps. Its dynamic power scaled to 888.8 ps, with its leakage and
+       the map stores' 2 mW kept, gives 27.77 mW, 0.22 mW over D0's
+       27.55 mW, and layouts of one netlist already move power by about
+       0.5%.
+     - moderate
+     - The goal stays at D0's figure. The expected figure of each power
+       group is written before the first run, and the recovery is planned
+       from shorter wires, fewer repair and port hold buffers and fewer
+       SLVT cells at the slower clock.
+     - sign-off's power goal of ``glt_f0``; the power split by group beside
+       D0's and E0's in F0's record (``flow/power_expect.py``)
+   * - F5
+     - The outline differs from the requirements' 46%. The requirements fix
+       the outline at 46% starting utilization, and the specification and
+       the floorplan check hold it there, while F0 starts at 60%.
+     - moderate
+     - A0 to E0 keep the requirements' outline, and F0's is the
+       derivative's own. F0's section of the specification states its
+       outline and why it differs, and the floorplan check takes F0's
+       figures for F0 only.
+     - the floorplan check of F0; A0 to E0's floorplan checks unchanged
