@@ -24,18 +24,28 @@ SUPPLY_DROP_CONFIG_d0 := glt_d0
 SUPPLY_DROP_CONFIG_d1 := glt_d1
 SUPPLY_DROP_CONFIG_e0 := glt_e0
 
+SUPPLY_DROP_SOURCES := flow/supply_drop.py signoff/glt_d_shared.toml \
+	$(foreach rev,$(SUPPLY_DROP_REVS),signoff/$(SUPPLY_DROP_CONFIG_$(rev)).toml signoff/$(SUPPLY_DROP_CONFIG_$(rev)).limits.toml)
+
 .PHONY: supply-drop supply-drop-configs supply-drop-table $(addprefix supply-drop-,$(SUPPLY_DROP_REVS))
 
-# $(1) revision
+# $(1) revision. The layout is looked for first, so that a missing DEF stops
+# the target with a message of its own.
 define supply_drop_run
+python3 flow/supply_drop.py check --dir $(SUPPLY_DROP_DIR) $(1)
 signoff run $(SUPPLY_DROP_DIR)/$(SUPPLY_DROP_CONFIG_$(1)).toml --only power,ir --out $(SUPPLY_DROP_OUT)_$(1) \
 	  || echo "supply-drop: sign-off of $(1) ended with status $$?; the table judges its report"
 
 endef
 
-supply-drop-configs:
+# The copies are written again only when the generator or a configuration or
+# limits file changes, and each is read by sign-off's own validation.
+$(SUPPLY_DROP_DIR)/copies.stamp: $(SUPPLY_DROP_SOURCES)
 	python3 flow/supply_drop.py write --dir $(SUPPLY_DROP_DIR)
 	$(foreach rev,$(SUPPLY_DROP_REVS),signoff validate $(SUPPLY_DROP_DIR)/$(SUPPLY_DROP_CONFIG_$(rev)).toml > /dev/null &&) true
+	@touch $@
+
+supply-drop-configs: $(SUPPLY_DROP_DIR)/copies.stamp
 
 # The six, one after another, then the table
 supply-drop: supply-drop-configs

@@ -5,7 +5,7 @@
 # table of their static drop
 # ----------------------------------------------------------------------------
 
-"""Two commands.
+"""Three commands.
 
 write: copies the sign-off configuration of each released revision and the
 limits file that it includes into a build folder. The limits copy adds 3 mW
@@ -19,6 +19,9 @@ missing.
 table: prints the drop per rail from the report.json of each revision's
 run (checks ir and power), with what is left of the limit for the parent.
 Fails on a missing report, check or rail, or a line that it cannot read.
+
+check: fails unless the final DEF and design description that the copies
+of the revisions given name are there.
 """
 
 import argparse
@@ -89,6 +92,25 @@ def resolve(value, variables):
     return value
 
 
+def check_inputs(rev, config_path, data):
+    """Fails unless the final DEF and design description of a configuration are there."""
+    variables = data.get("vars", {})
+    for path in (resolve(data["files"]["def"], variables), resolve(data["design"], variables)):
+        if not os.path.isfile(path):
+            fail(f"{config_path} needs {path}, which is missing: the released layout of {rev.upper()} "
+                 f"must be in place (this target builds no layout)")
+
+
+def check(args):
+    for rev, config in REVISIONS:
+        if rev in args.revs:
+            path = os.path.join(args.dir, f"{config}.toml")
+            if not os.path.isfile(path):
+                fail(f"{path} is missing: write the copies first")
+            with open(path, "rb") as f:
+                check_inputs(rev, path, tomllib.load(f))
+
+
 def write(args):
     copies = []
     for rev, config in REVISIONS:
@@ -133,14 +155,7 @@ def write(args):
         if [limits_copy if p == limits_path else p for p in old_inc] != new_inc:
             fail(f"{config_copy}: include reads {new_inc}")
 
-        # The layout and design description that the run reads must be there.
-        variables = new_c.get("vars", {})
-        needed = [resolve(new_c["files"]["def"], variables), resolve(new_c["design"], variables)]
-        for path in needed:
-            if not os.path.isfile(path):
-                fail(f"{config_copy} needs {path}, which is missing: the released layout of {rev.upper()} "
-                     f"must be in place (this target builds no layout)")
-
+        check_inputs(rev, config_copy, new_c)
         copies.append((rev, ((limits_copy, new_limits), (config_copy, new_config))))
 
     # Nothing is written until all six copies are made.
@@ -209,6 +224,9 @@ parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.R
 commands = parser.add_subparsers(dest="command", required=True)
 p_write = commands.add_parser("write", help="write the configuration and limits copies")
 p_write.add_argument("--dir", default="build/supply_drop", help="folder of the copies")
+p_check = commands.add_parser("check", help="fail unless the layouts that the copies name are there")
+p_check.add_argument("--dir", default="build/supply_drop", help="folder of the copies")
+p_check.add_argument("revs", nargs="+", choices=[rev for rev, _ in REVISIONS])
 p_table = commands.add_parser("table", help="print the drop per rail from the reports")
 p_table.add_argument("--prefix", default="build/signoff/supply_drop",
                      help="report folders are PREFIX_<rev>, for example build/signoff/supply_drop_e0")
@@ -220,5 +238,7 @@ if args.command == "write":
        os.path.abspath(args.dir).startswith(os.path.abspath(SIGNOFF_DIR) + os.sep):
         fail("the copies never go into signoff/")
     write(args)
+elif args.command == "check":
+    check(args)
 else:
     table(args)
