@@ -14,7 +14,7 @@ F0_SETTINGS       ?= flow/settings_f0.tcl
 SDC_F0            := constraints/glt_b0_func.sdc constraints/glt_func.sdc
 SDC_F0_FLOW       := constraints/glt_c0_flow.sdc $(SDC_F0)
 F0_STAMP_INPUTS   := $(FLOW_SETUP) $(C0_SETTINGS) $(D0_SETTINGS) $(F0_SETTINGS) $(C0_SCRIPTS) $(D0_SCRIPTS) flow/spares_e0.tcl \
-                     $(SDC_F0_FLOW) tools/c0_hooks.tcl
+                     $(SDC_F0_FLOW) tools/c0_hooks.tcl tools/f0_hooks.tcl
 
 f0_layout = BUILD=$(F0_BUILD) FLOW_SETTINGS=$(F0_SETTINGS) $(call run_layout,$(1))
 

@@ -38,7 +38,7 @@ def read_run(folder):
         if not os.path.exists(path):
             sys.exit(f"power_expect: {path} is missing")
     figures = json.load(open(report_path))["figures"]
-    needed = ["power_mw", "period_clk_ns"] + [f"{group}_power_mw" for group in GROUPS]
+    needed = ["power_mw"] + [f"{group}_power_mw" for group in GROUPS]
     for name in needed:
         if name not in figures:
             sys.exit(f"power_expect: {report_path} gives no {name}")
@@ -78,6 +78,8 @@ def main():
     args = parser.parse_args()
 
     source = read_run(args.signoff)
+    if "period_clk_ns" not in source["figures"]:
+        sys.exit(f"power_expect: {args.signoff}/report.json gives no period_clk_ns")
     scale = source["figures"]["period_clk_ns"] / args.period_ns
     other = read_run(args.compare) if args.compare else None
 

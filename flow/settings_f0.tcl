@@ -29,3 +29,9 @@ set sdc_file constraints/glt_c0_flow.sdc
 # 60 ps lets the hold cells reach every data input and still leaves each
 # port path more than that worst path and the routes' change together.
 set port_setup_floor 60
+
+# ----------------------------------------------------------------------------
+# Router options
+# ----------------------------------------------------------------------------
+
+source tools/f0_hooks.tcl
