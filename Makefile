@@ -224,16 +224,17 @@ tests:
 floorplan-check: $(BUILD)/3_place.def
 	python3 checks/floorplan_check.py
 
-# Every stage of the six revisions to GDS, the whole sign-off of each at the
-# release bars, where nothing may be open, then the project's own checks. The
-# own checks run even when sign-off fails, and either failure fails the
-# target. E0, the newest layout, is judged first, so that its verdict comes
-# before the five released ones. The sign-off lines hold no $(MAKE), so that
-# make -n only prints them.
+# Every stage of the seven revisions to GDS, the whole sign-off of each at
+# the release bars, where nothing may be open, then the project's own checks.
+# The own checks run even when sign-off fails, and either failure fails the
+# target. F0, the newest layout, is judged first and E0 second, so that
+# their verdicts come before the five released ones. The sign-off lines hold
+# no $(MAKE), so that make -n only prints them.
 SIGNOFF_BARS ?= --release
 
 signoff: $(BUILD)/6_final.def $(BUILD)/6_final.gds
-	signoff run $(E0_SIGNOFF_CONFIG) $(SIGNOFF_BARS) $(call signoff_out,full_e0); echo $$? > $(BUILD)/signoff.status
+	signoff run $(F0_SIGNOFF_CONFIG) $(SIGNOFF_BARS) $(call signoff_out,full_f0); echo $$? > $(BUILD)/signoff.status
+	signoff run $(E0_SIGNOFF_CONFIG) $(SIGNOFF_BARS) $(call signoff_out,full_e0) || echo 1 > $(BUILD)/signoff.status
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_BARS) $(call signoff_out,full) || echo 1 > $(BUILD)/signoff.status
 	signoff run $(B0_SIGNOFF_CONFIG) $(SIGNOFF_BARS) $(call signoff_out,full_b0) || echo 1 > $(BUILD)/signoff.status
 	signoff run $(C0_SIGNOFF_CONFIG) $(SIGNOFF_BARS) $(call signoff_out,full_c0) || echo 1 > $(BUILD)/signoff.status
@@ -250,7 +251,8 @@ signoff: $(BUILD)/6_final.def $(BUILD)/6_final.gds
 # testbench runs beside the flow, since its build takes longest and needs no
 # layout.
 CI_STEPS      := tests synth place equivalence early floorplan-check place-c0 early-c0 floorplan-check-c0 \
-                 place-d0 early-d0 floorplan-check-d0 synth-d1 early-d1 test-e0-counters place-e0 early-e0 floorplan-check-e0
+                 place-d0 early-d0 floorplan-check-d0 synth-d1 early-d1 test-e0-counters place-e0 early-e0 floorplan-check-e0 \
+                 place-f0 early-f0 floorplan-check-f0
 CI_BACKGROUND := bench bench-d1 bench-e0
 
 ci:
@@ -673,14 +675,17 @@ include tools/tests_tools.mk
 
 # The pin order is made from the final DEFs that exist, so the target starts
 # no layout stage. It fails when the pins of a later revision differ from
-# those of A0. D0, D1 and E0 join it once their signed-off run is named, and a
-# named revision whose final DEF is missing fails the target.
+# those of A0. F0 has an outline of its own, so its pins are held to A0's by
+# name, direction, edge, layer and order along the edge, not by position.
+# D0, D1, E0 and F0 join it once their signed-off run is named, and a named
+# revision whose final DEF is missing fails the target.
 PIN_ORDER_A0_RUN ?= release 1.0
 PIN_ORDER_B0_RUN ?= release 1.0
 PIN_ORDER_C0_RUN ?= release 1.1
 PIN_ORDER_D0_RUN ?= D0 sign-off
 PIN_ORDER_D1_RUN ?= D1 ECO
 PIN_ORDER_E0_RUN ?= E0 sign-off
+PIN_ORDER_F0_RUN ?= F0 sign-off
 
 .PHONY: pin-order
 
@@ -688,10 +693,12 @@ pin-order:
 	$(if $(PIN_ORDER_D0_RUN),,@echo "pin_order: D0 not compared, since PIN_ORDER_D0_RUN names no signed-off run")
 	$(if $(PIN_ORDER_D1_RUN),,@echo "pin_order: D1 not compared, since PIN_ORDER_D1_RUN names no signed-off run")
 	$(if $(PIN_ORDER_E0_RUN),,@echo "pin_order: E0 not compared, since PIN_ORDER_E0_RUN names no signed-off run")
+	$(if $(PIN_ORDER_F0_RUN),,@echo "pin_order: F0 not compared, since PIN_ORDER_F0_RUN names no signed-off run")
 	python3 flow/pin_order.py --a0 $(BUILD)/6_final.def --b0 $(B0_BUILD)/6_final.def --c0 $(C0_BUILD)/6_final.def \
 	  $(if $(PIN_ORDER_D0_RUN),--d0 $(D0_BUILD)/6_final.def --d0-run "$(PIN_ORDER_D0_RUN)") \
 	  $(if $(PIN_ORDER_D1_RUN),--d1 $(D1_BUILD)/6_final.def --d1-run "$(PIN_ORDER_D1_RUN)") \
 	  $(if $(PIN_ORDER_E0_RUN),--e0 $(E0_BUILD)/6_final.def --e0-run "$(PIN_ORDER_E0_RUN)") \
+	  $(if $(PIN_ORDER_F0_RUN),--f0 $(F0_BUILD)/6_final.def --f0-run "$(PIN_ORDER_F0_RUN)") \
 	  --a0-run "$(PIN_ORDER_A0_RUN)" --b0-run "$(PIN_ORDER_B0_RUN)" --c0-run "$(PIN_ORDER_C0_RUN)" \
 	  --out doc/pin_order.rst
 
@@ -703,8 +710,8 @@ include flow/supply_drop.mk
 # Release
 # ----------------------------------------------------------------------------
 
-# Both revisions to GDS and their hand-off folders, then the sign-off of both
-# at the release bars and the own checks of both revisions.
+# Every revision to GDS and its hand-off folder, then the sign-off of each
+# at the release bars and the own checks of every revision.
 .PHONY: release
 
 release: handoff signoff

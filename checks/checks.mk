@@ -10,10 +10,10 @@ include tools/checks_tools.mk
 # ----------------------------------------------------------------------------
 
 # REVISION picks the build folder that a single check reads: a0 reads BUILD,
-# b0 B0_BUILD, c0 C0_BUILD, d0 D0_BUILD, d1 D1_BUILD and e0 E0_BUILD. The
-# Makefile and its includes set the revision folders after this file is
-# included, so every variable that names them is expanded late.
-REVISIONS := a0 b0 c0 d0 d1 e0
+# b0 B0_BUILD, c0 C0_BUILD, d0 D0_BUILD, d1 D1_BUILD, e0 E0_BUILD and f0
+# F0_BUILD. The Makefile and its includes set the revision folders after
+# this file is included, so every variable that names them is expanded late.
+REVISIONS := a0 b0 c0 d0 d1 e0 f0
 REVISION  ?= a0
 
 ifeq ($(filter $(REVISION),$(REVISIONS)),)
@@ -24,6 +24,7 @@ is_b0 = $(filter b0,$(REVISION))
 is_c0 = $(filter c0,$(REVISION))
 is_d1 = $(filter d1,$(REVISION))
 is_e0 = $(filter e0,$(REVISION))
+is_f0 = $(filter f0,$(REVISION))
 
 # B0 and D1 are ECOs on the final database of the revision that they start
 # from, A0 and D0. The stamp of each ECO holds the hash of that database,
@@ -45,6 +46,7 @@ build_variable_c0 := C0_BUILD
 build_variable_d0 := D0_BUILD
 build_variable_d1 := D1_BUILD
 build_variable_e0 := E0_BUILD
+build_variable_f0 := F0_BUILD
 revision_build     = $($(build_variable_$(REVISION)))
 
 A0_CHECKS_OUT ?= $(BUILD)/checks
@@ -53,6 +55,7 @@ C0_CHECKS_OUT ?= $(C0_BUILD)/checks
 D0_CHECKS_OUT ?= $(D0_BUILD)/checks
 D1_CHECKS_OUT ?= $(D1_BUILD)/checks
 E0_CHECKS_OUT ?= $(E0_BUILD)/checks
+F0_CHECKS_OUT ?= $(F0_BUILD)/checks
 CHECKS_OUT    ?= $(checks_out_$(REVISION))
 CHECK_THREADS ?= 4
 
@@ -62,6 +65,7 @@ checks_out_c0 = $(C0_CHECKS_OUT)
 checks_out_d0 = $(D0_CHECKS_OUT)
 checks_out_d1 = $(D1_CHECKS_OUT)
 checks_out_e0 = $(E0_CHECKS_OUT)
+checks_out_f0 = $(F0_CHECKS_OUT)
 
 # ----------------------------------------------------------------------------
 # Inputs
@@ -81,19 +85,23 @@ LATENCY_ASSERTION ?= a_read_to_output
 # its own halo and strip settings, and its final DEF is judged as well once it
 # exists. D0 is laid out in C0's floorplan with its spare cells added, and D1
 # keeps D0's macros, so both take C0's options. E0 draws D0's floorplan
-# around its own netlist and is judged as D0.
+# around its own netlist and is judged as D0. F0 has an outline, macro
+# places and pin pitches of its own, and its channels carry keep-outs in
+# place of pin strips, so it is held to its own plan.
 FLOORPLAN_INPUT   = $(if $(is_eco),--final $(revision_build)/6_final.def,--build $(revision_build))
-FLOORPLAN_OPTIONS = $(if $(filter c0 d0 d1 e0,$(REVISION)),--pairs parity --no-pin-strips --floorplan-script flow/floorplan_c0.tcl)
-FLOORPLAN_FINAL   = $(if $(filter c0 d0 e0,$(REVISION)),$(wildcard $(revision_build)/6_final.def))
+FLOORPLAN_C0      := --pairs parity --no-pin-strips --floorplan-script flow/floorplan_c0.tcl
+FLOORPLAN_F0      := --pairs parity --floorplan-script flow/floorplan_f0.tcl --plan f0
+FLOORPLAN_OPTIONS = $(if $(filter c0 d0 d1 e0,$(REVISION)),$(FLOORPLAN_C0),$(if $(is_f0),$(FLOORPLAN_F0)))
+FLOORPLAN_FINAL   = $(if $(filter c0 d0 e0 f0,$(REVISION)),$(wildcard $(revision_build)/6_final.def))
 
 # Each revision's clock sessions read that revision's mode constraints. C0,
-# D0 and D1 are laid out at the B0 rules and take the B0 ones. E0's prefix
+# D0, D1 and F0 are laid out at the B0 rules and take the B0 ones. E0's prefix
 # is kept for recipes that still join it with a mode: its functional file
 # is then found, and the shift file that does not exist fails the session in
 # place of A0's being read.
 CLOCK_CORNERS     := slow typical fast
 CLOCK_MODES       := func shift
-CLOCK_CONSTRAINTS  = constraints/glt$(if $(filter b0 c0 d0 d1,$(REVISION)),_b0)$(if $(is_e0),_e0)
+CLOCK_CONSTRAINTS  = constraints/glt$(if $(filter b0 c0 d0 d1 f0,$(REVISION)),_b0)$(if $(is_e0),_e0)
 
 # E0 runs clk at 800 ps in the functional mode and shifts at the B0 rules,
 # so its mode files share no prefix and are named one by one.
@@ -108,9 +116,11 @@ clock_sdc = $(if $(is_e0),$(or $(CLOCK_SDC_e0_$(1)),$$(case $(1) in (func) echo 
 # D1 carries the change of the patched RTL and bench, and the reset and
 # latency checks of D1 read those copies. E0 reads its own copies, with
 # D1's patches and its own applied, and its design description, whose core
-# clock period the simulations of E0 run at.
-CHECK_RTL_FILES    = $(if $(is_d1),$(D1_RTL_FILES),$(if $(is_e0),$(E0_RTL_FILES),$(RTL_FILES)))
-CHECK_DESIGN_JSON  = $(if $(is_e0),$(E0_BUILD)/design.json)
+# clock period the simulations of E0 run at. F0 reads E0's copies and its
+# own description, which sets clk to 888.8 ps.
+is_e0_rtl          = $(or $(is_e0),$(is_f0))
+CHECK_RTL_FILES    = $(if $(is_d1),$(D1_RTL_FILES),$(if $(is_e0_rtl),$(E0_RTL_FILES),$(RTL_FILES)))
+CHECK_DESIGN_JSON  = $(if $(is_e0),$(E0_BUILD)/design.json,$(if $(is_f0),$(F0_BUILD)/design.json))
 check_clock_period = $(shell python3 -c 'import json, sys; print(*[clock["period_ns"] for clock in json.load(open(sys.argv[1]))["clocks"] if clock["port"] == "clk"])' $(CHECK_DESIGN_JSON) 2>/dev/null)
 CHECK_PERIOD       = $(if $(CHECK_DESIGN_JSON),+period_ns=$(check_clock_period))
 
@@ -121,11 +131,12 @@ endef
 
 OWN_CHECKS := check-floorplan check-scan-shift check-reset check-latency check-clock-tree check-cell-mix
 
-# Checks of one revision alone. E0 carries D0's spares.
+# Checks of one revision alone. E0 and F0 carry D0's spares.
 REVISION_CHECKS_d0 := check-spares
 REVISION_CHECKS_d1 := check-eco-nets
 REVISION_CHECKS_e0 := check-spares
-REVISION_CHECKS    := $(sort $(REVISION_CHECKS_d0) $(REVISION_CHECKS_d1) $(REVISION_CHECKS_e0))
+REVISION_CHECKS_f0 := check-spares
+REVISION_CHECKS    := $(sort $(REVISION_CHECKS_d0) $(REVISION_CHECKS_d1) $(REVISION_CHECKS_e0) $(REVISION_CHECKS_f0))
 
 .PHONY: own-checks $(addprefix own-checks-,$(REVISIONS)) $(OWN_CHECKS) $(REVISION_CHECKS) revision-folder
 
@@ -144,7 +155,7 @@ revision-folder:
 # All checks
 # ----------------------------------------------------------------------------
 
-# own-checks runs every revision, own-checks-a0 to -e0 one each. Every
+# own-checks runs every revision, own-checks-a0 to -f0 one each. Every
 # check runs even after a failure, and one line per check and revision sums
 # up. Each entry of the loop is a check and its revision.
 own_check_runs = $(foreach revision,$(1),$(addsuffix :$(revision),$(OWN_CHECKS) $(REVISION_CHECKS_$(revision))))
@@ -172,7 +183,7 @@ own-checks $(addprefix own-checks-,$(REVISIONS)):
 # the layout that exists and never starts a layout stage.
 check-floorplan:
 	@python3 checks/floorplan_check.py $(FLOORPLAN_INPUT) $(FLOORPLAN_OPTIONS); status=$$?; \
-	$(if $(filter c0 d0 e0,$(REVISION)),$(if $(FLOORPLAN_FINAL),,echo "floorplan: final layout not judged because $(revision_build) holds no 6_final.def";)) \
+	$(if $(filter c0 d0 e0 f0,$(REVISION)),$(if $(FLOORPLAN_FINAL),,echo "floorplan: final layout not judged because $(revision_build) holds no 6_final.def";)) \
 	for final in $(FLOORPLAN_FINAL); do \
 	  echo "floorplan: final layout $$final"; \
 	  python3 checks/floorplan_check.py --final $$final $(FLOORPLAN_OPTIONS) || status=1; \
@@ -197,8 +208,8 @@ check-scan-shift:
 
 # The reset and latency checks read the RTL, which B0, C0 and D0 share with
 # A0. They run once for each revision, into that revision's folder. D1 reads
-# its patched copies, which make d1-sources writes, and E0 those of make
-# e0-sources.
+# its patched copies, which make d1-sources writes, and E0 and F0 those of
+# make e0-sources.
 check-reset: RESET_DIR = $(CHECKS_OUT)/reset
 check-reset:
 	@mkdir -p $(RESET_DIR)
@@ -223,9 +234,9 @@ check-reset:
 # latency_check.py reads design.json and the files that it names from its
 # working folder. For D1 it runs in a folder that mirrors the repository,
 # with links to the patched RTL and bench copies in place of the frozen
-# files, and the SRAM models and description of the repository. E0's
-# description names its copies from the repository root, where it is read,
-# and the workload runs at its clk period.
+# files, and the SRAM models and description of the repository. The
+# descriptions of E0 and F0 name E0's copies from the repository root, where
+# they are read, and the workload runs at the revision's clk period.
 LATENCY_SOURCES = $(LATENCY_DIR)/sources
 
 define mirror_d1_sources
@@ -251,7 +262,7 @@ endef
 check-latency: LATENCY_DIR = $(CHECKS_OUT)/latency
 check-latency:
 	@mkdir -p $(LATENCY_DIR)
-	$(if $(is_d1),$(mirror_d1_sources),$(if $(is_e0),$(prepare_e0_latency),@python3 checks/latency_check.py prepare --out $(LATENCY_DIR) --assertion $(LATENCY_ASSERTION)))
+	$(if $(is_d1),$(mirror_d1_sources),$(if $(is_e0_rtl),$(prepare_e0_latency),@python3 checks/latency_check.py prepare --out $(LATENCY_DIR) --assertion $(LATENCY_ASSERTION)))
 	@for variant in counted broken; do \
 	  timeout 900 $(call simulate,$(LATENCY_DIR)/$$variant.f,glt_tb,+test=workload$(if $(CHECK_PERIOD), $(CHECK_PERIOD))) \
 	    > $(LATENCY_DIR)/$$variant.log 2>&1; \
@@ -327,7 +338,7 @@ check-cell-mix:
 	test $$status -eq 0 && ! grep -q '^FAIL' $(CELL_DIR)/cell_mix.log
 
 # ----------------------------------------------------------------------------
-# Spare cells of D0 and E0
+# Spare cells of D0, E0 and F0
 # ----------------------------------------------------------------------------
 
 # checks/spare_reach.tcl judges the spare islands, their reach, the spare
@@ -336,8 +347,10 @@ check-cell-mix:
 # constraints. It must exit 0 with a PASS line and no FAIL line, and a
 # missing script fails the check. E0 holds its own list of register-port
 # nets, since the nets that D1's ECO tapped are not in its netlist, and the
-# check sources that list as E0's settings do.
+# check sources that list as E0's settings do. F0 has E0's netlist function
+# and sources the same list.
 SPARE_SCRIPTS_e0 := flow/spares_e0.tcl
+SPARE_SCRIPTS_f0 := flow/spares_e0.tcl
 
 check-spares: SPARE_DIR = $(CHECKS_OUT)/spares
 check-spares:

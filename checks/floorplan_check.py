@@ -36,6 +36,34 @@ PORT_SIDES = [
 # Group order inside each half edge, west to east
 EDGE_GROUPS = ["data", "user", "valid", "ready", "last"]
 
+# ----------------------------------------------------------------------------
+# F0 targets
+# ----------------------------------------------------------------------------
+
+# F0's outline is given in whole rows and sites (flow/floorplan_f0.tcl), so
+# its core area is fixed and only the netlist's cell area moves the
+# utilization. 0.5 % of the core is 174 um2 of cells. The netlists of this
+# RTL differ by at most 29 um2 (A0 7,742 um2, E0 7,714 um2, F0 7,719 um2)
+# and D0's spare islands add 56 um2, so a change of that size stays well
+# inside the tolerance, while a lost or doubled block does not.
+F0_UTILIZATION = 0.60
+F0_UTILIZATION_TOLERANCE = 0.005
+F0_DIE = (0.000, 0.000, 243.000, 151.740)
+F0_CORE = (3.456, 2.160, 239.544, 149.580)
+F0_ROWS = 546
+F0_SITES = 4372
+F0_OUTLINE_SETTINGS = {
+    "core_rows": 546,
+    "core_sites": 4372,
+    "site_width": 0.054,
+    "row_height": 0.270,
+    "margin_x": 3.456,
+    "margin_y": 2.160,
+}
+F0_STREAMS = ("pg_in", "pg_out", "nd_out", "nd_in")
+F0_STREAM_PITCH = 0.192
+F0_SCAN_SPAN = 0.90
+
 
 class Report:
     def __init__(self):
@@ -293,7 +321,7 @@ OUTLINE_SETTINGS = ("core_utilization", "core_aspect")
 MACRO_SETTINGS = ("channel_width", "macro_halo", "pin_strip_width", "pin_strip_density")
 
 
-def check_settings(report, flow_dir, revision_script=None):
+def check_settings(report, flow_dir, revision_script=None, plan="a0"):
     report.check("settings")
     scripts = {}
     for path in glob.glob(os.path.join(flow_dir, "*.tcl")):
@@ -305,7 +333,7 @@ def check_settings(report, flow_dir, revision_script=None):
         return {}
 
     # A revision's floorplan script may set its own macro settings. The
-    # outline is always that of floorplan.tcl.
+    # outline is that of floorplan.tcl, except in F0.
     revision = None
     if revision_script is not None:
         if not os.path.isfile(revision_script):
@@ -313,6 +341,12 @@ def check_settings(report, flow_dir, revision_script=None):
             return {}
         with open(revision_script) as stream:
             revision = stream.read()
+    if plan == "f0":
+        settings = f0_settings(report, revision, revision_script)
+        check_chain_settings(report, scripts)
+        check_layer_settings(report, scripts)
+        return settings
+
     settings = {}
     sources = {}
     for name in OUTLINE_SETTINGS + MACRO_SETTINGS:
@@ -337,10 +371,18 @@ def check_settings(report, flow_dir, revision_script=None):
         report.fail("settings", f"core_utilization {settings.get('core_utilization')}, target {UTILIZATION}")
     if settings.get("core_aspect") != ASPECT:
         report.fail("settings", f"core_aspect {settings.get('core_aspect')}, target {ASPECT}")
+    check_chain_settings(report, scripts)
+    check_layer_settings(report, scripts)
+    return settings
+
+
+def check_chain_settings(report, scripts):
     stitch = scripts.get("scan_stitch.tcl", "")
     if tcl_setting(stitch, "core_chains") != str(CORE_CHAINS):
         report.fail("settings", f"scan_stitch.tcl core_chains is not {CORE_CHAINS}")
 
+
+def check_layer_settings(report, scripts):
     report.check("layers")
     layer_commands = 0
     for name, text in scripts.items():
@@ -355,6 +397,29 @@ def check_settings(report, flow_dir, revision_script=None):
                     report.fail("layers", f"{name}: M{layer} in '{match.group(0).strip()}'")
     if layer_commands == 0:
         report.fail("layers", "no set_routing_layers in the flow scripts")
+
+
+# F0's floorplan script gives its outline, macro and keep-out settings
+# itself, and none of them falls back to floorplan.tcl.
+def f0_settings(report, text, script):
+    source = os.path.basename(script) if script else "no floorplan script"
+    if text is None:
+        report.fail("settings", "F0 needs its own floorplan script (--floorplan-script)")
+        return {}
+    settings = {}
+    for name in list(F0_OUTLINE_SETTINGS) + ["channel_width", "macro_halo", "channel_density"]:
+        value = tcl_setting(text, name)
+        if value is None:
+            report.fail("settings", f"{source} sets no {name}")
+            continue
+        try:
+            settings[name] = float(value)
+        except ValueError:
+            report.fail("settings", f"{source} sets {name} to {value}, not a number")
+    print("settings: " + ", ".join(f"{name} {settings[name]:g}" for name in settings) + f" from {source}")
+    for name, target in F0_OUTLINE_SETTINGS.items():
+        if name in settings and abs(settings[name] - target) > 1e-9:
+            report.fail("settings", f"{name} {settings[name]:g}, target {target:g}")
     return settings
 
 
@@ -370,7 +435,7 @@ def check_def_layers(report, design, label):
 # Floorplan
 # ----------------------------------------------------------------------------
 
-def check_outline(report, design, masters, floorplan=True):
+def check_outline(report, design, masters, floorplan=True, plan="a0"):
     if floorplan:
         report.check("utilization")
     report.check("outline")
@@ -380,6 +445,10 @@ def check_outline(report, design, masters, floorplan=True):
     for label, (w, h) in (("core", (width, height)), ("die", (die_width, die_height))):
         if abs(w / h - ASPECT) > ASPECT_TOLERANCE * ASPECT:
             report.fail("outline", f"{label} {w:.3f} x {h:.3f} um is {w / h:.3f}:1, target {ASPECT}:1")
+    if plan == "f0":
+        check_f0_outline(report, design, (x0, y0, x1, y1))
+    target, tolerance = (F0_UTILIZATION, F0_UTILIZATION_TOLERANCE) if plan == "f0" \
+        else (UTILIZATION, UTILIZATION_TOLERANCE)
 
     # Repair and hold buffers fill a routed layout, so its cell area says
     # nothing about the utilization that the floorplan was drawn for.
@@ -400,8 +469,21 @@ def check_outline(report, design, masters, floorplan=True):
     utilization = (cell_area + macro_area) / (width * height)
     print(f"floorplan: core {width:.3f} x {height:.3f} um, die {die_width:.3f} x {die_height:.3f} um, "
           f"utilization {100 * utilization:.2f} %")
-    if abs(utilization - UTILIZATION) > UTILIZATION_TOLERANCE:
-        report.fail("utilization", f"{100 * utilization:.2f} % at the floorplan, target {100 * UTILIZATION:.0f} %")
+    if abs(utilization - target) > tolerance:
+        report.fail("utilization", f"{100 * utilization:.2f} % at the floorplan, target {100 * target:.0f} %")
+
+
+def check_f0_outline(report, design, core):
+    for label, found, target in (("die", design.die, F0_DIE), ("core", core, F0_CORE)):
+        if any(abs(a - b) > 0.0005 for a, b in zip(found, target)):
+            report.fail("outline", f"{label} ({', '.join(f'{value:.3f}' for value in found)}), "
+                                   f"target ({', '.join(f'{value:.3f}' for value in target)})")
+    rows = len({round(row[2], 4) for row in design.rows})
+    steps = {round(row[4], 4) for row in design.rows}
+    sites = round((core[2] - core[0]) / min(steps)) if steps else 0
+    if rows != F0_ROWS or sites != F0_SITES or len(steps) != 1:
+        report.fail("outline", f"{rows} rows of {sites} sites of {sorted(steps)} um, "
+                               f"target {F0_ROWS} rows of {F0_SITES} sites")
 
 
 ORIENTATIONS = {"N": "R0", "S": "R180", "FN": "MY", "FS": "MX", "E": "R270", "W": "R90", "FE": "MX90", "FW": "MY90"}
@@ -436,7 +518,7 @@ def pair_label(arrangement, pair):
     return f"pair (pb{pair[0]}, pb{pair[1]})"
 
 
-def check_macros(report, design, masters, settings, arrangement="slot"):
+def check_macros(report, design, masters, settings, arrangement="slot", plan="a0"):
     report.check("macros")
     buffers, stores = macro_roles(design)
     if len(buffers) != 8 or len(stores) != 2:
@@ -470,6 +552,8 @@ def check_macros(report, design, masters, settings, arrangement="slot"):
         upper, lower = pairs
         if not boxes[upper[0]][1] > boxes[lower[0]][1]:
             report.fail("macros", f"{direction} {pair_label(arrangement, upper)} is not the upper row")
+        if plan == "f0":
+            continue
         store = stores[direction]
         box = component_box(design, masters, store)
         if design.components[store][3] != "N":
@@ -478,7 +562,33 @@ def check_macros(report, design, masters, settings, arrangement="slot"):
             report.fail("macros", f"{store} lies in the north half")
         if (direction == "prog") != ((box[0] + box[2]) / 2 < middle_x):
             report.fail("macros", f"{store} lies in the wrong half")
+    if plan == "f0":
+        check_f0_stores(report, design, masters, buffers, stores, pairs)
     return buffers, stores
+
+
+# F0 stacks both map stores in the middle column between the clusters,
+# beside the lower row, the program store in R0 above the read store in MY.
+def check_f0_stores(report, design, masters, buffers, stores, pairs):
+    prog = [component_box(design, masters, buffers[("prog", index)]) for index in range(4)]
+    read = [component_box(design, masters, buffers[("read", index)]) for index in range(4)]
+    column = (max(box[2] for box in prog), min(box[0] for box in read))
+    lower = component_box(design, masters, buffers[("prog", pairs[1][0])])
+    boxes = {}
+    for direction, orient in (("prog", "N"), ("read", "FN")):
+        store = stores[direction]
+        box = boxes[direction] = component_box(design, masters, store)
+        if design.components[store][3] != orient:
+            report.fail("macros", f"{store} is {ORIENTATIONS.get(design.components[store][3])}, "
+                                  f"expected {ORIENTATIONS[orient]}")
+        if box[0] < column[0] - 0.01 or box[2] > column[1] + 0.01:
+            report.fail("macros", f"{store} lies outside the middle column ({column[0]:.3f} to {column[1]:.3f} um)")
+        if box[1] < lower[1] - 0.01 or box[3] > lower[3] + 0.01:
+            report.fail("macros", f"{store} is not beside the lower row")
+    if abs(boxes["prog"][0] - boxes["read"][0]) > 0.01:
+        report.fail("macros", "the map stores do not stand one above the other")
+    if boxes["prog"][1] < boxes["read"][3] - 0.01:
+        report.fail("macros", "the program map store is not above the read map store")
 
 
 def pin_edge(box, orient):
@@ -519,14 +629,61 @@ def pin_strips(report, floorplan, masters, macros, settings):
     return strips
 
 
-def check_keepouts(report, floorplan, placed, masters, settings):
+def channel_keepouts(report, floorplan, placed, masters, settings, pairs):
+    """F0's channel keep-outs: at the set density in the floorplan, gone from every later DEF."""
+    left = [rect for density, rect in placed.blockages if density is not None]
+    if left:
+        report.fail("keepouts", f"{len(left)} partial blockages left after placement, "
+                                f"where flow/place.tcl removes them before legalization")
+    if floorplan is None:
+        if not left:
+            print("keepouts: no partial blockage in the final layout")
+        return
+    halo = settings.get("macro_halo", 0.0)
+    channel = settings.get("channel_width", 0.0)
+    density = settings.get("channel_density", 0.0)
+    buffers, _ = macro_roles(floorplan)
+    found = [(value, rect) for value, rect in floorplan.blockages if value is not None]
+    matched = 0
+    densities = set()
+    for direction in ("prog", "read"):
+        boxes = [component_box(floorplan, masters, buffers[(direction, index)])
+                 for index in range(4) if (direction, index) in buffers]
+        if len(boxes) != 4:
+            report.fail("keepouts", f"{direction} channel keep-out not judged, the cluster has {len(boxes)} buffers")
+            continue
+        west_edge = max(component_box(floorplan, masters, buffers[(direction, first)])[2] for first, _ in pairs)
+        target = (west_edge + halo, min(box[1] for box in boxes),
+                  west_edge + channel - halo, max(box[3] for box in boxes))
+        hits = [entry for entry in found if all(abs(a - b) < 0.01 for a, b in zip(entry[1], target))]
+        if not hits:
+            report.fail("keepouts", f"no keep-out over the {direction} channel "
+                                    f"({', '.join(f'{value:.3f}' for value in target)})")
+            continue
+        matched += 1
+        for value, _ in hits:
+            densities.add(value)
+            if abs(value - density) > 0.01:
+                report.fail("keepouts", f"{direction} channel keep-out at {value:.0f} %, setting {density:.0f} %")
+    if len(found) > matched:
+        report.fail("keepouts", f"{len(found) - matched} partial blockages outside the channels")
+    if matched:
+        print(f"keepouts: {matched} channel keep-outs at {', '.join(f'{value:.0f}' for value in sorted(densities))} % "
+              f"in the floorplan, setting {density:.0f} %, {len(left)} after placement")
+
+
+def check_keepouts(report, floorplan, placed, masters, settings, plan="a0", pairs=None):
     """Halos and pin strips. Without a floorplan DEF the halos are judged on the placed one alone."""
     report.check("keepouts")
     halo = settings.get("macro_halo", 0.0)
     drawn = floorplan or placed
     macros = [name for name, entry in drawn.components.items()
               if masters.get(entry[0]) and masters[entry[0]].kind.startswith("BLOCK")]
-    strips = pin_strips(report, floorplan, masters, macros, settings) if floorplan else {}
+    if plan == "f0":
+        channel_keepouts(report, floorplan, placed, masters, settings, pairs)
+        strips = {}
+    else:
+        strips = pin_strips(report, floorplan, masters, macros, settings) if floorplan else {}
 
     # Rows cut around macros, and no cell inside a halo
     for name in macros:
@@ -545,6 +702,8 @@ def check_keepouts(report, floorplan, placed, masters, settings):
 
     # A routed layout holds no placement blockages, and its hold buffers are
     # meant to fill the strips.
+    if plan == "f0":
+        return
     if floorplan is None:
         print("keepouts: pin strips not judged on a final layout")
         return
@@ -594,11 +753,13 @@ def edge_group(name):
     return None
 
 
-def check_pins(report, design):
+def check_pins(report, design, masters, plan="a0"):
     report.check("pins")
     report.check("pin_order")
     signal_pins = [name for name, entry in design.pins.items() if name not in ("VDD", "VSS")]
     middle_x = (design.die[0] + design.die[2]) / 2
+    if plan == "f0":
+        middle_x = f0_split(report, design, masters)
     middle_y = (design.die[1] + design.die[3]) / 2
     height = design.die[3] - design.die[1]
     buses = {}
@@ -644,6 +805,62 @@ def check_pins(report, design):
         clocks = pin_side(design, "clk")
         if abs(clocks[2] - middle_y) > 1.0:
             report.fail("pin_order", "clk is not at the middle of the west edge")
+    if plan == "f0":
+        check_f0_pins(report, design, groups)
+
+
+# F0's streams stand over their clusters, so the program and read halves of
+# its edges meet at the middle of the middle column, as its floorplan
+# regions do, and not at the middle of the die.
+def f0_split(report, design, masters):
+    buffers, _ = macro_roles(design)
+    prog = [component_box(design, masters, name) for (direction, _), name in buffers.items() if direction == "prog"]
+    read = [component_box(design, masters, name) for (direction, _), name in buffers.items() if direction == "read"]
+    if len(prog) != 4 or len(read) != 4:
+        report.fail("pins", "the halves of the edges are not found, since the clusters are incomplete")
+        return (design.die[0] + design.die[2]) / 2
+    split = (max(box[2] for box in prog) + min(box[0] for box in read)) / 2
+    print(f"pins: program and read halves meet at x {split:.3f} um")
+    return split
+
+
+def check_f0_pins(report, design, groups):
+    for name, (layer, location, _, _) in design.pins.items():
+        if location is None or name in ("VDD", "VSS"):
+            continue
+        edge = pin_side(design, name)[0]
+        expected = "M5" if edge in ("north", "south") else "M4"
+        if layer != expected:
+            report.fail("pins", f"{name} on the {edge} edge is on {layer}, expected {expected}")
+
+    # North and south streams at one pitch from end to end
+    for prefix in F0_STREAMS:
+        if prefix not in groups:
+            report.fail("pins", f"no {prefix} stream on the north or south edge")
+    for prefix, members in sorted(groups.items()):
+        positions = sorted(x for _, x, _ in members)
+        steps = [b - a for a, b in zip(positions, positions[1:])]
+        off = [step for step in steps if abs(step - F0_STREAM_PITCH) > 0.0005]
+        if off:
+            report.fail("pins", f"{prefix} stream has {len(off)} steps other than {F0_STREAM_PITCH} um, "
+                                f"{min(off):.3f} to {max(off):.3f} um")
+
+    # Scan pins spread over the east edge at one step
+    scan = sorted((pin_side(design, name)[2] for name in design.pins
+                   if name.startswith("scan_") and design.pins[name][1] is not None
+                   and pin_side(design, name)[0] == "east"), reverse=True)
+    height = design.die[3] - design.die[1]
+    if len(scan) < 2:
+        report.fail("pins", f"{len(scan)} scan pins on the east edge")
+        return
+    steps = [a - b for a, b in zip(scan, scan[1:])]
+    span = scan[0] - scan[-1]
+    if max(steps) - min(steps) > 0.0005:
+        report.fail("pins", f"east scan pins at steps of {min(steps):.3f} to {max(steps):.3f} um, not one step")
+    if span < F0_SCAN_SPAN * height:
+        report.fail("pins", f"east scan pins span {span:.3f} um of the {height:.3f} um edge, "
+                            f"at least {100 * F0_SCAN_SPAN:.0f} %")
+    print(f"pins: {len(scan)} scan pins at {min(steps):.3f} um over {span:.3f} um of the {height:.3f} um east edge")
 
 
 # ----------------------------------------------------------------------------
@@ -831,6 +1048,8 @@ def main():
                         help="page buffer pairs: slot (pb0, pb1 upper) or parity (pb0, pb2 upper)")
     parser.add_argument("--no-pin-strips", action="store_true",
                         help="the floorplan draws no low-density strips at the SRAM pins")
+    parser.add_argument("--plan", choices=("a0", "f0"), default="a0",
+                        help="outline, macro, keep-out and pin targets: A0's, which B0 to E0 keep, or F0's")
     arguments = parser.parse_args()
 
     report = Report()
@@ -849,22 +1068,23 @@ def main():
     report.check("inputs")
 
     masters = read_lef(lefs)
-    settings = check_settings(report, arguments.flow, arguments.floorplan_script)
+    plan = arguments.plan
+    settings = check_settings(report, arguments.flow, arguments.floorplan_script, plan)
     settings["no_pin_strips"] = arguments.no_pin_strips
     if arguments.final:
         floorplan = None
         placed = read_def(arguments.final)
         check_def_layers(report, placed, "final layout")
-        check_outline(report, placed, masters, floorplan=False)
+        check_outline(report, placed, masters, floorplan=False, plan=plan)
     else:
         floorplan = read_def(layouts[0])
         placed = read_def(layouts[1])
         check_def_layers(report, floorplan, "floorplan")
         check_def_layers(report, placed, "placement")
-        check_outline(report, floorplan, masters)
-    check_macros(report, placed, masters, settings, arguments.pairs)
-    check_keepouts(report, floorplan, placed, masters, settings)
-    check_pins(report, placed)
+        check_outline(report, floorplan, masters, plan=plan)
+    check_macros(report, placed, masters, settings, arguments.pairs, plan)
+    check_keepouts(report, floorplan, placed, masters, settings, plan, ARRANGEMENTS[arguments.pairs])
+    check_pins(report, placed, masters, plan)
     check_scan(report, placed, masters)
     return report.finish()
 

@@ -12,9 +12,9 @@ A0_MODE_SDC := constraints/glt_func.sdc constraints/glt_shift.sdc
 VIEW_NAMES := $(DESIGN).lef $(DESIGN).v $(DESIGN)_slow.lib $(DESIGN)_fast.lib \
               $(DESIGN)_slow.spef $(DESIGN)_fast.spef $(DESIGN)_func.sdc $(DESIGN)_shift.sdc
 
-.PHONY: views-b0 views-c0 views-d0 views-d1 views-e0 \
-        handoff handoff-a0 handoff-b0 handoff-c0 handoff-d0 handoff-d1 handoff-e0 \
-        readback readback-a0 readback-b0 readback-c0 readback-d0 readback-d1 readback-e0 readback-negative
+.PHONY: views-b0 views-c0 views-d0 views-d1 views-e0 views-f0 \
+        handoff handoff-a0 handoff-b0 handoff-c0 handoff-d0 handoff-d1 handoff-e0 handoff-f0 \
+        readback readback-a0 readback-b0 readback-c0 readback-d0 readback-d1 readback-e0 readback-f0 readback-negative
 
 # ----------------------------------------------------------------------------
 # Views
@@ -253,9 +253,62 @@ views-e0 handoff-e0 readback-e0:
 	@echo "FAIL $@: E0_BUILD is not set, since flow/e0.mk is not included ahead of flow/handoff.mk"; exit 1
 endif
 
-handoff: handoff-a0 handoff-b0 handoff-c0 handoff-d0 handoff-d1 handoff-e0
+# ----------------------------------------------------------------------------
+# F0 folder
+# ----------------------------------------------------------------------------
 
-readback: readback-a0 readback-b0 readback-c0 readback-d0 readback-d1 readback-e0
+# F0 is signed off as D0 is, at the B0 rules with clk at 888.8 ps, and takes
+# the B0 mode constraints. It carries D0's spares, with their dont_touch
+# marks, and its spare map. Its clock periods are read back against its own
+# design description. F0_BUILD comes from flow/f0.mk, which must be included
+# ahead of this file.
+ifneq ($(F0_BUILD),)
+READBACK_DESIGN_f0 = $(F0_BUILD)/design.json
+
+$(eval $(call revision_views,$(F0_BUILD),constraints/glt_b0_func.sdc,constraints/glt_b0_shift.sdc))
+
+views-f0: $(addprefix $(F0_BUILD)/views/,$(VIEW_NAMES) commit.txt) $(F0_BUILD)/6_final.gds
+
+$(eval $(call revision_handoff,f0,$(F0_BUILD),spares,$(HANDOFF)/pin_order_f.rst))
+
+# The F0 folder's pin order compares every final DEF with A0's, F0's by
+# order along the edge, since its outline is its own.
+$(HANDOFF)/pin_order_f.rst: $(BUILD)/6_final.def $(B0_BUILD)/6_final.def $(C0_BUILD)/6_final.def \
+                            $(D0_BUILD)/6_final.def $(D1_BUILD)/6_final.def $(E0_BUILD)/6_final.def \
+                            $(F0_BUILD)/6_final.def flow/pin_order.py
+	@mkdir -p $(@D)
+	python3 flow/pin_order.py --a0 $(BUILD)/6_final.def --b0 $(B0_BUILD)/6_final.def --c0 $(C0_BUILD)/6_final.def \
+	  --d0 $(D0_BUILD)/6_final.def --d1 $(D1_BUILD)/6_final.def --e0 $(E0_BUILD)/6_final.def \
+	  --f0 $(F0_BUILD)/6_final.def \
+	  --a0-run "$(PIN_ORDER_A0_RUN)" --b0-run "$(PIN_ORDER_B0_RUN)" --c0-run "$(PIN_ORDER_C0_RUN)" \
+	  --d0-run "$(PIN_ORDER_D0_RUN)" --d1-run "$(PIN_ORDER_D1_RUN)" --e0-run "$(PIN_ORDER_E0_RUN)" \
+	  --f0-run "$(PIN_ORDER_F0_RUN)" --out $@
+
+# The spare map of F0's final DEF, written and copied as E0's
+F0_SPARE_MAP = $(filter-out %.stamp %.log,$(wildcard $(F0_BUILD)/spare_map.*))
+
+.PHONY: spare-map-f0 handoff-spare-map-f0
+
+spare-map-f0: $(F0_BUILD)/spare_map.tsv
+
+$(F0_BUILD)/spare_map.tsv: $(F0_BUILD)/6_final.def flow/spare_map.py
+	python3 flow/spare_map.py --def $< --out $@
+
+handoff-spare-map-f0: spare-map-f0
+	@mkdir -p $(f0_FOLDER)
+	@rm -f $(f0_FOLDER)/spare_map.*
+	@test -n "$(F0_SPARE_MAP)" || { echo "FAIL hand-off: spare-map-f0 left no $(F0_BUILD)/spare_map.*"; exit 1; }
+	cp $(F0_SPARE_MAP) $(f0_FOLDER)/
+
+$(f0_FOLDER)/manifest.txt: handoff-spare-map-f0
+else
+views-f0 spare-map-f0 handoff-f0 readback-f0:
+	@echo "FAIL $@: F0_BUILD is not set, since flow/f0.mk is not included ahead of flow/handoff.mk"; exit 1
+endif
+
+handoff: handoff-a0 handoff-b0 handoff-c0 handoff-d0 handoff-d1 handoff-e0 handoff-f0
+
+readback: readback-a0 readback-b0 readback-c0 readback-d0 readback-d1 readback-e0 readback-f0
 
 # ----------------------------------------------------------------------------
 # Read-back
