@@ -7,8 +7,8 @@ Escallonia-GLT Integration Notes
 
 Escallonia-GLT is delivered as one flat hard block, ``glt``, built in ASAP7
 for a 1.125 GHz core clock, and in revision E0 for 1.25 GHz. It contains
-ten SRAMs and 68,000 to 74,000 placed standard cells, and it is delivered
-in six revisions. A0 is the routed
+ten SRAMs and 66,000 to 74,000 placed standard cells, and it is delivered
+in seven revisions. A0 is the routed
 layout signed off at the rules of the Escallonia-GLT Specification. B0 is an
 ECO on the A0 database that re-signs the same layout to the B0 hold and
 transition rules, with the clock tree, SRAMs, flip-flops, pins and outline
@@ -17,12 +17,15 @@ in the outline and pins of A0 (section 9). D0 is C0 with spare cells in its
 base layers, and D1 is a metal-only change of D0 that adds stop on error,
 CONTROL bit 2 (section 12). E0, the 1.25 GHz grade, holds D1's function in
 its RTL and is laid out afresh in the outline and pins of A0 (section 13).
+F0 holds E0's RTL at 1.125 GHz in a smaller die of its own, with A0's ports
+and the edges, layers and order of A0's pins (section 14).
 
 Every figure below names the run that made it. Runs are named by the titles
 of their records. Release 1.0 ran A0 and B0 at the release bars from a
 clean clone, with the project's own checks on both revisions, and release
 1.1 repeated them with the same layouts and added C0. Release 1.2 added D0
-and D1, and release 1.3 added E0, each with the earlier layouts unchanged. The A0 layout of
+and D1, release 1.3 added E0, and release 1.4 adds F0, each with the
+earlier layouts unchanged. The A0 layout of
 both releases is byte for byte that of run "third full sign-off", so the A0
 figures below that name that run hold for both. The revisions and the run that
 signed them off are listed below.
@@ -38,6 +41,8 @@ D0        ``build/glt_d0``        "D0 sign-off"               SIGNOFF PASS glt_d
 D1        ``build/glt_d1``        "D1 ECO"                    SIGNOFF PASS glt_d1, 29 passed
 E0        ``build/glt_e0``        "E0 sign-off",              SIGNOFF PASS glt_e0, 29 passed
                                   "release 1.3"
+F0        ``build/glt_f0``        "F0 sign-off"               SIGNOFF FAIL glt_f0, 28 passed,
+                                                              the power goal open
 ========  ======================  ==========================  ===============================
 
 Figures without a revision are those of A0 and hold for B0 unless section
@@ -888,3 +893,110 @@ but their cells are placed with E0's layout, so a later metal change of E0
 takes its spares from E0's own ``spare_map.tsv`` in its hand-off folder,
 generated from E0's final DEF in the form of section 12.3, and not from
 D0's.
+
+
+14 F0 revision
+==============
+
+14.1 What differs
+-----------------
+
+F0 is the block for the 1.125 GHz product in a smaller die. It holds E0's
+RTL, D1's function with stop on error, at A0's ``clk`` of 888.8 ps, and it
+is a new full-layer layout in an outline of its own at the B0 rules, with
+D0's spare plan. Its ports are A0's, and its pins keep A0's edges, layers
+and order, so the chip's buses reach them as before, only closer together.
+Sign-off's frozen check holds its ports and pin order against the A0 final
+DEF. What the chip team changes to place F0 is listed below.
+
+==================================  ==============================  ==============================
+Item                                A0 to D1                        F0
+==================================  ==============================  ==============================
+die                                 276.480 x 172.800 um            243.000 x 151.740 um
+                                    (47,776 um2)                    (36,873 um2)
+core, from the die origin           3.456, 2.160 to 273.024,        3.456, 2.160 to 239.544,
+                                    170.640 um                      149.580 um
+north and south pins                0.240 um apart, 5.532 to        0.192 um apart in each stream,
+                                    270.972 um                      5.292 to 225.468 um
+west pins                           108.492 to 68.172 um, ``clk``   same order and span, 97.932 to
+                                    at the middle of the edge       57.612 um
+east pins                           2.448 um apart, 167.196 to      2.160 um apart, 147.132 to
+                                    5.628 um                        4.572 um
+M7 straps, each net                 13, every 21.6 um               11, every 21.6 um
+``clk`` and the port budgets        888.8 ps, as A0                 unchanged
+rules                               A0 rules (A0), B0 rules (B0     B0 rules
+                                    to D1)
+firmware view                       CONTROL bit 2 in D1             as D1 and E0 (section 13.3)
+spare map                           D0's hand-off folder            F0's hand-off folder
+==================================  ==============================  ==============================
+
+14.2 Pin map
+------------
+
+The north edge carries ``pg_in_*`` over the program cluster, centred on
+x = 56.186 um, and ``pg_out_*`` over the read cluster, centred on
+x = 174.608 um. The south edge carries ``nd_out_*`` and ``nd_in_*`` below
+them at the same centres. Each stream keeps A0's order west to east (data
+bits, user bits, valid, ready and last) at 0.192 um, four M5 tracks, and
+spans 101.8 um, and 16.7 um separate the two streams of an edge. The west
+edge keeps A0's pins, order and span, with ``clk`` at the middle of the
+edge, and the east edge carries ``scan_en`` and then ``scan_in[i]`` beside
+``scan_out[i]``, north to south, 2.160 um apart. The Escallonia-GLT Pin
+Order in F0's hand-off folder gives every pin with its position, edge by
+edge, and compares F0 with A0 by name, direction, edge, layer and order.
+
+14.3 Grid and supply
+--------------------
+
+F0's grid has A0's layers, widths and pitches (section 3.2), fitted to its
+core. The 11 M7 straps of each net are its pin shapes, VDD at x = 7.784 to
+223.784 um and VSS 1.088 um west of each, from y = 2.151 to 149.589 um.
+The parent feeds every strap from M8, as for A0. F0's sign-off takes the
+drop with 3 mW added to each page buffer and 1 mW to each map store, which
+puts it at no less than the specification's supply budget. The figures
+are set below (run "F0 sign-off"), and they rest on the SRAMs' typical
+views and are estimates.
+
+=====  ================  ===================  =====================================  ======================
+Rail   Drop              Share of the 3 %     Worst point                            Left to the parent
+=====  ================  ===================  =====================================  ======================
+VDD    5.90 mV, 0.84 %   28 %                 ``clkbuf_lead_1`` at (66.420, 49.950)  15.1 mV, 2.16 %
+VSS    5.64 mV, 0.81 %   27 %                 ``clkbuf_3_0__f_clk`` at               15.4 mV, 2.19 %
+                                              (66.042, 148.500)
+=====  ================  ===================  =====================================  ======================
+
+14.4 Spare map
+--------------
+
+F0 carries D0's spare plan on its own core: 35 islands of 14 cells on a
+grid of 7 by 5 tiles of 33.73 by 29.48 um, and the cluster of 34 beside
+CONTROL and STATUS, 524 cells with 72 flip-flops, with the rules of
+section 12.3. Every placed cell lies within 23.51 um of an island or the
+cluster (run "F0 sign-off", own checks). F0 uses none of the spares, and
+a later metal change of F0 takes them from the ``spare_map.tsv`` of F0's
+hand-off folder, generated from F0's final DEF in the form of section
+12.3.
+
+14.5 F0 figures
+---------------
+
+``make handoff-f0`` writes F0's hand-off folder, ``build/handoff/glt_f0``,
+with the views of section 10.1 written from the B0 constraints at 888.8 ps.
+The figures of F0 that the parent uses are listed below, from run "F0
+sign-off". Power and drop rest on the SRAMs' typical views and are
+estimates.
+
+==========================================  ======================
+Figure                                      F0
+==========================================  ======================
+mean ``clk`` arrival at SS, TT, FF          256.7, 193.2, 157.7 ps
+mean ``reg_clk`` arrival at SS              108.9 ps
+power on the workload at TT                 28.07 mW, 52.07 mW with
+                                            the page buffers' 24 mW
+static IR drop at the budget, worst rail    0.84 % (5.9 mV)
+placed cells, spares included               66,439
+==========================================  ======================
+
+F0's power on the workload is 0.52 mW over D0's 27.55 mW, the goal of its
+locked limits, so F0 is not signed off while that goal stays open
+(Escallonia-GLT Specification, section 18.8).

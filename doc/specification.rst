@@ -1750,3 +1750,324 @@ setup at SS by +6.5 ps and hold at FF by +7.5 ps, takes 30.48 mW on the
 workload at TT and drops 0.91 % of the supply. Its clock tree has an
 insertion delay of 289.5 ps at SS and a transition of at most 68.4 ps, with
 no useful skew.
+
+
+18 F0 revision
+==============
+
+F0 is the derivative of the block for the 1.125 GHz product in a smaller
+die. Its function and RTL are E0's (section 17), A0's RTL with D1's and
+E0's patches applied to copies, and its core clock is A0's 888.8 ps. It is
+a new full-layer layout from its own netlist, synthesized at 888.8 ps, in
+an outline of its own at 60% starting utilization. It keeps A0's ports and
+the edges, layers and order of A0's pins, is signed off at the B0 rules and
+keeps D0's spare plan (section 16.3). A0 to E0 keep the outline of section
+13.1 and are unchanged.
+
+18.1 Outline
+------------
+
+The requirements fix the outline of the block at 46% starting utilization,
+and A0 to E0 keep it. At sign-off their cells cover about a third of the
+row area outside the SRAMs, so their die carries about 10,000 um2 more than
+routing needs. F0's outline is the derivative's own: the arithmetic of
+section 13.1 with 60% in place of 46%, on the netlist at RTL freeze, with
+A0's margins. It is fixed, because the chip's floorplan is drawn from it,
+and the project's floorplan check holds F0 to these figures and A0 to E0 to
+those of section 13.1.
+
+=====================  ==============================================  ======================
+Quantity               Arithmetic                                      Value
+=====================  ==============================================  ======================
+macros                 8 x 33.25 x 46.8 + 2 x 16.72 x 21.6 um          13,171 um2
+standard cells         the netlist at RTL freeze                       7,742 um2
+core area              (13,171 + 7,742) / 0.60                         34,855 um2
+core                   546 rows x 4,372 sites                          236.088 x 147.420 um
+core area, fixed       236.088 x 147.420                               34,804 um2
+utilization            (13,171 + 7,742) / 34,804                       60.09%
+die                    core with 2.16 um above and below and           243.000 x 151.740 um
+                       3.456 um at each side                           (36,873 um2)
+=====================  ==============================================  ======================
+
+The die is 22.8% smaller than A0's. F0's own netlist holds 7,719 um2 of
+cells before the scan swap, so its floorplan starts at 60.02%.
+
+18.2 Floorplan
+--------------
+
+The page buffers keep C0's parity pairs: in each cluster PB0 (MY) and PB2
+(R0) face each other across the channel in the upper row and PB1 (MY) and
+PB3 (R0) in the lower row, 0.72 um apart. The clusters stand against a
+north band of 12.06 um, which takes the page-side buffers under their pins,
+and leave 41.04 um below them for the lanes, map copies, NAND-side buffers,
+delay registers and sequencers. Across the core the floorplan has the
+columns below, west to east.
+
+==================  ==========  =====================================================
+Column              Width       Contents
+==================  ==========  =====================================================
+west column         6.48 um     clock and register-port pin rows
+program cluster     92.50 um    PB0 to PB3 of the program direction, channel of 26 um
+middle column       25.92 um    map stores, the register port above them
+read cluster        92.50 um    PB0 to PB3 of the read direction, channel of 26 um
+east column         18.69 um    read output buffer and staging spill, scan pins
+==================  ==========  =====================================================
+
+The SRAM places are listed below, in um from the die origin.
+
+==============================  ======  ==================  ==================
+SRAM                            Orient  x                   y
+==============================  ======  ==================  ==================
+program PB0, PB1                MY      9.936 to 43.186     90.720, 43.200
+program PB2, PB3                R0      69.174 to 102.424   90.720, 43.200
+program map store               R0      107.028 to 123.748  68.352 to 89.952
+read map store                  MY      107.028 to 123.748  43.200 to 64.800
+read PB0, PB1                   MY      128.358 to 161.608  90.720, 43.200
+read PB2, PB3                   R0      187.596 to 220.846  90.720, 43.200
+==============================  ======  ==================  ==================
+
+The map stores stand one above the other in the middle column, beside the
+lower row of macros, each facing its own direction's cluster, so the band
+below the clusters keeps its rows for the lanes (section 18.3). The
+register port that writes both lies above them. Every page-buffer pin of
+a cluster faces its channel on M4, and the channels need their horizontal
+tracks for those nets. Global placement therefore keeps each channel at
+40% density, through a keep-out that the placement stage removes before
+legalization, and the staging banks spread from the channels to their
+south mouths and to the columns beside the clusters. Signal routes may
+cross the macros on M5 to M7. The sketch below shows the macros, north up,
+to scale in x only.
+
+.. code-block:: text
+
+       pg_in pins                                     pg_out pins
+   +----------------------------------------------------------------------+
+   |        input buffer                |        pg_out buffer            |
+   | +------+  ch  +------+  regport  +------+  ch  +------+              |
+   | |PB0 MY|<-26->|PB2 R0|           |PB0 MY|<-26->|PB2 R0|  output     |
+   | +------+      +------+  [prog    +------+      +------+  and        |
+   | |PB1 MY|      |PB3 R0|   store]  |PB1 MY|      |PB3 R0|  staging    |
+   | +------+      +------+  [read    +------+      +------+  spill      |
+   |                          store]                                      |
+   |   staging mouth, lanes, copies     staging mouth, delay, lanes       |
+   |   output buffer                    input buffer                      |
+   +----------------------------------------------------------------------+
+       nd_out pins                                    nd_in pins
+
+18.3 Region estimate
+--------------------
+
+Before the trials each region's cell area was taken from E0's placed
+database (``flow/region_units.tcl``), where every cell takes the unit of
+its name or, for a cell that synthesis or repair named anew, the unit that
+most of its loads belong to. Repair, port and scan_en buffers are counted
+apart, since the estimate is taken before repair. Each unit is then shared
+out over the floorplan's regions as the floorplan plans it
+(``flow/region_estimate.py``). The page-side buffers lie under their pins,
+the page-buffer paths in the channels, each staging bank half in its
+channel and the rest at the channel's mouth and in the column beside it,
+the map-store logic and the register port in the middle column, and the
+lanes, copies, NAND-side buffers, delay registers and sequencers in the
+band below. The estimate on F0's floorplan is set below against the
+density that the final layout holds at the clock tree, where the tree's
+buffers, the port hold cells and the repairs have been added (run "F0
+sign-off", ``make trial-f0``).
+
+==============  =========  ===============  ============  ====================
+Region          Rows, um2  Estimate before  At the tree   Largest units
+                           repair
+==============  =========  ===============  ============  ====================
+north, west     1,167.6    51.6%            71.0%         program input buffer
+north, east     1,312.6    49.1%            63.5%         read output buffer
+west column     407.1      40.8%            46.5%         program staging
+program         2,041.8    25.3%            35.4%         program staging,
+cluster                                                   page-buffer paths
+middle column   1,002.8    54.9%            63.6%         register port, map
+                                                          stores' logic
+read cluster    2,041.8    35.7%            38.8%         read staging,
+                                                          page-buffer paths
+east column     1,558.4    29.8%            64.7%         read output buffer,
+                                                          read staging
+south, west     4,385.9    53.5%            68.3%         program lanes,
+                                                          NAND-side buffer
+south, east     4,886.9    55.8%            64.9%         read lanes, delay
+                                                          registers, input
+                                                          buffer
+all regions     18,804.9   46.5%            60.3%
+==============  =========  ===============  ============  ====================
+
+No region is estimated above 60% before repair. The first floorplan, with
+the middle column 4.32 um narrower, put the register port and both map
+stores' logic in 780 um2 of rows (70.5%), and the middle column took the
+width from the east column, whose own units fill about 30% (run "F0 trial
+4"). E0's placement added 1,316 um2 of repair buffers to the 8,746 um2 of
+logic. The estimate gives no place to the clock tree, the port hold cells
+and the hold buffers, which the measured column holds.
+
+18.4 Pins
+---------
+
+Each of the north and south edges carries 1,062 pins, which take 254.6 um
+at A0's 0.240 um pitch on M5, more than the 243.0 um edge. They stand
+0.192 um apart, four M5 tracks, in A0's order on the same edges and layer,
+so each stream spans 101.8 um. ``pg_in`` and ``nd_out`` are centred over the
+program cluster, at x = 56.2 um, and ``pg_out`` and ``nd_in`` over the read
+cluster, at x = 174.6 um. Each stream keeps A0's order west to east: data
+bits, user bits, valid, ready and last. The west pins keep A0's order and
+span, with ``clk`` at the middle of the edge. The 67 east pins spanned
+161.6 um at A0's pitch of 2.448 um, more than F0's 151.74 um edge, so they
+keep their order north to south and are spread again over the edge, 2.160 um
+apart. The pin order check compares F0 with A0 by name, direction, edge,
+layer and order (Escallonia-GLT Pin Order), and sign-off's frozen check
+holds the ports and the pin order against A0's final DEF.
+
+18.5 Grid and supply
+--------------------
+
+F0 keeps the grid of section 13.3 with A0's strap widths and pitches, so
+the strap density over every band is A0's: M5 straps every 5.4 um, M6
+every 10.8 um and M7 every 21.6 um, and M5 straps every 4.32 um over each
+SRAM. On F0's die the M7 straps carry 11 VDD and 12 VSS pin shapes.
+Sign-off takes the drop at the workload's power, in which each page buffer
+draws about 0.8 mW, so F0's limits add 3 mW to each page buffer and 1 mW to
+each map store, which puts the drop at no less than the specification's
+supply budget of section 14.4. At that power the grid must hold each rail
+within 3%. The drop of A0 to E0 at the same budget is recorded in the
+Escallonia-GLT Integration Notes.
+
+18.6 Spare cells
+----------------
+
+D0's rules stand (section 16.3), on F0's core. The core is cut into 7 by 5
+tiles of 33.73 by 29.48 um, whose half diagonal is 22.4 um, and an island
+stands at each tile centre. Twenty-two centres fall on the SRAMs and move to
+the nearest free rows, and none merge, which leaves 35 islands of 14 cells.
+The register-port cluster of 34 cells stands beside the CONTROL and STATUS
+registers, and the register port's control and status nets, STOP_ON_ERR
+among them, are held to 60 ps of slew at SS (``flow/spares_e0.tcl``). F0
+thus holds 524 spare cells, 70 of them flip-flops. The spare map of the
+final DEF goes with the hand-off.
+
+18.7 Flow settings
+------------------
+
+F0 runs D0's stage scripts with a settings file of its own
+(``flow/settings_f0.tcl``), which takes C0's and D0's settings and sets
+anew those that F0's own budgets and outline change. The table below gives
+each margin and floor with its reason.
+
+=================================  ============  ==========================================================
+Setting                            F0            Reason
+=================================  ============  ==========================================================
+constraints                        B0 rules at   the period and rules that F0 is signed off at
+                                   888.8 ps
+channel density at placement       40%           the channels overflowed the global routes at 68% and 70%
+                                                 (trials 1 and 2) and one edge at 41% (trial 4)
+port hold cells' setup floor       60 ps         150 ps left 245 ports under the hold target (trial 1); the
+                                                 port classes moved under 4 ps from the tree to the routes
+spare slack at setup repair        given back    the tree's sizing of every cell added 0.2 mW on the
+                                                 workload (runs "F0 trial 5 power" and "F0 power 1")
+design repair slew margin          5.0%          sign-off read at most 3.3% more slew than the router on
+                                                 C0, and F0's worst slew at 4.4% over the target, 79.4 ps
+hold margins                       5 ps, 10 ps   C0's reading of detailed routing and sign-off; F0's worst
+                                                 hold at FF is +3.9 ps (run "F0 sign-off")
+clock tree leaves                  32 sinks      40 sinks within 60 um took 0.24 mW more in the clock
+                                   within 50 um  group (run "F0 power 2")
+SRAM clock lead at FF              about 25 ps   derived again on F0's layout, section 18.8
+=================================  ============  ==========================================================
+
+At 888.8 ps F0's input budgets are D0's, and its port paths are shorter,
+since each input buffer stands under its pins. Each input bit therefore
+needs more hold delay than in D0, and with C0's setup floor of 150 ps the
+hold cells could reach only part of the inputs. On trial 1 the worst path
+of the design kept +32.7 ps on the global routes and the port classes moved
+by under 4 ps from the tree, so a floor of 60 ps keeps each port path well
+above both together. The slew and hold margins are kept from C0, whose
+derivation rests on the router's and sign-off's reading of the same wires,
+and were not derived again on F0's layout. Sign-off read F0's worst slew
+4.4% over the repair target, which leaves 0.6 ps of the 80 ps limit, so a
+later F0 layout must take the margin again from its own reading.
+
+18.8 Power and SRAM clock lead
+------------------------------
+
+The power goal is D0's 27.55 mW on the workload at TT, which held the map
+stores' 2 mW, with the page buffers' 24 mW of section 18.5 added: 51.55 mW
+in sign-off's figure. Before the first run each group of E0's figure (run
+"E0 sign-off") was split into dynamic power and leakage from sign-off's
+instance table, the dynamic part was scaled from 800 to 888.8 ps, and the
+leakage and the fixed additions were kept (``flow/power_expect.py``). The
+expected figures are set below beside D0's and F0's own.
+
+=================  ===========  ===========  ===========  ===========
+Group              E0, 800 ps   Expected     D0           F0
+=================  ===========  ===========  ===========  ===========
+clock              4.206 mW     3.786 mW     3.664 mW     3.591 mW
+sequential         12.132 mW    10.920 mW    10.751 mW    11.077 mW
+combinational      5.349 mW     4.819 mW     4.652 mW     4.897 mW
+SRAMs              8.795 mW     8.245 mW     8.487 mW     8.502 mW
+total              30.481 mW    27.770 mW    27.554 mW    28.067 mW
+=================  ===========  ===========  ===========  ===========
+
+The figures of this table hold the map stores' 2 mW and not the page
+buffers' 24 mW. The expectation was 0.22 mW over D0, which the plan meant
+to recover from shorter wires, fewer repair and hold buffers and fewer
+SLVT cells. F0's die is smaller, but its wire is not shorter than D0's
+(557,563 um against 547,725 um), because the buses between the SRAM pins,
+the staging banks and the lanes span the clusters, whose size does not
+change. F0's clock and repair buffers take no more power than D0's, and
+its flip-flops and logic take about 0.5 mW more, which E0's RTL adds: a
+free entry of each valid/ready buffer loads the port's data on every
+edge. F0 misses the goal by 0.52 mW after four attempts (record "F0 trials
+and layout"), and the miss stands in the sign-off's open items.
+
+The SRAM clock lead of section 15.4 was derived again on F0's layout at
+the tree. The hold of an SRAM input at FF does not depend on the outline,
+so the lead aimed at is still about 25 ps at FF, and F0's setup slack at
+the SRAM inputs at SS pays it. Four of the six SRAM clock gates took a lead
+of 16.9 to 28.2 ps, three of them through a clock buffer of their own. The
+two gates of the read page buffers found no tree net within 80 um that
+leads by at least 15 ps under 55 ps of clock slew, and no buffered lead
+within 160 um, so they keep their place in the tree, and hold repair pads
+their SRAM inputs.
+
+18.9 Results
+------------
+
+The targets of F0 are set below against D0 of release 1.2, which runs the
+same clock at the same rules, with F0's figures from run "F0 sign-off" and
+the own checks on the same layout.
+
+==========================================  ======================  ==============  ===============
+Target                                      Limit                   D0              F0
+==========================================  ======================  ==============  ===============
+sign-off                                    pass at 888.8 ps and    PASS, 29        FAIL on the
+                                            the B0 rules            passed          power goal, 28
+                                                                                    passed
+die area                                    36,872 to 36,874 um2    47,775.7 um2    36,872.8 um2
+placed cells, spares included               at most 70,000          68,608          66,439
+power on the workload at TT                 at most 27.55 mW        27.55 mW        28.07 mW
+                                            (51.55 mW with the
+                                            24 mW added)
+static IR drop, each rail, at the budget    at most 3%              0.70% at the    0.84%, 0.81%
+                                                                    workload
+setup WNS at SS                             at least 0              +16.3 ps        +17.5 ps
+hold WNS at FF                              at least 0              +3.5 ps         +3.9 ps
+clock insertion delay at SS                 at most 350 ps          290.0 ps        291.0 ps
+clock transition                            at most 80 ps           66.9 ps         68.7 ps
+SLVT cells, share of cells                  at most 25%             2.27%           1.43%
+hold buffers, share of cell area            at most 8%              1.00%           1.48%
+last read to NAND-side output register      at most 5 cycles        0 over          0 over
+throughput, each direction                  100% lane use, at       512             512
+                                            least 364.1 bits
+scan chains at 100 MHz                      all flushed, spares on  pass            33 chains, 72
+                                            their chains                            of 72 spares
+spares: reach, register-port nets           25 um, 60 ps            23.98 um,       23.51 um,
+                                                                    50.0 ps         52.0 ps
+pins against A0                             names, directions,      identical       identical
+                                            edges, layers, order
+==========================================  ======================  ==============  ===============
+
+F0 meets every target but the power goal, which it misses by 0.52 mW
+(section 18.8), so it is not signed off. Its outline holds 66,439 cells
+in a die 22.8% smaller than D0's, with the setup and hold margins of D0.
