@@ -168,7 +168,7 @@ the clock tree (BUFx4) where D0 has 210 (+0.33 mW), and 2,424 buffers of
 x10 to x16 where D0 has 887 (+0.53 mW, against 0.38 mW less in smaller
 buffers). The tree stage's setup repair had sized 22,374 cells up and
 1,591 down (+3.9% of area) to mend 756 ends, most of them on paths that
-met (RSZ-9969 in the tree stage's log), as it did in D0 and E0.
+met, as the tree stage's log says, and it did the same in D0 and E0.
 
 4 Power attempts on trial 5's floorplan
 ----------------------------------------
