@@ -3,15 +3,16 @@ Runs of the glt flow
 
 The glt block is built by ``make`` from synthesis to GDS and hand-off views,
 at 8 threads, in ``build/glt``, with B0 in ``build/glt_b0``, C0 in
-``build/glt_c0``, D0 in ``build/glt_d0``, D1 in ``build/glt_d1`` and E0 in
-``build/glt_e0``. This
+``build/glt_c0``, D0 in ``build/glt_d0``, D1 in ``build/glt_d1``, E0 in
+``build/glt_e0`` and F0 in ``build/glt_f0``. This
 folder keeps a record of each run that decided something about the flow,
 and ``signoff.csv``, which ``signoff run --record`` writes. Its ``glt`` rows
 hold the figures of the run "A0 record renewal" on the released A0, its
 ``glt_b0`` rows those of the run "B0 margins", its ``glt_c0`` rows those of
 the fifth run of "C0 sign-off", its ``glt_d0`` and ``glt_d1`` rows those
-of the runs "D0 sign-off" and "D1 ECO", and its ``glt_e0`` rows those of
-the run "E0 sign-off".
+of the runs "D0 sign-off" and "D1 ECO", its ``glt_e0`` rows those of
+the run "E0 sign-off", and its ``glt_f0`` rows those of the run "F0
+sign-off".
 
 1 Netlists
 ----------
@@ -19,7 +20,8 @@ the run "E0 sign-off".
 The RTL changed while the layout was closed, so two synthesized netlists were
 laid out for A0, and B0 to D0 lay out netlist B. E0 is synthesized at
 800 ps, first from D1's patched RTL and then from its own, and once more
-with the clock gates of trial 2 on its own. The netlists are
+with the clock gates of trial 2 on its own. F0 is synthesized from E0's
+RTL at 888.8 ps. The netlists are
 named below with their cell count as synthesis reported it.
 
 =========  ===========  ===========  ================================
@@ -30,6 +32,7 @@ B          50,304       13,765       second route, second sign-off
 C          49,901       13,766       E0 trial 1, D1's RTL at 800 ps
 D          48,780       13,772       E0 layout 1, its sign-offs and E0 trial 3
 E          47,709       13,772       E0 trials 2 and 4, gated output heads
+F          49,272       13,772       F0 trials 1 to 5, power runs and sign-off
 =========  ===========  ===========  ================================
 
 2 Table of runs
@@ -119,6 +122,17 @@ E0 trial 3              D        clock tree      +7.4   0       -0.2  n/a       
 E0 trial 3 sign-off     D        sign-off, FAIL  +7.0   0       +7.5  n/a       0    24,519  ``e0_layout.rst``
 E0 trial 4              E        clock tree      +13.8  0       +5.2  n/a       n/a  n/a     ``e0_layout.rst``
 E0 trial 4 sign-off     E        sign-off, FAIL  +43.8  0       +5.6  n/a       0    24,332  ``e0_layout.rst``
+F0 trial 1              F        global route    +32.7  0       -6.5  14        n/a  n/a     ``f0_layout.rst``
+F0 trial 2              F        global route    +8.7   0       -4.0  18        n/a  n/a     ``f0_layout.rst``
+F0 trial 3              F        detailed route  +12.8  0       +6.4  0         0    n/a     ``f0_layout.rst``
+F0 trial 3 sign-off     F        sign-off, FAIL  +5.1   0       +4.7  n/a       0    24,479  ``f0_layout.rst``
+F0 trial 4              F        global route    +30.6  0       -5.3  1         n/a  n/a     ``f0_layout.rst``
+F0 trial 5              F        detailed route  +46.0  0       +4.9  0         0    n/a     ``f0_layout.rst``
+F0 power 1              F        detailed route  +6.5   0       +4.5  0         0    n/a     ``f0_layout.rst``
+F0 power 2              F        detailed route  +13.7  0       +7.0  0         0    n/a     ``f0_layout.rst``
+F0 power 3              F        detailed route  +16.5  0       +5.7  0         0    n/a     ``f0_layout.rst``
+F0 power 4              F        detailed route  +5.3   0       +7.0  n/a       0    n/a     ``f0_layout.rst``
+F0 sign-off             F        sign-off, FAIL  +17.5  0       +3.9  n/a       0    24,428  ``f0_layout.rst``
 ======================  =======  ==============  =====  ======  ====  ========  ===  ======  ======================
 
 The B0, C0, D0 and D1 rows are timed with the B0 constraints, whose hold
@@ -139,4 +153,10 @@ The sign-off of E0 layout 1 failed only on the record check, which had no
 E0 row yet, and run "E0 sign-off" wrote the rows on the same layout. The
 sign-offs of E0 trials 2 to 4 failed only on the record check too, each on
 a copy of E0's configuration under another name. The trials are not
-released and have no rows.
+released and have no rows. The F0 rows are timed at the B0 rules with
+``clk`` at 888.8 ps, against a core of 34,804 um2. The global-route rows of F0 give the routes before
+the route stage's repair, whose overflow the trials counted, and the
+sign-off rows failed only on the power goal, 52.27 mW for trial 3 and
+52.07 mW for F0 against 51.55 mW. The power runs of F0 lay out trial 5's
+floorplan with the changes of the record and were judged by sign-off's
+power check alone (trial 5 itself at 52.29 mW).
