@@ -568,7 +568,76 @@ No hold buffer stands at an SRAM input pin, where D0 had 55 at
 that setup repair gives the logic that it rebuilds. Outside the placed
 count E0 holds 5,967 taps and row ends, 31,654 fillers and 69,013 decaps.
 
-7 Not checked
+7 F0
+----
+
+The F0 layout of run "F0 sign-off" was counted with ``make cell-census
+REVISION=f0`` on its final database and sign-off folder. Its total of
+66,439 equals sign-off's ``placed_cells``. F0 lays out its own netlist, of
+E0's RTL at 888.8 ps, in its own outline, so its kinds are set against D0,
+which runs the same clock and rules, as a new layout.
+
+==================================  ========  ========
+Kind or group                       D0        F0
+==================================  ========  ========
+flip-flops                          13,765    13,772
+synthesized logic                   35,348    34,891
+logic rebuilt by setup repair       857       7
+clock gates                         26        26
+clock-tree buffers                  541       585
+port buffers                        2,267     2,267
+scan_en tree and scan_out drivers   631       638
+repair buffers                      13,351    11,893
+hold buffers                        1,284     1,836
+spare cells                         538       524
+placed cells                        68,608    66,439
+==================================  ========  ========
+
+The repair buffers are grouped below by the nets that they drive. Nets,
+sinks and span are those of F0.
+
+=================================  ======  ======  =====  ===========  ======
+Group                              F0      Nets    Sinks  Span (um)    D0
+=================================  ======  ======  =====  ===========  ======
+SRAM input pins                    3,168   1,865   2      52.4         3,421
+skid-buffer data                   1,310   1,199   3      51.8         1,762
+into the staging banks             985     799     4      44.4         1,416
+skid-buffer enables and selects    1,368   52      505    72.4         1,518
+staging to lanes                   1,776   1,663   7      8.9          1,374
+active-map copies to lanes         842     839     16     16.3         1,190
+shadow to active copies            354     131     8      110.0        308
+scan_en tree                       719     601     24     5.6          848
+scan inputs only                   402     323     2      21.2         420
+other                              969     731     3      21.5         1,094
+total                              11,893                              13,351
+of these, on register-port nets    117                                 195
+=================================  ======  ======  =====  ===========  ======
+
+=================================  ======  ======
+Hold buffers by what they reach    F0      D0
+=================================  ======  ======
+skid-buffer entries                1,418   1,107
+scan inputs only                   212     119
+SRAM input pins                    123     55
+other registers and ports          83      3
+=================================  ======  ======
+
+F0 holds 2,169 placed cells fewer than D0. Setup repair rebuilt almost no
+logic, and F0 holds 1,458 repair buffers fewer: 452 fewer drive
+skid-buffer data, 431 fewer go into the staging banks and 348 fewer drive
+the map copies, while 402 more drive the staging banks' nets to the lanes,
+whose banks the channel keep-outs spread from the channels. Its hold
+buffers are 1,090 port hold cells behind the input ports, with 836 ports
+still under the port's hold target, and 746 of hold repair. A trace of the
+repair hold buffers (``make hold-sources REVISION=f0``) puts 340 of them
+on paths from the input ports into the program input buffer's ring
+entries, and 121 before the read page buffers' SRAM pins, whose clock
+gates found no lead on F0's tree (specification section 18.8). F0's
+shorter input paths need more hold delay than one port hold cell gives.
+Outside the placed count F0 holds 4,468 taps and row ends, 30,025 fillers
+and 36,418 decaps.
+
+8 Not checked
 -------------
 
 * The group of a repair buffer follows from what it drives, not from the

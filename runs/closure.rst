@@ -563,7 +563,52 @@ with a hold cell, at a worst hold slack of +23.4 ps, where D0 had 55.
 The worst hold path, +7.5 ps, is a scan input fed by a spare flip-flop on
 its chain.
 
-8 Not checked
+8 F0
+----
+
+The F0 layout of run "F0 sign-off" was read by the same sessions, with the
+B0 mode constraints at 888.8 ps and the sign-off folder of that run::
+
+   make path-classes REVISION=f0
+
+Each session found its worst class equal to sign-off's figure (setup
++17.456 ps, hold +3.934 ps, shift setup +5,221.490 ps, shift hold
++3.934 ps). F0 runs D0's clock at D0's rules with E0's RTL, so its classes
+are set against D0's below, in ps, setup at SS and hold at FF in the
+functional mode.
+
+==========================  ======  ======  ======  ======
+Class                       Setup           Hold
+--------------------------  --------------  --------------
+\                           D0      F0      D0      F0
+==========================  ======  ======  ======  ======
+all paths                   +16.3   +17.5   +3.5    +3.9
+register to register, clk   +22.8   +17.5   +7.3    +6.8
+SRAM outputs                +161.6  +152.7  +138.1  +139.4
+SRAM inputs                 +163.5  +104.8  +15.3   +16.0
+clock-gate enables          +190.6  +162.4  +72.5   +85.5
+page-side inputs            +16.3   +20.3   +6.8    +15.4
+page-side outputs           +129.2  +194.5  +60.3   +52.5
+NAND-side inputs            +42.7   +56.0   +16.5   +21.9
+NAND-side outputs           +167.6  +128.0  +47.4   +44.4
+scan inputs                 +272.3  +253.2  +7.2    +14.2
+pg_in_tvalid                +16.3   +72.2   +16.7   +20.6
+pg_out_tready               +22.5   +20.3   +28.9   +15.4
+nd_out_ready                +48.6   +56.0   +20.0   +21.9
+==========================  ======  ======  ======  ======
+
+The worst setup path of F0 runs between two bits of the read chunk
+counter, ``u_regport.read_chunks[4]`` to ``[26]`` (+17.5 ps), and the
+worst port path from ``pg_out_tready`` into the read output buffer's
+registered ready (+20.3 ps). ``pg_in_tvalid``, D0's worst class, keeps
++72.2 ps, since in E0's RTL it reaches only the input buffer's flags and
+the framing. The SRAM inputs keep +104.8 ps of setup and +16.0 ps of hold,
+with four of the six SRAM clock gates leading (specification section
+18.8). The worst hold path, +3.9 ps, is a scan input of the program map
+store's shadow. The region densities of F0 at the tree are given in the
+specification, section 18.3.
+
+9 Not checked
 -------------
 
 * The typical corner, setup at FF and hold at SS are not split into
