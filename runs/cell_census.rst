@@ -631,7 +631,7 @@ buffers are 1,090 port hold cells behind the input ports, with 836 ports
 still under the port's hold target, and 746 of hold repair. A trace of the
 repair hold buffers (``make hold-sources REVISION=f0``) puts 340 of them
 on paths from the input ports into the program input buffer's ring
-entries, and 121 before the read page buffers' SRAM pins, whose clock
+entries, and 123 before the read page buffers' SRAM pins, whose clock
 gates found no lead on F0's tree (specification section 18.8). F0's
 shorter input paths need more hold delay than one port hold cell gives.
 Outside the placed count F0 holds 4,468 taps and row ends, 30,025 fillers
