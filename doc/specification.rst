@@ -1945,7 +1945,7 @@ the nearest free rows, and none merge, which leaves 35 islands of 14 cells.
 The register-port cluster of 34 cells stands beside the CONTROL and STATUS
 registers, and the register port's control and status nets, STOP_ON_ERR
 among them, are held to 60 ps of slew at SS (``flow/spares_e0.tcl``). F0
-thus holds 524 spare cells, 70 of them flip-flops. The spare map of the
+thus holds 524 spare cells, 72 of them flip-flops. The spare map of the
 final DEF goes with the hand-off.
 
 18.7 Flow settings
