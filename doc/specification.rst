@@ -1893,7 +1893,7 @@ south, west     4,385.9    53.5%            68.3%         program lanes,
 south, east     4,886.9    55.8%            64.9%         read lanes, delay
                                                           registers, input
                                                           buffer
-all regions     18,804.9   46.5%            60.3%
+all regions     18,804.9   46.5%            59.4%
 ==============  =========  ===============  ============  ====================
 
 No region is estimated above 60% before repair. The first floorplan, with
