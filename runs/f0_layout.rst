@@ -165,7 +165,7 @@ total              27.770 mW   28.273 mW   27.554 mW
 The figures of the SRAMs and of the trial hold the map stores' 2 mW and
 not the page buffers' 24 mW. By cell, the trial held 335 leaf buffers of
 the clock tree (BUFx4) where D0 has 210 (+0.33 mW), and 2,424 buffers of
-x10 to x16 where D0 has 887 (+0.53 mW, against 0.38 mW less in smaller
+x10 to x16 where D0 has 887 (+0.46 mW, against 0.39 mW less in smaller
 buffers). The tree stage's setup repair had sized 22,374 cells up and
 1,591 down (+3.9% of area) to mend 756 ends, most of them on paths that
 met, as the tree stage's log says, and it did the same in D0 and E0.
