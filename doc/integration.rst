@@ -255,6 +255,61 @@ power at full rate. Glitch power is left out. The Escallonia-GLT
 Specification, section 14.4, budgets about 56 mW at full rate (estimate),
 and the grid is sized for about 60 mW.
 
+3.5 Static drop at the supply budget
+------------------------------------
+
+The drop of section 3.3 follows the workload's power, in which each
+page-buffer SRAM draws 0.76 to 0.81 mW from its typical Liberty, while the
+Escallonia-GLT Specification budgets 3 mW for each page buffer and 1 mW
+for each map store. Run "Supply drop of A0 to E0" took the drop of the six
+revisions once more with sign-off's power and drop checks, on copies of
+their configurations whose limits add 3 mW to each page buffer beside the
+1 mW of each map store (``make supply-drop``). That raises the power on
+the workload by 24.0 mW in each revision, to 51.41 to 51.55 mW in A0 to D1
+and 54.48 mW in E0, or 73.4 to 73.6 mA and 77.8 mA at 0.7 V. The locked
+limits are unchanged, and the figures below are a record beside them.
+
+The table below gives each revision's drop per rail at the supply budget
+beside its figure at the workload's power from run "release 1.3", with
+what the block leaves of the 3 % (21 mV) to the parent level.
+
+========  ====  ================  ======================================  ================  ================
+Revision  Rail  Supply budget     Worst point at the supply budget (um)   Workload          Left of 3 %
+========  ====  ================  ======================================  ================  ================
+A0        VDD   0.74 %, 5.16 mV   ``u_prog.u_pgbuf.u_pb1.u_macro``        0.70 %, 4.90 mV   2.26 %, 15.84 mV
+                                  (97.463, 133.632)
+A0        VSS   0.80 %, 5.61 mV   ``u_prog.u_pgbuf.u_pb1.u_macro``        0.66 %, 4.59 mV   2.20 %, 15.39 mV
+                                  (97.463, 133.248)
+B0        VDD   0.74 %, 5.16 mV   as A0                                   0.70 %, 4.90 mV   2.26 %, 15.84 mV
+B0        VSS   0.80 %, 5.61 mV   as A0                                   0.66 %, 4.59 mV   2.20 %, 15.39 mV
+C0        VDD   0.76 %, 5.32 mV   ``clkbuf_4_6__f_clk`` (198.396,         0.76 %, 5.32 mV   2.24 %, 15.68 mV
+                                  128.25)
+C0        VSS   0.79 %, 5.56 mV   ``u_prog.u_pgbuf.u_pb3.u_macro``        0.66 %, 4.61 mV   2.21 %, 15.44 mV
+                                  (97.463, 85.728)
+D0        VDD   0.73 %, 5.12 mV   ``u_prog.u_pgbuf.u_pb3.u_macro``        0.68 %, 4.76 mV   2.27 %, 15.88 mV
+                                  (97.463, 86.112)
+D0        VSS   0.79 %, 5.56 mV   ``u_prog.u_pgbuf.u_pb3.u_macro``        0.70 %, 4.89 mV   2.21 %, 15.44 mV
+                                  (97.463, 85.728)
+D1        VDD   0.73 %, 5.12 mV   as D0                                   0.68 %, 4.76 mV   2.27 %, 15.88 mV
+D1        VSS   0.79 %, 5.56 mV   as D0                                   0.70 %, 4.89 mV   2.21 %, 15.44 mV
+E0        VDD   0.91 %, 6.36 mV   ``clkbuf_3_0_0_clk`` (62.046, 160.11)   0.91 %, 6.36 mV   2.09 %, 14.64 mV
+E0        VSS   0.83 %, 5.84 mV   ``clkbuf_3_0_0_clk`` (62.046, 160.38)   0.83 %, 5.84 mV   2.17 %, 15.16 mV
+========  ====  ================  ======================================  ================  ================
+
+No rail reaches 3 %, and the largest drop is E0's VDD, 0.91 %, which
+leaves 2.09 % (14.64 mV) to the parent. In a hierarchy the IR-drop limit is
+shared out between the levels, since their drops add, so the parent's grid
+from the chip's supply to the block's M7 pins, including the drop along
+the straps between the parent's M8 crossings, must stay within the last
+column if 3 % is to hold at the block's cells. The drop is static, with
+each net fed as an ideal supply over the whole of its 13 M7 pin shapes, so
+the added current raises the drop only near the page buffers' pins: the
+worst point moves to a page buffer of the program cluster on nine of the
+twelve rails, and C0's VDD and both rails of E0 keep the figure and worst point of the
+workload. The parent's own grid carries the added current. The figures
+rest on the SRAMs' typical Liberty and the added milliwatts and are
+estimates, like those of section 3.3.
+
 
 4 Clocks
 ========

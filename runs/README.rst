@@ -133,6 +133,12 @@ F0 power 2              F        detailed route  +13.7  0       +7.0  0         
 F0 power 3              F        detailed route  +16.5  0       +5.7  0         0    n/a     ``f0_layout.rst``
 F0 power 4              F        detailed route  +5.3   0       +7.0  n/a       0    n/a     ``f0_layout.rst``
 F0 sign-off             F        sign-off, FAIL  +17.5  0       +3.9  n/a       0    24,428  ``f0_layout.rst``
+Supply drop, A0         B        power and drop  n/a    n/a     n/a   n/a       n/a  n/a     ``supply_drop.rst``
+Supply drop, B0         B        power and drop  n/a    n/a     n/a   n/a       n/a  n/a     ``supply_drop.rst``
+Supply drop, C0         B        power and drop  n/a    n/a     n/a   n/a       n/a  n/a     ``supply_drop.rst``
+Supply drop, D0         B        power and drop  n/a    n/a     n/a   n/a       n/a  n/a     ``supply_drop.rst``
+Supply drop, D1         B        power and drop  n/a    n/a     n/a   n/a       n/a  n/a     ``supply_drop.rst``
+Supply drop, E0         D        power and drop  n/a    n/a     n/a   n/a       n/a  n/a     ``supply_drop.rst``
 ======================  =======  ==============  =====  ======  ====  ========  ===  ======  ======================
 
 The B0, C0, D0 and D1 rows are timed with the B0 constraints, whose hold
