@@ -39,7 +39,7 @@ the two checks are all that ran. Each run ended in ``SIGNOFF PARTIAL`` with
 2 passed. ``make supply-drop-table`` printed the figures from the six
 reports. The wall times and the largest resident memory of one process
 (``/usr/bin/time -v``) are given below. B0, D0 and D1 shared the machine for part of their time
-with sign-off runs of the F0 work that started after them. The first start
+with sign-off runs of other work that started after them. The first start
 of C0 was stopped after five minutes, since an F0 run had started two
 seconds before it, and C0 ran again alone.
 
