@@ -857,7 +857,7 @@ Port registers from the mean, clk, SS        26.9 ps             19.9 ps        
 Insertion delay, clk, SS (own check)         306.2 ps            290.0 ps            290.0 ps
 Placed cells                                 68,390              68,608              68,608
 Wire length                                  553,799 um          547,725 um          547,784 um
-Static drop, VDD                             0.76 %              0.70 %              0.70 %
+Static drop, worst rail                      0.76 % (VDD)        0.70 % (VSS)        0.70 % (VSS)
 Power on the workload, TT                    27.41 mW            27.55 mW            27.55 mW
 Nets routed again against the start          not applicable      not applicable      37
 Pins against A0                              identical           identical           identical

@@ -29,8 +29,8 @@ The runs read the final DEFs of release 1.3 in ``build/``, whose SHA-256
 sums the reports give as f568b6d6f72d..., 0595e71926d0...,
 b4b3d65ea78c..., e44fca37c20f..., 8d763078bf5e... and d5dcccb586e4..., and
 built no layout. Each revision ran as ``make supply-drop-a0`` to ``make
-supply-drop-e0``, one at a time, only when no other sign-off ran, for
-example::
+supply-drop-e0``, one at a time, A0 to D0 each started when no other
+sign-off ran, for example::
 
    signoff run build/supply_drop/glt_e0.toml --only power,ir --out build/signoff/supply_drop_e0
 
@@ -38,8 +38,9 @@ The ir check takes its activity from the power check's workload run, so
 the two checks are all that ran. Each run ended in ``SIGNOFF PARTIAL`` with
 2 passed. ``make supply-drop-table`` printed the figures from the six
 reports. The wall times and the largest resident memory of one process
-(``/usr/bin/time -v``) are given below. B0, D0 and D1 shared the machine for part of their time
-with sign-off runs of other work that started after them. The first start
+(``/usr/bin/time -v``) are given below. B0 and D0 shared the machine for
+part of their time with sign-off runs of other work that started after
+them, and D1 and E0 ran while other sign-off runs went on. The first start
 of C0 was stopped after five minutes, since an F0 run had started two
 seconds before it, and C0 ran again alone.
 
