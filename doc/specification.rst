@@ -1967,10 +1967,10 @@ port hold cells' setup floor       60 ps         150 ps left 245 ports under the
                                                  port classes moved under 4 ps from the tree to the routes
 spare slack at setup repair        given back    the tree's sizing of every cell added 0.2 mW on the
                                                  workload (runs "F0 trial 5 power" and "F0 power 1")
-design repair slew margin          5.0%          sign-off read at most 3.3% more slew than the router on
-                                                 C0, and F0's worst slew at 4.4% over the target, 79.4 ps
-hold margins                       5 ps, 10 ps   C0's reading of detailed routing and sign-off; F0's worst
-                                                 hold at FF is +3.9 ps (run "F0 sign-off")
+design repair slew margin          5.0%          C0's reading (3.3% more slew at sign-off); on F0's layout
+                                                 sign-off read up to 9.5% more, which derives 10.5%
+hold margins                       5 ps, 10 ps   C0's reading; on F0's layout sign-off read hold between
+                                                 cells up to 6.1 ps worse, which derives 7.5 ps
 clock tree leaves                  32 sinks      40 sinks within 60 um took 0.24 mW more in the clock
                                    within 50 um  group (run "F0 power 2")
 SRAM clock lead at FF              about 25 ps   derived again on F0's layout, section 18.8
@@ -1982,11 +1982,17 @@ needs more hold delay than in D0, and with C0's setup floor of 150 ps the
 hold cells could reach only part of the inputs. On trial 1 the worst path
 of the design kept +32.7 ps on the global routes and the port classes moved
 by under 4 ps from the tree, so a floor of 60 ps keeps each port path well
-above both together. The slew and hold margins are kept from C0, whose
-derivation rests on the router's and sign-off's reading of the same wires,
-and were not derived again on F0's layout. Sign-off read F0's worst slew
-4.4% over the repair target, which leaves 0.6 ps of the 80 ps limit, so a
-later F0 layout must take the margin again from its own reading.
+above both together. The slew and hold margins were kept from C0 for
+the layout and then derived again from F0's own layout after its sign-off
+(``make margins`` on the layout and sign-off folder of run "F0
+sign-off"). On pins from 60 ps up sign-off read up to 9.5% more slew than
+the router (6.3 ps), and from 70 ps up 1.5%, which derives a slew margin of
+10.5%, and it read the hold between cells up to 6.1 ps worse than the
+router, which derives a hold margin of 7.5 ps beyond the uncertainty. The
+layout of F0 was repaired at C0's 5.0%, and sign-off read its worst slew
+at 79.4 ps, 0.6 ps inside the limit, so a later F0 layout takes the
+derived 10.5%. Its hold margin of 10 ps on the global routes covers the
+derived 7.5 ps.
 
 18.8 Power and SRAM clock lead
 ------------------------------

@@ -54,8 +54,11 @@ proc write_slews {path} {
     if {$slew eq ""} {
       continue
     }
+    # The open outputs of spare cells give a net that has no name.
     set net [get_nets -quiet -of_objects $pin]
-    set net_name [expr {$net eq "" ? "-" : [get_full_name $net]}]
+    if {$net eq "" || [catch {get_full_name $net} net_name]} {
+      set net_name -
+    }
     set name [get_full_name $pin]
     puts $channel [format "%s\t%.3f\t%s" $name $slew $net_name]
     if {$slew > $worst_slew} {

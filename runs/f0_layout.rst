@@ -293,7 +293,13 @@ and pin order unchanged.
   were not routed. Trials 3 and 5 and powers 1 to 3 were routed, and only
   trial 3 and power 1 went through the whole sign-off.
 * Power 4 was judged by the router's own play of the workload at SS only.
-* The slew and hold margins of C0 were kept and not derived again on F0's
-  layout with ``make margins``. The worst slew read 4.4% over the repair
-  target, which leaves 0.6 ps of the limit.
+* The slew and hold margins of C0 were kept for the layout. Derived again
+  afterwards on F0's own layout (``make margins MARGIN_LAYOUT=build/glt_f0
+  MARGIN_SIGNOFF=build/signoff/glt_f0 MARGIN_SDC=constraints/glt_b0_func.sdc``)
+  they are 10.5% for slew and 7.5 ps for hold, since sign-off read up to
+  9.5% more slew than the router on pins from 60 ps up and hold between
+  cells up to 6.1 ps worse. F0's worst slew read 4.4% over the repair
+  target of 5.0%, which leaves 0.6 ps of the limit. The margins session's
+  first run stopped on the unnamed nets of the spare cells' open outputs,
+  which ``flow/margins.tcl`` now passes over.
 * Trial 1 was placed before the region estimate was written down.
