@@ -131,6 +131,23 @@ trial-f0: $(F0_BUILD)/4_cts.odb
 	  || { echo "FAIL trial: the router's final congestion report is missing"; exit 1; }
 
 # ----------------------------------------------------------------------------
+# Region estimate
+# ----------------------------------------------------------------------------
+
+# Each unit's cell area in E0's placed database, shared out over F0's
+# floorplan regions as the floorplan plans them (specification section
+# 18.3). The target fails when a region is estimated above 60%.
+.PHONY: region-estimate-f0
+
+region-estimate-f0: $(E0_BUILD)/3_place.odb $(F0_BUILD)/base/2_floorplan.odb
+	UNITS_DB=$(E0_BUILD)/3_place.odb UNITS_OUT=$(F0_BUILD)/region_units.tsv \
+	  BUILD=$(F0_BUILD) $(call run_layout,flow/region_units.tcl) > $(F0_BUILD)/region_units.log 2>&1 \
+	  || { tail -n 20 $(F0_BUILD)/region_units.log; exit 1; }
+	@grep -q '^PASS region_units' $(F0_BUILD)/region_units.log \
+	  || { echo "FAIL region_estimate: the unit session ended without a result"; exit 1; }
+	python3 flow/region_estimate.py --units $(F0_BUILD)/region_units.tsv --floorplan-log $(F0_BUILD)/base/2_floorplan.log
+
+# ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 
