@@ -439,7 +439,7 @@ in the Escallonia-GLT Integration Notes.
        the staging banks spread from their channels to the channel mouths
        and the columns beside the clusters, until no region is estimated
        above about 60% before repair.
-     - the region estimate (``flow/region_estimate.py``, specification
+     - the region estimate (``make region-estimate-f0``, specification
        section 18.3); global routing with no overflow by region on each
        trial before detailed routing (runs "F0 trial 1" to "F0 trial 5")
    * - F2

@@ -127,7 +127,7 @@ cells (trials 3 to 5). The pictures of the tree databases are
 
 The estimate of specification section 18.3 puts no region of trial 4's and
 5's floorplan above 55.8% before repair. On trial 1's floorplan it put the
-middle column at 70.5% (``python3 flow/region_estimate.py``, run on the
+middle column at 70.5% (``flow/region_estimate.py``, run on the
 units of E0's placed database), which is what trial 4 changed. At the tree
 the bands and the north regions stand 12 to 18 points above the estimate,
 because the tree's 575 to 678 buffers, the 1,090 port hold cells behind the
