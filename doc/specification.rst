@@ -1864,8 +1864,7 @@ most of its loads belong to. Repair, port and scan_en buffers are counted
 apart, since the estimate is taken before repair. Each unit is then shared
 out over the floorplan's regions as the floorplan plans it
 (``flow/region_estimate.py``, ``make region-estimate-f0``). The page-side
-buffers lie under their pins,
-the page-buffer paths in the channels, each staging bank half in its
+buffers lie under their pins, the page-buffer paths in the channels, each staging bank half in its
 channel and the rest at the channel's mouth and in the column beside it,
 the map-store logic and the register port in the middle column, and the
 lanes, copies, NAND-side buffers, delay registers and sequencers in the
