@@ -648,3 +648,28 @@ The registers are those of section 6, and stop on error is D1's, so
 section 10 applies to E0 unchanged. CONTROL reads 4 after a write of
 0xFFFFFFFC and ID reads 0x474C5480, as in D1, so firmware written for D1
 runs on E0 without change.
+
+
+12 F0 revision
+==============
+
+F0 holds E0's RTL with ``clk`` at 888.8 ps, in a die of its own. At its
+ports it behaves as E0 (section 11), with the clocks, port budgets,
+latencies in time and reset length of A0 to D1. Its ports are those of
+section 2, and its pins keep the edges, layers and order of section 3 at
+other positions: the streams of the north and south edges stand 0.192 um
+apart, and the scan pins of the east edge 2.160 um apart (Escallonia-GLT
+Pin Order).
+
+=================================  ==============================================
+Item                               F0
+=================================  ==============================================
+clocks                             ``clk`` 1.125 GHz (888.8 ps), ``reg_clk``
+                                   200 MHz, both 100 MHz in shift
+port budgets outside the block     as A0 to D1 (section 4)
+handshakes, output data while      as E0 (section 11.2)
+valid is low
+counters                           as E0 (section 11.3)
+minimum reset length               20 ns, 23 ``clk`` cycles (section 8.1)
+registers and stop on error        as D1 and E0 (section 10), ID 0x474C5480
+=================================  ==============================================
