@@ -637,6 +637,28 @@ shorter input paths need more hold delay than one port hold cell gives.
 Outside the placed count F0 holds 4,468 taps and row ends, 30,025 fillers
 and 36,418 decaps.
 
+The density of F0's floorplan regions at the clock tree (``make trial-f0``
+on the layout of run "F0 sign-off") is set below beside the estimate
+before repair (``make region-estimate-f0``), in percent of each region's
+free row area (specification section 18.3). D0 has no such regions.
+
+==============  ===========  ===============  ============
+Region          Rows (um2)   Estimate before  At the tree
+                             repair
+==============  ===========  ===============  ============
+north, west     1,167.6      51.6             71.0
+north, east     1,312.6      49.1             63.5
+west column     407.1        40.8             46.5
+program         2,041.8      25.3             35.4
+cluster
+middle column   1,002.8      54.9             63.6
+read cluster    2,041.8      35.7             38.8
+east column     1,558.4      29.8             64.7
+south, west     4,385.9      53.5             68.3
+south, east     4,886.9      55.8             64.9
+all regions     18,804.9     46.5             59.4
+==============  ===========  ===============  ============
+
 8 Not checked
 -------------
 
