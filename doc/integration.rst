@@ -41,8 +41,8 @@ D0        ``build/glt_d0``        "D0 sign-off"               SIGNOFF PASS glt_d
 D1        ``build/glt_d1``        "D1 ECO"                    SIGNOFF PASS glt_d1, 29 passed
 E0        ``build/glt_e0``        "E0 sign-off",              SIGNOFF PASS glt_e0, 29 passed
                                   "release 1.3"
-F0        ``build/glt_f0``        "F0 sign-off"               SIGNOFF FAIL glt_f0, 28 passed,
-                                                              the power goal open
+F0        ``build/glt_f0``        "F0 sign-off",              SIGNOFF FAIL glt_f0, 28 passed,
+                                  "release 1.4"               the power goal open
 ========  ======================  ==========================  ===============================
 
 Figures without a revision are those of A0 and hold for B0 unless section

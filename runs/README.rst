@@ -133,6 +133,13 @@ F0 power 2              F        detailed route  +13.7  0       +7.0  0         
 F0 power 3              F        detailed route  +16.5  0       +5.7  0         0    n/a     ``f0_layout.rst``
 F0 power 4              F        detailed route  +5.3   0       +7.0  n/a       0    n/a     ``f0_layout.rst``
 F0 sign-off             F        sign-off, FAIL  +17.5  0       +3.9  n/a       0    24,428  ``f0_layout.rst``
+Release 1.4, F0         F        sign-off, FAIL  +17.5  0       +3.9  n/a       0    24,428  ``release_1_4.rst``
+Release 1.4, E0         D        sign-off, PASS  +6.5   0       +7.5  n/a       0    24,549  ``release_1_4.rst``
+Release 1.4, A0         B        sign-off, PASS  +23.5  0       +8.3  n/a       0    24,153  ``release_1_4.rst``
+Release 1.4, B0         B        sign-off, PASS  +23.3  0       +5.1  n/a       0    24,156  ``release_1_4.rst``
+Release 1.4, C0         B        sign-off, PASS  +12.3  0       +6.1  n/a       0    24,505  ``release_1_4.rst``
+Release 1.4, D0         B        sign-off, PASS  +16.3  0       +3.5  n/a       0    24,444  ``release_1_4.rst``
+Release 1.4, D1         B        sign-off, PASS  +16.3  0       +3.5  n/a       0    24,444  ``release_1_4.rst``
 Supply drop, A0         B        power and drop  n/a    n/a     n/a   n/a       n/a  n/a     ``supply_drop.rst``
 Supply drop, B0         B        power and drop  n/a    n/a     n/a   n/a       n/a  n/a     ``supply_drop.rst``
 Supply drop, C0         B        power and drop  n/a    n/a     n/a   n/a       n/a  n/a     ``supply_drop.rst``
