@@ -116,10 +116,11 @@ clock_sdc = $(if $(is_e0),$(or $(CLOCK_SDC_e0_$(1)),$$(case $(1) in (func) echo 
 # D1 carries the change of the patched RTL and bench, and the reset and
 # latency checks of D1 read those copies. E0 reads its own copies, with
 # D1's patches and its own applied, and its design description, whose core
-# clock period the simulations of E0 run at. F0 reads E0's copies and its
-# own description, which sets clk to 888.8 ps.
+# clock period the simulations of E0 run at. F0 reads its own copies, with
+# F0's patch applied after E0's, and its own description, which sets clk to
+# 888.8 ps.
 is_e0_rtl          = $(or $(is_e0),$(is_f0))
-CHECK_RTL_FILES    = $(if $(is_d1),$(D1_RTL_FILES),$(if $(is_e0_rtl),$(E0_RTL_FILES),$(RTL_FILES)))
+CHECK_RTL_FILES    = $(if $(is_d1),$(D1_RTL_FILES),$(if $(is_e0),$(E0_RTL_FILES),$(if $(is_f0),$(F0_RTL_FILES),$(RTL_FILES))))
 CHECK_DESIGN_JSON  = $(if $(is_e0),$(E0_BUILD)/design.json,$(if $(is_f0),$(F0_BUILD)/design.json))
 check_clock_period = $(shell python3 -c 'import json, sys; print(*[clock["period_ns"] for clock in json.load(open(sys.argv[1]))["clocks"] if clock["port"] == "clk"])' $(CHECK_DESIGN_JSON) 2>/dev/null)
 CHECK_PERIOD       = $(if $(CHECK_DESIGN_JSON),+period_ns=$(check_clock_period))
@@ -208,8 +209,8 @@ check-scan-shift:
 
 # The reset and latency checks read the RTL, which B0, C0 and D0 share with
 # A0. They run once for each revision, into that revision's folder. D1 reads
-# its patched copies, which make d1-sources writes, and E0 and F0 those of
-# make e0-sources.
+# its patched copies, which make d1-sources writes, E0 those of make
+# e0-sources and F0 those of make f0-sources.
 check-reset: RESET_DIR = $(CHECKS_OUT)/reset
 check-reset:
 	@mkdir -p $(RESET_DIR)
@@ -235,8 +236,8 @@ check-reset:
 # working folder. For D1 it runs in a folder that mirrors the repository,
 # with links to the patched RTL and bench copies in place of the frozen
 # files, and the SRAM models and description of the repository. The
-# descriptions of E0 and F0 name E0's copies from the repository root, where
-# they are read, and the workload runs at the revision's clk period.
+# descriptions of E0 and F0 name their own copies from the repository root,
+# where they are read, and the workload runs at the revision's clk period.
 LATENCY_SOURCES = $(LATENCY_DIR)/sources
 
 define mirror_d1_sources
@@ -253,7 +254,7 @@ endef
 
 define prepare_e0_latency
 $(call check_period_given,latency)
-@for file in $(E0_RTL_FILES); do \
+@for file in $(CHECK_RTL_FILES); do \
 	  test -f $$file || { echo "FAIL latency: no patched copy $$file"; exit 1; }; \
 	done
 @python3 checks/latency_check.py prepare --design $(CHECK_DESIGN_JSON) --out $(LATENCY_DIR) --assertion $(LATENCY_ASSERTION)

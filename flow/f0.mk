@@ -3,12 +3,16 @@
 # Synthesis and layout of the F0 revision
 # ----------------------------------------------------------------------------
 
-# F0 is E0's RTL at 888.8 ps in a smaller outline, laid out afresh from its
-# own netlist on a floorplan of its own, with D0's spare plan. It reads the
-# patched copies that flow/e0.mk writes, and its design description sets
-# the core clock back to 888.8 ps. Included after flow/e0.mk, whose
-# variables it uses.
+# F0 is E0's function at 888.8 ps in a smaller outline, laid out afresh from
+# its own netlist on a floorplan of its own, with D0's spare plan. Its RTL
+# is A0's with D1's and E0's patches and its own applied to copies in its
+# own source folder, and its design description sets the core clock back to
+# 888.8 ps. Included after flow/e0.mk, whose variables it uses.
 F0_BUILD          ?= build/$(DESIGN)_f0
+F0_SOURCES        := $(F0_BUILD)/src
+F0_RTL_PATCHES    ?= eco/glt_f0_rtl.patch
+F0_PATCHES        := $(E0_PATCHES) $(F0_RTL_PATCHES)
+F0_RTL_FILES      := $(addprefix $(F0_SOURCES)/,$(RTL_FILES))
 F0_SIGNOFF_CONFIG := signoff/$(DESIGN)_f0.toml
 F0_SETTINGS       ?= flow/settings_f0.tcl
 SDC_F0            := constraints/glt_b0_func.sdc constraints/glt_func.sdc
@@ -24,13 +28,20 @@ f0_layout = BUILD=$(F0_BUILD) FLOW_SETTINGS=$(F0_SETTINGS) $(call run_layout,$(1
 # Sources
 # ----------------------------------------------------------------------------
 
+# D1's patches, E0's and then F0's, on copies of the frozen files, so that
+# E0's copies stay E0's
 f0-sources: $(F0_BUILD)/design.json
 
-$(F0_BUILD)/sources.stamp: $(E0_BUILD)/design.json FORCE
-	$(call stamp,design,$< flow/e0_design.py)
+$(F0_BUILD)/sources.stamp: FORCE
+	$(call stamp,patch -p1,$(RTL_FILES) $(D1_BENCH_FILES) $(F0_PATCHES) design.json flow/d1_design.py flow/e0_design.py)
 
 $(F0_BUILD)/design.json: $(F0_BUILD)/sources.stamp
-	python3 flow/e0_design.py --period-ns 0.8888 < $(E0_BUILD)/design.json > $@
+	rm -rf $(F0_SOURCES)
+	mkdir -p $(F0_SOURCES)
+	cp --parents $(RTL_FILES) $(D1_BENCH_FILES) $(F0_SOURCES)/
+	for patch in $(F0_PATCHES); do patch -s -p1 -d $(F0_SOURCES) < $$patch || exit 1; done
+	python3 flow/d1_design.py --sources $(F0_SOURCES) --bench-files $(D1_BENCH_FILES) > $(F0_BUILD)/design_d1.json
+	python3 flow/e0_design.py --period-ns 0.8888 < $(F0_BUILD)/design_d1.json > $@
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -39,10 +50,10 @@ $(F0_BUILD)/design.json: $(F0_BUILD)/sources.stamp
 synth-f0: $(F0_BUILD)/1_synth.v
 
 $(F0_BUILD)/1_synth.stamp: $(F0_BUILD)/design.json FORCE
-	$(call stamp,$(SYNTH_VERSION),$(E0_RTL_FILES) $(SDC_F0) $(SYNTH_SCRIPT) flow/libraries.tcl)
+	$(call stamp,$(SYNTH_VERSION),$(F0_RTL_FILES) $(SDC_F0) $(SYNTH_SCRIPT) flow/libraries.tcl)
 
 $(F0_BUILD)/1_synth.v: $(F0_BUILD)/1_synth.stamp
-	$(call synthesize,$(F0_BUILD),constraints/glt_b0_func.sdc,$(E0_RTL_FILES)) > $(F0_BUILD)/1_synth.log 2>&1 \
+	$(call synthesize,$(F0_BUILD),constraints/glt_b0_func.sdc,$(F0_RTL_FILES)) > $(F0_BUILD)/1_synth.log 2>&1 \
 	  || { tail -n 20 $(F0_BUILD)/1_synth.log; exit 1; }
 	@$(call synthesis_summary,$(F0_BUILD)/1_synth.log)
 
@@ -148,8 +159,45 @@ region-estimate-f0: $(E0_BUILD)/3_place.odb $(F0_BUILD)/base/2_floorplan.odb
 	python3 flow/region_estimate.py --units $(F0_BUILD)/region_units.tsv --floorplan-log $(F0_BUILD)/base/2_floorplan.log
 
 # ----------------------------------------------------------------------------
+# Ring gates
+# ----------------------------------------------------------------------------
+
+# The share of the workload's edges on which each ring gate is enabled, on
+# F0's RTL, and the power that F0 is expected to take with the gated rings,
+# from a sign-off run of an ungated F0 layout (RING_BASE, RING_SIGNOFF) and
+# the slews of make margins on that run (specification, section 19.2).
+.PHONY: bench-f0 ring-duty-f0 ring-expect-f0
+
+RING_OUT ?= $(F0_BUILD)/ring
+
+ring-duty-f0: $(F0_BUILD)/design.json
+	@mkdir -p $(RING_OUT)
+	@python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print(*d["files"], *d["bench"]["files"], sep="\n")' $< \
+	  > $(RING_OUT)/files.f
+	@for file in $(wildcard tb/macros/*.sv) checks/ring_duty_tb.sv; do echo $$file; done >> $(RING_OUT)/files.f
+	@timeout 900 $(call simulate,$(RING_OUT)/files.f,ring_duty_tb,+test=workload +period_ns=0.8888) \
+	  > $(RING_OUT)/duty.log 2>&1; echo $$? > $(RING_OUT)/duty.status
+	@grep -E '^RING|^BENCH' $(RING_OUT)/duty.log
+	@test "$$(cat $(RING_OUT)/duty.status)" = 0 && grep -q '^BENCH PASS' $(RING_OUT)/duty.log \
+	  || { echo "FAIL ring_duty: the workload run failed (exit $$(cat $(RING_OUT)/duty.status))"; exit 1; }
+
+ring-expect-f0: ring-duty-f0
+	@test -n "$(RING_BASE)" -a -n "$(RING_SIGNOFF)" || { echo "FAIL ring_expect: set RING_BASE and RING_SIGNOFF"; exit 1; }
+	RING_DB=$(RING_BASE)/6_final.odb RING_SIGNOFF=$(RING_SIGNOFF) RING_OUT=$(RING_OUT)/hold.tsv \
+	  BUILD=$(RING_BASE) FLOW_SETTINGS=$(F0_SETTINGS) $(call run_layout,flow/ring_hold.tcl) > $(RING_OUT)/hold.log 2>&1 \
+	  || { tail -n 20 $(RING_OUT)/hold.log; exit 1; }
+	@grep -q '^PASS ring_hold' $(RING_OUT)/hold.log || { echo "FAIL ring_hold: the session ended without a result"; exit 1; }
+	python3 flow/ring_expect.py --signoff $(RING_SIGNOFF) --duty $(RING_OUT)/duty.log --hold $(RING_OUT)/hold.tsv \
+	  --slew $(RING_BASE)/checks/margins/signoff_slew.tsv
+
+# ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
+
+# The locked testbench with D1's bench patch, on F0's RTL, with coverage and
+# mutants
+bench-f0: $(F0_BUILD)/design.json
+	signoff run $(F0_SIGNOFF_CONFIG) --only $(BENCH_CHECKS) $(call signoff_out,bench_f0)
 
 early-f0: $(F0_BUILD)/3_place.def $(F0_BUILD)/design.json
 	signoff run $(F0_SIGNOFF_CONFIG) --early $< $(call signoff_out,early_f0)

@@ -7,14 +7,15 @@
 # modes, port budgets, SRAM models, crossings and scan entry.
 include = ["signoff/glt_f0.limits.toml", "signoff/glt_d_shared.toml"]
 
-# The RTL and testbench are E0's patched copies (make e0-sources), and the
-# description sets the core clock to 888.8 ps (make f0-sources).
+# The RTL and testbench are F0's patched copies, with D1's, E0's and F0's
+# patches applied, and the description sets the core clock to 888.8 ps
+# (make f0-sources).
 design = "build/glt_f0/design.json"
 
 [vars]
 f0 = "build/glt_f0"
 
-# F0 is synthesized from E0's RTL at 888.8 ps, and that netlist is the
+# F0 is synthesized from its own RTL at 888.8 ps, and that netlist is the
 # reference of the equivalence check.
 [files]
 synth = "$f0/1_synth.v"
