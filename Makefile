@@ -253,7 +253,7 @@ signoff: $(BUILD)/6_final.def $(BUILD)/6_final.gds
 CI_STEPS      := tests synth place equivalence early floorplan-check place-c0 early-c0 floorplan-check-c0 \
                  place-d0 early-d0 floorplan-check-d0 synth-d1 early-d1 test-e0-counters place-e0 early-e0 floorplan-check-e0 \
                  place-f0 early-f0 floorplan-check-f0
-CI_BACKGROUND := bench bench-d1 bench-e0
+CI_BACKGROUND := bench bench-d1 bench-e0 bench-f0
 
 ci:
 	@mkdir -p $(BUILD)
@@ -662,12 +662,15 @@ include flow/e0.mk
 # F0 revision
 # ----------------------------------------------------------------------------
 
-# F0 is E0's RTL at 888.8 ps in a smaller outline, on a floorplan of its own
+# F0 is E0's function at 888.8 ps in a smaller outline, on a floorplan of
+# its own, with its valid/ready buffers' rings behind clock gates
 # (flow/f0.mk).
 include flow/f0.mk
 
-# Unit testbenches of tests/, run by the simulator
+# Unit testbenches of tests/, run by the simulator, and the tests that kill
+# the mutants which survive F0's testbench
 include tools/tests_tools.mk
+include tools/survivor_tests.mk
 
 # ----------------------------------------------------------------------------
 # Hand-off
