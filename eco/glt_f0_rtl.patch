@@ -49,12 +49,16 @@
    // then reaches only the pointers and flags, and out_ready only the head's
    // load and the flags, through one gate.
    localparam int RING = DEPTH - 1;
-@@ -104,17 +109,39 @@
+@@ -104,18 +109,45 @@
      assign read_pointer  = read_pointer_q;
    end
  
 -  // A free ring entry loads whatever the port carries, so its enable comes
 -  // from the pointer and the occupancy alone.
+-  for (genvar i = 0; i < RING; i++) begin : g_ring
+-    logic ring_load;
+-
+-    assign ring_load = ~ring_full & (write_pointer == 1'(i));
 +  // Each ring entry takes its clock through a gate of its own. The entry
 +  // that the write pointer names is loaded on every edge on which a beat
 +  // could go to the ring, a superset of the edges on which one does, so the
@@ -72,18 +76,18 @@
 +  end else begin : g_take_ready
 +    assign ring_take = in_ready_q & ~(head_free & (held == 2'd0));
 +  end
-+
-   for (genvar i = 0; i < RING; i++) begin : g_ring
-     logic ring_load;
-+    logic ring_clk;
- 
--    assign ring_load = ~ring_full & (write_pointer == 1'(i));
-+    assign ring_load = ring_take & ~ring_full & (write_pointer == 1'(i));
  
 -    always_ff @(posedge clk) begin
 -      if (ring_load) begin
 -        ring[i] <= in_data;
 -      end
++  for (genvar i = 0; i < RING; i++) begin : g_ring
++    logic             ring_load;
++    logic             ring_clk;
++    logic [WIDTH-1:0] entry;
++
++    assign ring_load = ring_take & ~ring_full & (write_pointer == 1'(i));
++
 +    glt_clock_gate u_gate (
 +      .clk         (clk),
 +      .enable      (ring_load),
@@ -91,11 +95,16 @@
 +      .gated_clk   (ring_clk)
 +    );
 +
++    // Each entry is a register of its own, since entries of one array on
++    // separate clocks would be read as a memory.
 +    always_ff @(posedge ring_clk) begin
-+      ring[i] <= in_data;
++      entry <= in_data;
      end
++
++    assign ring[i] = entry;
    end
  
+   // Head from the ring, else from the input
 --- a/rtl/glt_prog.sv
 +++ b/rtl/glt_prog.sv
 @@ -99,6 +99,7 @@
