@@ -3,7 +3,7 @@
 # Flow settings of the F0 revision
 # ----------------------------------------------------------------------------
 
-# F0 lays out E0's netlist at 888.8 ps and the B0 rules with D0's stage
+# F0 lays out its own netlist at 888.8 ps and the B0 rules with D0's stage
 # scripts, spares and hooks. Each margin below is set again for F0 with its
 # reason.
 source flow/settings_d0.tcl
@@ -29,6 +29,19 @@ set sdc_file constraints/glt_c0_flow.sdc
 # 60 ps lets the hold cells reach every data input and still leaves each
 # port path more than that worst path and the routes' change together.
 set port_setup_floor 60
+
+# ----------------------------------------------------------------------------
+# Repair margins
+# ----------------------------------------------------------------------------
+
+# On the layout of run "F0 sign-off" sign-off read up to 9.5% more slew than
+# the router on pins from 60 ps up and hold between cells up to 6.1 ps worse
+# (make margins), which derives a slew margin of 10.5% under the 80 ps limit
+# and a hold margin of 7.5 ps beyond the uncertainty on the global routes.
+# C0's 5.0% had left F0's worst slew 0.6 ps inside the limit.
+set slew_margin 10.5
+set repair_design_options [list -slew_margin $slew_margin]
+set route_hold_margin 7.5
 
 # ----------------------------------------------------------------------------
 # Router options
