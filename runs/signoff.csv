@@ -106,16 +106,16 @@ glt_f0,bench_prog_bits_per_cycle,512
 glt_f0,bench_prog_lane_use_pct,100
 glt_f0,bench_read_bits_per_cycle,512
 glt_f0,bench_read_lane_use_pct,100
-glt_f0,cell_area_um2,11257
+glt_f0,cell_area_um2,10817.6
 glt_f0,core_area_um2,34804.1
 glt_f0,die_area_um2,36872.8
 glt_f0,excepted_endpoints,988
 glt_f0,exceptions,16
-glt_f0,hold_slack_ns,0.003934
+glt_f0,hold_slack_ns,0.003862
 glt_f0,max_delays_ns,10.8888
 glt_f0,period_ns,0.8888
-glt_f0,power_mw,52.0672
-glt_f0,setup_slack_ns,0.017456
-glt_f0,synth_cells,49262
-glt_f0,timed_endpoints,62054
-glt_f0,wire_length_um,557563
+glt_f0,power_mw,47.7247
+glt_f0,setup_slack_ns,0.021169
+glt_f0,synth_cells,46856
+glt_f0,timed_endpoints,62064
+glt_f0,wire_length_um,555300
