@@ -45,8 +45,12 @@ EDGE_GROUPS = ["data", "user", "valid", "ready", "last"]
 # utilization. 0.5 % of the core is 174 um2 of cells. The netlists of this
 # RTL differ by at most 29 um2 (A0 7,742 um2, E0 7,714 um2, F0 7,719 um2)
 # and D0's spare islands add 56 um2, so a change of that size stays well
-# inside the tolerance, while a lost or doubled block does not.
-F0_UTILIZATION = 0.60
+# inside the tolerance, while a lost or doubled block does not. F0's ring
+# gates then took the ring entries' load selects out of the netlist, 325.9
+# um2 by synthesis (20,546.4 against 20,220.5 um2 with the SRAMs), or 0.94%
+# of the core. E0's netlist had placed at 60.19%, so F0's own places at
+# 59.25%, in the same outline.
+F0_UTILIZATION = 0.5925
 F0_UTILIZATION_TOLERANCE = 0.005
 F0_DIE = (0.000, 0.000, 243.000, 151.740)
 F0_CORE = (3.456, 2.160, 239.544, 149.580)
@@ -470,7 +474,7 @@ def check_outline(report, design, masters, floorplan=True, plan="a0"):
     print(f"floorplan: core {width:.3f} x {height:.3f} um, die {die_width:.3f} x {die_height:.3f} um, "
           f"utilization {100 * utilization:.2f} %")
     if abs(utilization - target) > tolerance:
-        report.fail("utilization", f"{100 * utilization:.2f} % at the floorplan, target {100 * target:.0f} %")
+        report.fail("utilization", f"{100 * utilization:.2f} % at the floorplan, target {100 * target:.2f} %")
 
 
 def check_f0_outline(report, design, core):
