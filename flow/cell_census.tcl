@@ -180,7 +180,7 @@ proc is_endpoint {name} {
 # names its unit. The read lane input (delay register 3) and the program
 # quarter selects count as staging, since they feed the lanes as the
 # program staging bank does. The buffers' data registers are named entry up
-# to D1, and head and ring in E0.
+# to D1, head and ring in E0, and head and g_ring in F0.
 proc endpoint_category {name pin} {
   if {[string match port:* $name]} {
     return port
@@ -205,12 +205,16 @@ proc endpoint_category {name pin} {
     u_read.u_output.entry* -
     u_prog.u_input_skid.head* -
     u_prog.u_input_skid.ring* -
+    u_prog.u_input_skid.g_ring* -
     u_prog.u_output_skid.head* -
     u_prog.u_output_skid.ring* -
+    u_prog.u_output_skid.g_ring* -
     u_read.u_input.head* -
     u_read.u_input.ring* -
+    u_read.u_input.g_ring* -
     u_read.u_output.head* -
-    u_read.u_output.ring*           { return skid }
+    u_read.u_output.ring* -
+    u_read.u_output.g_ring*         { return skid }
     u_prog.u_stage.* -
     u_read.u_stage.*                { return staging }
   }
