@@ -17,7 +17,9 @@ findings of section 5. The plan of revision E0, the 1.25 GHz grade with D1's
 function in its RTL, was reviewed before E0's RTL and layout work, with the
 five findings of section 6. The plan of revision F0, E0's function at
 1.125 GHz in a smaller outline, and its locked limits were reviewed before
-any F0 work, with the five findings of section 7.
+any F0 work, with the five findings of section 7, and the plan of F0's
+closure by gated clocks on the valid/ready buffers' rings before its RTL
+change, with the three findings of section 8.
 
 The last column names the testbench run, RTL assertion or flow run that must
 show each fault gone. The table records the review and its fixes, not the
@@ -489,3 +491,70 @@ in the Escallonia-GLT Integration Notes.
        outline and why it differs, and the floorplan check takes F0's
        figures for F0 only.
      - the floorplan check of F0; A0 to E0's floorplan checks unchanged
+
+
+8 Review of the F0 closure
+==========================
+
+The plan of F0's closure, gated clocks on the rings of the four valid/ready
+buffers, was read against the valid/ready buffer and E0's patch of it, its
+four instances, the clock-gate wrapper, the F0, E0 and closure records, the
+constraints and the clock gate's Liberty before any work on it. Its three
+findings are listed below. The fixes are adopted in the Escallonia-GLT
+Specification, section 19.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 9 31 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - F6
+     - A gate enable from a ready or valid port cannot meet 888.8 ps. The
+       ICGx2 gate needs 48 to 52 ps of enable setup at SS, and a gate over
+       a 529-bit entry runs about 110 ps ahead of its flip-flops at SS.
+       pg_out_tready reaches the read output buffer's registered ready at
+       +20.3 ps against a flip-flop setup of 14.7 ps, so an enable from it
+       would miss by about 125 ps, and pg_in_tvalid (+72.2 ps) and
+       nd_out_ready (+56.0 ps) fall short too.
+     - serious
+     - No port input reaches a gate enable. An output buffer loads its
+       free entry on a push while the head or the ring holds a beat, and
+       an input buffer while in_ready is high and the internal ready
+       leaves the beat for the ring, so only loads of the free entry are
+       added and every port edge stays E0's.
+     - setup of every ring gate's enable at SS in sign-off's timing with
+       no exception; the enable budgets (``flow/ring_gates.tcl``,
+       specification section 19.2); the lockstep run against E0's RTL
+       (``make test-f0-lockstep``)
+   * - F7
+     - The change cannot stay inside glt_skid or on E0's copies. glt_skid
+       has no scan_en input, so a wrapper inside it could only tie its test
+       enable, and the ring flip-flops would then take no clock in shift.
+       F0's synthesis, four-state run and latency check read E0's patched
+       copies, so a patch there would change E0, and without it those
+       checks would test E0's RTL under F0's name.
+     - moderate
+     - The patch changes glt_skid, glt_prog and glt_read, with scan_en on
+       every ring gate, and F0 gets its own source folder, design
+       description and check inputs.
+     - the scan flush of F0's chains with the ring flip-flops on them;
+       F0's four-state run on its own RTL; A0 to E0's final DEFs byte for
+       byte those of release 1.3
+   * - F8
+     - Gated rings lengthen hold repair on the port paths. Behind a gate a
+       ring bit's D comes straight from the input data, without the load
+       select of about 10 ps at FF. The 1,059 input-ring bits take pg_in
+       and nd_in from ports with a minimum input delay of 0, where F0
+       already holds 340 repair hold buffers beyond the port hold cells.
+       The expectation also left out the power of those hold buffers and of
+       the repair that F0's own 10.5% slew margin adds.
+     - moderate
+     - Both costs are estimated before the layout, and the hold-buffer
+       target is the specification's 8%, with the buffers at the read
+       SRAM pins removed at their cause.
+     - the power expectation in F0's record beside sign-off's groups
+       (``make ring-expect-f0``); the own check of hold-buffer area

@@ -17,15 +17,17 @@ in the outline and pins of A0 (section 9). D0 is C0 with spare cells in its
 base layers, and D1 is a metal-only change of D0 that adds stop on error,
 CONTROL bit 2 (section 12). E0, the 1.25 GHz grade, holds D1's function in
 its RTL and is laid out afresh in the outline and pins of A0 (section 13).
-F0 holds E0's RTL at 1.125 GHz in a smaller die of its own, with A0's ports
-and the edges, layers and order of A0's pins (section 14).
+F0 holds E0's function at 1.125 GHz in a smaller die of its own, with A0's
+ports and the edges, layers and order of A0's pins, and gated clocks on the
+rings of its valid/ready buffers (section 14).
 
 Every figure below names the run that made it. Runs are named by the titles
 of their records. Release 1.0 ran A0 and B0 at the release bars from a
 clean clone, with the project's own checks on both revisions, and release
 1.1 repeated them with the same layouts and added C0. Release 1.2 added D0
-and D1, release 1.3 added E0, and release 1.4 adds F0, each with the
-earlier layouts unchanged. The A0 layout of
+and D1, release 1.3 added E0, release 1.4 added F0 unsigned, and release
+1.5 signs off F0 on a new layout of its own RTL, each with the earlier
+layouts unchanged. The A0 layout of
 both releases is byte for byte that of run "third full sign-off", so the A0
 figures below that name that run hold for both. The revisions and the run that
 signed them off are listed below.
@@ -41,8 +43,8 @@ D0        ``build/glt_d0``        "D0 sign-off"               SIGNOFF PASS glt_d
 D1        ``build/glt_d1``        "D1 ECO"                    SIGNOFF PASS glt_d1, 29 passed
 E0        ``build/glt_e0``        "E0 sign-off",              SIGNOFF PASS glt_e0, 29 passed
                                   "release 1.3"
-F0        ``build/glt_f0``        "F0 sign-off",              SIGNOFF FAIL glt_f0, 28 passed,
-                                  "release 1.4"               the power goal open
+F0        ``build/glt_f0``        "F0 closure sign-off",      SIGNOFF PASS glt_f0, 29 passed
+                                  "release 1.5"
 ========  ======================  ==========================  ===============================
 
 Figures without a revision are those of A0 and hold for B0 unless section
@@ -957,7 +959,8 @@ D0's.
 -----------------
 
 F0 is the block for the 1.125 GHz product in a smaller die. It holds E0's
-RTL, D1's function with stop on error, at A0's ``clk`` of 888.8 ps, and it
+function, D1's with stop on error, at A0's ``clk`` of 888.8 ps, in RTL of
+its own whose valid/ready buffers clock their rings through gates, and it
 is a new full-layer layout in an outline of its own at the B0 rules, with
 D0's spare plan. Its ports are A0's, and its pins keep A0's edges, layers
 and order, so the chip's buses reach them as before, only closer together.
@@ -1009,15 +1012,16 @@ core. The 11 M7 straps of each net are its pin shapes, VDD at x = 7.784 to
 The parent feeds every strap from M8, as for A0. F0's sign-off takes the
 drop with 3 mW added to each page buffer and 1 mW to each map store, which
 puts it at no less than the specification's supply budget. The figures
-are set below (run "F0 sign-off"), and they rest on the SRAMs' typical
-views and are estimates.
+are set below (run "F0 closure sign-off"), and they rest on the SRAMs'
+typical views and are estimates.
 
 =====  ================  ===================  =====================================  ======================
 Rail   Drop              Share of the 3 %     Worst point                            Left to the parent
 =====  ================  ===================  =====================================  ======================
-VDD    5.90 mV, 0.84 %   28 %                 ``clkbuf_lead_1`` at (66.420, 49.950)  15.1 mV, 2.16 %
-VSS    5.64 mV, 0.81 %   27 %                 ``clkbuf_3_0__f_clk`` at               15.4 mV, 2.19 %
-                                              (66.042, 148.500)
+VDD    4.68 mV, 0.67 %   22 %                 ``u_prog.u_pgbuf.u_pb0`` at            16.3 mV, 2.33 %
+                                              (26.561, 114.192)
+VSS    4.84 mV, 0.69 %   23 %                 ``u_read.u_pgbuf.u_pb2`` at            16.2 mV, 2.31 %
+                                              (204.221, 113.808)
 =====  ================  ===================  =====================================  ======================
 
 14.4 Spare map
@@ -1026,8 +1030,8 @@ VSS    5.64 mV, 0.81 %   27 %                 ``clkbuf_3_0__f_clk`` at          
 F0 carries D0's spare plan on its own core: 35 islands of 14 cells on a
 grid of 7 by 5 tiles of 33.73 by 29.48 um, and the cluster of 34 beside
 CONTROL and STATUS, 524 cells with 72 flip-flops, with the rules of
-section 12.3. Every placed cell lies within 23.51 um of an island or the
-cluster (run "F0 sign-off", own checks). F0 uses none of the spares, and
+section 12.3. Every placed cell lies within 23.39 um of an island or the
+cluster (run "F0 closure sign-off", own checks). F0 uses none of the spares, and
 a later metal change of F0 takes them from the ``spare_map.tsv`` of F0's
 hand-off folder, generated from F0's final DEF in the form of section
 12.3.
@@ -1038,20 +1042,48 @@ hand-off folder, generated from F0's final DEF in the form of section
 ``make handoff-f0`` writes F0's hand-off folder, ``build/handoff/glt_f0``,
 with the views of section 10.1 written from the B0 constraints at 888.8 ps.
 The figures of F0 that the parent uses are listed below, from run "F0
-sign-off". Power and drop rest on the SRAMs' typical views and are
+closure sign-off". Power and drop rest on the SRAMs' typical views and are
 estimates.
 
 ==========================================  ======================
 Figure                                      F0
 ==========================================  ======================
-mean ``clk`` arrival at SS, TT, FF          256.7, 193.2, 157.7 ps
-mean ``reg_clk`` arrival at SS              108.9 ps
-power on the workload at TT                 28.07 mW, 52.07 mW with
+mean ``clk`` arrival at SS, TT, FF          270.0, 202.6, 164.9 ps
+mean ``reg_clk`` arrival at SS              108.2 ps
+power on the workload at TT                 23.72 mW, 47.72 mW with
                                             the page buffers' 24 mW
-static IR drop at the budget, worst rail    0.84 % (5.9 mV)
-placed cells, spares included               66,439
+static IR drop at the budget, worst rail    0.69 % (4.8 mV)
+placed cells, spares included               63,672
 ==========================================  ======================
 
-F0's power on the workload is 0.52 mW over D0's 27.55 mW, the goal of its
-locked limits, so F0 is not signed off while that goal stays open
-(Escallonia-GLT Specification, section 18.8).
+F0's power on the workload is 3.83 mW under D0's 27.55 mW, the goal of its
+locked limits (Escallonia-GLT Specification, section 19.6).
+
+14.6 Changes since release 1.4
+------------------------------
+
+Release 1.4's F0, whose final DEF is ffa8cc7cb184..., was never signed off
+and is superseded. Release 1.5's F0 is a new layout of a new netlist in the
+same outline, floorplan, pins, grid and spares. Its RTL adds F0's own patch,
+which clocks each ring entry of the four valid/ready buffers through a
+clock gate with ``scan_en`` as its test enable, so that an idle ring takes
+no clock (Escallonia-GLT Specification, section 19). The ports behave as
+E0's at every edge, and the firmware view, the pins and the port budgets
+are unchanged. What the chip team sees change is listed below.
+
+==========================================  ====================  ====================
+Item                                        Release 1.4           Release 1.5
+==========================================  ====================  ====================
+sign-off                                    FAIL, power goal      PASS
+power on the workload at TT, with 24 mW     52.07 mW              47.72 mW
+mean ``clk`` arrival at SS                  256.7 ps              270.0 ps
+static IR drop at the budget, worst rail    0.84 %                0.69 %
+clock gates                                 26                    31
+scan chains                                 33                    33, the ring
+                                                                  flip-flops on them
+placed cells, spares included               66,439                63,672
+==========================================  ====================  ====================
+
+The spare map, views and hand-off folder of F0 are written again from the
+new layout, so a metal change of F0 must take the ``spare_map.tsv`` of
+release 1.5's hand-off folder.

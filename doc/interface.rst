@@ -653,8 +653,9 @@ runs on E0 without change.
 12 F0 revision
 ==============
 
-F0 holds E0's RTL with ``clk`` at 888.8 ps, in a die of its own. At its
-ports it behaves as E0 (section 11), with the clocks, port budgets,
+F0 holds E0's function with ``clk`` at 888.8 ps, in a die of its own. Its
+RTL adds clock gates on the rings of the valid/ready buffers, which change
+no port at any edge. At its ports it behaves as E0 (section 11), with the clocks, port budgets,
 latencies in time and reset length of A0 to D1. Its ports are those of
 section 2, and its pins keep the edges, layers and order of section 3 at
 other positions: the streams of the north and south edges stand 0.192 um

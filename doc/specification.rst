@@ -613,8 +613,10 @@ every flip-flop can be a scan flip-flop. The ready outputs and ``rp_ack`` are
 held low while s1 or s2 is high. They fall one edge before the logic enters
 reset and rise no earlier than one edge after it leaves. Every clock-gate
 enable is forced on while its domain's s2 is high, so gated registers see the
-reset. Only control state is reset, and datapath registers are qualified by
-valid bits.
+reset. The page buffers' SRAM clock gates are the exception, since the
+macros hold no state that a reset clears, and so are F0's ring gates
+(section 19.1). Only control state is reset, and datapath registers are
+qualified by valid bits.
 
 Each reset can be asserted alone, and its effects are given below.
 
@@ -2077,3 +2079,189 @@ pins against A0                             names, directions,      identical   
 F0 meets every target but the power goal, which it misses by 0.52 mW
 (section 18.8), so it is not signed off. Its outline holds 66,439 cells
 in a die 22.8% smaller than D0's, with the setup and hold margins of D0.
+
+19 F0 closure
+=============
+
+Release 1.4 left F0 unsigned. Its layout passed every check of sign-off
+but the power goal, at 52.07 mW against 51.55 mW on the workload (run "F0
+sign-off" of release 1.4). F0's clock and repair buffers took no more than
+D0's, while its flip-flops took 0.33 mW and its logic about 0.2 mW more.
+Sign-off's power by instance traced the excess to the rings of the four
+valid/ready buffers of section 17.2: their 2,646 ring flip-flops took
+3.90 mW, since a free entry takes a clock and the port's data on every edge
+while the ring is seldom occupied. Four layout attempts had recovered
+0.22 mW, so F0 is closed by a change of its RTL. The function at the ports
+stays E0's (Escallonia-GLT Interface Specification, section 12), and so do
+the outline, floorplan, pins, grid and spares of section 18.
+
+19.1 Ring gates
+---------------
+
+F0's RTL is E0's with one more patch (``eco/glt_f0_rtl.patch``), applied
+after D1's and E0's patches to F0's own copies of the sources, from which
+F0's synthesis, sign-off, reset run, latency check and tests read. A0 to E0
+keep their RTL, patches and copies. Each ring entry is a register of its
+own behind a ``glt_clock_gate`` whose test enable is ``scan_en``, so every
+ring gate is open in shift and the ring flip-flops stay on their scan
+chains. The head keeps E0's form, since it loads on almost every edge of
+the workload. The entries are set below.
+
+========================  ==========  ===========  ======  =====================================
+Buffer                    Side        Entries      Bits    Gate enable
+========================  ==========  ===========  ======  =====================================
+u_prog.u_input_skid       page in     1            529     in_ready high and the head cannot
+                                                           take the beat
+u_prog.u_output_skid      NAND out    1            529     a push while the head holds a beat
+u_read.u_input            NAND in     1            530     in_ready high and the head cannot
+                                                           take the beat
+u_read.u_output           page out    2            1,058   a push while the head holds a beat
+========================  ==========  ===========  ======  =====================================
+
+A beat goes to the ring on a push that the head cannot take. That edge
+depends on a port in each buffer: on the valid input where the input is a
+port and on the ready input where the output is one. A gate's enable must
+arrive before its clock, which runs ahead of the entry's flip-flops by the
+gated subtree's insertion delay, so no port input reaches an enable. Each
+enable is instead a superset of the edges on which a beat goes to the ring,
+from flip-flops and the internal side of the handshake only, and the entry
+that the write pointer names loads on each of them. Every load that the
+enable adds falls on a free entry, so the ring holds the beats that E0's
+ring holds and every port edge is E0's. The ring entries hold no reset
+value, so their gates are not forced on during reset (section 11.3).
+
+19.2 Enable budgets
+-------------------
+
+An enable's budget is the period less the setup uncertainty of 27 ps and
+the gate's enable setup at SS, counted from the gate's clock, which arrives
+ahead of the entry's flip-flops by the early clock below. The budgets on
+F0's tree with estimated wires at SS (``flow/ring_gates.tcl`` on the tree
+database of run "F0 closure sign-off") are set below. Sign-off times each
+enable at SS as a clock-gating check, with no exception.
+
+=============================  ==============================  =========  ===========  ========  =========
+Gate of                        Start of the worst enable path  Arrival    Early clock  Required  Slack
+=============================  ==============================  =========  ===========  ========  =========
+u_prog.u_input_skid ring 0     u_prog.u_seq.slot_ready[0]      822.6 ps   131.3 ps     954.2 ps  +131.6 ps
+u_prog.u_output_skid ring 0    u_prog.u_output_skid.count_q    712.9 ps   106.5 ps     1008.7 ps +295.8 ps
+u_read.u_input ring 0          u_read.u_input.out_valid_q      863.5 ps   134.7 ps     962.0 ps  +98.5 ps
+u_read.u_output ring 0         u_read.u_output.count_q         599.2 ps   125.1 ps     956.2 ps  +357.1 ps
+u_read.u_output ring 1         u_read.u_output.count_q         600.5 ps   126.7 ps     966.7 ps  +366.2 ps
+=============================  ==============================  =========  ===========  ========  =========
+
+The input buffers' enables take the internal ready, which comes from the
+sequencers' registered state, and keep the smallest slack. A gate at
+120 to 135 ps of early clock would have missed by about 125 ps from
+``pg_out_tready``, which is why the ready and valid ports stay out of every
+enable.
+
+19.3 Power expectation
+----------------------
+
+Before the layout the saving was estimated by group from the layout of
+release 1.4 (``make ring-expect-f0`` with that layout and its sign-off
+folder). The workload was run on F0's RTL with each gate's enable counted
+(``checks/ring_duty_tb.sv``). The input rings take no clock after reset
+and the output rings take one on 20.7% of the edges, those that push while
+the head holds a beat. Each entry's dynamic power was scaled by its share
+of enabled edges, and the clock group by the share of its sinks left idle.
+Two costs were added: the hold buffers at ring inputs that lose the load
+select, counted at two buffers for every input whose hold slack at FF less
+15 ps falls under the hold margin of 7.5 ps, and the repair buffers for the
+nets between the slew target of F0's own margin (71.6 ps) and C0's
+(76.0 ps). The expectation is set below.
+
+=================================================  ==========
+Item                                               Power
+=================================================  ==========
+sign-off figure of release 1.4's layout            52.067 mW
+ring flip-flops, sequential group                  -3.567 mW
+clock group, 2,425 of 13,880 sinks idle            -0.628 mW
+hold buffers, 4 ring inputs under the margin       +0.000 mW
+repair, 7 nets between 71.6 and 76.0 ps            +0.001 mW
+five clock gates                                   +0.006 mW
+expected                                           47.880 mW
+=================================================  ==========
+
+The expectation is 3.42 mW under the threshold of 51.30 mW, which holds the
+0.25 mW margin of the plan over the goal, so the layout was started.
+D-pin power of idle flip-flops and the load selects that the gates remove
+were not priced.
+
+19.4 Verification
+-----------------
+
+The locked testbench with D1's bench patch passes on F0's RTL, with
+coverage and mutants in sign-off's function checks. Three runs outside it
+cover the change. ``make test-f0-lockstep`` runs F0's RTL against E0's
+patched RTL and compares every output at every edge from reset on,
+through every case of the bench list, 22 more stall seeds and 12 seeds of
+random stalls on both sides of every stream, and it fails a copy of F0
+whose ring entries load one edge late. ``make test-f0-survivors`` kills
+the mutants that survived the testbench, among them a ring gate that opens
+on more edges than its enable allows. The four-state run on F0's RTL finds
+no control output unknown after reset, and the scan flush of F0's netlist
+shifts every chain with the ring flip-flops on them.
+
+19.5 Layout
+-----------
+
+The gates took the ring entries' load selects out of the netlist: 46,866
+cells, 2,406 fewer than release 1.4's F0, and 325.9 um2 less, so the fixed
+outline starts at 59.25% at placement, against 60.19% before. F0's own
+margins of section 18.7, 10.5% for slew and 7.5 ps for hold, replace C0's.
+On the new layout sign-off read at most 6.2% more slew than the router
+from 60 ps up and hold between cells at most 5.29 ps worse, which derives
+7.5% and 6.5 ps, both inside the margins used.
+
+The two read page-buffer SRAM clock gates found no lead on release 1.4's
+tree because no inner tree net lay within 80 um of them, at the east end
+of the read cluster, and a lead buffer placed beside a tree buffer 110 to
+160 um away drove a wire whose slew and delay left at most 17.3 ps of
+lead at 67.3 ps of slew. The tree of the new netlist holds an inner buffer
+over the read cluster, so both gates lead by 32.8 and 33.7 ps without a
+buffer of their own, and no hold buffer stands before an SRAM input. The
+input rings' D now comes straight from the ports, so 687 repair hold
+buffers end at their entries, and hold buffers take 1.65% of the cell
+area, inside the limit of 8%.
+
+19.6 Results
+------------
+
+The targets of F0 are set below against release 1.4's F0, with the
+figures of run "F0 closure sign-off" and the own checks on the same
+layout.
+
+==========================================  ======================  ===============  ===============
+Target                                      Limit                   F0, release 1.4  F0 closure
+==========================================  ======================  ===============  ===============
+sign-off                                    pass at 888.8 ps and    FAIL on the      PASS, 29
+                                            the B0 rules            power goal       passed
+die area                                    36,872 to 36,874 um2    36,872.8 um2     36,872.8 um2
+placed cells, spares included               at most 70,000          66,439           63,672
+power on the workload at TT                 at most 27.55 mW        28.07 mW         23.72 mW
+                                            (51.55 mW with the
+                                            24 mW added)
+static IR drop, each rail, at the budget    at most 3%              0.84%, 0.81%     0.67%, 0.69%
+setup WNS at SS                             at least 0              +17.5 ps         +21.2 ps
+hold WNS at FF                              at least 0              +3.9 ps          +3.9 ps
+worst data slew at SS                       at most 80 ps           79.4 ps          70.3 ps
+clock insertion delay at SS                 at most 350 ps          291.0 ps         308.1 ps
+clock transition                            at most 80 ps           68.7 ps          64.9 ps
+SLVT cells, share of cells                  at most 25%             1.43%            1.76%
+hold buffers, share of cell area            at most 8%              1.48%            1.65%
+last read to NAND-side output register      at most 5 cycles        0 over           0 over
+throughput, each direction                  100% lane use, at       512              512
+                                            least 364.1 bits
+scan chains at 100 MHz                      all flushed, spares on  33 chains, 72    33 chains, 72
+                                            their chains            of 72 spares     of 72 spares
+spares: reach, register-port nets           25 um, 60 ps            23.51 um,        23.39 um,
+                                                                    52.0 ps          56.7 ps
+pins against A0                             names, directions,      identical        identical
+                                            edges, layers, order
+==========================================  ======================  ===============  ===============
+
+F0 meets every target and is signed off. Its power on the workload is
+3.83 mW under D0's, with the ring gates' saving at 0.16 mW better than
+the expectation of section 19.3.

@@ -12,7 +12,7 @@ hold the figures of the run "A0 record renewal" on the released A0, its
 the fifth run of "C0 sign-off", its ``glt_d0`` and ``glt_d1`` rows those
 of the runs "D0 sign-off" and "D1 ECO", its ``glt_e0`` rows those of
 the run "E0 sign-off", and its ``glt_f0`` rows those of the run "F0
-sign-off".
+closure sign-off".
 
 1 Netlists
 ----------
@@ -21,7 +21,8 @@ The RTL changed while the layout was closed, so two synthesized netlists were
 laid out for A0, and B0 to D0 lay out netlist B. E0 is synthesized at
 800 ps, first from D1's patched RTL and then from its own, and once more
 with the clock gates of trial 2 on its own. F0 is synthesized from E0's
-RTL at 888.8 ps. The netlists are
+RTL at 888.8 ps, and then from its own RTL with the ring gates. The
+netlists are
 named below with their cell count as synthesis reported it.
 
 =========  ===========  ===========  ================================
@@ -33,6 +34,7 @@ C          49,901       13,766       E0 trial 1, D1's RTL at 800 ps
 D          48,780       13,772       E0 layout 1, its sign-offs and E0 trial 3
 E          47,709       13,772       E0 trials 2 and 4, gated output heads
 F          49,272       13,772       F0 trials 1 to 5, power runs and sign-off
+G          46,866       13,772       F0 closure layouts 1 and 2 and sign-off
 =========  ===========  ===========  ================================
 
 2 Table of runs
@@ -134,6 +136,9 @@ F0 power 3              F        detailed route  +16.5  0       +5.7  0         
 F0 power 4              F        detailed route  +5.3   0       +7.0  n/a       0    n/a     ``f0_layout.rst``
 F0 sign-off             F        sign-off, FAIL  +17.5  0       +3.9  n/a       0    24,428  ``f0_layout.rst``
 Release 1.4, F0         F        sign-off, FAIL  +17.5  0       +3.9  n/a       0    24,428  ``release_1_4.rst``
+F0 closure layout 1     G        sign-off, FAIL  +30.2  0       +4.8  n/a       0    24,145  ``f0_closure.rst``
+F0 closure layout 2     G        detailed route  +20.4  0       +4.1  0         0    n/a     ``f0_closure.rst``
+F0 closure sign-off     G        sign-off, PASS  +21.2  0       +3.9  n/a       0    23,989  ``f0_closure.rst``
 Release 1.4, E0         D        sign-off, PASS  +6.5   0       +7.5  n/a       0    24,549  ``release_1_4.rst``
 Release 1.4, A0         B        sign-off, PASS  +23.5  0       +8.3  n/a       0    24,153  ``release_1_4.rst``
 Release 1.4, B0         B        sign-off, PASS  +23.3  0       +5.1  n/a       0    24,156  ``release_1_4.rst``
@@ -172,4 +177,7 @@ the route stage's repair, whose overflow the trials counted, and the
 sign-off rows failed only on the power goal, 52.27 mW for trial 3 and
 52.07 mW for F0 against 51.55 mW. The power runs of F0 lay out trial 5's
 floorplan with the changes of the record and were judged by sign-off's
-power check alone (trial 5 itself at 52.29 mW).
+power check alone (trial 5 itself at 52.29 mW). The F0 closure layouts
+keep trial 5's floorplan with F0's own RTL. Layout 1 failed the RTL check,
+which could not map its ring entries, and the record check and the goals,
+which still held release 1.4's figures and the pending power row.

@@ -659,6 +659,49 @@ south, east     4,886.9      55.8             64.9
 all regions     18,804.9     46.5             59.4
 ==============  ===========  ===============  ============
 
+The F0 layout of run "F0 closure sign-off" was counted the same way
+(``make cell-census REVISION=f0``), and its total of 63,672 equals
+sign-off's ``placed_cells``. Its netlist holds the ring gates of
+specification section 19, so its kinds are set below against release
+1.4's F0.
+
+==================================  ==========  ==========
+Kind or group                       F0 1.4      Closure
+==================================  ==========  ==========
+flip-flops                          13,772      13,772
+synthesized logic                   34,891      32,611
+logic rebuilt by setup repair       7           0
+clock gates                         26          31
+clock-tree buffers                  585         601
+port buffers                        2,267       2,267
+scan_en tree and scan_out drivers   638         639
+repair buffers                      11,893      11,243
+hold buffers                        1,836       1,984
+spare cells                         524         524
+placed cells                        66,439      63,672
+==================================  ==========  ==========
+
+The gates took 2,280 load selects out of the synthesized logic, and the
+enables and selects of the skid buffers need 428 repair buffers fewer. The
+census names F0's ring entries by their generate blocks (``g_ring``),
+which ``flow/cell_census.tcl`` now counts with the skid buffers. The hold
+buffers are grouped below by what they reach.
+
+=================================  ==========  ==========
+Hold buffers by what they reach    F0 1.4      Closure
+=================================  ==========  ==========
+skid-buffer entries                1,418       1,812
+scan inputs only                   212         142
+SRAM input pins                    123         0
+other registers and ports          83          30
+=================================  ==========  ==========
+
+No hold buffer stands before an SRAM input, since all six SRAM clock gates
+lead on the new tree. The ring entries' D now comes straight from the
+ports, and 687 repair hold buffers end at the input rings (``make
+hold-sources REVISION=f0``), against 340 at the program input ring in
+release 1.4.
+
 8 Not checked
 -------------
 

@@ -566,8 +566,9 @@ its chain.
 8 F0
 ----
 
-The F0 layout of run "F0 sign-off" was read by the same sessions, with the
-B0 mode constraints at 888.8 ps and the sign-off folder of that run::
+The F0 layout of run "F0 sign-off" of release 1.4 was read by the same
+sessions, with the B0 mode constraints at 888.8 ps and the sign-off folder
+of that run::
 
    make path-classes REVISION=f0
 
@@ -607,6 +608,40 @@ with four of the six SRAM clock gates leading (specification section
 18.8). The worst hold path, +3.9 ps, is a scan input of the program map
 store's shadow. The region densities of F0 at the tree are given in the
 specification, section 18.3.
+
+The F0 layout of run "F0 closure sign-off", whose rings take their clock
+through gates (specification section 19), was read by the same sessions on
+its own sign-off folder, and each worst class equalled sign-off's figure
+(setup +21.169 ps, hold +3.862 ps, shift setup +5,236.997 ps, shift hold
++3.862 ps). Its classes are set below beside those of release 1.4's F0, in
+ps, setup at SS and hold at FF in the functional mode.
+
+==========================  ======  =======  ======  =======
+Class                       Setup            Hold
+--------------------------  ---------------  ---------------
+\                           F0 1.4  Closure  F0 1.4  Closure
+==========================  ======  =======  ======  =======
+all paths                   +17.5   +21.2    +3.9    +3.9
+register to register, clk   +17.5   +28.3    +6.8    +4.5
+SRAM outputs                +152.7  +221.7   +139.4  +120.9
+SRAM inputs                 +104.8  +96.5    +16.0   +25.1
+clock-gate enables          +162.4  +118.1   +85.5   +89.8
+page-side inputs            +20.3   +21.2    +15.4   +15.9
+page-side outputs           +194.5  +156.3   +52.5   +50.0
+NAND-side inputs            +56.0   +54.3    +21.9   +11.9
+NAND-side outputs           +128.0  +165.1   +44.4   +45.9
+scan inputs                 +253.2  +240.6   +14.2   +10.5
+pg_in_tvalid                +72.2   +55.8    +20.6   +19.6
+pg_out_tready               +20.3   +21.2    +15.4   +20.2
+nd_out_ready                +56.0   +54.3    +21.9   +15.4
+==========================  ======  =======  ======  =======
+
+The worst setup path now runs from ``pg_out_tready`` into the read output
+buffer's head (+21.2 ps). The clock-gate class is the read input buffer's
+ring gate, whose enable takes the buffer's ``out_valid_q`` and the
+sequencer's ready (+118.1 ps). The SRAM inputs give up 8.3 ps of setup
+for a hold slack of +25.1 ps, since all six SRAM clock gates lead on the
+new tree (record "F0 closure", section 3).
 
 9 Not checked
 -------------
