@@ -2079,6 +2079,8 @@ pins against A0                             names, directions,      identical   
 F0 meets every target but the power goal, which it misses by 0.52 mW
 (section 18.8), so it is not signed off. Its outline holds 66,439 cells
 in a die 22.8% smaller than D0's, with the setup and hold margins of D0.
+The power goal is met by the RTL change of section 19, whose layout is
+signed off and supersedes this one.
 
 19 F0 closure
 =============

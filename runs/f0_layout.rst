@@ -7,7 +7,9 @@ spare plan. This record holds the runs that drew that floorplan (runs "F0
 trial 1" to "F0 trial 5"), the full sign-off of trial 3 (run "F0 trial 3
 sign-off"), the runs on trial 5's floorplan that went after the power goal
 (runs "F0 trial 5 power" and "F0 power 1" to "F0 power 4") and the
-sign-off of the layout that F0 keeps (run "F0 sign-off").
+sign-off of the layout that release 1.4 kept (run "F0 sign-off"). That
+layout was never signed off, and the layout of record "F0 closure"
+supersedes it.
 
 F0's netlist was synthesized once from E0's patched copies with the B0
 constraints at 888.8 ps (``make synth-f0``): 49,272 cells, 13,772 of them
