@@ -180,17 +180,18 @@ and branches covered, and sign-off's mutants were 30 of 30 and 19 of 20
 control caught, with the carried survivor 90 (``map_start``).
 
 The power split by group (``flow/power_split.py``) is set below against
-the expectation and release 1.4's F0, without the page buffers' 24 mW.
+D0 (run "D0 sign-off"), release 1.4's F0 and the expectation, without the
+page buffers' 24 mW.
 
-=================  ===========  ===========  ===========
-Group              Release 1.4  Expected     Closure
-=================  ===========  ===========  ===========
-clock              3.591 mW     2.963 mW     2.760 mW
-sequential         11.077 mW    7.510 mW     7.755 mW
-combinational      4.897 mW     4.904 mW     4.708 mW
-SRAMs              8.502 mW     8.502 mW     8.502 mW
-total              28.067 mW    23.880 mW    23.725 mW
-=================  ===========  ===========  ===========
+=================  ===========  ===========  ===========  ===========
+Group              D0           Release 1.4  Expected     Closure
+=================  ===========  ===========  ===========  ===========
+clock              3.664 mW     3.591 mW     2.963 mW     2.760 mW
+sequential         10.751 mW    11.077 mW    7.510 mW     7.755 mW
+combinational      4.652 mW     4.897 mW     4.904 mW     4.708 mW
+SRAMs              8.487 mW     8.502 mW     8.502 mW     8.502 mW
+total              27.554 mW    28.067 mW    23.880 mW    23.725 mW
+=================  ===========  ===========  ===========  ===========
 
 The flip-flops take 0.25 mW more than expected, which is about the D-pin
 power of the idle ring flip-flops that the expectation left out. The logic
