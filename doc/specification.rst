@@ -2137,20 +2137,24 @@ value, so their gates are not forced on during reset (section 11.3).
 
 An enable's budget is the period less the setup uncertainty of 27 ps and
 the gate's enable setup at SS, counted from the gate's clock, which arrives
-ahead of the entry's flip-flops by the early clock below. The budgets on
-F0's tree with estimated wires at SS (``flow/ring_gates.tcl`` on the tree
-database of run "F0 closure sign-off") are set below. Sign-off times each
+ahead of the entry's flip-flops by the early clock below. The ICGx2 gate's
+enable setup is 51.9 ps at SS, and clock reconvergence pessimism returns
+17.5 ps of it (the read input buffer's gate on sign-off's extraction). The
+budgets on F0's tree with estimated wires at SS (``flow/ring_gates.tcl``
+on the tree database of run "F0 closure sign-off") are set below, with the
+slack on sign-off's extraction of the final layout. Sign-off times each
 enable at SS as a clock-gating check, with no exception.
 
-=============================  ==============================  =========  ===========  ========  =========
-Gate of                        Start of the worst enable path  Arrival    Early clock  Required  Slack
-=============================  ==============================  =========  ===========  ========  =========
-u_prog.u_input_skid ring 0     u_prog.u_seq.slot_ready[0]      822.6 ps   131.3 ps     954.2 ps  +131.6 ps
-u_prog.u_output_skid ring 0    u_prog.u_output_skid.count_q    712.9 ps   106.5 ps     1008.7 ps +295.8 ps
-u_read.u_input ring 0          u_read.u_input.out_valid_q      863.5 ps   134.7 ps     962.0 ps  +98.5 ps
-u_read.u_output ring 0         u_read.u_output.count_q         599.2 ps   125.1 ps     956.2 ps  +357.1 ps
-u_read.u_output ring 1         u_read.u_output.count_q         600.5 ps   126.7 ps     966.7 ps  +366.2 ps
-=============================  ==============================  =========  ===========  ========  =========
+===========================  ============================  ========  ===========  =========  =========  ============
+Gate of                      Start of the worst enable     Arrival   Early clock  Required   Slack,     Slack,
+                             path                                                            tree       sign-off
+===========================  ============================  ========  ===========  =========  =========  ============
+u_prog.u_input_skid ring 0   u_prog.u_seq.slot_ready[0]    822.6 ps  131.3 ps     954.2 ps   +131.6 ps  +132.2 ps
+u_prog.u_output_skid ring 0  u_prog.u_output_skid.count_q  712.9 ps  106.5 ps     1008.7 ps  +295.8 ps  +289.4 ps
+u_read.u_input ring 0        u_read.u_input.out_valid_q    863.5 ps  134.7 ps     962.0 ps   +98.5 ps   +118.2 ps
+u_read.u_output ring 0       u_read.u_output.count_q       599.2 ps  125.1 ps     956.2 ps   +357.1 ps  +350.0 ps
+u_read.u_output ring 1       u_read.u_output.count_q       600.5 ps  126.7 ps     966.7 ps   +366.2 ps  +365.5 ps
+===========================  ============================  ========  ===========  =========  =========  ============
 
 The input buffers' enables take the internal ready, which comes from the
 sequencers' registered state, and keep the smallest slack. A gate at
