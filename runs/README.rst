@@ -139,6 +139,13 @@ Release 1.4, F0         F        sign-off, FAIL  +17.5  0       +3.9  n/a       
 F0 closure layout 1     G        sign-off, FAIL  +30.2  0       +4.8  n/a       0    24,145  ``f0_closure.rst``
 F0 closure layout 2     G        detailed route  +20.4  0       +4.1  0         0    n/a     ``f0_closure.rst``
 F0 closure sign-off     G        sign-off, PASS  +21.2  0       +3.9  n/a       0    23,989  ``f0_closure.rst``
+Release 1.5, F0         G        sign-off, PASS  +21.2  0       +3.9  n/a       0    23,989  ``release_1_5.rst``
+Release 1.5, E0         D        sign-off, PASS  +6.5   0       +7.5  n/a       0    24,549  ``release_1_5.rst``
+Release 1.5, A0         B        sign-off, PASS  +23.5  0       +8.3  n/a       0    24,153  ``release_1_5.rst``
+Release 1.5, B0         B        sign-off, PASS  +23.3  0       +5.1  n/a       0    24,156  ``release_1_5.rst``
+Release 1.5, C0         B        sign-off, PASS  +12.3  0       +6.1  n/a       0    24,505  ``release_1_5.rst``
+Release 1.5, D0         B        sign-off, PASS  +16.3  0       +3.5  n/a       0    24,444  ``release_1_5.rst``
+Release 1.5, D1         B        sign-off, PASS  +16.3  0       +3.5  n/a       0    24,444  ``release_1_5.rst``
 Release 1.4, E0         D        sign-off, PASS  +6.5   0       +7.5  n/a       0    24,549  ``release_1_4.rst``
 Release 1.4, A0         B        sign-off, PASS  +23.5  0       +8.3  n/a       0    24,153  ``release_1_4.rst``
 Release 1.4, B0         B        sign-off, PASS  +23.3  0       +5.1  n/a       0    24,156  ``release_1_4.rst``
