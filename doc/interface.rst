@@ -36,12 +36,12 @@ pg_in_tuser         in   16     clk       sampled on a chunk's first beat only
 pg_out_tdata        out  512    clk       undefined while ``pg_out_tvalid`` is low
 pg_out_tvalid       out  1      clk       low in core reset
 pg_out_tready       in   1      clk
-pg_out_tlast        out  1      clk       low in core reset
+pg_out_tlast        out  1      clk       low in core reset, undefined while valid is low
 pg_out_tuser        out  16     clk       undefined while ``pg_out_tvalid`` is low
 nd_out_data         out  512    clk       undefined while ``nd_out_valid`` is low
 nd_out_valid        out  1      clk       low in core reset
 nd_out_ready        in   1      clk
-nd_out_last         out  1      clk       low in core reset
+nd_out_last         out  1      clk       low in core reset, undefined while valid is low
 nd_out_user         out  16     clk       undefined while ``nd_out_valid`` is low
 nd_in_data          in   512    clk       sampled on transfers only
 nd_in_valid         in   1      clk
@@ -137,7 +137,9 @@ when every chunk names a different set. If beat 0 of a program chunk is
 accepted on edge a, beat 0 of its level codes is offered on ``nd_out`` from
 edge a+69. If beat 0 of a read chunk is accepted on edge i0, beat 0 of its
 pages is offered on ``pg_out`` from edge i0+72. Both figures hold at full rate
-and follow from the schedules of the specification.
+and follow from the schedules of the specification. With the output free,
+beat 0 is offered on ``nd_out`` from edge L+6 and on ``pg_out`` from edge L+9,
+where L is the edge that accepts the chunk's last beat.
 
 A sink that holds its ready low stops the direction without loss. The
 direction's input then keeps accepting until the writer has filled its slot
@@ -165,7 +167,8 @@ frame-error bit in STATUS and increments its frame-error counter, once per
 chunk.
 
 A first beat on ``nd_in`` is accepted only after the previous chunk's inverse
-map has been swapped in, at least four cycles after the previous first beat.
+map has been swapped in, at least four cycles after the previous first beat,
+and from the fourth edge on while the direction is not stalled.
 Chunks of 64 beats never wait for this. A run of misframed chunks of three
 beats or fewer is slowed by it.
 
@@ -191,10 +194,13 @@ write. ``rp_rdata`` is 0 while ``rp_ack`` is low. A ``rp_req`` still high in
 the cycle after ``rp_ack`` is a new request.
 
 Accesses to ID, MAP_SEL, MAP_DATA_LO, MAP_DATA_HI and unused addresses are
-answered in the ``reg_clk`` domain, with ``rp_ack`` within two cycles of
-``rp_req``. Accesses to CONTROL, STATUS, MAP_CMD and the counters, reads and
-writes alike, pass through a four-phase handshake into the core. While the
-core is out of reset, ``rp_ack`` follows within 16 ``reg_clk`` cycles.
+answered in the ``reg_clk`` domain. Accesses to CONTROL, STATUS, MAP_CMD and
+the counters, reads and writes alike, pass through a four-phase handshake
+into the core. Counted in ``reg_clk`` edges after the rise of ``rp_req``,
+``rp_ack`` is seen high by edge 2 for the ``reg_clk`` registers and by edge
+16 for the core registers. After a reset the count starts at edge b+3 of the
+register reset, and for a core access at the first ``reg_clk`` edge after
+edge b+3 of the core reset.
 
 
 6 Registers
@@ -288,11 +294,12 @@ miss a change that falls in its sampling window.
 ============  ===============================================================
 Edge          Seen at the ports
 ============  ===============================================================
-2             last edge on which an input beat can be taken or ``rp_ack``
-              seen high
+1             last edge on which an input beat can be taken
+2             last edge on which ``rp_ack`` can be seen high
+2 to b+3      no input beat is taken
 3             the domain's state takes its reset values, and an output beat
               seen on this edge completes
-3 to b+3      no input beat is taken and ``rp_ack`` is low
+3 to b+3      ``rp_ack`` is low
 4 to b+3      ``nd_out_valid`` and ``pg_out_tvalid`` are low (core reset)
 b+3           state is normal again, and input ready and ``rp_ack`` can be
               set, to be seen high from edge b+4
@@ -387,9 +394,9 @@ fact that the order is free, is given below.
    * - Chunk that names an invalid set
      - The chunk is processed with the stored word and delivered normally,
        and its direction's map-invalid bit in STATUS is set. A misframed read
-       chunk that names an invalid set may also set the bit, although the
-       chunk is dropped, because the read direction checks the bit at the
-       fetch. A misframed program chunk does not set it.
+       chunk that names an invalid set also sets the bit, on edge i0+4,
+       although the chunk is dropped. A misframed program chunk does not set
+       it.
    * - STATUS event and a write of 1 to the same bit
      - The bit stays set.
    * - Stop on error and a CONTROL or STATUS write (D1 and E0)
@@ -463,7 +470,8 @@ STATUS bit, as listed below.
    * - Program frame error
      - Two edges after ``pg_in`` accepts the misframed beat on edge a,
        c = a+2, while the input buffer holds no earlier beat, and later by
-       each cycle that the beat waits there. At full rate the chunk after an
+       each cycle that the beat waits there. The program input buffer holds
+       two beats. At full rate the chunk after an
        early last flag is therefore taken and delivered, and the input
        stops at the boundary after it.
    * - Read map invalid

@@ -309,10 +309,13 @@ Addr   Name         Access  Contents
 0x06   MAP_CMD      W       bit 0 WRITE, bit 1 READ, reads 0
 =====  ===========  ======  ===============================================
 
-MAP_SEL, MAP_DATA_LO and MAP_DATA_HI are held in the ``reg_clk`` domain and
-acknowledged within two ``reg_clk`` cycles. STATUS and MAP_CMD are performed
-in the core, and while the core is out of reset ``rp_ack`` follows within 16
-``reg_clk`` cycles. A MAP_CMD write with both WRITE and READ set writes, and
+MAP_SEL, MAP_DATA_LO and MAP_DATA_HI are held in the ``reg_clk`` domain, and
+STATUS and MAP_CMD are performed in the core. Counted in ``reg_clk`` edges
+after the rise of ``rp_req``, ``rp_ack`` is seen high by edge 2 for the
+``reg_clk`` registers and by edge 16 for the core registers. After a reset
+the count starts at edge b+3 of the register reset, and for a core access
+at the first ``reg_clk`` edge after edge b+3 of the core reset (Escallonia-GLT
+Interface Specification, section 8.1). A MAP_CMD write with both WRITE and READ set writes, and
 one with neither changes nothing.
 
 4.2 Loading a set

@@ -609,8 +609,8 @@ pass before the synchronized level that qualifies them.
 through a ``glt_reset_sync`` of three flip-flops in its own domain (s0 takes
 the inverted input, s1 takes s0, s2 takes s1), which synchronizes both
 assertion and release. The domain's logic uses s2 as a synchronous reset, so
-every flip-flop can be a scan flip-flop. The ready outputs and ``rp_ack`` are
-held low while s1 or s2 is high. They fall one edge before the logic enters
+every flip-flop can be a scan flip-flop. The ready outputs are low while s1
+or s2 is high, and ``rp_ack`` is cleared on the first edge that sees s1 high. They fall one edge before the logic enters
 reset and rise no earlier than one edge after it leaves. Every clock-gate
 enable is forced on while its domain's s2 is high, so gated registers see the
 reset. The page buffers' SRAM clock gates are the exception, since the
