@@ -86,8 +86,9 @@ module glt_cmd_cdc #(
     .q   (req_sync)
   );
 
-  // Reset holds this side idle, so a waiting request starts after it
-  assign core_start  = req_sync & ~busy_q & ~ack_q;
+  // No access starts in reset, so a request that is still high is
+  // performed after it.
+  assign core_start  = req_sync & ~busy_q & ~ack_q & ~rst;
   assign core_active = core_start | busy_q;
   assign core_finish = core_active & core_done;
 
