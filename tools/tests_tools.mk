@@ -177,3 +177,111 @@ test-f0-lockstep: $(F0_BUILD)/design.json $(E0_BUILD)/design.json
 
 # make tests runs the lockstep comparison ahead of the Python tests
 tests: test-f0-lockstep
+
+# ----------------------------------------------------------------------------
+# Register reads that meet a core reset
+# ----------------------------------------------------------------------------
+
+# tests/glt_reset_read_tb.sv runs once on each source set: A0's RTL, which
+# B0, C0 and D0 share, the patched copies of D1, E0 and F0, each at the clk
+# period of its design description, and a copy of A0 with
+# tests/glt_cmd_cdc_unmended.patch. That copy must fail with bad answers,
+# and the target fails if it passes. Runs go side by side, at most
+# RESET_READ_JOBS at once.
+.PHONY: test-reset-read
+
+RESET_READ_DIR        = $(BUILD)/tests/reset_read
+RESET_READ_JOBS      ?= 4
+RESET_READ_TIMEOUT   ?= 120
+RESET_READ_SEED      ?= 1
+RESET_READ_PATCH     := tests/glt_cmd_cdc_unmended.patch
+RESET_READ_BENCH     := tests/glt_reset_read_tb.sv
+RESET_READ_MODULES   := rtl/glt_sync.sv rtl/glt_reset_sync.sv rtl/glt_cmd_cdc.sv rtl/glt_regport.sv
+RESET_READ_REVISIONS := a0 d1 e0 f0
+
+reset_read_sources.a0       = .
+reset_read_sources.d1       = $(D1_SOURCES)
+reset_read_sources.e0       = $(E0_SOURCES)
+reset_read_sources.f0       = $(F0_SOURCES)
+reset_read_sources.unmended = $(RESET_READ_DIR)/unmended/src
+
+reset_read_design.a0        = design.json
+reset_read_design.d1        = $(D1_BUILD)/design.json
+reset_read_design.e0        = $(E0_BUILD)/design.json
+reset_read_design.f0        = $(F0_BUILD)/design.json
+reset_read_design.unmended  = design.json
+
+# $(1) run name. Writes the run's file list and its line of runs.txt: name,
+# file list and clk period in ps.
+define reset_read_prepare
+mkdir -p $(RESET_READ_DIR)/$(1) && \
+for file in $(abspath $(addprefix $(reset_read_sources.$(1))/,$(RESET_READ_MODULES)) $(RESET_READ_BENCH)); do \
+  echo $$file; \
+done > $(RESET_READ_DIR)/$(1)/files.f && \
+period=$$(python3 -c 'import json, sys; print(round([clock["period_ns"] for clock in json.load(open(sys.argv[1]))["clocks"] if clock["port"] == "clk"][0] * 1000, 3))' \
+  $(reset_read_design.$(1))) && \
+echo "$(1) $(abspath $(RESET_READ_DIR))/$(1)/files.f $$period" >> $(RESET_READ_DIR)/runs.txt
+endef
+
+# One run a line of runs.txt, each leaving its log and a status file with
+# the exit code and the milliseconds it took
+reset_read_runs = xargs -P $(RESET_READ_JOBS) -L 1 sh -c ' \
+  name=$$1; list=$$2; period=$$3; start=$$(date +%s%N); \
+  timeout $(RESET_READ_TIMEOUT) $(SIM) sim -f $$list --top glt_reset_read_tb --threads 1 --build-threads 1 \
+    --seed $(RESET_READ_SEED) +clk_period_ps=$$period > $(RESET_READ_DIR)/$$name/simulation.log 2>&1; \
+  echo $$? $$(( ($$(date +%s%N) - start) / 1000000 )) > $(RESET_READ_DIR)/$$name/status' reset_read < $(RESET_READ_DIR)/runs.txt
+
+# A revision passes with exit code 0 and the pass line. The unmended copy
+# is caught only with a nonzero exit code, the fail line and at least one
+# register with failed reads.
+define reset_read_judge
+failed=0; \
+while read -r name list period; do \
+  log=$(RESET_READ_DIR)/$$name/simulation.log; \
+  status=; milliseconds=; \
+  test -f $(RESET_READ_DIR)/$$name/status && read -r status milliseconds < $(RESET_READ_DIR)/$$name/status; \
+  verdict=$$(grep -E '^(PASS|FAIL) glt_reset_read' $$log 2>/dev/null | tail -n 1); \
+  grep -E '^RESET_READ ([A-Z_]+ |the core reset)' $$log 2>/dev/null | sed "s/^RESET_READ /$$name: /"; \
+  if [ $$name = unmended ]; then \
+    if [ -n "$$status" ] && [ "$$status" != 0 ] && [ "$$status" != 124 ] && echo "$$verdict" | grep -q '^FAIL' \
+        && grep -qE '^RESET_READ [A-Z_]+ .* [1-9][0-9]* failed$$' $$log; then \
+      echo "reset read: the unmended copy is caught, $${verdict#FAIL glt_reset_read: } ($${milliseconds:-?} ms)"; \
+    else \
+      echo "FAIL reset read: the unmended copy is not caught (exit $${status:-none}, $${verdict:-no result})"; failed=1; \
+    fi; \
+  elif [ "$$status" = 0 ] && echo "$$verdict" | grep -q '^PASS'; then \
+    echo "PASS $$name: $${verdict#PASS glt_reset_read: } ($${milliseconds:-?} ms)"; \
+  else \
+    echo "FAIL $$name: exit $${status:-none}$$( [ "$$status" = 124 ] && echo ', time-out'), $${verdict:-no result}"; \
+    grep -E '^MISS |^ERROR' $$log 2>/dev/null | head -n 6 | cut -c 1-200; \
+    failed=1; \
+  fi; \
+done < $(RESET_READ_DIR)/runs.txt; \
+test $$failed -eq 0
+endef
+
+test-reset-read: $(D1_BUILD)/design.json $(E0_BUILD)/design.json $(F0_BUILD)/design.json
+	@for file in $(RESET_READ_BENCH) $(RESET_READ_PATCH) \
+	    $(foreach run,$(RESET_READ_REVISIONS),$(addprefix $(reset_read_sources.$(run))/,$(RESET_READ_MODULES)) $(reset_read_design.$(run))); do \
+	  test -f $$file || { echo "FAIL reset read: no file $$file"; exit 1; }; \
+	done
+	@rm -rf $(RESET_READ_DIR) && mkdir -p $(RESET_READ_DIR)/unmended/src && date +%s > $(RESET_READ_DIR)/started
+
+# The unmended copy of A0
+	@cp --parents $(RESET_READ_MODULES) $(RESET_READ_DIR)/unmended/src/
+	@patch -s -p1 -d $(RESET_READ_DIR)/unmended/src < $(RESET_READ_PATCH) \
+	  || { echo "FAIL reset read: $(RESET_READ_PATCH) does not apply to A0's sources"; exit 1; }
+
+# Runs and verdicts
+	@$(foreach run,$(RESET_READ_REVISIONS) unmended,$(call reset_read_prepare,$(run)) && ) true
+	@echo "reset read: $$(wc -l < $(RESET_READ_DIR)/runs.txt) runs, $(RESET_READ_JOBS) at a time, in $(RESET_READ_DIR)"
+	@$(reset_read_runs)
+	@seconds=$$(( $$(date +%s) - $$(cat $(RESET_READ_DIR)/started) )); \
+	if $(reset_read_judge); then \
+	  echo "PASS test-reset-read: $$(wc -l < $(RESET_READ_DIR)/runs.txt) runs in $$seconds s"; \
+	else \
+	  echo "FAIL test-reset-read: logs in $(RESET_READ_DIR) ($$seconds s)"; exit 1; \
+	fi
+
+# make tests runs the reset reads as well
+tests: test-reset-read
