@@ -39,15 +39,16 @@ report_stage "global route"
 # Repair on global routes
 # ----------------------------------------------------------------------------
 
-# Setup is repaired at the slow corner and hold at the fast one,
-# route_hold_margin beyond the uncertainty (flow/setup.tcl).
+# Setup is repaired at the slow corner, route_setup_margin beyond the
+# uncertainty, and hold at the fast one, route_hold_margin beyond it
+# (flow/setup.tcl).
 repair_design {*}$repair_design_options
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
 
 estimate_parasitics -global_routing
-repair_timing -setup
+repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $route_hold_margin {*}$hold_repair_options
 global_route -start_incremental
 detailed_placement

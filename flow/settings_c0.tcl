@@ -99,8 +99,9 @@ set tree_setup_options {-skip_buffering}
 # margins), so 10 ps keeps about 2 ps in reserve. Hold repair pads no end
 # that meets the margin (tools/c0_hooks.tcl), and the ports take 3 ps more
 # in the constraints (constraints/glt_c0_flow.sdc).
-set tree_hold_margin  5
-set route_hold_margin 10
+set tree_hold_margin   5
+set route_hold_margin  10
+set route_setup_margin 0
 
 # ----------------------------------------------------------------------------
 # Router options

@@ -78,9 +78,13 @@ set post_tree_scripts        {}
 
 # A0 repairs hold 5 ps beyond the 5 ps uncertainty at the clock tree and on
 # the global routes, to the 10 ps of the next revision, which then finds few
-# endpoints left to mend. A revision may change the margins and add options.
+# endpoints left to mend. Setup is repaired 10 ps beyond its uncertainty on
+# the global routes, since detailed routing and extraction take back a few
+# ps on the page-side input paths. A revision may change the margins and
+# add options.
 set tree_hold_margin    5
 set route_hold_margin   5
+set route_setup_margin  10
 set hold_repair_options {}
 set tree_setup_options  {}
 
