@@ -71,14 +71,13 @@ proc d1_tap_nets {} {
     dict set taps $tap [d1_pin_net [d1_inst $register] QN]
   }
 
-  # The next STATUS bits, complemented: the input of the inverter that drives
-  # each STATUS register. A bit is set there by its event, so these stand for
-  # the events without running a tap to the sequencers, which lie up to
-  # 40 um away.
+  # The next STATUS bits: the net at the output of the cell that drives each
+  # STATUS register's data input. A bit is set there by its event, so these
+  # stand for the events without running a tap to the sequencers, which lie
+  # up to 40 um away.
   foreach bit {0 1 2 3} {
     set register [d1_inst "u_regport.status\[$bit\]\$_DFF_P_"]
-    set inverter [d1_source_cell [d1_pin_net $register D] INV*]
-    dict set taps status${bit}_next_n [d1_pin_net $inverter A]
+    dict set taps status${bit}_next [d1_source_net [d1_pin_net $register D]]
   }
 
   # Data inputs that the change replaces
