@@ -127,20 +127,15 @@ reason = "scan flip-flops are swapped in after the floorplan and stitched after 
 [frozen]
 start  = "build/glt/6_final.def"
 keep   = ["logic", "clock_tree", "placement", "ports", "pins", "pin_order", "outline"]
-except = ["input25125", "input25135", "input25136", "input25151", "input25182",
-          "input25185", "input25193", "input25194", "input25207", "input25216",
-          "input25244", "input25249", "input25274", "input25964", "input25966",
-          "input25967", "input25969", "input25970", "hold35914"]
-reason = "13 NAND-side input buffers, five scan input buffers and the hold buffer hold35914, which hold repair enlarges to BUFx4 and legalization then moves by up to 4 um"
 
 # ----------------------------------------------------------------------------
 # ECO size
 # ----------------------------------------------------------------------------
 
 # At most 3% of the A0 instances may be added, resized, moved or removed,
-# counted without taps, fillers and decaps: 0.03 x 74,155 = 2,224. A cell
+# counted without taps, fillers and decaps: 0.03 x 75,553 = 2,266. A cell
 # that is both resized and moved counts twice.
 [[goal]]
 figure = "b0_changed_cells"
 value  = "cells_added + cells_resized + cells_moved + cells_removed"
-max    = 2224
+max    = 2266
