@@ -597,10 +597,13 @@ access, raises an acknowledge level with the response word beside it, and
 response and lowers its request, the core lowers its acknowledge when it sees
 the request low, and the register side gives ``rp_ack`` once it sees the
 acknowledge low. A new core access starts only while the synchronized
-acknowledge is low. The address, write data and response are held stable
-while they are read across, and the constraints bound them to one period of
-the receiving clock with no hold check, since at least two receiving edges
-pass before the synchronized level that qualifies them.
+acknowledge is low. The core starts no access while its reset (s2) is high,
+so a request that is still high at the core is performed after the reset,
+and a response that the register side is taking across does not change.
+The address, write data and response are held stable while they are read
+across, and the constraints bound them to one period of the receiving clock
+with no hold check, since at least two receiving edges pass before the
+synchronized level that qualifies them.
 
 11.3 Reset synchronizers
 ------------------------
@@ -982,26 +985,27 @@ whitespace beside the SRAM input pins for any later buffer. The first routed
 A0 reports the endpoints within 5 ps of hold and the nets between 80 and
 100 ps, and that count must stay well below 1,560.
 
-The bound is taken from the signed-off A0 layout (run "third full
-sign-off" of the run records), which holds 74,155 standard cells and ten
-SRAMs, besides 5,967 taps, 40,568 fillers and 76,270 decaps. The limit does
+The bound is taken from the signed-off A0 layout (run "reset mend
+sign-off" of the run records), which holds 75,553 standard cells and ten
+SRAMs, besides its taps and 116,699 fillers and decaps. The limit does
 not say whether taps, fillers and decaps are instances, so the stricter
 reading is taken. They do not count towards the instances that the 3% is
 taken of, and the ECO's own count of changes does include the fillers and
 decaps that it takes out and puts in. With or without the SRAMs the bound is
-0.03 x 74,155 = 2,224 cells. Sign-off judges it as a goal of the B0
+0.03 x 75,553 = 2,266 cells. Sign-off judges it as a goal of the B0
 configuration, on the sum of the cells that its frozen check finds added,
 resized, moved and removed. A cell that is both resized and moved counts
 twice there. The frozen check does not count fillers, so the ECO script
 checks the count with fillers against the same bound and stops when it is
 exceeded.
 
-On the signed-off A0 layout the first B0 ECO added 11 buffers, resized one and
-moved one, 12 of 74,165 cells against the 2,224 allowed (run "B0 record and
-sign-off" of the run records). The ECO with margins derived from sign-off's
-extraction added 37 cells, resized 27 and moved 19, which gives 83 for the
-goal and 348 with the fillers and decaps taken out and put in, both against
-2,224 (run "B0 margins").
+On the A0 layout of releases 1.0 to 1.5 the first B0 ECO added 11 buffers,
+resized one and moved one (run "B0 record and sign-off" of the run
+records), and the ECO with margins derived from sign-off's extraction added
+37 cells, resized 27 and moved 19, 83 for the goal against the 2,224 that
+layout allowed (run "B0 margins"). On the A0 of the mended RTL the same
+ECO resized three cells to LVT in place and added, moved and removed none,
+3 against 2,266 (run "reset mend layouts").
 
 
 15 C0 revision
@@ -1424,15 +1428,15 @@ V4, M5, V5, M6, V6, M7                unchanged
 16.5 Gates of the change
 ------------------------
 
-The change takes 19 gates and one flip-flop, listed below as they are
+The change takes 20 gates and one flip-flop, listed below as they are
 mapped onto spares. Every flip-flop of the block is a scan flip-flop with a
 QN output only, so the taps of STATUS and of WDATA bit 2 are complements.
-Each STATUS register is driven by an inverter, whose input is the
-complement of the bit's next value, and that net stands for the event: the
-next value is set on the edge of an event and differs from "bit set or
-event" only in reset, when the enable's old data input is 0 as well. The
-program direction is shown, and the read direction has the same five gates
-on STATUS bits 2 and 3 and the data input of READ_EN.
+The net at each STATUS register's data input is the bit's next value, and
+it stands for the event: the next value is set on the edge of an event and
+differs from "bit set or event" only in reset, when the enable's old data
+input is 0 as well. The program direction is shown, and the read direction
+has the same six gates on STATUS bits 2 and 3 and the data input of
+READ_EN.
 
 .. list-table::
    :header-rows: 1
@@ -1445,12 +1449,15 @@ on STATUS bits 2 and 3 and the data input of READ_EN.
      - NAND2
      - QN of STATUS bits 0 and 1, giving a set error bit
    * -
-     - NAND2
-     - the complements of the next values of STATUS bits 0 and 1, giving
-       an error bit set on this edge
+     - NOR2
+     - the next values of STATUS bits 0 and 1, giving no error bit set on
+       this edge
+   * -
+     - INV
+     - the NOR2 output, giving an error bit set on this edge
    * -
      - NOR2
-     - the two NAND2 outputs, giving no error bit now or next
+     - the NAND2 and INV outputs, giving no error bit now or next
    * -
      - OAI22
      - (QN of STOP_ON_ERR, the NOR2 output) and (the old data input of
@@ -1459,7 +1466,7 @@ on STATUS bits 2 and 3 and the data input of READ_EN.
      - INV
      - the OAI22 output, giving PROG_EN's new data input
    * - read stop
-     - 5 gates
+     - 6 gates
      - as for the program stop
    * - STOP_ON_ERR
      - NAND2
@@ -1498,9 +1505,10 @@ event)), and the response's bit 2 takes its old data input OR
 (``core_start`` AND NOT map-store acknowledge AND CONTROL address AND
 STOP_ON_ERR). The map-store acknowledge is taken at the inverter beside the
 response register, since the AND2 that joins the two acknowledges is routed
-on M5 in D0. The gates use seven NAND2, two NOR2, four OAI22 and five INV,
-which the register-port cluster alone holds, and every net lies within the
-cluster and the register port between the map stores (run "D1 ECO").
+on M5 in D0. The gates use five NAND2, four NOR2, four OAI22 and seven INV.
+The register-port cluster holds six INVs, so one INV is taken from island
+11 beside it, and every net lies within the cluster, that island and the
+register port between the map stores (run "reset mend layouts").
 
 
 17 E0 revision
