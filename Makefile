@@ -682,13 +682,13 @@ include tools/survivor_tests.mk
 # name, direction, edge, layer and order along the edge, not by position.
 # D0, D1, E0 and F0 join it once their signed-off run is named, and a named
 # revision whose final DEF is missing fails the target.
-PIN_ORDER_A0_RUN ?= release 1.0
-PIN_ORDER_B0_RUN ?= release 1.0
-PIN_ORDER_C0_RUN ?= release 1.1
-PIN_ORDER_D0_RUN ?= D0 sign-off
-PIN_ORDER_D1_RUN ?= D1 ECO
-PIN_ORDER_E0_RUN ?= E0 sign-off
-PIN_ORDER_F0_RUN ?= F0 sign-off
+PIN_ORDER_A0_RUN ?= reset mend sign-off
+PIN_ORDER_B0_RUN ?= reset mend sign-off
+PIN_ORDER_C0_RUN ?= reset mend sign-off
+PIN_ORDER_D0_RUN ?= reset mend sign-off
+PIN_ORDER_D1_RUN ?= reset mend sign-off
+PIN_ORDER_E0_RUN ?= reset mend sign-off
+PIN_ORDER_F0_RUN ?= reset mend sign-off
 
 .PHONY: pin-order
 
