@@ -255,8 +255,17 @@ CI_STEPS      := tests synth place equivalence early floorplan-check place-c0 ea
                  place-f0 early-f0 floorplan-check-f0
 CI_BACKGROUND := bench bench-d1 bench-e0 bench-f0
 
+# The patched copies of D1, E0 and F0 are made first, one after another,
+# since the testbench runs beside the flow and the tests read the same
+# copies, and two makes that write one copy at once collide.
+CI_SOURCES := d1-sources e0-sources f0-sources
+
 ci:
 	@mkdir -p $(BUILD)
+	@for step in $(CI_SOURCES); do \
+	  $(MAKE) --no-print-directory $$step > $(BUILD)/ci_$$step.log 2>&1 \
+	    || { cat $(BUILD)/ci_$$step.log; echo "==== $$step FAIL"; echo "0 passed, 1 failed"; exit 1; }; \
+	done
 	@for step in $(CI_BACKGROUND); do \
 	  ( start=$$(date +%s); \
 	    $(MAKE) --no-print-directory $$step > $(BUILD)/ci_$$step.log 2>&1; \
