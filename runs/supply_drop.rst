@@ -133,3 +133,39 @@ the drop along the M7 straps between the parent's M8 crossings is not in
 these figures, and current density was not judged. Power and drop rest on
 the SRAMs' typical Liberty and the added milliwatts and are estimates. F0
 is not in this run.
+
+5 Supply drop of the mended A0 to E0
+------------------------------------
+
+The mend of the register handshake gave A0 to E0 new layouts (record
+"Reset mend"), and ``make supply-drop THREADS=8`` took their drop again at
+the supply budget with the same copies of the configurations (run "Supply
+drop of the mended A0 to E0"). The runs read the final DEFs of run "reset
+mend layouts" (ae05df9417a9..., e438191debc7..., 9c0928c6789a...,
+f7f6a95ec753..., 57dc41b1b99e... and e83bd2aa8c27...), one revision after
+another, while the sign-off runs of run "reset mend sign-off" shared the
+machine. Each ended in ``SIGNOFF PARTIAL`` with 2 passed, and the table
+step printed the figures below, in 55 minutes for the six.
+
+========  ====  ================  ======================================  ================
+Revision  Rail  Supply budget     Worst point                             Left of 3 %
+========  ====  ================  ======================================  ================
+A0        VDD   0.74 %, 5.16 mV   ``u_prog.u_pgbuf.u_pb1.u_macro``        2.26 %, 15.84 mV
+A0        VSS   0.80 %, 5.61 mV   ``u_prog.u_pgbuf.u_pb1.u_macro``        2.20 %, 15.39 mV
+B0        VDD   0.74 %, 5.16 mV   as A0                                   2.26 %, 15.84 mV
+B0        VSS   0.80 %, 5.61 mV   as A0                                   2.20 %, 15.39 mV
+C0        VDD   0.84 %, 5.87 mV   ``clkbuf_leaf_0_clk``                   2.16 %, 15.13 mV
+C0        VSS   0.80 %, 5.62 mV   ``clkbuf_leaf_0_clk``                   2.20 %, 15.38 mV
+D0        VDD   0.73 %, 5.12 mV   ``u_prog.u_pgbuf.u_pb3.u_macro``        2.27 %, 15.88 mV
+D0        VSS   0.79 %, 5.56 mV   ``u_prog.u_pgbuf.u_pb3.u_macro``        2.21 %, 15.44 mV
+D1        VDD   0.73 %, 5.12 mV   as D0                                   2.27 %, 15.88 mV
+D1        VSS   0.79 %, 5.56 mV   as D0                                   2.21 %, 15.44 mV
+E0        VDD   0.93 %, 6.52 mV   ``clkbuf_5_1__f_clk``                   2.07 %, 14.48 mV
+E0        VSS   0.98 %, 6.85 mV   ``rebuffer93715``                       2.02 %, 14.15 mV
+========  ====  ================  ======================================  ================
+
+The worst rail of the mended layouts drops 0.98 % at the budget, in E0,
+against 0.91 % before the mend. The power of the runs with the page
+buffers at 3 mW was 51.76 mW for A0 and B0, 51.56 mW for C0, 51.78 mW for
+D0 and D1 and 54.53 mW for E0. What section 4 leaves out holds for these
+runs as well.
