@@ -6,13 +6,8 @@ at 8 threads, in ``build/glt``, with B0 in ``build/glt_b0``, C0 in
 ``build/glt_c0``, D0 in ``build/glt_d0``, D1 in ``build/glt_d1``, E0 in
 ``build/glt_e0`` and F0 in ``build/glt_f0``. This
 folder keeps a record of each run that decided something about the flow,
-and ``signoff.csv``, which ``signoff run --record`` writes. Its ``glt`` rows
-hold the figures of the run "A0 record renewal" on the released A0, its
-``glt_b0`` rows those of the run "B0 margins", its ``glt_c0`` rows those of
-the fifth run of "C0 sign-off", its ``glt_d0`` and ``glt_d1`` rows those
-of the runs "D0 sign-off" and "D1 ECO", its ``glt_e0`` rows those of
-the run "E0 sign-off", and its ``glt_f0`` rows those of the run "F0
-closure sign-off".
+and ``signoff.csv``, which ``signoff run --record`` writes. Its rows of
+every level hold the figures of run "reset mend sign-off".
 
 1 Netlists
 ----------
@@ -21,9 +16,10 @@ The RTL changed while the layout was closed, so two synthesized netlists were
 laid out for A0, and B0 to D0 lay out netlist B. E0 is synthesized at
 800 ps, first from D1's patched RTL and then from its own, and once more
 with the clock gates of trial 2 on its own. F0 is synthesized from E0's
-RTL at 888.8 ps, and then from its own RTL with the ring gates. The
-netlists are
-named below with their cell count as synthesis reported it.
+RTL at 888.8 ps, and then from its own RTL with the ring gates. The mend
+of the register handshake in a core reset gave every revision a new
+netlist. The netlists are named below with their cell count as synthesis
+reported it.
 
 =========  ===========  ===========  ================================
 Netlist    Cells        Registers    Runs
@@ -35,6 +31,9 @@ D          48,780       13,772       E0 layout 1, its sign-offs and E0 trial 3
 E          47,709       13,772       E0 trials 2 and 4, gated output heads
 F          49,272       13,772       F0 trials 1 to 5, power runs and sign-off
 G          46,866       13,772       F0 closure layouts 1 and 2 and sign-off
+H          50,449       13,765       A0 to D0 of the reset mend
+I          48,882       13,772       E0 of the reset mend
+J          46,945       13,772       F0 of the reset mend
 =========  ===========  ===========  ================================
 
 2 Table of runs
@@ -158,6 +157,21 @@ Supply drop, C0         B        power and drop  n/a    n/a     n/a   n/a       
 Supply drop, D0         B        power and drop  n/a    n/a     n/a   n/a       n/a  n/a     ``supply_drop.rst``
 Supply drop, D1         B        power and drop  n/a    n/a     n/a   n/a       n/a  n/a     ``supply_drop.rst``
 Supply drop, E0         D        power and drop  n/a    n/a     n/a   n/a       n/a  n/a     ``supply_drop.rst``
+Reset mend layouts, A0  H        detailed route  -1.6   -3.9    +8.6  35        0    24,265  ``reset_mend.rst``
+A0 setup margin trial   H        detailed route  +25.7  0       +9.7  35        0    24,268  ``reset_mend.rst``
+E0 mend trial sign-off  I        sign-off, FAIL  +26.8  0       +3.9  n/a       0    24,430  ``reset_mend.rst``
+Reset mend, A0          H        sign-off, PASS  +30.7  0       +9.4  n/a       0    24,094  ``reset_mend.rst``
+Reset mend, B0          H        sign-off, PASS  +31.1  0       +4.4  n/a       0    24,094  ``reset_mend.rst``
+Reset mend, C0          H        sign-off, PASS  +14.7  0       +4.9  n/a       0    24,419  ``reset_mend.rst``
+Reset mend, D0          H        sign-off, FAIL  +9.4   0       +7.6  n/a       0    24,547  ``reset_mend.rst``
+Reset mend, D0 again    H        sign-off, OPEN  +9.4   0       +7.6  n/a       0    24,547  ``reset_mend.rst``
+D0 power trial          H        detailed route  +15.1  0       +5.9  50        0    24,742  ``reset_mend.rst``
+C0 power trial          H        detailed route  +23.5  0       +6.8  19        0    24,602  ``reset_mend.rst``
+Reset mend, D1 first    H        sign-off, FAIL  n/a    n/a     n/a   n/a       n/a  24,547  ``reset_mend.rst``
+Reset mend, D1          H        sign-off, PASS  +9.4   0       +7.6  n/a       0    24,547  ``reset_mend.rst``
+Reset mend, E0          I        sign-off, PASS  +26.8  0       +3.9  n/a       0    24,430  ``reset_mend.rst``
+Reset mend, F0          J        sign-off, PASS  +19.6  0       +3.2  n/a       0    23,953  ``reset_mend.rst``
+Supply drop, mended     H, I     power and drop  n/a    n/a     n/a   n/a       n/a  n/a     ``supply_drop.rst``
 ======================  =======  ==============  =====  ======  ====  ========  ===  ======  ======================
 
 The B0, C0, D0 and D1 rows are timed with the B0 constraints, whose hold
@@ -188,3 +202,17 @@ power check alone (trial 5 itself at 52.29 mW). The F0 closure layouts
 keep trial 5's floorplan with F0's own RTL. Layout 1 failed the RTL check,
 which could not map its ring entries, and the record check and the goals,
 which still held release 1.4's figures and the pending power row.
+
+The reset mend rows lay out netlists H, I and J, the mended RTL of A0 to
+D0, E0 and F0, in the outlines, floorplans and flow of release 1.5. The
+router rows give the router's figures of the final database, and their
+overflow counts the edges of the route stage's congestion report. The
+sign-off of D0 failed on its power goal alone, 27.78 mW against 27.68 mW,
+and ran again as open with that miss in ``signoff/pending``. D1's first
+complete run failed its size, equivalence and gate-level checks, since its
+synthesized netlist had not been built. The C0 and D0 power trials laid
+C0 and D0 out again in scratch folders with setup repair that gives back
+its spare slack, and sign-off's power check alone read 27.69 mW and
+27.75 mW there. The supply
+drop rows of the mend take A0 to E0 at the supply budget on the same
+layouts.
