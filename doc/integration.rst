@@ -7,7 +7,7 @@ Escallonia-GLT Integration Notes
 
 Escallonia-GLT is delivered as one flat hard block, ``glt``, built in ASAP7
 for a 1.125 GHz core clock, and in revision E0 for 1.25 GHz. It contains
-ten SRAMs and 66,000 to 74,000 placed standard cells, and it is delivered
+ten SRAMs and 63,000 to 76,000 placed standard cells, and it is delivered
 in seven revisions. A0 is the routed
 layout signed off at the rules of the Escallonia-GLT Specification. B0 is an
 ECO on the A0 database that re-signs the same layout to the B0 hold and
@@ -22,30 +22,30 @@ ports and the edges, layers and order of A0's pins, and gated clocks on the
 rings of its valid/ready buffers (section 14).
 
 Every figure below names the run that made it. Runs are named by the titles
-of their records. Release 1.0 ran A0 and B0 at the release bars from a
-clean clone, with the project's own checks on both revisions, and release
-1.1 repeated them with the same layouts and added C0. Release 1.2 added D0
-and D1, release 1.3 added E0, release 1.4 added F0 unsigned, and release
-1.5 signs off F0 on a new layout of its own RTL, each with the earlier
-layouts unchanged. The A0 layout of
-both releases is byte for byte that of run "third full sign-off", so the A0
-figures below that name that run hold for both. The revisions and the run that
-signed them off are listed below.
+of their records. Releases 1.0 to 1.5 added the revisions in turn, each
+with the earlier layouts unchanged. After release 1.5 the RTL that every
+revision shares was mended (section 15), and the seven revisions were laid
+out again with the committed flow (run "reset mend layouts") and signed off
+again (run "reset mend sign-off"), with the project's own checks on the
+same layouts. The revisions and the run that signed off each are listed
+below.
 
 ========  ======================  ==========================  ===============================
 Revision  Final layout            Sign-off run                Verdict
 ========  ======================  ==========================  ===============================
-A0        ``build/glt``           "release 1.0", "1.1"        SIGNOFF PASS glt, 28 passed
-B0        ``build/glt_b0``        "release 1.0", "1.1"        SIGNOFF PASS glt_b0, 29 passed
-C0        ``build/glt_c0``        "C0 sign-off", fifth run,   SIGNOFF PASS glt_c0, 29 passed
-                                  "release 1.1"
-D0        ``build/glt_d0``        "D0 sign-off"               SIGNOFF PASS glt_d0, 29 passed
-D1        ``build/glt_d1``        "D1 ECO"                    SIGNOFF PASS glt_d1, 29 passed
-E0        ``build/glt_e0``        "E0 sign-off",              SIGNOFF PASS glt_e0, 29 passed
-                                  "release 1.3"
-F0        ``build/glt_f0``        "F0 closure sign-off",      SIGNOFF PASS glt_f0, 29 passed
-                                  "release 1.5"
+A0        ``build/glt``           "reset mend sign-off"       SIGNOFF PASS glt, 28 passed
+B0        ``build/glt_b0``        "reset mend sign-off"       SIGNOFF PASS glt_b0, 29 passed
+C0        ``build/glt_c0``        "reset mend sign-off"       SIGNOFF PASS glt_c0, 29 passed
+D0        ``build/glt_d0``        "reset mend sign-off"       SIGNOFF OPEN glt_d0, 28 passed,
+                                                              power goal open
+D1        ``build/glt_d1``        "reset mend sign-off"       SIGNOFF PASS glt_d1, 29 passed
+E0        ``build/glt_e0``        "reset mend sign-off"       SIGNOFF PASS glt_e0, 29 passed
+F0        ``build/glt_f0``        "reset mend sign-off"       SIGNOFF PASS glt_f0, 29 passed
 ========  ======================  ==========================  ===============================
+
+D0 is not signed off: it takes 27.78 mW on the workload against the goal
+of 27.68 mW, 1% over release 1.1's C0, and the miss stands open in the
+project's sign-off list (section 15.3).
 
 Figures without a revision are those of A0 and hold for B0 unless section
 8.4 gives another value. Figures that rest on the SRAMs' typical-only views
@@ -59,8 +59,8 @@ are estimates (section 7).
 -----------
 
 The outline is fixed since RTL freeze (Escallonia-GLT Specification,
-section 13.1). Its figures are given below, from sign-off in run "third
-full sign-off" unless another source is named.
+section 13.1). Its figures are given below, from sign-off in run "reset
+mend sign-off" unless another source is named.
 
 =========================  =================================================  ======================================
 Quantity                   Value                                              Source
@@ -70,10 +70,10 @@ Origin                     die's lower-left corner at (0, 0)                  fi
 Core                       269.568 x 168.480 um (45,416.8 um2), from          sign-off, final DEF rows
                            (3.456, 2.160) to (273.024, 170.640)
 Rows                       624 rows of 4,992 sites, 0.054 x 0.270 um          final DEF
-Placed cells, cell area    74,155 cells, 10,807.6 um2                         sign-off
+Placed cells, cell area    75,553 cells, 10,922.6 um2                         sign-off
 SRAM area                  13,171.1 um2                                       sign-off
-Utilization                46.05 % at the floorplan (cells and SRAMs),        own check, sign-off
-                           53.18 % routed (cells, taps and SRAMs)
+Utilization                46.08 % at the floorplan (cells and SRAMs),        own check, sign-off
+                           53.43 % routed (cells, taps and SRAMs)
 =========================  =================================================  ======================================
 
 2.2 SRAMs
@@ -81,10 +81,11 @@ Utilization                46.05 % at the floorplan (cells and SRAMs),        ow
 
 Each direction has a cluster of four page-buffer SRAMs in the north of its
 half of the block and a map store in the south. The west half holds the
-program direction and the east half the read direction. The SRAMs are
-placed as listed below, read from the final DEF of run "third full
-sign-off". Coordinates are the lower-left and upper-right corners in um, and
-FN is the mirror image about the vertical axis.
+program direction and the east half the read direction. The SRAMs are placed
+as listed below, read from the final DEF of run "reset mend layouts", where
+they stand as in every earlier A0. Coordinates are the lower-left and
+upper-right corners in um, and FN is the mirror image about the vertical
+axis.
 
 =====================================  ===============  ======  ====================  ====================
 Instance                               SRAM             Orient  Lower left            Upper right
@@ -112,21 +113,21 @@ block and ask nothing of the parent.
 2.3 Routing layers
 ------------------
 
-The block uses the layers listed below. Signal wire lengths are sign-off's,
-from run "third full sign-off", and the directions are those of the kit's
-technology LEF.
+The block uses the layers listed below. Signal wire lengths are summed by
+layer from sign-off's routed nets in run "reset mend sign-off", whose total
+is 603,005 um, and the directions are those of the kit's technology LEF.
 
 =====  ==========  ===============================================  ===========  ==============
 Layer  Direction   Use in the block                                 Signal wire  Parent above
 =====  ==========  ===============================================  ===========  ==============
 M1     vertical    cell pins, follow-pin rails                      0 um         no
-M2     horizontal  signal, follow-pin rails                         82,976 um    no
-M3     vertical    signal                                           170,370 um   no
-M4     horizontal  signal, west and east pins, SRAM pins and        108,401 um   no
+M2     horizontal  signal, follow-pin rails                         85,443 um    no
+M3     vertical    signal                                           172,086 um   no
+M4     horizontal  signal, west and east pins, SRAM pins and        109,603 um   no
                    obstructions
-M5     vertical    signal, clock, north and south pins, straps      112,177 um   no
-M6     horizontal  signal, clock, straps                            76,933 um    no
-M7     vertical    signal, clock, straps with the supply pins       42,788 um    no
+M5     vertical    signal, clock, north and south pins, straps      113,822 um   no
+M6     horizontal  signal, clock, straps                            79,389 um    no
+M7     vertical    signal, clock, straps with the supply pins       42,660 um    no
 M8     horizontal  none                                             0 um         yes
 M9     vertical    none                                             0 um         yes
 =====  ==========  ===============================================  ===========  ==============
@@ -207,18 +208,19 @@ carries a supply pin.
 3.3 Static drop
 ---------------
 
-Sign-off in run "third full sign-off" took the drop at the power of the
+Sign-off in run "reset mend sign-off" took the drop at the power of the
 workload (section 3.4), with each net fed as an ideal supply over the whole
 of its 13 M7 pin shapes. The drop is given below against the
 specification's limit of 3 % of 0.7 V (21 mV) on each rail.
 
-=====  ================  ===================  ===================================  ======================
-Rail   Drop              Share of the 3 %     Worst point                          Left of 21 mV
-=====  ================  ===================  ===================================  ======================
-VDD    4.90 mV, 0.70 %   23 %                 ``_086048_`` at (224.613, 162.270)   16.1 mV, 2.30 %
-VSS    4.59 mV, 0.66 %   22 %                 ``clkbuf_5_12__f_clk`` at            16.4 mV, 2.34 %
-                                              (223.776, 162.540)
-=====  ================  ===================  ===================================  ======================
+=====  ================  ===================  =======================================  ======================
+Rail   Drop              Share of the 3 %     Worst point                              Left of 21 mV
+=====  ================  ===================  =======================================  ======================
+VDD    4.45 mV, 0.64 %   21 %                 ``clkbuf_4_3__f_clk`` at                 16.6 mV, 2.36 %
+                                              (217.674, 159.570)
+VSS    4.55 mV, 0.65 %   22 %                 ``u_read.u_mapstore.u_store.u_macro``    16.5 mV, 2.35 %
+                                              at (205.622, 38.496)
+=====  ================  ===================  =======================================  ======================
 
 Drops of the levels add, so the parent's grid from the chip's supply to the
 block's M7 straps, including the drop along the straps between the parent's
@@ -233,7 +235,7 @@ sign-off", section 3). The drop at full rate has no sign-off figure.
 3.4 Power
 ---------
 
-The power below was taken by sign-off in run "third full sign-off" on the
+The power below was taken by sign-off in run "reset mend sign-off" on the
 testbench's workload run, in the functional mode at the typical corner,
 with activity from a simulation without cell delays. It is an estimate,
 because the SRAMs' power comes from their typical Liberty and the limits add
@@ -242,15 +244,15 @@ because the SRAMs' power comes from their typical Liberty and the limits add
 =========================  =========  ==================================================
 Part                       Power      Note
 =========================  =========  ==================================================
-Clock network              3.87 mW
+Clock network              3.99 mW
 Sequential cells           10.58 mW
-Combinational cells        4.48 mW
-SRAMs                      8.61 mW    Liberty energy, and 1 mW added per map store
-Total                      27.54 mW   18.11 internal, 6.12 switching, 1.31 leakage,
+Combinational cells        4.58 mW
+SRAMs                      8.62 mW    Liberty energy, and 1 mW added per map store
+Total                      27.76 mW   18.26 internal, 6.19 switching, 1.31 leakage,
                                       2.00 added
 =========================  =========  ==================================================
 
-The workload run lasts 4,383.7 ns and takes 120.7 nJ. It first loads 32 map
+The workload run lasts 4,383.7 ns and takes 121.7 nJ. It first loads 32 map
 sets through the register port and then streams 16 chunks in each direction
 at full rate, so the total is a mean over both phases and lies below the
 power at full rate. Glitch power is left out. The Escallonia-GLT
@@ -263,54 +265,53 @@ and the grid is sized for about 60 mW.
 The drop of section 3.3 follows the workload's power, in which each
 page-buffer SRAM draws 0.76 to 0.81 mW from its typical Liberty, while the
 Escallonia-GLT Specification budgets 3 mW for each page buffer and 1 mW
-for each map store. Run "Supply drop of A0 to E0" took the drop of the six
-revisions once more with sign-off's power and drop checks, on copies of
-their configurations whose limits add 3 mW to each page buffer beside the
-1 mW of each map store (``make supply-drop``). That raises the power on
-the workload by 24.0 mW in each revision, to 51.41 to 51.55 mW in A0 to D1
-and 54.48 mW in E0, or 73.4 to 73.6 mA and 77.8 mA at 0.7 V. The locked
-limits are unchanged, and the figures below are a record beside them.
+for each map store. Run "Supply drop of the mended A0 to E0" took the drop
+of the six revisions once more with sign-off's power and drop checks, on
+copies of their configurations whose limits add 3 mW to each page buffer
+beside the 1 mW of each map store (``make supply-drop``). That raises the
+power on the workload by 24.0 mW in each revision, to 51.56 to 51.78 mW in
+A0 to D1 and 54.53 mW in E0, or 73.7 to 74.0 mA and 77.9 mA at 0.7 V. The
+locked limits are unchanged, and the figures below are a record beside
+them, on the layouts of run "reset mend layouts".
 
 The table below gives each revision's drop per rail at the supply budget
-beside its figure at the workload's power from run "release 1.3", with
-what the block leaves of the 3 % (21 mV) to the parent level.
+beside its figure at the workload's power from run "reset mend sign-off",
+with what the block leaves of the 3 % (21 mV) to the parent level.
 
 ========  ====  ================  ======================================  ================  ================
 Revision  Rail  Supply budget     Worst point at the supply budget (um)   Workload          Left of 3 %
 ========  ====  ================  ======================================  ================  ================
-A0        VDD   0.74 %, 5.16 mV   ``u_prog.u_pgbuf.u_pb1.u_macro``        0.70 %, 4.90 mV   2.26 %, 15.84 mV
+A0        VDD   0.74 %, 5.16 mV   ``u_prog.u_pgbuf.u_pb1.u_macro``        0.64 %, 4.45 mV   2.26 %, 15.84 mV
                                   (97.463, 133.632)
-A0        VSS   0.80 %, 5.61 mV   ``u_prog.u_pgbuf.u_pb1.u_macro``        0.66 %, 4.59 mV   2.20 %, 15.39 mV
+A0        VSS   0.80 %, 5.61 mV   ``u_prog.u_pgbuf.u_pb1.u_macro``        0.65 %, 4.55 mV   2.20 %, 15.39 mV
                                   (97.463, 133.248)
-B0        VDD   0.74 %, 5.16 mV   as A0                                   0.70 %, 4.90 mV   2.26 %, 15.84 mV
-B0        VSS   0.80 %, 5.61 mV   as A0                                   0.66 %, 4.59 mV   2.20 %, 15.39 mV
-C0        VDD   0.76 %, 5.32 mV   ``clkbuf_4_6__f_clk`` (198.396,         0.76 %, 5.32 mV   2.24 %, 15.68 mV
-                                  128.25)
-C0        VSS   0.79 %, 5.56 mV   ``u_prog.u_pgbuf.u_pb3.u_macro``        0.66 %, 4.61 mV   2.21 %, 15.44 mV
-                                  (97.463, 85.728)
-D0        VDD   0.73 %, 5.12 mV   ``u_prog.u_pgbuf.u_pb3.u_macro``        0.68 %, 4.76 mV   2.27 %, 15.88 mV
+B0        VDD   0.74 %, 5.16 mV   as A0                                   0.64 %, 4.45 mV   2.26 %, 15.84 mV
+B0        VSS   0.80 %, 5.61 mV   as A0                                   0.65 %, 4.55 mV   2.20 %, 15.39 mV
+C0        VDD   0.84 %, 5.87 mV   ``clkbuf_leaf_0_clk`` (81.972, 46.71)   0.84 %, 5.87 mV   2.16 %, 15.13 mV
+C0        VSS   0.80 %, 5.62 mV   ``clkbuf_leaf_0_clk`` (81.972, 46.44)   0.80 %, 5.62 mV   2.20 %, 15.38 mV
+D0        VDD   0.73 %, 5.12 mV   ``u_prog.u_pgbuf.u_pb3.u_macro``        0.68 %, 4.75 mV   2.27 %, 15.88 mV
                                   (97.463, 86.112)
-D0        VSS   0.79 %, 5.56 mV   ``u_prog.u_pgbuf.u_pb3.u_macro``        0.70 %, 4.89 mV   2.21 %, 15.44 mV
+D0        VSS   0.79 %, 5.56 mV   ``u_prog.u_pgbuf.u_pb3.u_macro``        0.75 %, 5.27 mV   2.21 %, 15.44 mV
                                   (97.463, 85.728)
-D1        VDD   0.73 %, 5.12 mV   as D0                                   0.68 %, 4.76 mV   2.27 %, 15.88 mV
-D1        VSS   0.79 %, 5.56 mV   as D0                                   0.70 %, 4.89 mV   2.21 %, 15.44 mV
-E0        VDD   0.91 %, 6.36 mV   ``clkbuf_3_0_0_clk`` (62.046, 160.11)   0.91 %, 6.36 mV   2.09 %, 14.64 mV
-E0        VSS   0.83 %, 5.84 mV   ``clkbuf_3_0_0_clk`` (62.046, 160.38)   0.83 %, 5.84 mV   2.17 %, 15.16 mV
+D1        VDD   0.73 %, 5.12 mV   as D0                                   0.68 %, 4.75 mV   2.27 %, 15.88 mV
+D1        VSS   0.79 %, 5.56 mV   as D0                                   0.75 %, 5.27 mV   2.21 %, 15.44 mV
+E0        VDD   0.93 %, 6.52 mV   ``clkbuf_5_1__f_clk`` (56.592, 159.57)  0.93 %, 6.52 mV   2.07 %, 14.48 mV
+E0        VSS   0.98 %, 6.85 mV   ``rebuffer93715`` (213.165, 136.62)     0.98 %, 6.85 mV   2.02 %, 14.15 mV
 ========  ====  ================  ======================================  ================  ================
 
-No rail reaches 3 %, and the largest drop is E0's VDD, 0.91 %, which
-leaves 2.09 % (14.64 mV) to the parent. In a hierarchy the IR-drop limit is
+No rail reaches 3 %, and the largest drop is E0's VSS, 0.98 %, which
+leaves 2.02 % (14.15 mV) to the parent. In a hierarchy the IR-drop limit is
 shared out between the levels, since their drops add, so the parent's grid
 from the chip's supply to the block's M7 pins, including the drop along
 the straps between the parent's M8 crossings, must stay within the last
 column if 3 % is to hold at the block's cells. The drop is static, with
 each net fed as an ideal supply over the whole of its 13 M7 pin shapes, so
 the added current raises the drop only near the page buffers' pins: the
-worst point moves to a page buffer of the program cluster on nine of the
-twelve rails, and C0's VDD and both rails of E0 keep the figure and worst point of the
-workload. The parent's own grid carries the added current. The figures
-rest on the SRAMs' typical Liberty and the added milliwatts and are
-estimates, like those of section 3.3.
+worst point moves to a page buffer of the program cluster on the rails of
+A0, B0, D0 and D1, and both rails of C0 and E0 keep the figure and worst
+point of the workload. The parent's own grid carries the added current.
+The figures rest on the SRAMs' typical Liberty and the added milliwatts
+and are estimates, like those of section 3.3.
 
 
 4 Clocks
@@ -344,7 +345,7 @@ between them.
 Sign-off reports the mean arrival of each clock at the block's registers,
 counted from the clock pin, at every corner. The parent balances its spine
 to these figures, as if the block's clock pin were a sink with this
-insertion delay. They come from run "third full sign-off" and are the same
+insertion delay. They come from run "reset mend sign-off" and are the same
 in both modes.
 
 ======  ==============  ===================  ==============  ===================
@@ -352,21 +353,22 @@ Corner  clk, mean       clk, port registers  reg_clk, mean   reg_clk, port
         arrival         from the mean        arrival         registers from
                                                              the mean
 ======  ==============  ===================  ==============  ===================
-SS      261.7 ps        15.9 ps              114.1 ps        1.1 ps
-TT      197.5 ps        12.2 ps              86.6 ps         1.1 ps
-FF      161.2 ps        10.9 ps              71.0 ps         1.1 ps
+SS      262.2 ps        13.6 ps              115.8 ps        1.9 ps
+TT      196.9 ps        9.9 ps               87.5 ps         2.1 ps
+FF      160.4 ps        9.2 ps               71.7 ps         2.2 ps
 ======  ==============  ===================  ==============  ===================
 
-The third and fifth columns give how far the 4,846 ``clk`` and 115
+The third and fifth columns give how far the 4,843 ``clk`` and 115
 ``reg_clk`` registers on port paths lie from the mean at most, against
 sign-off's limits of 44.4 ps and 250 ps, 5 % of each period. The project's
-own clock-tree check in the same run measured the ``clk`` insertion delay at
-SS over every sink as 249.4 to 282.6 ps, or 261.8 to 296.8 ps with the 5 %
-late derate, against 350 ps (Escallonia-GLT Specification, section 14.5).
-It measured at most 60.1 ps of clock transition at SS, 49.2 ps at TT and
-44.9 ps at FF, against 80 ps, and sign-off measured at most 39.3 ps at the
-register clock pins at TT, against 60 ps. Sign-off's clock skew figure is
-30.0 ps. B0 keeps the A0 clock tree.
+own clock-tree check on the same layout measured the ``clk`` insertion
+delay at SS over every sink as 265.9 to 303.8 ps with the 5 % late derate,
+against 350 ps (Escallonia-GLT Specification, section 14.5). It measured at
+most 60.5 ps of clock transition at SS, 51.4 ps at TT and 49.3 ps at FF,
+against 80 ps, and sign-off measured at most 39.9 ps at the register clock
+pins at TT, against 60 ps. Sign-off's clock skew figure of run "third full
+sign-off", 30.0 ps, has no counterpart in the report of run "reset mend
+sign-off". B0 keeps the A0 clock tree.
 
 4.3 Port budgets
 ----------------
@@ -405,11 +407,11 @@ the inside budgets include.
 
 Every input is timed as driven by a BUFx2_ASAP7_75t_L, the clock inputs
 included, and every output with a load of 5 fF. Data transitions are held
-to 100 ps in A0 and 80 ps in B0. In run "third full sign-off" the worst
-setup slack, +23.5 ps at SS, lies on an input path (``pg_in_tvalid``), the
-worst output setup slack is +132.0 ps (``pg_in_tready``), the worst input
-hold slack at FF is +8.3 ps (``nd_in_data[380]``) and the worst output hold
-slack at FF is +53.0 ps (``nd_out_data[288]``). Every output is driven
+to 100 ps in A0 and 80 ps in B0. In run "reset mend sign-off" the worst
+setup slack, +30.7 ps at SS, lies on an input path (``pg_in_tvalid``), the
+worst output setup slack is +132.1 ps (``pg_in_tready``), the worst input
+hold slack at FF is +11.0 ps (``nd_in_data[191]``) and the worst output hold
+slack at FF is +56.2 ps (``nd_out_data[263]``). Every output is driven
 from a flip-flop.
 
 ``rst_n`` and ``reg_rst_n`` have no port budget. Each is bounded to one core
@@ -434,8 +436,8 @@ Reset          Domain    Minimum low time                     Condition
 
 Either reset may be asserted alone, at any phase. What each does at the
 ports, edge by edge, is in the Escallonia-GLT Interface Specification,
-section 8. The testbench run at the minimum length passed in run "third
-full sign-off", and the project's own reset check in the same run found no
+section 8. The testbench run at the minimum length passed in run "reset mend
+sign-off", and the project's own reset check on the same layout found no
 unknown control output after both resets. In the shift mode both resets are
 held high.
 
@@ -462,9 +464,10 @@ let ``scan_en`` settle before the first shift edge and before capture.
 ----------
 
 The 33 chains are listed below by length and polarity, from the project's
-own scan shift check in run "third full sign-off". A chain inverts when
-``scan_out[i]`` shows the complement of the bit shifted into
-``scan_in[i]``, and is plain otherwise.
+own scan shift check in run "third full sign-off". The check on the layout
+of run "reset mend layouts" found the same lengths and 13 inverting chains.
+A chain inverts when ``scan_out[i]`` shows the complement of the bit shifted
+into ``scan_in[i]``, and is plain otherwise.
 
 ================================================  ========  ============  =========
 Chains                                            Clock     Flip-flops    Polarity
@@ -478,8 +481,9 @@ Chains                                            Clock     Flip-flops    Polari
 The chains hold 13,765 flip-flops. A load of the longest chain takes 427
 shift cycles, 4.27 us at 100 MHz. The check shifted a pattern through every
 chain on the A0 final netlist for 870 cycles and compared 14,945 bits with
-none wrong or unknown. Shift timing in the same run met setup with
-+5,074.7 ps at SS.
+none wrong or unknown on that layout, and again on the layout of run "reset
+mend layouts". Shift timing in run "reset mend sign-off" met setup with
++5,084.4 ps at SS.
 
 
 7 What rests on the SRAMs' typical views
@@ -495,8 +499,8 @@ are estimates.
   through an SRAM.
 * The hold margin at the SRAM inputs (Escallonia-GLT Specification, section
   14.1), and the SRAMs' minimum period check, met with 731.8 ps to spare at
-  the map stores in run "third full sign-off".
-* The power of section 3.4, of which the SRAMs take 8.61 mW, and the static
+  the map stores in run "reset mend sign-off".
+* The power of section 3.4, of which the SRAMs take 8.62 mW, and the static
   drop of section 3.3, which follows from it.
 * The GDS, in which the SRAM cells are empty. DRC and LVS of the block took
   them as black boxes by their LEF pins.
@@ -528,8 +532,9 @@ transition and hold. It adds buffers and resizes cells only, never adds or
 changes a flip-flop, and moves no cell but those that it adds or resizes.
 Only the nets on their pins are routed again. Sign-off of B0 compares the
 layout with the A0 final DEF and keeps logic, clock tree, placement, ports,
-pins, pin order and outline frozen, with the moved cell listed as an
-exception. The counts of each kind of change are in section 8.4, and the
+pins, pin order and outline frozen. A cell that the ECO moves is listed
+as an exception, and the ECO on the A0 of run "reset mend layouts" moved
+none. The counts of each kind of change are in section 8.4, and the
 run record names every cell.
 
 The pins of B0 are compared with those of A0 in name, layer, shape,
@@ -552,34 +557,36 @@ marks live in the database only, and the DEF, GDS and netlist carry none.
 --------------
 
 The figures of B0 are collected below beside those of A0. Both columns come
-from run "release 1.0", whose final DEFs are byte for byte those of the runs
-"third full sign-off" (A0) and "B0 margins" (B0). The row marked ECO comes
-from the ECO's log in the same run, the dont_touch row from the read-back of
-the hand-off folders and the last row from the Escallonia-GLT Pin Order.
+from run "reset mend sign-off" and the own checks on the same layouts. The
+rows marked ECO and the dont_touch row come from the ECO's log in run
+"reset mend layouts", and the last row from the Escallonia-GLT Pin Order.
 
 ===========================================  ==============================  ==============================
 Figure                                       A0                              B0
 ===========================================  ==============================  ==============================
-Final DEF, SHA-256 (first 12 digits)         f568b6d6f72d                    0595e71926d0
-Sign-off verdict, release bars               SIGNOFF PASS, 28 passed         SIGNOFF PASS, 29 passed
-Setup slack, func, SS                        +23.5 ps                        +23.3 ps
-Hold slack, func, FF                         +8.3 ps at 5 ps uncertainty,    +5.1 ps at 10 ps uncertainty,
-                                             ``nd_in_data[380]``             a scan input of
-                                                                             ``u_prog.u_stage``
-Output hold slack, func, FF                  +53.0 ps                        +48.7 ps
-Setup slack, shift, SS                       +5,074.7 ps                     +5,074.7 ps
-Worst data transition, SS                    81.1 ps (limit 100 ps)          75.7 ps (limit 80 ps)
-Mean clk arrival, SS, TT, FF                 261.7, 197.5, 161.2 ps          261.7, 197.5, 161.2 ps
-Port registers from the mean, clk, SS        15.9 ps                         15.9 ps
-Placed cells, cell area                      74,155, 10,807.6 um2            74,192, 10,810.8 um2
-Cells added, resized, moved, removed         none                            37, 27, 19, 0
-Nets routed again (ECO)                      none                            139
-dont_touch marks                             none                            14,522 cells, 749 nets
-Frozen items against A0                      not applicable                  8 of 8 pass
-Static drop, VDD and VSS                     0.70 %, 0.66 %                  0.70 %, 0.66 %
-Power on the workload, TT                    27.54 mW                        27.54 mW
+Final DEF, SHA-256 (first 12 digits)         ae05df9417a9                    e438191debc7
+Sign-off verdict                             SIGNOFF PASS, 28 passed         SIGNOFF PASS, 29 passed
+Setup slack, func, SS                        +30.7 ps                        +31.1 ps
+Hold slack, func, FF                         +9.4 ps at 5 ps uncertainty,    +4.4 ps at 10 ps uncertainty,
+                                             a scan input of                 a scan input of
+                                             ``u_prog.u_output_skid``        ``u_prog.u_output_skid``
+Output hold slack, func, FF                  +56.2 ps                        +51.0 ps
+Setup slack, shift, SS                       +5,084.4 ps                     +5,084.4 ps
+Worst data transition, SS                    79.0 ps (limit 100 ps)          71.6 ps (limit 80 ps)
+Mean clk arrival, SS, TT, FF                 262.2, 196.9, 160.4 ps          262.2, 197.0, 160.4 ps
+Port registers from the mean, clk, SS        13.6 ps                         13.6 ps
+Placed cells, cell area                      75,553, 10,922.6 um2            75,553, 10,922.6 um2
+Cells added, resized, moved, removed (ECO)   none                            0, 3, 0, 0
+Nets routed again (ECO)                      none                            6
+dont_touch marks                             none                            14,520 cells, 747 nets
+Frozen items against A0                      not applicable                  7 of 7 pass
+Static drop, VDD and VSS                     0.64 %, 0.65 %                  0.64 %, 0.65 %
+Power on the workload, TT                    27.76 mW                        27.76 mW
 Pins against A0                              not applicable                  identical
 ===========================================  ==============================  ==============================
+
+The ECO resized ``_052074_``, ``hold36584`` and ``hold37540`` to LVT in
+place, 3 changes against the 2,266 (3 %) that section 8.1 allows.
 
 
 9 C0 against A0
@@ -638,38 +645,38 @@ no dont_touch marks. The parent sees none of this.
 --------------
 
 The figures of C0 are collected below beside those of A0 and B0. A0 and B0
-are those of section 8.4, and C0's come from the fifth run of "C0
-sign-off", on the C0 layout of release 1.1, and the own checks on it.
+are those of section 8.4, and C0's come from run "reset mend sign-off" and
+the own checks on the same layout.
 
 ===========================================  ==================  ==================  ==================
 Figure                                       A0                  B0                  C0
 ===========================================  ==================  ==================  ==================
-Final DEF, SHA-256 (first 12 digits)         f568b6d6f72d        0595e71926d0        b4b3d65ea78c
+Final DEF, SHA-256 (first 12 digits)         ae05df9417a9        e438191debc7        9c0928c6789a
 Sign-off verdict                             PASS, 28 passed     PASS, 29 passed     PASS, 29 passed
-Setup slack, func, SS                        +23.5 ps            +23.3 ps            +12.3 ps
-Hold slack, func, FF                         +8.3 ps (5 ps)      +5.1 ps (10 ps)     +6.1 ps (10 ps)
-Setup slack, shift, SS                       +5,074.7 ps         +5,074.7 ps         +5,095.4 ps
-Worst slew, SS                               81.1 ps             75.7 ps             77.1 ps
-Mean clk arrival, SS                         261.7 ps            261.7 ps            266.1 ps
-Port registers from the mean, clk, SS        15.9 ps             15.9 ps             26.9 ps
-Insertion delay, clk, SS (own check)         296.8 ps            296.8 ps            306.2 ps
-Placed cells                                 74,155              74,192              68,390
-Cell area                                    10,807.6 um2        10,810.8 um2        11,334.2 um2
-Wire length                                  593,644 um          594,071 um          553,799 um
-Static drop, VDD                             0.70 %              0.70 %              0.76 %
-Power on the workload, TT                    27.54 mW            27.54 mW            27.41 mW
-dont_touch marks                             none                14,522 cells,       none
-                                                                 749 nets
+Setup slack, func, SS                        +30.7 ps            +31.1 ps            +14.7 ps
+Hold slack, func, FF                         +9.4 ps (5 ps)      +4.4 ps (10 ps)     +4.9 ps (10 ps)
+Setup slack, shift, SS                       +5,084.4 ps         +5,084.4 ps         +5,067.6 ps
+Worst slew, SS                               79.0 ps             71.6 ps             67.9 ps
+Mean clk arrival, SS                         262.2 ps            262.2 ps            255.1 ps
+Port registers from the mean, clk, SS        13.6 ps             13.6 ps             16.6 ps
+Insertion delay, clk, SS (own check)         303.8 ps            303.9 ps            288.1 ps
+Placed cells                                 75,553              75,553              68,119
+Cell area                                    10,922.6 um2        10,922.6 um2        11,247.4 um2
+Wire length                                  603,005 um          603,006 um          561,839 um
+Static drop, VDD                             0.64 %              0.64 %              0.84 %
+Power on the workload, TT                    27.76 mW            27.76 mW            27.56 mW
+dont_touch marks                             none                14,520 cells,       none
+                                                                 747 nets
 Pins against A0                              not applicable      identical           identical
 ===========================================  ==================  ==================  ==================
 
 C0 meets its targets of at most 70,000 placed cells and of less power than
-A0 on the workload, by 0.13 mW. Its worst setup slack at SS, +12.3 ps, lies
+A0 on the workload, by 0.21 mW. Its worst setup slack at SS, +14.7 ps, lies
 on the path from the port ``pg_in_tvalid`` into the program input buffer,
 which meets the port budgets of section 4.3 with that much to spare. Its
-port registers lie within 26.9 ps of the mean clock arrival at SS, against
-15.9 ps in A0, inside the port skew limit of 44.4 ps. The run record "C0
-attempts" gives the attempts and trials that led to the layout. Release
+port registers lie within 16.6 ps of the mean clock arrival at SS, against
+13.6 ps in A0, inside the port skew limit of 44.4 ps. The run record "C0
+attempts" gives the attempts and trials that led to the C0 flow. Release
 1.1 was first declared with another C0 layout (final DEF 2164f2c92b7b...),
 which missed both targets, and then with the layout of trial 10 (final DEF
 f5e854ad1b43...), which met them with 67,572 placed cells and 27.48 mW;
@@ -720,8 +727,8 @@ The views have the limits listed below.
 
 * The two SPEF corners hold the same wire capacitance in total, because
   the kit has one set of RC extraction rules, and differ only in how five
-  nets split it. Sign-off saw 93.28 pF of wire capacitance at every corner
-  in run "third full sign-off".
+  nets split it. Sign-off saw 95.04 pF of wire capacitance at every corner
+  in A0 in run "reset mend sign-off".
 * The Liberty views model the functional mode only. The shift-mode budgets
   of the scan ports are in the shift SDC alone.
 * The Liberty views are written from the functional constraints without
@@ -747,7 +754,8 @@ The checks below were not run for the block as delivered.
 * A capture cycle in the scan shift simulation, and any timing of
   ``scan_en``.
 * DRC over the whole die. The deck ran on 101 of the die's 504 windows, and
-  37,317 markers of 11 rules that stock blocks break too were not judged.
+  in A0 36,895 markers of 11 rules that stock blocks break too were not
+  judged (run "reset mend sign-off").
   The kit has no antenna rules, and LVS traced the metal to the cells' pins
   without extracting devices.
 * A comparison of the abstract LEF's pin positions with the DEF. The
@@ -776,8 +784,9 @@ Outline, rows, pins, pin order      identical (frozen check, Escallonia-GLT     
 Function                            identical (equivalence with the A0          CONTROL bit 2, stop on error (section
                                     synthesized netlist)                        12.2), proved against the netlist
                                                                                 synthesized from the patched RTL
-Cells                               538 spare cells added: 36 islands of 14     identical cells and places; 19 spares of
-                                    and a register-port cluster of 34           the cluster take the change
+Cells                               538 spare cells added: 36 islands of 14     identical cells and places; 20 spares of
+                                    and a register-port cluster of 34           the cluster and one INV of island 11
+                                                                                take the change
 Clock tree                          built anew; 74 spare flip-flops are sinks   identical (frozen check)
                                     of the core tree
 Scan chains                         the same 33 chains and ports, each spare    identical
@@ -831,44 +840,46 @@ the island's centre, the instance, master, lower-left corner in um,
 orientation and tie net. The 36 islands each hold two SDFHx1, two INVx1,
 two NAND2x1, two NOR2x1, one AOI22x1, one OAI22x1, one XOR2x1, one BUFx2,
 a TIEHIx1 and a TIELOx1, and every placed standard cell lies within
-23.98 um of an island or the cluster. The cluster beside the CONTROL and
+23.94 um of an island or the cluster. The cluster beside the CONTROL and
 STATUS registers holds two SDFHx2, eight NAND2x2, four NOR2x2, four OAI22x1,
 four AOI22x1, six INVx2, two XOR2x2, two BUFx4 and its tie cells. Every
 input is tied low, every output is open, and the spare flip-flops are
 clocked by the core tree with D tied low and stitched into the scan chains.
-D1 takes 19 cells of the cluster (its hand-off folder lists them in
-``changed_masks.txt``), which leaves 519 spares for a later change.
+D1 takes 20 cells of the cluster and one INV of island 11,
+``spare_i11_inv_0`` (its hand-off folder lists them in
+``changed_masks.txt``), which leaves 517 spares for a later change (run
+"reset mend layouts").
 
 12.4 D0 and D1 figures
 ----------------------
 
-The figures of D0 and D1 are collected below beside those of C0 of section
-9.2. D0's come from run "D0 sign-off" and D1's from run "D1 ECO", each with
-the own checks on the same layout.
+The figures of D0 and D1 are collected below beside those of C0, all from
+run "reset mend sign-off" and the own checks on the same layouts.
 
 ===========================================  ==================  ==================  ==================
 Figure                                       C0                  D0                  D1
 ===========================================  ==================  ==================  ==================
-Final DEF, SHA-256 (first 12 digits)         b4b3d65ea78c        e44fca37c20f        8d763078bf5e
-Sign-off verdict                             PASS, 29 passed     PASS, 29 passed     PASS, 29 passed
-Setup slack, func, SS                        +12.3 ps            +16.3 ps            +16.3 ps
-Hold slack, func, FF                         +6.1 ps (10 ps)     +3.5 ps (10 ps)     +3.5 ps (10 ps)
-Worst slew, SS                               77.1 ps             67.7 ps             67.7 ps
-Mean clk arrival, SS                         266.1 ps            253.7 ps            253.7 ps
-Port registers from the mean, clk, SS        26.9 ps             19.9 ps             19.9 ps
-Insertion delay, clk, SS (own check)         306.2 ps            290.0 ps            290.0 ps
-Placed cells                                 68,390              68,608              68,608
-Wire length                                  553,799 um          547,725 um          547,784 um
-Static drop, worst rail                      0.76 % (VDD)        0.70 % (VSS)        0.70 % (VSS)
-Power on the workload, TT                    27.41 mW            27.55 mW            27.55 mW
-Nets routed again against the start          not applicable      not applicable      37
+Final DEF, SHA-256 (first 12 digits)         9c0928c6789a        f7f6a95ec753        57dc41b1b99e
+Sign-off verdict                             PASS, 29 passed     OPEN, 28 passed,    PASS, 29 passed
+                                                                 power goal open
+Setup slack, func, SS                        +14.7 ps            +9.4 ps             +9.4 ps
+Hold slack, func, FF                         +4.9 ps (10 ps)     +7.6 ps (10 ps)     +7.6 ps (10 ps)
+Worst slew, SS                               67.9 ps             78.3 ps             78.3 ps
+Mean clk arrival, SS                         255.1 ps            259.8 ps            259.8 ps
+Port registers from the mean, clk, SS        16.6 ps             25.2 ps             25.2 ps
+Insertion delay, clk, SS (own check)         288.1 ps            308.2 ps            308.2 ps
+Placed cells                                 68,119              68,926              68,926
+Wire length                                  561,839 um          563,306 um          563,397 um
+Static drop, worst rail                      0.84 % (VDD)        0.75 % (VSS)        0.75 % (VSS)
+Power on the workload, TT                    27.56 mW            27.78 mW            27.78 mW
+Nets routed again against the start          not applicable      not applicable      40
 Pins against A0                              identical           identical           identical
 ===========================================  ==================  ==================  ==================
 
 The workload run keeps STOP_ON_ERR at 0, so D1's power on it is D0's. D0
-takes 0.14 mW more than C0, nearly all of it in the clock network that the 74
-spare flip-flops load.
-
+takes 0.23 mW more than C0, 0.14 mW of it in the clock-tree buffers and
+0.11 mW in the spare cells, which the 74 spare flip-flops bring (record
+"Reset mend", section 6).
 
 13 E0 revision
 ==============
@@ -916,18 +927,18 @@ clock arrival, reported by its sign-off, takes the place of the figures of
 section 4.2 when the parent balances its spine. The Escallonia-GLT Pin
 Order in the same folder compares E0's pins with A0's.
 
-The figures of E0 that the parent uses are listed below, from run "E0
-sign-off". Power and drop rest on the SRAMs' typical views and are
+The figures of E0 that the parent uses are listed below, from run "reset
+mend sign-off". Power and drop rest on the SRAMs' typical views and are
 estimates.
 
 ==========================================  ======================
 Figure                                      E0
 ==========================================  ======================
-mean ``clk`` arrival at SS, TT, FF          255.4, 193.1, 158.0 ps
-mean ``reg_clk`` arrival at SS              107.8 ps
-power on the workload at TT                 30.48 mW
-static IR drop, worst rail                  0.91 % (6.4 mV)
-placed cells, spares included               68,482
+mean ``clk`` arrival at SS, TT, FF          263.9, 199.1, 162.7 ps
+mean ``reg_clk`` arrival at SS              109.4 ps
+power on the workload at TT                 30.53 mW
+static IR drop, worst rail                  0.98 % (6.8 mV)
+placed cells, spares included               67,959
 ==========================================  ======================
 
 13.3 Firmware view
@@ -1012,52 +1023,52 @@ core. The 11 M7 straps of each net are its pin shapes, VDD at x = 7.784 to
 The parent feeds every strap from M8, as for A0. F0's sign-off takes the
 drop with 3 mW added to each page buffer and 1 mW to each map store, which
 puts it at no less than the specification's supply budget. The figures
-are set below (run "F0 closure sign-off"), and they rest on the SRAMs'
+are set below (run "reset mend sign-off"), and they rest on the SRAMs'
 typical views and are estimates.
 
 =====  ================  ===================  =====================================  ======================
 Rail   Drop              Share of the 3 %     Worst point                            Left to the parent
 =====  ================  ===================  =====================================  ======================
-VDD    4.68 mV, 0.67 %   22 %                 ``u_prog.u_pgbuf.u_pb0`` at            16.3 mV, 2.33 %
-                                              (26.561, 114.192)
-VSS    4.84 mV, 0.69 %   23 %                 ``u_read.u_pgbuf.u_pb2`` at            16.2 mV, 2.31 %
-                                              (204.221, 113.808)
+VDD    6.42 mV, 0.92 %   31 %                 ``clkbuf_1_0__f_reg_clk`` at           14.6 mV, 2.08 %
+                                              (105.192, 92.610)
+VSS    5.02 mV, 0.72 %   24 %                 ``clkbuf_2_1__f__015956_`` at          16.0 mV, 2.28 %
+                                              (105.192, 92.880)
 =====  ================  ===================  =====================================  ======================
 
 14.4 Spare map
 --------------
 
-F0 carries D0's spare plan on its own core: 35 islands of 14 cells on a
-grid of 7 by 5 tiles of 33.73 by 29.48 um, and the cluster of 34 beside
-CONTROL and STATUS, 524 cells with 72 flip-flops, with the rules of
-section 12.3. Every placed cell lies within 23.39 um of an island or the
-cluster (run "F0 closure sign-off", own checks). F0 uses none of the spares, and
-a later metal change of F0 takes them from the ``spare_map.tsv`` of F0's
-hand-off folder, generated from F0's final DEF in the form of section
-12.3.
+F0 carries D0's spare plan on its own core: 35 islands of 14 cells on a grid
+of 7 by 5 tiles of 33.73 by 29.48 um, and the cluster of 34 beside CONTROL
+and STATUS, 524 cells with 72 flip-flops, with the rules of section 12.3.
+Every placed cell lies within 23.61 um of an island or the cluster (own
+checks on the layout of run "reset mend layouts"). F0 uses none of the
+spares, and a later metal change of F0 takes them from the ``spare_map.tsv``
+of F0's hand-off folder, generated from F0's final DEF in the form of
+section 12.3.
 
 14.5 F0 figures
 ---------------
 
 ``make handoff-f0`` writes F0's hand-off folder, ``build/handoff/glt_f0``,
 with the views of section 10.1 written from the B0 constraints at 888.8 ps.
-The figures of F0 that the parent uses are listed below, from run "F0
-closure sign-off". Power and drop rest on the SRAMs' typical views and are
+The figures of F0 that the parent uses are listed below, from run "reset
+mend sign-off". Power and drop rest on the SRAMs' typical views and are
 estimates.
 
 ==========================================  ======================
 Figure                                      F0
 ==========================================  ======================
-mean ``clk`` arrival at SS, TT, FF          270.0, 202.6, 164.9 ps
-mean ``reg_clk`` arrival at SS              108.2 ps
-power on the workload at TT                 23.72 mW, 47.72 mW with
+mean ``clk`` arrival at SS, TT, FF          263.5, 199.9, 164.0 ps
+mean ``reg_clk`` arrival at SS              106.6 ps
+power on the workload at TT                 23.70 mW, 47.70 mW with
                                             the page buffers' 24 mW
-static IR drop at the budget, worst rail    0.69 % (4.8 mV)
-placed cells, spares included               63,672
+static IR drop at the budget, worst rail    0.92 % (6.4 mV)
+placed cells, spares included               63,604
 ==========================================  ======================
 
-F0's power on the workload is 3.83 mW under D0's 27.55 mW, the goal of its
-locked limits (Escallonia-GLT Specification, section 19.6).
+F0's power on the workload is 3.85 mW under the goal of its locked limits,
+D0's 27.55 mW of release 1.2 (Escallonia-GLT Specification, section 19.6).
 
 14.6 Changes since release 1.4
 ------------------------------
@@ -1084,6 +1095,89 @@ scan chains                                 33                    33, the ring
 placed cells, spares included               66,439                63,672
 ==========================================  ====================  ====================
 
-The spare map, views and hand-off folder of F0 are written again from the
-new layout, so a metal change of F0 must take the ``spare_map.tsv`` of
-release 1.5's hand-off folder.
+The spare map, views and hand-off folder of F0 were written again from
+release 1.5's layout. The layout of section 15 takes new ones, and a metal
+change of F0 must take the ``spare_map.tsv`` of its new hand-off folder.
+
+
+15 Changes since release 1.5
+============================
+
+15.1 Register handshake in a core reset
+---------------------------------------
+
+In release 1.5 a register read of CONTROL, STATUS or a counter that met a
+core reset could be acknowledged with 0 on every revision. The core side of
+the register handshake kept starting accesses while the core reset was
+asserted and rewrote the response word while the register side was taking
+it across. The RTL that all seven revisions share now holds the core reset
+in ``core_start``, so no access starts in the reset. A read that meets a
+core reset returns the value that it had before the reset or is performed
+again after it, as the Escallonia-GLT Interface Specification, section 9,
+states. No port, pin, pin order, outline, constraint or firmware view has
+changed, and the chip needs no change at the block's boundary.
+
+15.2 New layouts and hand-off
+-----------------------------
+
+The mend changes the netlist of every revision, so every revision's layout,
+netlist, views, spare map and hand-off folder is new. A0, C0, D0, E0 and F0
+were laid out afresh with the committed flow, B0 by its ECO on the new A0
+and D1 by its metal-only ECO on the new D0 (run "reset mend layouts"). The
+B0 ECO resized three cells (section 8.4), and D1's change takes 21 spares
+(section 12.3). None of release 1.5's views or hand-off folders fits the
+new layouts, and a later metal change of D0, D1, E0 or F0 must take the
+``spare_map.tsv`` of the new hand-off folder, not that of release 1.5. The
+new hand-off folders had not been built and read back when run "reset mend
+sign-off" ended.
+
+15.3 Figures
+------------
+
+The main figures of each revision are set below, for release 1.5 and for
+the new layouts. Release 1.5's are those that these notes gave for its
+layouts, from the runs "release 1.0" (A0, B0), "C0 sign-off" (fifth run),
+"D0 sign-off", "D1 ECO", "E0 sign-off" and "F0 closure sign-off". The new
+ones come from run "reset mend sign-off". Slacks are at SS for setup and
+at FF for hold, power is on the workload at TT, and the clock arrival is
+the mean ``clk`` arrival at SS. F0's power holds the page buffers' 24 mW,
+and its drop is taken at that power.
+
+========  ===========  ============  ========  =======  ========  =======  ========  =======
+Revision  Layout       Final DEF     Setup     Hold     Power     Placed   clk at    Worst
+                                     (ps)      (ps)     (mW)      cells    SS (ps)   drop
+========  ===========  ============  ========  =======  ========  =======  ========  =======
+A0        release 1.5  f568b6d6f72d  +23.5     +8.3     27.54     74,155   261.7     0.70 %
+A0        now          ae05df9417a9  +30.7     +9.4     27.76     75,553   262.2     0.65 %
+B0        release 1.5  0595e71926d0  +23.3     +5.1     27.54     74,192   261.7     0.70 %
+B0        now          e438191debc7  +31.1     +4.4     27.76     75,553   262.2     0.65 %
+C0        release 1.5  b4b3d65ea78c  +12.3     +6.1     27.41     68,390   266.1     0.76 %
+C0        now          9c0928c6789a  +14.7     +4.9     27.56     68,119   255.1     0.84 %
+D0        release 1.5  e44fca37c20f  +16.3     +3.5     27.55     68,608   253.7     0.70 %
+D0        now          f7f6a95ec753  +9.4      +7.6     27.78     68,926   259.8     0.75 %
+D1        release 1.5  8d763078bf5e  +16.3     +3.5     27.55     68,608   253.7     0.70 %
+D1        now          57dc41b1b99e  +9.4      +7.6     27.78     68,926   259.8     0.75 %
+E0        release 1.5  d5dcccb586e4  +6.5      +7.5     30.48     68,482   255.4     0.91 %
+E0        now          e83bd2aa8c27  +26.8     +3.9     30.53     67,959   263.9     0.98 %
+F0        release 1.5  7a3246df5ae3  +21.2     +3.9     47.72     63,672   270.0     0.69 %
+F0        now          53494839a181  +19.6     +3.2     47.70     63,604   263.5     0.92 %
+========  ===========  ============  ========  =======  ========  =======  ========  =======
+
+The new D0 is not signed off. Run "reset mend sign-off" ended in SIGNOFF
+OPEN for ``glt_d0``, whose power goal alone failed: 27.78 mW on the
+workload against 27.68 mW, 1% over release 1.1's C0. The mended netlist
+costs 0.15 to 0.23 mW more on every revision, and D0 lies 0.82% over the
+mended C0. The miss stands in the project's open items of sign-off.
+
+15.4 Figures of earlier layouts
+-------------------------------
+
+The figures below are not given here for the new layouts, and they stay
+those of the runs named with them.
+
+* Sign-off's clock skew figure of section 4.2 and the chain polarity list
+  of section 6.2 (run "third full sign-off"). The scan check found the
+  same chain lengths and number of inverting chains on the new A0.
+* The lead of C0's SRAM clock gates and the count of input ports with hold
+  cells in section 9.1 (C0 of release 1.1).
+

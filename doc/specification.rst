@@ -600,6 +600,8 @@ acknowledge low. A new core access starts only while the synchronized
 acknowledge is low. The core starts no access while its reset (s2) is high,
 so a request that is still high at the core is performed after the reset,
 and a response that the register side is taking across does not change.
+This mend of the RTL came after its freeze, in every revision, and every
+revision was laid out again for it (record "Reset mend").
 The address, write data and response are held stable while they are read
 across, and the constraints bound them to one period of the receiving clock
 with no hold check, since at least two receiving edges pass before the
@@ -890,10 +892,11 @@ report it.
 
 The trial synthesis counted 48,676 cells, 13,765 of them flip-flops, against
 the estimate of 44,000 and 12,700, and the netlist at RTL freeze 50,304
-cells, 50,294 of them standard cells. The signed-off layout holds 74,155
-placed cells without taps, fillers, decaps and SRAMs (run "third full
-sign-off" of the run records), against the 52,000 of the estimate. The run
-"cell census" of the run records counts them by origin, as listed below.
+cells, 50,294 of them standard cells. The A0 layout of releases 1.0 to 1.5
+held 74,155 placed cells without taps, fillers, decaps and SRAMs (run
+"third full sign-off" of the run records), against the 52,000 of the
+estimate. The run "cell census" of the run records counts them by origin,
+as listed below.
 
 ===================================  =========
 Origin                               Cells
@@ -920,7 +923,7 @@ other 8,303 lie on the skid-buffer enables and selects (1,935), the lane
 inputs and map copies (3,157), the shadow (453) and the scan_en tree
 (1,240), whose loads the logic sets, and on smaller nets (1,518).
 
-The 3,497 hold buffers take 2.61% of cell area (run "third full sign-off").
+The 3,497 hold buffers took 2.61% of cell area (run "third full sign-off").
 Of these, 2,767 lie before the entries of the input buffers, because the
 page-side and NAND-side inputs have a minimum input delay of 0 ps, and 564 on
 scan paths. The SRAM inputs took 162, since the repair buffers along their
@@ -928,9 +931,12 @@ long nets already add the delay that the estimate above gave to hold
 buffers. Every function stays, and no cell was added to reach a size. A
 floorplan that places the staging banks and buffer rows beside the
 page-buffer channels, or a register stage beside the macro pins, would
-recover most of the distance share (estimate). That is later work, and the
-frozen A0 layout stays as it is. The B0 layout of release 1.0 adds 25 hold
+recover most of the distance share (estimate). That is later work, and A0
+keeps its floorplan, also in its layout of the mended RTL. The B0 layout of release 1.0 adds 25 hold
 buffers and 12 repair buffers, 74,192 cells in all (run "cell census").
+The A0 layout of the mended RTL holds 75,553 placed cells, 3,998 of them
+hold buffers at 3.03% of cell area (run "reset mend sign-off" and the own
+checks on the same layout), and its B0 resizes three cells.
 
 14.4 Power and grid
 -------------------
@@ -1017,7 +1023,8 @@ pins in the same order, so that it drops into the chip in the place of A0.
 It is signed off at the B0 rules of sections 14.1 and 14.5, which belong to
 every stepping after A0. Its aim is to recover the repair buffers that A0
 spends on distance in its floorplan. The A0 and B0 layouts of release 1.0
-stay as they are.
+stayed as they were until the mend of section 11.2 laid every revision out
+again.
 
 The targets of C0 are taken against A0 of release 1.0 and are listed below.
 
@@ -1252,21 +1259,26 @@ buffers at their SRAM inputs.
 15.5 Results
 ------------
 
-The C0 layout of release 1.1 is signed off at the B0 rules, with every
-check passed (run "C0 sign-off", fifth run). Its figures are given below
-against the targets, with A0's beside them.
+The C0 layout of the mended RTL is signed off at the B0 rules, with every
+check passed (run "reset mend sign-off"). Its figures are given below
+against the targets, with those of the A0 layout of the same run beside
+them. The power target is taken against the 27.54 mW of release 1.0's A0,
+which C0 misses by 0.02 mW, since the mended netlist costs 0.15 mW more
+than the earlier one in C0 (27.41 mW in release 1.1). The miss stands in
+the open items of sign-off (record "Reset mend").
 
 ==========================================  ==================  ==================  ==================
 Target                                      Limit               A0                  C0
 ==========================================  ==================  ==================  ==================
 sign-off                                    SIGNOFF PASS        PASS (A0 rules)     PASS, 29 passed
-placed cells                                at most 70,000      74,155              68,390
-power on the workload at TT                 below A0            27.54 mW            27.41 mW
-hold buffers, share of cell area            at most 8%          2.61%               1.08%
-wire length                                 recorded            593,644 um          553,799 um
-setup slack at SS, func                     at least 0          +23.5 ps            +12.3 ps
-hold slack at FF                            at least 0          +8.3 ps (5 ps)      +6.1 ps (10 ps)
-worst slew at SS                            at most 80 ps       81.1 ps (100 ps)    77.1 ps
+placed cells                                at most 70,000      75,553              68,119
+power on the workload at TT                 below 27.54 mW      27.76 mW            27.56 mW,
+                                            (release 1.0's A0)                      missed
+hold buffers, share of cell area            at most 8%          3.03%               1.02%
+wire length                                 recorded            603,005 um          561,839 um
+setup slack at SS, func                     at least 0          +30.7 ps            +14.7 ps
+hold slack at FF                            at least 0          +9.4 ps (5 ps)      +4.9 ps (10 ps)
+worst slew at SS                            at most 80 ps       79.0 ps (100 ps)    67.9 ps
 ports, pins, pin order, outline             those of A0         (frozen)            identical
 ==========================================  ==================  ==================  ==================
 
@@ -1282,9 +1294,9 @@ weighting of placement and the bar on SDFHx4 took the power under A0's
 (27.48 mW on trial 10). The third series led the two SRAM clock gates that
 trial 10 had left balanced through clock buffers of their own, which took
 the hold buffers at the SRAM pins from 21 to 0, and repaired slew 5.0 %
-under the limit; the C0 layout then holds 818 cells more than trial 10 and
-takes 0.07 mW less, with 4.7 ps more setup slack. The three series are
-recorded in run "C0 attempts".
+under the limit; the C0 layout of release 1.1 then held 818 cells more than
+trial 10 and took 0.07 mW less, with 4.7 ps more setup slack. The three
+series are recorded in run "C0 attempts".
 
 
 16 D0 and D1 revisions
@@ -1296,8 +1308,9 @@ is C0 with spare cells in its base layers, in C0's outline, pins, floorplan
 and flow, signed off at the B0 rules. D1 is its first metal-only revision.
 It carries one functional change, stop on error (section 10.1), built from
 D0's spare cells, and only the masks of M1 to M4 and their vias change. A0,
-B0 and C0 of release 1.1 stay as they are, with their RTL, flow,
-constraints and final DEFs unchanged byte for byte.
+B0 and C0 of release 1.1 stayed as they were, with their RTL, flow,
+constraints and final DEFs, until the mend of section 11.2 laid every
+revision out again.
 
 16.1 Targets
 ------------
@@ -1381,10 +1394,11 @@ total               14          34
 
 The cluster holds x2 cells where the kit has them. AOI22x1 and OAI22x1 are
 the kit's strongest AOI22 and OAI22, so the cluster holds four of each in
-place of two at x2. It holds six inverters, one more than the change of
-section 16.5 takes. The 36 islands and the cluster add 538 cells, 74 of
-them flip-flops, and D0 holds 68,608 placed cells against the target of
-70,000 (run "D0 sign-off").
+place of two at x2. It holds six inverters. The change of section 16.5
+took five of them on the netlist of release 1.5, and it takes seven on the
+mended netlist, one of them from island 11. The 36 islands and the cluster
+add 538 cells, 74 of them flip-flops, and D0 holds 68,926 placed cells
+against the target of 70,000 (run "reset mend sign-off").
 
 The spares follow the rules below.
 
@@ -1521,8 +1535,8 @@ in the RTL and not in spare cells. It drops into the chip in the place of
 A0, with A0's outline, pins and pin order, and it is laid out afresh from
 D0's floorplan, SRAM places and spare plan. Every other timing rule stays,
 the port budgets in ps included, so every ``clk`` path has 88.8 ps less
-than in D1. The layouts of releases 1.0 to 1.2 stay as they
-are.
+than in D1. The layouts of releases 1.0 to 1.2 stayed as they were until
+the mend of section 11.2 laid every revision out again.
 
 The RTL of E0 is A0's with D1's patch and then E0's own applied to copies in
 E0's build folder, as for D1 (section 16.4). E0's patch changes the
@@ -1754,12 +1768,12 @@ input short of hold, hold cells stand at that SRAM pin as in C0, with a
 BUFx2-class buffer at the pin and any hold delay ahead of it (section
 14.1).
 
-The layout of run "E0 sign-off" holds 68,482 cells, 2,718 of them SLVT
-(3.97 %), with 2,109 hold buffers at 1.56 % of the cell area. It meets
-setup at SS by +6.5 ps and hold at FF by +7.5 ps, takes 30.48 mW on the
-workload at TT and drops 0.91 % of the supply. Its clock tree has an
-insertion delay of 289.5 ps at SS and a transition of at most 68.4 ps, with
-no useful skew.
+The layout of the mended RTL (run "reset mend layouts") holds 67,959
+cells, 3,146 of them SLVT (4.63 %), with 2,035 hold buffers at 1.54 % of
+the cell area. It meets setup at SS by +26.8 ps and hold at FF by +3.9 ps,
+takes 30.53 mW on the workload at TT and drops 0.98 % of the supply (run
+"reset mend sign-off"). Its clock tree has an insertion delay of 302.6 ps
+at SS and a transition of at most 60.2 ps (own checks on the same layout).
 
 
 18 F0 revision
@@ -2233,49 +2247,52 @@ The two read page-buffer SRAM clock gates found no lead on release 1.4's
 tree because no inner tree net lay within 80 um of them, at the east end
 of the read cluster, and a lead buffer placed beside a tree buffer 110 to
 160 um away drove a wire whose slew and delay left at most 17.3 ps of
-lead at 67.3 ps of slew. The tree of the new netlist holds an inner buffer
-over the read cluster, so both gates lead by 32.8 and 33.7 ps without a
-buffer of their own, and no hold buffer stands before an SRAM input. The
-input rings' D now comes straight from the ports, so 687 repair hold
-buffers end at their entries, and hold buffers take 1.65% of the cell
-area, inside the limit of 8%.
+lead at 67.3 ps of slew. The tree of release 1.5's F0 (run "F0 closure
+sign-off") held an inner buffer over the read cluster, so both gates led
+by 32.8 and 33.7 ps without a buffer of their own, and no hold buffer
+stood before an SRAM input. The input rings' D now comes straight from the
+ports, so 687 repair hold buffers ended at their entries, and hold buffers
+took 1.65% of the cell area, inside the limit of 8%. On the F0 of the
+mended RTL (run "reset mend layouts") 15 hold buffers stand before SRAM
+inputs and hold buffers take 1.77% of the cell area (cell census and own
+checks), and the leads of the two read gates were not measured again.
 
 19.6 Results
 ------------
 
 The targets of F0 are set below against release 1.4's F0, with the
-figures of run "F0 closure sign-off" and the own checks on the same
-layout.
+figures of the F0 of the mended RTL from run "reset mend sign-off" and the
+own checks on the same layout.
 
 ==========================================  ======================  ===============  ===============
-Target                                      Limit                   F0, release 1.4  F0 closure
+Target                                      Limit                   F0, release 1.4  F0
 ==========================================  ======================  ===============  ===============
 sign-off                                    pass at 888.8 ps and    FAIL on the      PASS, 29
                                             the B0 rules            power goal       passed
 die area                                    36,872 to 36,874 um2    36,872.8 um2     36,872.8 um2
-placed cells, spares included               at most 70,000          66,439           63,672
-power on the workload at TT                 at most 27.55 mW        28.07 mW         23.72 mW
+placed cells, spares included               at most 70,000          66,439           63,604
+power on the workload at TT                 at most 27.55 mW        28.07 mW         23.70 mW
                                             (51.55 mW with the
                                             24 mW added)
-static IR drop, each rail, at the budget    at most 3%              0.84%, 0.81%     0.67%, 0.69%
-setup WNS at SS                             at least 0              +17.5 ps         +21.2 ps
-hold WNS at FF                              at least 0              +3.9 ps          +3.9 ps
-worst data slew at SS                       at most 80 ps           79.4 ps          70.3 ps
-clock insertion delay at SS                 at most 350 ps          291.0 ps         308.1 ps
-clock transition                            at most 80 ps           68.7 ps          64.9 ps
-SLVT cells, share of cells                  at most 25%             1.43%            1.76%
-hold buffers, share of cell area            at most 8%              1.48%            1.65%
+static IR drop, each rail, at the budget    at most 3%              0.84%, 0.81%     0.92%, 0.72%
+setup WNS at SS                             at least 0              +17.5 ps         +19.6 ps
+hold WNS at FF                              at least 0              +3.9 ps          +3.2 ps
+worst data slew at SS                       at most 80 ps           79.4 ps          73.1 ps
+clock insertion delay at SS                 at most 350 ps          291.0 ps         297.1 ps
+clock transition                            at most 80 ps           68.7 ps          67.4 ps
+SLVT cells, share of cells                  at most 25%             1.43%            1.81%
+hold buffers, share of cell area            at most 8%              1.48%            1.77%
 last read to NAND-side output register      at most 5 cycles        0 over           0 over
 throughput, each direction                  100% lane use, at       512              512
                                             least 364.1 bits
 scan chains at 100 MHz                      all flushed, spares on  33 chains, 72    33 chains, 72
                                             their chains            of 72 spares     of 72 spares
-spares: reach, register-port nets           25 um, 60 ps            23.51 um,        23.39 um,
-                                                                    52.0 ps          56.7 ps
+spares: reach, register-port nets           25 um, 60 ps            23.51 um,        23.61 um,
+                                                                    52.0 ps          51.7 ps
 pins against A0                             names, directions,      identical        identical
                                             edges, layers, order
 ==========================================  ======================  ===============  ===============
 
 F0 meets every target and is signed off. Its power on the workload is
-3.83 mW under D0's, with the ring gates' saving at 0.16 mW better than
-the expectation of section 19.3.
+3.85 mW under D0's of release 1.2, and 0.18 mW under the expectation of
+section 19.3.
