@@ -670,8 +670,10 @@ dont_touch marks                             none                14,520 cells,  
 Pins against A0                              not applicable      identical           identical
 ===========================================  ==================  ==================  ==================
 
-C0 meets its targets of at most 70,000 placed cells and of less power than
-A0 on the workload, by 0.21 mW. Its worst setup slack at SS, +14.7 ps, lies
+C0 meets its target of at most 70,000 placed cells. It takes 0.21 mW less
+than the mended A0 on the workload, and 0.02 mW more than the 27.54 mW of
+release 1.0's A0, below which the plan sets its power, so that target is
+missed and stands among the project's open items. Its worst setup slack at SS, +14.7 ps, lies
 on the path from the port ``pg_in_tvalid`` into the program input buffer,
 which meets the port budgets of section 4.3 with that much to spare. Its
 port registers lie within 16.6 ps of the mean clock arrival at SS, against
