@@ -1130,8 +1130,9 @@ B0 ECO resized three cells (section 8.4), and D1's change takes 21 spares
 (section 12.3). None of release 1.5's views or hand-off folders fits the
 new layouts, and a later metal change of D0, D1, E0 or F0 must take the
 ``spare_map.tsv`` of the new hand-off folder, not that of release 1.5. The
-new hand-off folders had not been built and read back when run "reset mend
-sign-off" ended.
+new hand-off folders were written and read back, 101 of 101 checks in
+each, in the working tree at commit 2144649 (run "reset mend hand-off"),
+and no release has been declared on them.
 
 15.3 Figures
 ------------

@@ -172,6 +172,7 @@ Reset mend, D1          H        sign-off, PASS  +9.4   0       +7.6  n/a       
 Reset mend, E0          I        sign-off, PASS  +26.8  0       +3.9  n/a       0    24,430  ``reset_mend.rst``
 Reset mend, F0          J        sign-off, PASS  +19.6  0       +3.2  n/a       0    23,953  ``reset_mend.rst``
 Supply drop, mended     H, I     power and drop  n/a    n/a     n/a   n/a       n/a  n/a     ``supply_drop.rst``
+Reset mend hand-off     H, I, J  views           n/a    n/a     n/a   n/a       n/a  n/a     ``reset_mend.rst``
 ======================  =======  ==============  =====  ======  ====  ========  ===  ======  ======================
 
 The B0, C0, D0 and D1 rows are timed with the B0 constraints, whose hold

@@ -227,7 +227,17 @@ worst data slews at SS are 79.0 ps for A0 (limit 100 ps) and 71.6, 67.9,
 78.3, 67.4 and 73.1 ps for B0, C0, D0, E0 and F0 (limit 80 ps). The own
 checks passed 46 of 46 on the same layouts (checks notes, section 5).
 
-8 Not checked
+8 Hand-off
+----------
+
+``make handoff readback THREADS=8`` wrote the views and hand-off folders of
+the seven revisions from the same layouts, in the working tree, clean at
+commit 2144649 (run "reset mend hand-off", 6 minutes). No layout stage
+ran again, and the final DEFs kept their sums. The read-back ended in
+``Result: PASS, 101 checks, 0 failed`` in each folder, and every manifest
+gives commit 2144649 with a clean working tree.
+
+9 Not checked
 -------------
 
 The layouts ran from floorplan to GDS in one command each, so they were
