@@ -36,12 +36,13 @@ all: views
 
 # A stamp holds the settings and the hashes of a step's inputs, and is only
 # rewritten when one of them changes. Steps depend on stamps, so they rerun
-# when their inputs' content changes, whatever the files' dates.
+# when their inputs' content changes, whatever the files' dates. Each make
+# writes its own draft, so makes that check one stamp at once do not collide.
 # $(1) settings, $(2) input files
 define stamp
 	@mkdir -p $(@D)
-	@{ echo '$(1)'; sha256sum $(2); } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.new.$$$$; { echo '$(1)'; sha256sum $(2); } > $$new; \
+	  if cmp -s $$new $@; then rm -f $$new; else mv -f $$new $@; fi
 endef
 
 # ----------------------------------------------------------------------------
