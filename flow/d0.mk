@@ -100,6 +100,21 @@ check-spares-d0:
 	  || echo "FAIL spare_reach: the session ended without a result (exit $$status)"; \
 	test $$status -eq 0 && ! grep -q '^FAIL' $(SPARE_OUT)/spare_reach.log
 
+# The clock tree of D0's placed database built as the tree stage builds it,
+# with the spare flip-flops among its sinks and with their clock pins cut,
+# and C0's beside them. Reads the placed databases and writes only logs.
+.PHONY: tree-probe-d0
+
+tree-probe-d0: $(D0_BUILD)/3_place.odb $(C0_BUILD)/3_place.odb
+	@mkdir -p $(D0_BUILD)/checks
+	TREE_PROBE_SPARES=kept $(call c0_layout,flow/tree_probe.tcl) > $(D0_BUILD)/checks/tree_probe_c0.log 2>&1
+	TREE_PROBE_SPARES=kept $(call d0_layout,flow/tree_probe.tcl) > $(D0_BUILD)/checks/tree_probe_kept.log 2>&1
+	TREE_PROBE_SPARES=cut $(call d0_layout,flow/tree_probe.tcl) > $(D0_BUILD)/checks/tree_probe_cut.log 2>&1
+	@for run in c0 kept cut; do \
+	  printf '%-5s ' $$run; grep -E '^tree probe: spares' $(D0_BUILD)/checks/tree_probe_$$run.log \
+	    || { echo "tree probe: no result in $(D0_BUILD)/checks/tree_probe_$$run.log"; exit 1; }; \
+	done
+
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------

@@ -167,6 +167,7 @@ Reset mend, D0          H        sign-off, FAIL  +9.4   0       +7.6  n/a       
 Reset mend, D0 again    H        sign-off, OPEN  +9.4   0       +7.6  n/a       0    24,547  ``reset_mend.rst``
 D0 power trial          H        detailed route  +15.1  0       +5.9  50        0    24,742  ``reset_mend.rst``
 C0 power trial          H        detailed route  +23.5  0       +6.8  19        0    24,602  ``reset_mend.rst``
+D0 tree probe           H        clock tree      n/a    n/a     n/a   n/a       n/a  n/a     ``reset_mend.rst``
 Reset mend, D1 first    H        sign-off, FAIL  n/a    n/a     n/a   n/a       n/a  24,547  ``reset_mend.rst``
 Reset mend, D1          H        sign-off, PASS  +9.4   0       +7.6  n/a       0    24,547  ``reset_mend.rst``
 Reset mend, E0          I        sign-off, PASS  +26.8  0       +3.9  n/a       0    24,430  ``reset_mend.rst``
@@ -214,6 +215,8 @@ complete run failed its size, equivalence and gate-level checks, since its
 synthesized netlist had not been built. The C0 and D0 power trials laid
 C0 and D0 out again in scratch folders with setup repair that gives back
 its spare slack, and sign-off's power check alone read 27.69 mW and
-27.75 mW there. The supply
+27.75 mW there. Run "D0 tree probe" built the trees of C0 and D0 on their
+placed databases, and of D0 with the spare flip-flops' clock pins cut, and
+only counted their buffers. The supply
 drop rows of the mend take A0 to E0 at the supply budget on the same
 layouts.

@@ -154,8 +154,23 @@ other logic             1.823 mW   1.808 mW   -0.015
 SRAMs                   6.488 mW   6.487 mW   0
 ======================  =========  =========  =========
 
-The tree holds 618 buffers in D0 against 539 in C0, for the 74 spare
-flip-flops in the islands. D0 therefore lies 0.82% over the mended C0,
+The final tree holds 618 buffers in D0 against 539 in C0. Run "D0 tree
+probe" (``make tree-probe-d0 THREADS=8``, ``flow/tree_probe.tcl``) built
+the tree as the tree stage builds it, on the placed databases of section
+2, and wrote nothing back. It gives the share of the 74 spare flip-flops::
+
+   c0    tree probe: spares kept, 537 tree buffers, 479 leaves
+   kept  tree probe: spares kept, 618 tree buffers, 534 leaves
+   cut   tree probe: spares cut, 579 tree buffers, 504 leaves
+
+The first line is C0's placement, the second D0's, which reproduces D0's
+tree, and the third D0's with the spare flip-flops' clock pins cut after
+the load. The spares' clock takes 39 of the 81 buffers and D0's placement
+the other 42. Taken by the share of buffers, the spares' 39 cost about
+0.07 mW of the tree's 0.139 mW, and with the spare flip-flops' 0.106 mW
+about 0.17 mW, more than the 0.12 mW between the mended C0 and the goal.
+This is an estimate from the buffer counts: no power was computed on the
+probe's trees. D0 therefore lies 0.82% over the mended C0,
 inside the 1% of the plan's rule, and 0.37% over the figure that the plan
 fixed. A D0 layout in a scratch folder whose setup repair gave back the
 slack beyond its target, the setting of run "F0 power 1", read 27.75 mW
