@@ -27,8 +27,9 @@ with the earlier layouts unchanged. After release 1.5 the RTL that every
 revision shares was mended (section 15), and the seven revisions were laid
 out again with the committed flow (run "reset mend layouts") and signed off
 again (run "reset mend sign-off"), with the project's own checks on the
-same layouts. The revisions and the run that signed off each are listed
-below.
+same layouts. Release 1.6 is these layouts, built and judged again from a
+clean clone (run "release 1.6"), with the same DEFs and verdicts. The
+revisions and the run that signed off each are listed below.
 
 ========  ======================  ==========================  ===============================
 Revision  Final layout            Sign-off run                Verdict
@@ -1130,9 +1131,9 @@ B0 ECO resized three cells (section 8.4), and D1's change takes 21 spares
 (section 12.3). None of release 1.5's views or hand-off folders fits the
 new layouts, and a later metal change of D0, D1, E0 or F0 must take the
 ``spare_map.tsv`` of the new hand-off folder, not that of release 1.5. The
-new hand-off folders were written and read back, 101 of 101 checks in
-each, in the working tree at commit 2144649 (run "reset mend hand-off"),
-and no release has been declared on them.
+new hand-off folders are those of release 1.6, written from a clean clone
+at commit a52d81c and read back with 101 of 101 checks in each (run
+"release 1.6").
 
 15.3 Figures
 ------------

@@ -174,6 +174,13 @@ Reset mend, E0          I        sign-off, PASS  +26.8  0       +3.9  n/a       
 Reset mend, F0          J        sign-off, PASS  +19.6  0       +3.2  n/a       0    23,953  ``reset_mend.rst``
 Supply drop, mended     H, I     power and drop  n/a    n/a     n/a   n/a       n/a  n/a     ``supply_drop.rst``
 Reset mend hand-off     H, I, J  views           n/a    n/a     n/a   n/a       n/a  n/a     ``reset_mend.rst``
+Release 1.6, F0         J        sign-off, PASS  +19.6  0       +3.2  n/a       0    23,953  ``release_1_6.rst``
+Release 1.6, E0         I        sign-off, PASS  +26.8  0       +3.9  n/a       0    24,430  ``release_1_6.rst``
+Release 1.6, A0         H        sign-off, PASS  +30.7  0       +9.4  n/a       0    24,094  ``release_1_6.rst``
+Release 1.6, B0         H        sign-off, PASS  +31.1  0       +4.4  n/a       0    24,094  ``release_1_6.rst``
+Release 1.6, C0         H        sign-off, PASS  +14.7  0       +4.9  n/a       0    24,419  ``release_1_6.rst``
+Release 1.6, D0         H        sign-off, FAIL  +9.4   0       +7.6  n/a       0    24,547  ``release_1_6.rst``
+Release 1.6, D1         H        sign-off, PASS  +9.4   0       +7.6  n/a       0    24,547  ``release_1_6.rst``
 ======================  =======  ==============  =====  ======  ====  ========  ===  ======  ======================
 
 The B0, C0, D0 and D1 rows are timed with the B0 constraints, whose hold
@@ -217,6 +224,8 @@ C0 and D0 out again in scratch folders with setup repair that gives back
 its spare slack, and sign-off's power check alone read 27.69 mW and
 27.75 mW there. Run "D0 tree probe" built the trees of C0 and D0 on their
 placed databases, and of D0 with the spare flip-flops' clock pins cut, and
-only counted their buffers. The supply
+only counted their buffers. The release 1.6 rows are ``make release`` on
+a clean clone of the same layouts, whose D0 failed at the release bars on
+the power goal alone. The supply
 drop rows of the mend take A0 to E0 at the supply budget on the same
 layouts.
