@@ -437,7 +437,7 @@ SDC_B0            := constraints/glt_b0_func.sdc constraints/glt_func.sdc
 b0: $(B0_BUILD)/6_final.def $(B0_BUILD)/6_final.gds
 
 $(B0_BUILD)/6_final.stamp: $(BUILD)/6_final.odb FORCE
-	$(call stamp,$(PNR_VERSION) threads $(THREADS),$< $(BUILD)/6_final.spef flow/eco_b0.tcl tools/eco_hooks.tcl $(FLOW_SETUP) $(SDC_B0))
+	$(call stamp,$(PNR_VERSION) threads $(THREADS),$< $(BUILD)/6_final.spef flow/eco_b0.tcl flow/eco_place.tcl tools/eco_hooks.tcl $(FLOW_SETUP) $(SDC_B0))
 
 $(B0_BUILD)/6_final.odb: $(B0_BUILD)/6_final.stamp
 	BUILD=$(B0_BUILD) START_DB=$(BUILD)/6_final.odb $(call run_layout,flow/eco_b0.tcl) > $(B0_BUILD)/6_final.log 2>&1 \
@@ -462,14 +462,61 @@ signoff-b0: $(BUILD)/1_synth.v $(B0_BUILD)/6_final.def $(B0_BUILD)/6_final.gds
 signoff: $(B0_BUILD)/6_final.def $(B0_BUILD)/6_final.gds
 
 # ----------------------------------------------------------------------------
+# Base netlist of C0 and D0
+# ----------------------------------------------------------------------------
+
+# C0 and D0 are laid out from the base netlist, which synthesis makes of the
+# RTL with eco/glt_base_rtl.patch applied to a copy: the register handshake's
+# core start there has no reset term. Their ECO stage gives the routed
+# databases the RTL's core start (flow/eco_mend.tcl), and the final netlists
+# are held equal to A0's synthesized netlist by sign-off. The base netlist's
+# A0 floorplan, from which C0's floorplan starts, is made here with A0's
+# floorplan script.
+BASE_BUILD     := build/$(DESIGN)_base
+BASE_SOURCES   := $(BASE_BUILD)/src
+BASE_PATCH     := eco/glt_base_rtl.patch
+BASE_RTL_FILES := $(addprefix $(BASE_SOURCES)/,$(RTL_FILES))
+
+.PHONY: synth-base
+
+synth-base: $(BASE_BUILD)/1_synth.v
+
+$(BASE_BUILD)/sources.stamp: FORCE
+	$(call stamp,patch -p1,$(RTL_FILES) $(BASE_PATCH))
+
+$(BASE_BUILD)/sources.copied: $(BASE_BUILD)/sources.stamp
+	rm -rf $(BASE_SOURCES)
+	mkdir -p $(BASE_SOURCES)
+	cp --parents $(RTL_FILES) $(BASE_SOURCES)/
+	patch -s -p1 -d $(BASE_SOURCES) < $(BASE_PATCH)
+	touch $@
+
+$(BASE_BUILD)/1_synth.stamp: $(BASE_BUILD)/sources.copied FORCE
+	$(call stamp,$(SYNTH_VERSION),$(BASE_RTL_FILES) constraints/glt_func.sdc $(SYNTH_SCRIPT) flow/libraries.tcl)
+
+$(BASE_BUILD)/1_synth.v: $(BASE_BUILD)/1_synth.stamp
+	$(call synthesize,$(BASE_BUILD),constraints/glt_func.sdc,$(BASE_RTL_FILES)) > $(BASE_BUILD)/1_synth.log 2>&1 \
+	  || { tail -n 20 $(BASE_BUILD)/1_synth.log; exit 1; }
+	@$(call synthesis_summary,$(BASE_BUILD)/1_synth.log)
+
+$(BASE_BUILD)/2_floorplan.stamp: $(BASE_BUILD)/1_synth.v FORCE
+	$(call stamp,$(PNR_VERSION) threads $(THREADS),$< $(FLOORPLAN_SCRIPTS) $(FLOW_SETUP) $(SDC_FLOW))
+
+$(BASE_BUILD)/2_floorplan.odb: $(BASE_BUILD)/2_floorplan.stamp
+	BUILD=$(BASE_BUILD) $(call run_layout,flow/floorplan.tcl) > $(BASE_BUILD)/2_floorplan.log 2>&1 \
+	  || { tail -n 20 $(BASE_BUILD)/2_floorplan.log; exit 1; }
+	@test -f $@
+
+# ----------------------------------------------------------------------------
 # C0 revision
 # ----------------------------------------------------------------------------
 
-# C0 lays out the A0 netlist again, in the A0 outline and pins and at the B0
+# C0 lays out the base netlist in the A0 outline and pins and at the B0
 # rules. It runs the stage scripts of A0 with a settings file of its own,
 # which names its constraints, repair margins, SRAM clock lead and the
 # scripts that it adds to the stages, and its floorplan starts from the A0
-# floorplan.
+# floorplan of the base netlist. Its ECO stage adds the core start's reset
+# term to the routed database, and the finish stage reads the result.
 C0_BUILD          := build/$(DESIGN)_c0
 C0_SIGNOFF_CONFIG := signoff/$(DESIGN)_c0.toml
 C0_SETTINGS       := flow/settings_c0.tcl
@@ -481,22 +528,22 @@ c0_layout = BUILD=$(C0_BUILD) FLOW_SETTINGS=$(C0_SETTINGS) $(call run_layout,$(1
 
 .PHONY: c0 place-c0 picture-c0 early-c0 floorplan-check-c0 signoff-c0
 
-$(C0_BUILD)/2_floorplan.stamp: $(BUILD)/2_floorplan.odb FORCE
+$(C0_BUILD)/2_floorplan.stamp: $(BASE_BUILD)/2_floorplan.odb FORCE
 	$(call stamp,$(PNR_VERSION) threads $(THREADS),$< flow/floorplan_c0.tcl flow/pdn.tcl $(C0_STAMP_INPUTS))
 
 $(C0_BUILD)/2_floorplan.odb: $(C0_BUILD)/2_floorplan.stamp
-	A0_FLOORPLAN=$(BUILD)/2_floorplan.odb $(call c0_layout,flow/floorplan_c0.tcl) > $(C0_BUILD)/2_floorplan.log 2>&1 \
+	A0_FLOORPLAN=$(BASE_BUILD)/2_floorplan.odb $(call c0_layout,flow/floorplan_c0.tcl) > $(C0_BUILD)/2_floorplan.log 2>&1 \
 	  || { tail -n 20 $(C0_BUILD)/2_floorplan.log; exit 1; }
 	@test -f $@
 
 # $(1) stage, $(2) result of the stage before, $(3) stage scripts, the one
-# that runs first
+# that runs first, $(4) settings of the stage's environment
 define c0_stage
 $(C0_BUILD)/$(1).stamp: $(2) FORCE
 	$$(call stamp,$$(PNR_VERSION) threads $$(THREADS),$$< $(3) $$(C0_STAMP_INPUTS))
 
 $(C0_BUILD)/$(1).odb: $(C0_BUILD)/$(1).stamp
-	$$(call c0_layout,$(firstword $(3))) > $(C0_BUILD)/$(1).log 2>&1 \
+	$(4) $$(call c0_layout,$(firstword $(3))) > $(C0_BUILD)/$(1).log 2>&1 \
 	  || { tail -n 20 $(C0_BUILD)/$(1).log; exit 1; }
 	@test -f $$@
 endef
@@ -504,7 +551,8 @@ endef
 $(eval $(call c0_stage,3_place,$(C0_BUILD)/2_floorplan.odb,$(PLACE_SCRIPTS)))
 $(eval $(call c0_stage,4_cts,$(C0_BUILD)/3_place.odb,flow/cts.tcl flow/clock_lead.tcl))
 $(eval $(call c0_stage,5_route,$(C0_BUILD)/4_cts.odb,flow/route.tcl))
-$(eval $(call c0_stage,6_final,$(C0_BUILD)/5_route.odb,flow/finish.tcl))
+$(eval $(call c0_stage,5_mend,$(C0_BUILD)/5_route.odb,flow/eco_mend.tcl flow/eco_place.tcl))
+$(eval $(call c0_stage,6_final,$(C0_BUILD)/5_mend.odb,flow/finish.tcl,ROUTE_DB=$(C0_BUILD)/5_mend.odb))
 
 $(C0_BUILD)/3_place.def: $(C0_BUILD)/3_place.odb
 	@test -f $@

@@ -3,10 +3,11 @@
 # Layout, checks and sign-off runs of the D0 revision
 # ----------------------------------------------------------------------------
 
-# D0 lays out the A0 netlist again on the C0 floorplan, with C0's stage
-# scripts and settings and a grid of spare islands in its base layers. Its
-# floorplan starts from the C0 floorplan. Included after the C0 section of
-# the Makefile, whose variables it uses.
+# D0 lays out C0's base netlist again on the C0 floorplan, with C0's stage
+# scripts and settings, its ECO stage of the core start's reset term, and a
+# grid of spare islands in its base layers. Its floorplan starts from the C0
+# floorplan. Included after the C0 section of the Makefile, whose variables
+# it uses.
 D0_BUILD          := build/$(DESIGN)_d0
 D0_SIGNOFF_CONFIG := signoff/$(DESIGN)_d0.toml
 D0_SETTINGS       := flow/settings_d0.tcl
@@ -31,13 +32,13 @@ $(D0_BUILD)/2_floorplan.odb: $(D0_BUILD)/2_floorplan.stamp
 	@test -f $@
 
 # $(1) stage, $(2) result of the stage before, $(3) stage scripts, the one
-# that runs first
+# that runs first, $(4) settings of the stage's environment
 define d0_stage
 $(D0_BUILD)/$(1).stamp: $(2) FORCE
 	$$(call stamp,$$(PNR_VERSION) threads $$(THREADS),$$< $(3) $$(D0_STAMP_INPUTS))
 
 $(D0_BUILD)/$(1).odb: $(D0_BUILD)/$(1).stamp
-	$$(call d0_layout,$(firstword $(3))) > $(D0_BUILD)/$(1).log 2>&1 \
+	$(4) $$(call d0_layout,$(firstword $(3))) > $(D0_BUILD)/$(1).log 2>&1 \
 	  || { tail -n 20 $(D0_BUILD)/$(1).log; exit 1; }
 	@test -f $$@
 endef
@@ -45,7 +46,8 @@ endef
 $(eval $(call d0_stage,3_place,$(D0_BUILD)/2_floorplan.odb,$(PLACE_SCRIPTS)))
 $(eval $(call d0_stage,4_cts,$(D0_BUILD)/3_place.odb,flow/cts.tcl flow/clock_lead.tcl))
 $(eval $(call d0_stage,5_route,$(D0_BUILD)/4_cts.odb,flow/route.tcl))
-$(eval $(call d0_stage,6_final,$(D0_BUILD)/5_route.odb,flow/finish.tcl))
+$(eval $(call d0_stage,5_mend,$(D0_BUILD)/5_route.odb,flow/eco_mend.tcl flow/eco_place.tcl))
+$(eval $(call d0_stage,6_final,$(D0_BUILD)/5_mend.odb,flow/finish.tcl,ROUTE_DB=$(D0_BUILD)/5_mend.odb))
 
 $(D0_BUILD)/3_place.def: $(D0_BUILD)/3_place.odb
 	@test -f $@

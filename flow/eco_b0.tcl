@@ -4,6 +4,7 @@
 # ----------------------------------------------------------------------------
 
 source flow/setup.tcl
+source flow/eco_place.tcl
 source tools/eco_hooks.tcl
 
 set start_db   $::env(START_DB)
@@ -40,19 +41,13 @@ report_eco "A0 layout, B0 constraints"
 
 set block [ord::get_db_block]
 
-proc is_physical {master_name} {
-  return [regexp {^(TAPCELL|FILLER|DECAP)} $master_name]
-}
-
 set start_cells    [dict create]
-set start_fillers  {}
+set start_fillers  [eco_fillers]
 set standard_cells 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set master_name [$master getName]
-  if {[regexp {^(FILLER|DECAP)} $master_name]} {
-    lappend start_fillers [list [$inst getName] $master {*}[$inst getLocation] [$inst getOrient]]
-  } elseif {![is_physical $master_name]} {
+  if {![eco_is_physical $master_name]} {
     dict set start_cells [$inst getName] \
       [list $master_name {*}[$inst getLocation] [$inst getPlacementStatus]]
     if {![$master isBlock]} {
@@ -122,9 +117,7 @@ eco_repair_hold $hold_margin
 # Fillers and decaps are taken out and every unchanged cell is locked, so
 # that legalization moves only new and resized cells. The fillers that stay
 # clear of those cells are put back under their own names afterwards.
-foreach filler $start_fillers {
-  odb::dbInst_destroy [$block findInst [lindex $filler 0]]
-}
+eco_remove_fillers $start_fillers
 
 # Hold repair makes room for a cell that it enlarges by shifting the cells
 # beside it, flip-flops included, because the fillers still fill the rows at
@@ -134,7 +127,7 @@ set resized  {}
 set restored 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[is_physical [[$inst getMaster] getName]]} {
+  if {[eco_is_physical [[$inst getMaster] getName]]} {
     continue
   }
   if {![dict exists $start_cells $name]} {
@@ -182,49 +175,11 @@ foreach name [lsort -unique [concat $added $resized $moved]] {
   lappend touched_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
 
-set fillers_restored 0
-set fillers_dropped  {}
-foreach filler $start_fillers {
-  lassign $filler name master x y orient
-  set x_max [expr {$x + [$master getWidth]}]
-  set y_max [expr {$y + [$master getHeight]}]
-  set clear 1
-  foreach box $touched_boxes {
-    lassign $box box_x box_y box_x_max box_y_max
-    if {$x < $box_x_max && $box_x < $x_max && $y < $box_y_max && $box_y < $y_max} {
-      set clear 0
-      break
-    }
-  }
-  if {!$clear} {
-    lappend fillers_dropped $name
-    continue
-  }
-  set inst [odb::dbInst_create $block $master $name]
-  $inst setOrient $orient
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-  $inst setSourceType DIST
-  incr fillers_restored
-}
+set fillers_dropped  [eco_restore_fillers $start_fillers $touched_boxes]
+set fillers_restored [expr {[llength $start_fillers] - [llength $fillers_dropped]}]
 
-# Gaps left by moved cells take plain fillers, which have no M1 shapes for
-# the router to work around.
-set filler_cells {}
-foreach flavour {L R SL} {
-  lappend filler_cells FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
-}
-filler_placement -prefix ECO_FILLER_ $filler_cells
-
-set fillers_added 0
-foreach inst [$block getInsts] {
-  if {[string match ECO_FILLER_* [$inst getName]]} {
-    incr fillers_added
-  }
-}
-
-global_connect
-check_placement -verbose
+# Gaps left by moved cells take plain fillers.
+set fillers_added [eco_fill_gaps ECO_FILLER_]
 
 # ----------------------------------------------------------------------------
 # Incremental route
@@ -232,19 +187,7 @@ check_placement -verbose
 
 # Every net on a pin of a new, resized or moved cell loses its wires and is
 # routed again. All other wires stay as A0 routed them.
-set rerouted [dict create]
-foreach name [lsort -unique [concat $added $resized $moved]] {
-  foreach iterm [[$block findInst $name] getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial]} {
-      continue
-    }
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    dict set rerouted [$net getName] 1
-  }
-}
+set rerouted [eco_unroute [lsort -unique [concat $added $resized $moved]]]
 
 global_route -end_incremental
 
@@ -295,7 +238,7 @@ puts "eco: cells changed        $changed_with_fillers of $allowed allowed, fille
 puts "eco: fillers restored     $fillers_restored"
 puts "eco: fillers dropped      [llength $fillers_dropped]"
 puts "eco: fillers added        $fillers_added"
-puts "eco: nets rerouted        [dict size $rerouted]"
+puts "eco: nets rerouted        [llength $rerouted]"
 puts "eco: nets renamed         $renamed"
 foreach {label names} [list added $added resized $resized moved $moved removed $removed \
                             dropped $fillers_dropped] {
@@ -320,7 +263,7 @@ write_def $::build/6_final.def
 set physical_cells {}
 foreach library [[ord::get_db] getLibs] {
   foreach master [$library getMasters] {
-    if {[is_physical [$master getName]]} {
+    if {[eco_is_physical [$master getName]]} {
       lappend physical_cells [$master getName]
     }
   }

@@ -5,8 +5,15 @@
 
 source flow/setup.tcl
 
+# The routed database is the route stage's, or the one that a revision's ECO
+# stage wrote from it, which ROUTE_DB then names.
+set route_db $::build/5_route.odb
+if {[info exists ::env(ROUTE_DB)]} {
+  set route_db $::env(ROUTE_DB)
+}
+
 set ::clock_tree_built 1
-load_design $::build/5_route.odb
+load_design $route_db
 set_max_transition 80 -clock_path [all_clocks]
 set_propagated_clock [all_clocks]
 

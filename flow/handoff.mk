@@ -142,8 +142,8 @@ endef
 $(eval $(call revision_handoff,a0,$(BUILD),none,$(HANDOFF)/pin_order.rst))
 $(eval $(call revision_handoff,b0,$(B0_BUILD),frozen,$(HANDOFF)/pin_order.rst))
 
-# C0 is a new layout of the A0 netlist, not an ECO, and like A0 it leaves no
-# dont_touch marks.
+# C0 is a new layout of the base netlist, and like A0 it leaves no
+# dont_touch marks, its ECO stage of the core start included.
 $(eval $(call revision_handoff,c0,$(C0_BUILD),none,$(HANDOFF)/pin_order.rst))
 
 # The folders' pin order is made from the three final DEFs being handed off,

@@ -9,8 +9,9 @@ design  = "design.json"
 [vars]
 c0 = "build/glt_c0"
 
-# C0 lays out the A0 synthesized netlist again, which stays the reference of
-# the equivalence check.
+# C0 lays out the base netlist, and its ECO stage adds the core start's reset
+# term, so the A0 synthesized netlist of the RTL stays the reference of the
+# equivalence check.
 [files]
 synth = "build/glt/1_synth.v"
 def   = "$c0/6_final.def"

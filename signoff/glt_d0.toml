@@ -9,8 +9,9 @@ design  = "design.json"
 [vars]
 d0 = "build/glt_d0"
 
-# D0 lays out the A0 synthesized netlist again with spare cells, which stays
-# the reference of the equivalence check. The spares drive only scan inputs.
+# D0 lays out the base netlist with spare cells, and its ECO stage adds the
+# core start's reset term, so the A0 synthesized netlist of the RTL stays the
+# reference of the equivalence check. The spares drive only scan inputs.
 [files]
 synth = "build/glt/1_synth.v"
 def   = "$d0/6_final.def"
