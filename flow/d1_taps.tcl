@@ -71,13 +71,21 @@ proc d1_tap_nets {} {
     dict set taps $tap [d1_pin_net [d1_inst $register] QN]
   }
 
-  # The next STATUS bits: the net at the output of the cell that drives each
-  # STATUS register's data input. A bit is set there by its event, so these
-  # stand for the events without running a tap to the sequencers, which lie
-  # up to 40 um away.
+  # The next STATUS bits. A bit is set there by its event, so these stand for
+  # the events without running a tap to the sequencers, which lie up to
+  # 40 um away. In the base netlist of D0 an inverter drives each STATUS
+  # register, and the tap is its input, the complement (status*_next_n),
+  # which D1's gates take. In the netlists of E0 and F0 another cell makes
+  # the next value, and the tap is the net at its output (status*_next).
   foreach bit {0 1 2 3} {
     set register [d1_inst "u_regport.status\[$bit\]\$_DFF_P_"]
-    dict set taps status${bit}_next [d1_source_net [d1_pin_net $register D]]
+    set next     [d1_source_net [d1_pin_net $register D]]
+    set driver   [[d1_driver $next] getInst]
+    if {[string match INV* [[$driver getMaster] getName]]} {
+      dict set taps status${bit}_next_n [d1_pin_net $driver A]
+    } else {
+      dict set taps status${bit}_next $next
+    }
   }
 
   # Data inputs that the change replaces

@@ -29,14 +29,12 @@ set out   $::build
 #   response 2  = old | (core_start & no map acknowledge & CONTROL & STOP_ON_ERR)
 set gates {
   prog_status   NAND2 {A status0_n      B status1_n}                      eco_prog_status_error
-  prog_next_n   NOR2  {A status0_next   B status1_next}                   eco_prog_next_clear
-  prog_next     INV   {A eco_prog_next_clear}                             eco_prog_next_error
+  prog_next     NAND2 {A status0_next_n B status1_next_n}                 eco_prog_next_error
   prog_clear    NOR2  {A eco_prog_status_error B eco_prog_next_error}     eco_prog_clear
   prog_keep     OAI22 {A1 stop_n A2 eco_prog_clear B1 prog_en_d B2 low}   eco_prog_enable_n
   prog_enable   INV   {A eco_prog_enable_n}                               eco_prog_enable
   read_status   NAND2 {A status2_n      B status3_n}                      eco_read_status_error
-  read_next_n   NOR2  {A status2_next   B status3_next}                   eco_read_next_clear
-  read_next     INV   {A eco_read_next_clear}                             eco_read_next_error
+  read_next     NAND2 {A status2_next_n B status3_next_n}                 eco_read_next_error
   read_clear    NOR2  {A eco_read_status_error B eco_read_next_error}     eco_read_clear
   read_keep     OAI22 {A1 stop_n A2 eco_read_clear B1 read_en_d B2 low}   eco_read_enable_n
   read_enable   INV   {A eco_read_enable_n}                               eco_read_enable
