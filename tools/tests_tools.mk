@@ -185,7 +185,7 @@ tests: test-f0-lockstep
 # tests/glt_reset_read_tb.sv runs once on each source set: A0's RTL, which
 # B0, C0 and D0 share, the patched copies of D1, E0 and F0, each at the clk
 # period of its design description, and a copy of A0 with
-# tests/glt_cmd_cdc_unmended.patch. That copy must fail with bad answers,
+# eco/glt_base_rtl.patch. That copy must fail with bad answers,
 # and the target fails if it passes. Runs go side by side, at most
 # RESET_READ_JOBS at once.
 .PHONY: test-reset-read
@@ -194,7 +194,7 @@ RESET_READ_DIR        = $(BUILD)/tests/reset_read
 RESET_READ_JOBS      ?= 4
 RESET_READ_TIMEOUT   ?= 120
 RESET_READ_SEED      ?= 1
-RESET_READ_PATCH     := tests/glt_cmd_cdc_unmended.patch
+RESET_READ_PATCH     := eco/glt_base_rtl.patch
 RESET_READ_BENCH     := tests/glt_reset_read_tb.sv
 RESET_READ_MODULES   := rtl/glt_sync.sv rtl/glt_reset_sync.sv rtl/glt_cmd_cdc.sv rtl/glt_regport.sv
 RESET_READ_REVISIONS := a0 d1 e0 f0
