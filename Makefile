@@ -742,9 +742,9 @@ include tools/survivor_tests.mk
 # revision whose final DEF is missing fails the target.
 PIN_ORDER_A0_RUN ?= reset mend sign-off
 PIN_ORDER_B0_RUN ?= reset mend sign-off
-PIN_ORDER_C0_RUN ?= reset mend sign-off
-PIN_ORDER_D0_RUN ?= reset mend sign-off
-PIN_ORDER_D1_RUN ?= reset mend sign-off
+PIN_ORDER_C0_RUN ?= core start ECO sign-off
+PIN_ORDER_D0_RUN ?= core start ECO sign-off
+PIN_ORDER_D1_RUN ?= core start ECO sign-off
 PIN_ORDER_E0_RUN ?= reset mend sign-off
 PIN_ORDER_F0_RUN ?= reset mend sign-off
 

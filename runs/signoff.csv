@@ -38,53 +38,53 @@ glt_c0,bench_prog_bits_per_cycle,512
 glt_c0,bench_prog_lane_use_pct,100
 glt_c0,bench_read_bits_per_cycle,512
 glt_c0,bench_read_lane_use_pct,100
-glt_c0,cell_area_um2,11247.4
+glt_c0,cell_area_um2,11334.2
 glt_c0,core_area_um2,45416.8
 glt_c0,die_area_um2,47775.7
 glt_c0,excepted_endpoints,984
 glt_c0,exceptions,16
-glt_c0,hold_slack_ns,0.004893
+glt_c0,hold_slack_ns,0.006065
 glt_c0,max_delays_ns,10.8888
 glt_c0,period_ns,0.8888
-glt_c0,power_mw,27.5553
-glt_c0,setup_slack_ns,0.014673
+glt_c0,power_mw,27.4109
+glt_c0,setup_slack_ns,0.012301
 glt_c0,synth_cells,50439
 glt_c0,timed_endpoints,61882
-glt_c0,wire_length_um,561839
+glt_c0,wire_length_um,553843
 glt_d0,bench_prog_bits_per_cycle,512
 glt_d0,bench_prog_lane_use_pct,100
 glt_d0,bench_read_bits_per_cycle,512
 glt_d0,bench_read_lane_use_pct,100
-glt_d0,cell_area_um2,11376
+glt_d0,cell_area_um2,11273.3
 glt_d0,core_area_um2,45416.8
 glt_d0,die_area_um2,47775.7
 glt_d0,excepted_endpoints,984
 glt_d0,exceptions,16
-glt_d0,hold_slack_ns,0.007584
+glt_d0,hold_slack_ns,0.003518
 glt_d0,max_delays_ns,10.8888
 glt_d0,period_ns,0.8888
-glt_d0,power_mw,27.7814
-glt_d0,setup_slack_ns,0.009425
+glt_d0,power_mw,27.5543
+glt_d0,setup_slack_ns,0.016311
 glt_d0,synth_cells,50439
 glt_d0,timed_endpoints,62030
-glt_d0,wire_length_um,563306
+glt_d0,wire_length_um,547771
 glt_d1,bench_prog_bits_per_cycle,512
 glt_d1,bench_prog_lane_use_pct,100
 glt_d1,bench_read_bits_per_cycle,512
 glt_d1,bench_read_lane_use_pct,100
-glt_d1,cell_area_um2,11376
+glt_d1,cell_area_um2,11273.3
 glt_d1,core_area_um2,45416.8
 glt_d1,die_area_um2,47775.7
 glt_d1,excepted_endpoints,988
 glt_d1,exceptions,16
-glt_d1,hold_slack_ns,0.007584
+glt_d1,hold_slack_ns,0.003518
 glt_d1,max_delays_ns,10.8888
 glt_d1,period_ns,0.8888
-glt_d1,power_mw,27.7816
-glt_d1,setup_slack_ns,0.009425
+glt_d1,power_mw,27.5544
+glt_d1,setup_slack_ns,0.016311
 glt_d1,synth_cells,50201
 glt_d1,timed_endpoints,62032
-glt_d1,wire_length_um,563397
+glt_d1,wire_length_um,547830
 glt_e0,bench_prog_bits_per_cycle,512
 glt_e0,bench_prog_lane_use_pct,100
 glt_e0,bench_read_bits_per_cycle,512
