@@ -600,8 +600,6 @@ acknowledge low. A new core access starts only while the synchronized
 acknowledge is low. The core starts no access while its reset (s2) is high,
 so a request that is still high at the core is performed after the reset,
 and a response that the register side is taking across does not change.
-This mend of the RTL came after its freeze, in every revision, and every
-revision was laid out again for it (record "Reset mend").
 The address, write data and response are held stable while they are read
 across, and the constraints bound them to one period of the receiving clock
 with no hold check, since at least two receiving edges pass before the
@@ -932,11 +930,11 @@ buffers. Every function stays, and no cell was added to reach a size. A
 floorplan that places the staging banks and buffer rows beside the
 page-buffer channels, or a register stage beside the macro pins, would
 recover most of the distance share (estimate). That is later work, and A0
-keeps its floorplan, also in its layout of the mended RTL. The B0 layout of release 1.0 adds 25 hold
-buffers and 12 repair buffers, 74,192 cells in all (run "cell census").
-The A0 layout of the mended RTL holds 75,553 placed cells, 3,998 of them
-hold buffers at 3.03% of cell area (run "reset mend sign-off" and the own
-checks on the same layout), and its B0 resizes three cells.
+keeps its floorplan. The B0 layout of release 1.0 added 25 hold buffers and
+12 repair buffers, 74,192 cells in all (run "cell census"). A0's layout
+holds 75,553 placed cells, 3,998 of them hold buffers at 3.03% of cell area
+(run "reset mend sign-off" and the own checks on the same layout), and its
+B0 resizes three cells.
 
 14.4 Power and grid
 -------------------
@@ -1009,22 +1007,22 @@ On the A0 layout of releases 1.0 to 1.5 the first B0 ECO added 11 buffers,
 resized one and moved one (run "B0 record and sign-off" of the run
 records), and the ECO with margins derived from sign-off's extraction added
 37 cells, resized 27 and moved 19, 83 for the goal against the 2,224 that
-layout allowed (run "B0 margins"). On the A0 of the mended RTL the same
-ECO resized three cells to LVT in place and added, moved and removed none,
-3 against 2,266 (run "reset mend layouts").
+layout allowed (run "B0 margins"). On A0's layout the same ECO resizes
+three cells to LVT in place and adds, moves and removes none, 3 against
+2,266 (run "reset mend layouts").
 
 
 15 C0 revision
 ==============
 
-C0 is the next full-layer stepping. It is a new layout of the frozen netlist
-(the RTL and synthesized netlist of A0) in the A0 outline, with the same
-pins in the same order, so that it drops into the chip in the place of A0.
-It is signed off at the B0 rules of sections 14.1 and 14.5, which belong to
+C0 is the next full-layer stepping. It is a new layout of A0's RTL in the
+A0 outline, with the same pins in the same order, so that it drops into the
+chip in the place of A0. It is laid out from the base netlist, the netlist
+at RTL freeze, whose core start lacks the reset term of section 11.2, and
+an ECO stage on the routed database adds the term (section 15.6). It is
+signed off at the B0 rules of sections 14.1 and 14.5, which belong to
 every stepping after A0. Its aim is to recover the repair buffers that A0
-spends on distance in its floorplan. The A0 and B0 layouts of release 1.0
-stayed as they were until the mend of section 11.2 laid every revision out
-again.
+spends on distance in its floorplan.
 
 The targets of C0 are taken against A0 of release 1.0 and are listed below.
 
@@ -1259,26 +1257,24 @@ buffers at their SRAM inputs.
 15.5 Results
 ------------
 
-The C0 layout of the mended RTL is signed off at the B0 rules, with every
-check passed (run "reset mend sign-off"). Its figures are given below
-against the targets, with those of the A0 layout of the same run beside
-them. The power target is taken against the 27.54 mW of release 1.0's A0,
-which C0 misses by 0.02 mW, since the mended netlist costs 0.15 mW more
-than the earlier one in C0 (27.41 mW in release 1.1). The miss stands in
-the open items of sign-off (record "Reset mend").
+C0 is signed off at the B0 rules, with every check passed (run "core start
+ECO sign-off"). Its layout before the ECO stage of section 15.6 is byte for
+byte that of releases 1.1 to 1.5. Its figures are given below against the
+targets, with those of A0 from run "reset mend sign-off" beside them. The
+power target is taken against the 27.54 mW of release 1.0's A0.
 
 ==========================================  ==================  ==================  ==================
 Target                                      Limit               A0                  C0
 ==========================================  ==================  ==================  ==================
 sign-off                                    SIGNOFF PASS        PASS (A0 rules)     PASS, 29 passed
-placed cells                                at most 70,000      75,553              68,119
-power on the workload at TT                 below 27.54 mW      27.76 mW            27.56 mW,
-                                            (release 1.0's A0)                      missed
-hold buffers, share of cell area            at most 8%          3.03%               1.02%
-wire length                                 recorded            603,005 um          561,839 um
-setup slack at SS, func                     at least 0          +30.7 ps            +14.7 ps
-hold slack at FF                            at least 0          +9.4 ps (5 ps)      +4.9 ps (10 ps)
-worst slew at SS                            at most 80 ps       79.0 ps (100 ps)    67.9 ps
+placed cells                                at most 70,000      75,553              68,390
+power on the workload at TT                 below 27.54 mW      27.76 mW            27.41 mW
+                                            (release 1.0's A0)
+hold buffers, share of cell area            at most 8%          3.03%               1.08%
+wire length                                 recorded            603,005 um          553,843 um
+setup slack at SS, func                     at least 0          +30.7 ps            +12.3 ps
+hold slack at FF                            at least 0          +9.4 ps (5 ps)      +6.1 ps (10 ps)
+worst slew at SS                            at most 80 ps       79.0 ps (100 ps)    77.1 ps
 ports, pins, pin order, outline             those of A0         (frozen)            identical
 ==========================================  ==================  ==================  ==================
 
@@ -1299,6 +1295,46 @@ trial 10 and took 0.07 mW less, with 4.7 ps more setup slack. The three
 series are recorded in run "C0 attempts".
 
 
+15.6 Base netlist and core start ECO
+------------------------------------
+
+C0 and D0 are laid out from the base netlist, which synthesis makes of
+A0's RTL with ``eco/glt_base_rtl.patch`` applied to a copy. It is the
+netlist at RTL freeze, 50,304 cells, whose ``core_start`` is the AND3 of
+the synchronized request and the complements of ``busy_q`` and ``ack_q``,
+without the reset term of section 11.2. The stages from the floorplan to
+detailed routing run on it as sections 15.2 to 15.4 and 16.2 set out. An
+ECO stage on the routed database (``flow/eco_mend.tcl``) then gives it the
+core start of the RTL, as listed below.
+
+* The AND3 is found from the three registers, through the buffers that
+  repair added and the inverter of the request, and the stage stops unless
+  exactly one is found. On a database that already holds the reset term it
+  finds none and stops.
+* An AND4 of the same drive and threshold flavour takes the AND3's name,
+  place and nets. Its fourth input takes a copy of the core reset's
+  complement, the QN of the reset synchronizer's last stage, which repair
+  has split into a tree of buffered copies. Of the six copies with the
+  least arrival at their driver plus 1 ps for each um from the cell, the
+  one that leaves the most setup slack at that input on estimated wires is
+  taken.
+* Every other cell is locked, so legalization moves only the AND4. The
+  fillers and decaps clear of it are put back, and the gaps take plain
+  fillers.
+* The five nets on the AND4's pins lose their wires and are routed again,
+  and every other wire stays as routed.
+
+The finish stage then runs on the ECO's database. Sign-off's equivalence
+check holds the final netlist equal to the A0 synthesized netlist, which
+synthesis makes of the RTL. Run by hand, the equivalence script of ``make
+equivalence`` proves C0's final netlist equal to the RTL and finds the
+netlist of C0's base layout, before the ECO, unequal to it (run "core start
+ECO layouts"). In C0 the AND4 stands 0.43 um from the AND3's place and in
+D0 in it, and in both its fourth input takes the synchronizer's QN net
+itself, 42.5 um and 49.8 um away, with 292.9 and 255.6 ps of setup slack
+at that input by the estimate.
+
+
 16 D0 and D1 revisions
 ======================
 
@@ -1307,10 +1343,7 @@ tapeout would cost a full mask set. D0 is the next full-layer stepping. It
 is C0 with spare cells in its base layers, in C0's outline, pins, floorplan
 and flow, signed off at the B0 rules. D1 is its first metal-only revision.
 It carries one functional change, stop on error (section 10.1), built from
-D0's spare cells, and only the masks of M1 to M4 and their vias change. A0,
-B0 and C0 of release 1.1 stayed as they were, with their RTL, flow,
-constraints and final DEFs, until the mend of section 11.2 laid every
-revision out again.
+D0's spare cells, and only the masks of M1 to M4 and their vias change.
 
 16.1 Targets
 ------------
@@ -1349,13 +1382,13 @@ D0's base layers can still change.
 16.2 D0 layout
 --------------
 
-D0 is built from the A0 synthesized netlist (``build/glt/1_synth.v``) with
-the floorplan, flow settings and SRAM clock lead of C0 (section 15). The
-spare cells are placed and fixed after the macros and before global
-placement, so the design is placed around them. Equivalence is checked
-against the A0 synthesized netlist, in which the spares drive only scan
-inputs. The ports, pins, pin order and outline are frozen against the A0
-final DEF, as for C0.
+D0 is built from C0's base netlist (``build/glt_base/1_synth.v``) with the
+floorplan, flow settings, SRAM clock lead and core start ECO of C0
+(section 15). The spare cells are placed and fixed after the macros and
+before global placement, so the design is placed around them. Equivalence
+is checked against the A0 synthesized netlist, in which the spares drive
+only scan inputs. The ports, pins, pin order and outline are frozen against
+the A0 final DEF, as for C0.
 
 16.3 Spare cells
 ----------------
@@ -1394,11 +1427,10 @@ total               14          34
 
 The cluster holds x2 cells where the kit has them. AOI22x1 and OAI22x1 are
 the kit's strongest AOI22 and OAI22, so the cluster holds four of each in
-place of two at x2. It holds six inverters. The change of section 16.5
-took five of them on the netlist of release 1.5, and it takes seven on the
-mended netlist, one of them from island 11. The 36 islands and the cluster
-add 538 cells, 74 of them flip-flops, and D0 holds 68,926 placed cells
-against the target of 70,000 (run "reset mend sign-off").
+place of two at x2. It holds six inverters, one more than the change of
+section 16.5 takes. The 36 islands and the cluster add 538 cells, 74 of
+them flip-flops, and D0 holds 68,608 placed cells against the target of
+70,000 (run "core start ECO sign-off").
 
 The spares follow the rules below.
 
@@ -1442,15 +1474,15 @@ V4, M5, V5, M6, V6, M7                unchanged
 16.5 Gates of the change
 ------------------------
 
-The change takes 20 gates and one flip-flop, listed below as they are
+The change takes 18 gates and one flip-flop, listed below as they are
 mapped onto spares. Every flip-flop of the block is a scan flip-flop with a
 QN output only, so the taps of STATUS and of WDATA bit 2 are complements.
-The net at each STATUS register's data input is the bit's next value, and
-it stands for the event: the next value is set on the edge of an event and
-differs from "bit set or event" only in reset, when the enable's old data
-input is 0 as well. The program direction is shown, and the read direction
-has the same six gates on STATUS bits 2 and 3 and the data input of
-READ_EN.
+Each STATUS register is driven by an inverter, whose input is the
+complement of the bit's next value, and that net stands for the event: the
+next value is set on the edge of an event and differs from "bit set or
+event" only in reset, when the enable's old data input is 0 as well. The
+program direction is shown, and the read direction has the same five gates
+on STATUS bits 2 and 3 and the data input of READ_EN.
 
 .. list-table::
    :header-rows: 1
@@ -1463,15 +1495,12 @@ READ_EN.
      - NAND2
      - QN of STATUS bits 0 and 1, giving a set error bit
    * -
-     - NOR2
-     - the next values of STATUS bits 0 and 1, giving no error bit set on
-       this edge
-   * -
-     - INV
-     - the NOR2 output, giving an error bit set on this edge
+     - NAND2
+     - the complements of the next values of STATUS bits 0 and 1, giving
+       an error bit set on this edge
    * -
      - NOR2
-     - the NAND2 and INV outputs, giving no error bit now or next
+     - the two NAND2 outputs, giving no error bit now or next
    * -
      - OAI22
      - (QN of STOP_ON_ERR, the NOR2 output) and (the old data input of
@@ -1480,7 +1509,7 @@ READ_EN.
      - INV
      - the OAI22 output, giving PROG_EN's new data input
    * - read stop
-     - 6 gates
+     - 5 gates
      - as for the program stop
    * - STOP_ON_ERR
      - NAND2
@@ -1519,10 +1548,11 @@ event)), and the response's bit 2 takes its old data input OR
 (``core_start`` AND NOT map-store acknowledge AND CONTROL address AND
 STOP_ON_ERR). The map-store acknowledge is taken at the inverter beside the
 response register, since the AND2 that joins the two acknowledges is routed
-on M5 in D0. The gates use five NAND2, four NOR2, four OAI22 and seven INV.
-The register-port cluster holds six INVs, so one INV is taken from island
-11 beside it, and every net lies within the cluster, that island and the
-register port between the map stores (run "reset mend layouts").
+on M5 in D0, and ``core_start`` at the output of the AND4 that D0's core
+start ECO makes (section 15.6). The gates use seven NAND2, two NOR2, four
+OAI22 and five INV, which the register-port cluster alone holds, and every
+net lies within the cluster and the register port between the map stores
+(run "core start ECO layouts").
 
 
 17 E0 revision
@@ -1535,8 +1565,7 @@ in the RTL and not in spare cells. It drops into the chip in the place of
 A0, with A0's outline, pins and pin order, and it is laid out afresh from
 D0's floorplan, SRAM places and spare plan. Every other timing rule stays,
 the port budgets in ps included, so every ``clk`` path has 88.8 ps less
-than in D1. The layouts of releases 1.0 to 1.2 stayed as they were until
-the mend of section 11.2 laid every revision out again.
+than in D1.
 
 The RTL of E0 is A0's with D1's patch and then E0's own applied to copies in
 E0's build folder, as for D1 (section 16.4). E0's patch changes the
@@ -1768,7 +1797,7 @@ input short of hold, hold cells stand at that SRAM pin as in C0, with a
 BUFx2-class buffer at the pin and any hold delay ahead of it (section
 14.1).
 
-The layout of the mended RTL (run "reset mend layouts") holds 67,959
+E0's layout (run "reset mend layouts") holds 67,959
 cells, 3,146 of them SLVT (4.63 %), with 2,035 hold buffers at 1.54 % of
 the cell area. It meets setup at SS by +26.8 ps and hold at FF by +3.9 ps,
 takes 30.53 mW on the workload at TT and drops 0.98 % of the supply (run
@@ -2252,8 +2281,8 @@ sign-off") held an inner buffer over the read cluster, so both gates led
 by 32.8 and 33.7 ps without a buffer of their own, and no hold buffer
 stood before an SRAM input. The input rings' D now comes straight from the
 ports, so 687 repair hold buffers ended at their entries, and hold buffers
-took 1.65% of the cell area, inside the limit of 8%. On the F0 of the
-mended RTL (run "reset mend layouts") 15 hold buffers stand before SRAM
+took 1.65% of the cell area, inside the limit of 8%. On F0's layout
+(run "reset mend layouts") 15 hold buffers stand before SRAM
 inputs and hold buffers take 1.77% of the cell area (cell census and own
 checks), and the leads of the two read gates were not measured again.
 
@@ -2261,7 +2290,7 @@ checks), and the leads of the two read gates were not measured again.
 ------------
 
 The targets of F0 are set below against release 1.4's F0, with the
-figures of the F0 of the mended RTL from run "reset mend sign-off" and the
+figures of F0's layout from run "reset mend sign-off" and the
 own checks on the same layout.
 
 ==========================================  ======================  ===============  ===============
