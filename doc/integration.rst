@@ -12,7 +12,7 @@ in seven revisions. A0 is the routed
 layout signed off at the rules of the Escallonia-GLT Specification. B0 is an
 ECO on the A0 database that re-signs the same layout to the B0 hold and
 transition rules, with the clock tree, SRAMs, flip-flops, pins and outline
-frozen (section 8). C0 is a new layout of the same netlist at the B0 rules,
+frozen (section 8). C0 is a new layout of the same RTL at the B0 rules,
 in the outline and pins of A0 (section 9). D0 is C0 with spare cells in its
 base layers, and D1 is a metal-only change of D0 that adds stop on error,
 CONTROL bit 2 (section 12). E0, the 1.25 GHz grade, holds D1's function in
@@ -22,31 +22,20 @@ ports and the edges, layers and order of A0's pins, and gated clocks on the
 rings of its valid/ready buffers (section 14).
 
 Every figure below names the run that made it. Runs are named by the titles
-of their records. Releases 1.0 to 1.5 added the revisions in turn, each
-with the earlier layouts unchanged. After release 1.5 the RTL that every
-revision shares was mended (section 15), and the seven revisions were laid
-out again with the committed flow (run "reset mend layouts") and signed off
-again (run "reset mend sign-off"), with the project's own checks on the
-same layouts. Release 1.6 is these layouts, built and judged again from a
-clean clone (run "release 1.6"), with the same DEFs and verdicts. The
-revisions and the run that signed off each are listed below.
+of their records. The revisions and the run that signed off each are listed
+below, and section 15 gives what changed since release 1.5.
 
 ========  ======================  ==========================  ===============================
 Revision  Final layout            Sign-off run                Verdict
 ========  ======================  ==========================  ===============================
 A0        ``build/glt``           "reset mend sign-off"       SIGNOFF PASS glt, 28 passed
 B0        ``build/glt_b0``        "reset mend sign-off"       SIGNOFF PASS glt_b0, 29 passed
-C0        ``build/glt_c0``        "reset mend sign-off"       SIGNOFF PASS glt_c0, 29 passed
-D0        ``build/glt_d0``        "reset mend sign-off"       SIGNOFF OPEN glt_d0, 28 passed,
-                                                              power goal open
-D1        ``build/glt_d1``        "reset mend sign-off"       SIGNOFF PASS glt_d1, 29 passed
+C0        ``build/glt_c0``        "core start ECO sign-off"   SIGNOFF PASS glt_c0, 29 passed
+D0        ``build/glt_d0``        "core start ECO sign-off"   SIGNOFF PASS glt_d0, 29 passed
+D1        ``build/glt_d1``        "core start ECO sign-off"   SIGNOFF PASS glt_d1, 29 passed
 E0        ``build/glt_e0``        "reset mend sign-off"       SIGNOFF PASS glt_e0, 29 passed
 F0        ``build/glt_f0``        "reset mend sign-off"       SIGNOFF PASS glt_f0, 29 passed
 ========  ======================  ==========================  ===============================
-
-D0 is not signed off: it takes 27.78 mW on the workload against the goal
-of 27.68 mW, 1% over release 1.1's C0, and the miss stands open in the
-project's sign-off list (section 15.3).
 
 Figures without a revision are those of A0 and hold for B0 unless section
 8.4 gives another value. Figures that rest on the SRAMs' typical-only views
@@ -266,18 +255,20 @@ and the grid is sized for about 60 mW.
 The drop of section 3.3 follows the workload's power, in which each
 page-buffer SRAM draws 0.76 to 0.81 mW from its typical Liberty, while the
 Escallonia-GLT Specification budgets 3 mW for each page buffer and 1 mW
-for each map store. Run "Supply drop of the mended A0 to E0" took the drop
-of the six revisions once more with sign-off's power and drop checks, on
-copies of their configurations whose limits add 3 mW to each page buffer
-beside the 1 mW of each map store (``make supply-drop``). That raises the
-power on the workload by 24.0 mW in each revision, to 51.56 to 51.78 mW in
-A0 to D1 and 54.53 mW in E0, or 73.7 to 74.0 mA and 77.9 mA at 0.7 V. The
+for each map store. Runs "Supply drop of the mended A0 to E0" (A0, B0 and
+E0) and "core start ECO supply drop" (C0, D0 and D1) took the drop of the
+six revisions once more with sign-off's power and drop checks, on copies
+of their configurations whose limits add 3 mW to each page buffer beside
+the 1 mW of each map store (``make supply-drop``). That raises the power
+on the workload by 24.0 mW in each revision, to 51.41 to 51.76 mW in A0 to
+D1 and 54.53 mW in E0, or 73.4 to 73.9 mA and 77.9 mA at 0.7 V. The
 locked limits are unchanged, and the figures below are a record beside
-them, on the layouts of run "reset mend layouts".
+them, on the layouts that section 1 lists.
 
 The table below gives each revision's drop per rail at the supply budget
-beside its figure at the workload's power from run "reset mend sign-off",
-with what the block leaves of the 3 % (21 mV) to the parent level.
+beside its figure at the workload's power from the sign-off run of
+section 1, with what the block leaves of the 3 % (21 mV) to the parent
+level.
 
 ========  ====  ================  ======================================  ================  ================
 Revision  Rail  Supply budget     Worst point at the supply budget (um)   Workload          Left of 3 %
@@ -288,14 +279,16 @@ A0        VSS   0.80 %, 5.61 mV   ``u_prog.u_pgbuf.u_pb1.u_macro``        0.65 %
                                   (97.463, 133.248)
 B0        VDD   0.74 %, 5.16 mV   as A0                                   0.64 %, 4.45 mV   2.26 %, 15.84 mV
 B0        VSS   0.80 %, 5.61 mV   as A0                                   0.65 %, 4.55 mV   2.20 %, 15.39 mV
-C0        VDD   0.84 %, 5.87 mV   ``clkbuf_leaf_0_clk`` (81.972, 46.71)   0.84 %, 5.87 mV   2.16 %, 15.13 mV
-C0        VSS   0.80 %, 5.62 mV   ``clkbuf_leaf_0_clk`` (81.972, 46.44)   0.80 %, 5.62 mV   2.20 %, 15.38 mV
-D0        VDD   0.73 %, 5.12 mV   ``u_prog.u_pgbuf.u_pb3.u_macro``        0.68 %, 4.75 mV   2.27 %, 15.88 mV
-                                  (97.463, 86.112)
-D0        VSS   0.79 %, 5.56 mV   ``u_prog.u_pgbuf.u_pb3.u_macro``        0.75 %, 5.27 mV   2.21 %, 15.44 mV
+C0        VDD   0.76 %, 5.32 mV   ``clkbuf_4_6__f_clk`` (198.396,         0.76 %, 5.32 mV   2.24 %, 15.68 mV
+                                  128.25)
+C0        VSS   0.79 %, 5.56 mV   ``u_prog.u_pgbuf.u_pb3.u_macro``        0.66 %, 4.61 mV   2.21 %, 15.44 mV
                                   (97.463, 85.728)
-D1        VDD   0.73 %, 5.12 mV   as D0                                   0.68 %, 4.75 mV   2.27 %, 15.88 mV
-D1        VSS   0.79 %, 5.56 mV   as D0                                   0.75 %, 5.27 mV   2.21 %, 15.44 mV
+D0        VDD   0.73 %, 5.12 mV   ``u_prog.u_pgbuf.u_pb3.u_macro``        0.68 %, 4.76 mV   2.27 %, 15.88 mV
+                                  (97.463, 86.112)
+D0        VSS   0.79 %, 5.56 mV   ``u_prog.u_pgbuf.u_pb3.u_macro``        0.70 %, 4.89 mV   2.21 %, 15.44 mV
+                                  (97.463, 85.728)
+D1        VDD   0.73 %, 5.12 mV   as D0                                   0.68 %, 4.76 mV   2.27 %, 15.88 mV
+D1        VSS   0.79 %, 5.56 mV   as D0                                   0.70 %, 4.89 mV   2.21 %, 15.44 mV
 E0        VDD   0.93 %, 6.52 mV   ``clkbuf_5_1__f_clk`` (56.592, 159.57)  0.93 %, 6.52 mV   2.07 %, 14.48 mV
 E0        VSS   0.98 %, 6.85 mV   ``rebuffer93715`` (213.165, 136.62)     0.98 %, 6.85 mV   2.02 %, 14.15 mV
 ========  ====  ================  ======================================  ================  ================
@@ -309,8 +302,8 @@ column if 3 % is to hold at the block's cells. The drop is static, with
 each net fed as an ideal supply over the whole of its 13 M7 pin shapes, so
 the added current raises the drop only near the page buffers' pins: the
 worst point moves to a page buffer of the program cluster on the rails of
-A0, B0, D0 and D1, and both rails of C0 and E0 keep the figure and worst
-point of the workload. The parent's own grid carries the added current.
+A0, B0, D0 and D1 and on C0's VSS, and C0's VDD and both rails of E0 keep
+the figure and worst point of the workload. The parent's own grid carries the added current.
 The figures rest on the SRAMs' typical Liberty and the added milliwatts
 and are estimates, like those of section 3.3.
 
@@ -596,8 +589,11 @@ place, 3 changes against the 2,266 (3 %) that section 8.1 allows.
 9.1 What differs
 ----------------
 
-C0 is a new layout of the A0 netlist, at the B0 rules of section 8.1, built
-to recover the repair buffers that A0 spends on distance. It drops into the
+C0 is a new layout of the A0 RTL, at the B0 rules of section 8.1, built to
+recover the repair buffers that A0 spends on distance. It is laid out from
+the netlist at RTL freeze, whose ``core_start`` an ECO stage on the routed
+database gives the core reset term (Escallonia-GLT Specification, section
+15.6). It drops into the
 chip in the place of A0. What the chip sees stays as A0 gave it, and the
 inside of the block differs, as listed below.
 
@@ -646,39 +642,39 @@ no dont_touch marks. The parent sees none of this.
 --------------
 
 The figures of C0 are collected below beside those of A0 and B0. A0 and B0
-are those of section 8.4, and C0's come from run "reset mend sign-off" and
-the own checks on the same layout.
+are those of section 8.4, and C0's come from run "core start ECO sign-off"
+and the own checks on the same layout.
 
 ===========================================  ==================  ==================  ==================
 Figure                                       A0                  B0                  C0
 ===========================================  ==================  ==================  ==================
-Final DEF, SHA-256 (first 12 digits)         ae05df9417a9        e438191debc7        9c0928c6789a
+Final DEF, SHA-256 (first 12 digits)         ae05df9417a9        e438191debc7        4e8463af49ab
 Sign-off verdict                             PASS, 28 passed     PASS, 29 passed     PASS, 29 passed
-Setup slack, func, SS                        +30.7 ps            +31.1 ps            +14.7 ps
-Hold slack, func, FF                         +9.4 ps (5 ps)      +4.4 ps (10 ps)     +4.9 ps (10 ps)
-Setup slack, shift, SS                       +5,084.4 ps         +5,084.4 ps         +5,067.6 ps
-Worst slew, SS                               79.0 ps             71.6 ps             67.9 ps
-Mean clk arrival, SS                         262.2 ps            262.2 ps            255.1 ps
-Port registers from the mean, clk, SS        13.6 ps             13.6 ps             16.6 ps
-Insertion delay, clk, SS (own check)         303.8 ps            303.9 ps            288.1 ps
-Placed cells                                 75,553              75,553              68,119
-Cell area                                    10,922.6 um2        10,922.6 um2        11,247.4 um2
-Wire length                                  603,005 um          603,006 um          561,839 um
-Static drop, VDD                             0.64 %              0.64 %              0.84 %
-Power on the workload, TT                    27.76 mW            27.76 mW            27.56 mW
+Setup slack, func, SS                        +30.7 ps            +31.1 ps            +12.3 ps
+Hold slack, func, FF                         +9.4 ps (5 ps)      +4.4 ps (10 ps)     +6.1 ps (10 ps)
+Setup slack, shift, SS                       +5,084.4 ps         +5,084.4 ps         +5,095.4 ps
+Worst slew, SS                               79.0 ps             71.6 ps             77.1 ps
+Mean clk arrival, SS                         262.2 ps            262.2 ps            266.1 ps
+Port registers from the mean, clk, SS        13.6 ps             13.6 ps             26.9 ps
+Insertion delay, clk, SS (own check)         303.8 ps            303.9 ps            306.2 ps
+Placed cells                                 75,553              75,553              68,390
+Cell area                                    10,922.6 um2        10,922.6 um2        11,334.2 um2
+Wire length                                  603,005 um          603,006 um          553,843 um
+Static drop, VDD                             0.64 %              0.64 %              0.76 %
+Power on the workload, TT                    27.76 mW            27.76 mW            27.41 mW
 dont_touch marks                             none                14,520 cells,       none
                                                                  747 nets
 Pins against A0                              not applicable      identical           identical
 ===========================================  ==================  ==================  ==================
 
-C0 meets its target of at most 70,000 placed cells. It takes 0.21 mW less
-than the mended A0 on the workload, and 0.02 mW more than the 27.54 mW of
-release 1.0's A0, below which the plan sets its power, so that target is
-missed and stands among the project's open items. Its worst setup slack at SS, +14.7 ps, lies
-on the path from the port ``pg_in_tvalid`` into the program input buffer,
-which meets the port budgets of section 4.3 with that much to spare. Its
-port registers lie within 16.6 ps of the mean clock arrival at SS, against
-13.6 ps in A0, inside the port skew limit of 44.4 ps. The run record "C0
+C0 meets its target of at most 70,000 placed cells. It takes 0.35 mW less
+than A0 on the workload, and 0.13 mW less than the 27.54 mW of release
+1.0's A0, below which the plan sets its power. Its worst setup slack at
+SS, +12.3 ps, lies on the path from the port ``pg_in_tvalid`` into the
+program input buffer, which meets the port budgets of section 4.3 with
+that much to spare. Its port registers lie within 26.9 ps of the mean
+clock arrival at SS, against 13.6 ps in A0, inside the port skew limit of
+44.4 ps. The run record "C0
 attempts" gives the attempts and trials that led to the C0 flow. Release
 1.1 was first declared with another C0 layout (final DEF 2164f2c92b7b...),
 which missed both targets, and then with the layout of trial 10 (final DEF
@@ -773,8 +769,8 @@ The checks below were not run for the block as delivered.
 12.1 What differs
 -----------------
 
-D0 is a new layout of the A0 netlist on the C0 floorplan and flow, at the
-B0 rules, with spare cells in its base layers. It drops into the chip in
+D0 is a new layout of the A0 RTL on the C0 floorplan and flow, at the B0
+rules, with spare cells in its base layers. It drops into the chip in
 the place of A0 and C0. D1 is a metal-only change of D0: it adds stop on
 error from D0's spares and changes only the masks of M1 to M4 and their
 vias. The differences are listed below.
@@ -787,9 +783,8 @@ Outline, rows, pins, pin order      identical (frozen check, Escallonia-GLT     
 Function                            identical (equivalence with the A0          CONTROL bit 2, stop on error (section
                                     synthesized netlist)                        12.2), proved against the netlist
                                                                                 synthesized from the patched RTL
-Cells                               538 spare cells added: 36 islands of 14     identical cells and places; 20 spares of
-                                    and a register-port cluster of 34           the cluster and one INV of island 11
-                                                                                take the change
+Cells                               538 spare cells added: 36 islands of 14     identical cells and places; 19 spares of
+                                    and a register-port cluster of 34           the cluster take the change
 Clock tree                          built anew; 74 spare flip-flops are sinks   identical (frozen check)
                                     of the core tree
 Scan chains                         the same 33 chains and ports, each spare    identical
@@ -848,41 +843,38 @@ STATUS registers holds two SDFHx2, eight NAND2x2, four NOR2x2, four OAI22x1,
 four AOI22x1, six INVx2, two XOR2x2, two BUFx4 and its tie cells. Every
 input is tied low, every output is open, and the spare flip-flops are
 clocked by the core tree with D tied low and stitched into the scan chains.
-D1 takes 20 cells of the cluster and one INV of island 11,
-``spare_i11_inv_0`` (its hand-off folder lists them in
-``changed_masks.txt``), which leaves 517 spares for a later change (run
-"reset mend layouts").
+D1 takes 19 cells of the cluster (its hand-off folder lists them in
+``changed_masks.txt``), which leaves 519 spares for a later change (run
+"core start ECO layouts").
 
 12.4 D0 and D1 figures
 ----------------------
 
 The figures of D0 and D1 are collected below beside those of C0, all from
-run "reset mend sign-off" and the own checks on the same layouts.
+run "core start ECO sign-off" and the own checks on the same layouts.
 
 ===========================================  ==================  ==================  ==================
 Figure                                       C0                  D0                  D1
 ===========================================  ==================  ==================  ==================
-Final DEF, SHA-256 (first 12 digits)         9c0928c6789a        f7f6a95ec753        57dc41b1b99e
-Sign-off verdict                             PASS, 29 passed     OPEN, 28 passed,    PASS, 29 passed
-                                                                 power goal open
-Setup slack, func, SS                        +14.7 ps            +9.4 ps             +9.4 ps
-Hold slack, func, FF                         +4.9 ps (10 ps)     +7.6 ps (10 ps)     +7.6 ps (10 ps)
-Worst slew, SS                               67.9 ps             78.3 ps             78.3 ps
-Mean clk arrival, SS                         255.1 ps            259.8 ps            259.8 ps
-Port registers from the mean, clk, SS        16.6 ps             25.2 ps             25.2 ps
-Insertion delay, clk, SS (own check)         288.1 ps            308.2 ps            308.2 ps
-Placed cells                                 68,119              68,926              68,926
-Wire length                                  561,839 um          563,306 um          563,397 um
-Static drop, worst rail                      0.84 % (VDD)        0.75 % (VSS)        0.75 % (VSS)
-Power on the workload, TT                    27.56 mW            27.78 mW            27.78 mW
-Nets routed again against the start          not applicable      not applicable      40
+Final DEF, SHA-256 (first 12 digits)         4e8463af49ab        fc0a8a54fcd5        5278f1589db8
+Sign-off verdict                             PASS, 29 passed     PASS, 29 passed     PASS, 29 passed
+Setup slack, func, SS                        +12.3 ps            +16.3 ps            +16.3 ps
+Hold slack, func, FF                         +6.1 ps (10 ps)     +3.5 ps (10 ps)     +3.5 ps (10 ps)
+Worst slew, SS                               77.1 ps             67.7 ps             67.7 ps
+Mean clk arrival, SS                         266.1 ps            253.7 ps            253.7 ps
+Port registers from the mean, clk, SS        26.9 ps             19.9 ps             19.9 ps
+Insertion delay, clk, SS (own check)         306.2 ps            290.0 ps            290.0 ps
+Placed cells                                 68,390              68,608              68,608
+Wire length                                  553,843 um          547,771 um          547,830 um
+Static drop, worst rail                      0.76 % (VDD)        0.70 % (VSS)        0.70 % (VSS)
+Power on the workload, TT                    27.41 mW            27.55 mW            27.55 mW
+Nets routed again against the start          5 (core start ECO)  5 (core start ECO)  37
 Pins against A0                              identical           identical           identical
 ===========================================  ==================  ==================  ==================
 
 The workload run keeps STOP_ON_ERR at 0, so D1's power on it is D0's. D0
-takes 0.23 mW more than C0, 0.14 mW of it in the clock-tree buffers and
-0.11 mW in the spare cells, which the 74 spare flip-flops bring (record
-"Reset mend", section 6).
+takes 0.14 mW more than C0, within the 1% of C0 of release 1.1 that its
+goal allows.
 
 13 E0 revision
 ==============
@@ -1123,17 +1115,21 @@ changed, and the chip needs no change at the block's boundary.
 15.2 New layouts and hand-off
 -----------------------------
 
-The mend changes the netlist of every revision, so every revision's layout,
-netlist, views, spare map and hand-off folder is new. A0, C0, D0, E0 and F0
-were laid out afresh with the committed flow, B0 by its ECO on the new A0
-and D1 by its metal-only ECO on the new D0 (run "reset mend layouts"). The
-B0 ECO resized three cells (section 8.4), and D1's change takes 21 spares
-(section 12.3). None of release 1.5's views or hand-off folders fits the
-new layouts, and a later metal change of D0, D1, E0 or F0 must take the
-``spare_map.tsv`` of the new hand-off folder, not that of release 1.5. The
-new hand-off folders are those of release 1.6, written from a clean clone
-at commit a52d81c and read back with 101 of 101 checks in each (run
-"release 1.6").
+A0, E0 and F0 are laid out from the netlists that synthesis makes of the
+new RTL, and B0 by its ECO on the new A0, which resizes three cells
+(section 8.4). Their layouts, netlists, views, spare maps and hand-off
+folders are new (run "reset mend layouts"). C0 and D0 keep release 1.5's
+layouts but for one cell and five nets: they are laid out from the netlist
+at RTL freeze, as in release 1.5, and an ECO stage on each routed database
+turns the AND3 of ``core_start`` into an AND4 with the core reset's
+complement (Escallonia-GLT Specification, section 15.6). D1 is its
+metal-only ECO on that D0 and takes 19 spares (section 12.3). Their
+netlists, views and hand-off folders are new too (run "core start ECO
+layouts"), and a later metal change of D0 or D1 must take the
+``spare_map.tsv`` of the new hand-off folder. None of release 1.5's views
+or hand-off folders fits the new layouts. Release 1.6 held other layouts
+of C0, D0 and D1, laid out from the new RTL's netlist, and none of their
+views or hand-off folders fits either. HANDOFF_RELEASE
 
 15.3 Figures
 ------------
@@ -1142,7 +1138,8 @@ The main figures of each revision are set below, for release 1.5 and for
 the new layouts. Release 1.5's are those that these notes gave for its
 layouts, from the runs "release 1.0" (A0, B0), "C0 sign-off" (fifth run),
 "D0 sign-off", "D1 ECO", "E0 sign-off" and "F0 closure sign-off". The new
-ones come from run "reset mend sign-off". Slacks are at SS for setup and
+ones come from run "reset mend sign-off" for A0, B0, E0 and F0 and from
+run "core start ECO sign-off" for C0, D0 and D1. Slacks are at SS for setup and
 at FF for hold, power is on the workload at TT, and the clock arrival is
 the mean ``clk`` arrival at SS. F0's power holds the page buffers' 24 mW,
 and its drop is taken at that power.
@@ -1156,22 +1153,20 @@ A0        now          ae05df9417a9  +30.7     +9.4     27.76     75,553   262.2
 B0        release 1.5  0595e71926d0  +23.3     +5.1     27.54     74,192   261.7     0.70 %
 B0        now          e438191debc7  +31.1     +4.4     27.76     75,553   262.2     0.65 %
 C0        release 1.5  b4b3d65ea78c  +12.3     +6.1     27.41     68,390   266.1     0.76 %
-C0        now          9c0928c6789a  +14.7     +4.9     27.56     68,119   255.1     0.84 %
+C0        now          4e8463af49ab  +12.3     +6.1     27.41     68,390   266.1     0.76 %
 D0        release 1.5  e44fca37c20f  +16.3     +3.5     27.55     68,608   253.7     0.70 %
-D0        now          f7f6a95ec753  +9.4      +7.6     27.78     68,926   259.8     0.75 %
+D0        now          fc0a8a54fcd5  +16.3     +3.5     27.55     68,608   253.7     0.70 %
 D1        release 1.5  8d763078bf5e  +16.3     +3.5     27.55     68,608   253.7     0.70 %
-D1        now          57dc41b1b99e  +9.4      +7.6     27.78     68,926   259.8     0.75 %
+D1        now          5278f1589db8  +16.3     +3.5     27.55     68,608   253.7     0.70 %
 E0        release 1.5  d5dcccb586e4  +6.5      +7.5     30.48     68,482   255.4     0.91 %
 E0        now          e83bd2aa8c27  +26.8     +3.9     30.53     67,959   263.9     0.98 %
 F0        release 1.5  7a3246df5ae3  +21.2     +3.9     47.72     63,672   270.0     0.69 %
 F0        now          53494839a181  +19.6     +3.2     47.70     63,604   263.5     0.92 %
 ========  ===========  ============  ========  =======  ========  =======  ========  =======
 
-The new D0 is not signed off. Run "reset mend sign-off" ended in SIGNOFF
-OPEN for ``glt_d0``, whose power goal alone failed: 27.78 mW on the
-workload against 27.68 mW, 1% over release 1.1's C0. The mended netlist
-costs 0.15 to 0.23 mW more on every revision, and D0 lies 0.82% over the
-mended C0. The miss stands in the project's open items of sign-off.
+C0's, D0's and D1's figures in this table equal release 1.5's, since their
+layouts differ from release 1.5's only in the core start cell and its five
+nets, and in D1 in the change's nets.
 
 15.4 Figures of earlier layouts
 -------------------------------
@@ -1182,6 +1177,4 @@ those of the runs named with them.
 * Sign-off's clock skew figure of section 4.2 and the chain polarity list
   of section 6.2 (run "third full sign-off"). The scan check found the
   same chain lengths and number of inverting chains on the new A0.
-* The lead of C0's SRAM clock gates and the count of input ports with hold
-  cells in section 9.1 (C0 of release 1.1).
 
