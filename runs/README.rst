@@ -4,28 +4,32 @@ Runs of the glt flow
 The glt block is built by ``make`` from synthesis to GDS and hand-off views,
 at 8 threads, in ``build/glt``, with B0 in ``build/glt_b0``, C0 in
 ``build/glt_c0``, D0 in ``build/glt_d0``, D1 in ``build/glt_d1``, E0 in
-``build/glt_e0`` and F0 in ``build/glt_f0``. This
-folder keeps a record of each run that decided something about the flow,
-and ``signoff.csv``, which ``signoff run --record`` writes. Its rows of
-every level hold the figures of run "reset mend sign-off".
+``build/glt_e0`` and F0 in ``build/glt_f0``, and the base netlist of C0 and
+D0 in ``build/glt_base``. This folder keeps a record of each run that
+decided something about the flow, and ``signoff.csv``, which ``signoff run
+--record`` writes. Its rows of A0, B0, E0 and F0 hold the figures of run
+"reset mend sign-off", and those of C0, D0 and D1 the figures of run "core
+start ECO sign-off".
 
 1 Netlists
 ----------
 
 The RTL changed while the layout was closed, so two synthesized netlists were
-laid out for A0, and B0 to D0 lay out netlist B. E0 is synthesized at
-800 ps, first from D1's patched RTL and then from its own, and once more
-with the clock gates of trial 2 on its own. F0 is synthesized from E0's
-RTL at 888.8 ps, and then from its own RTL with the ring gates. The mend
-of the register handshake in a core reset gave every revision a new
-netlist. The netlists are named below with their cell count as synthesis
+laid out for A0, and B0 to D0 lay out netlist B, which is also the base
+netlist that C0 and D0 are laid out from since run "core start ECO
+layouts". E0 is synthesized at 800 ps, first from D1's patched RTL and
+then from its own, and once more with the clock gates of trial 2 on its
+own. F0 is synthesized from E0's RTL at 888.8 ps, and then from its own
+RTL with the ring gates. The mend of the register handshake in a core
+reset gave every revision a new netlist, and C0 and D0 then went back to
+netlist B with the reset term added by ECO. The netlists are named below with their cell count as synthesis
 reported it.
 
-=========  ===========  ===========  ================================
+=========  ===========  ===========  ==============================================
 Netlist    Cells        Registers    Runs
-=========  ===========  ===========  ================================
+=========  ===========  ===========  ==============================================
 A          48,676       13,765       trial synthesis to first sign-off
-B          50,304       13,765       second route, second sign-off
+B          50,304       13,765       second route, second sign-off, core start ECO
 C          49,901       13,766       E0 trial 1, D1's RTL at 800 ps
 D          48,780       13,772       E0 layout 1, its sign-offs and E0 trial 3
 E          47,709       13,772       E0 trials 2 and 4, gated output heads
@@ -34,7 +38,7 @@ G          46,866       13,772       F0 closure layouts 1 and 2 and sign-off
 H          50,449       13,765       A0 to D0 of the reset mend
 I          48,882       13,772       E0 of the reset mend
 J          46,945       13,772       F0 of the reset mend
-=========  ===========  ===========  ================================
+=========  ===========  ===========  ==============================================
 
 2 Table of runs
 ---------------
@@ -181,6 +185,12 @@ Release 1.6, B0         H        sign-off, PASS  +31.1  0       +4.4  n/a       
 Release 1.6, C0         H        sign-off, PASS  +14.7  0       +4.9  n/a       0    24,419  ``release_1_6.rst``
 Release 1.6, D0         H        sign-off, FAIL  +9.4   0       +7.6  n/a       0    24,547  ``release_1_6.rst``
 Release 1.6, D1         H        sign-off, PASS  +9.4   0       +7.6  n/a       0    24,547  ``release_1_6.rst``
+Core start base, C0     B        detailed route  +8.6   0       +4.9  36        0    24,679  ``core_start_eco.rst``
+Core start base, D0     B        detailed route  +12.6  0       +4.7  18        0    24,618  ``core_start_eco.rst``
+Core start ECO, C0      B        sign-off, PASS  +12.3  0       +6.1  n/a       0    24,505  ``core_start_eco.rst``
+Core start ECO, D0      B        sign-off, PASS  +16.3  0       +3.5  n/a       0    24,444  ``core_start_eco.rst``
+Core start ECO, D1      B        sign-off, PASS  +16.3  0       +3.5  n/a       0    24,444  ``core_start_eco.rst``
+Core start ECO drop     B        power and drop  n/a    n/a     n/a   n/a       n/a  n/a     ``core_start_eco.rst``
 ======================  =======  ==============  =====  ======  ====  ========  ===  ======  ======================
 
 The B0, C0, D0 and D1 rows are timed with the B0 constraints, whose hold
@@ -229,3 +239,11 @@ a clean clone of the same layouts, whose D0 failed at the release bars on
 the power goal alone. The supply
 drop rows of the mend take A0 to E0 at the supply budget on the same
 layouts.
+
+The core start rows lay out netlist B for C0 and D0 in the floorplans and
+flow of release 1.5, and their base rows give the router's figures of the
+final databases, which the core start ECO stage left at the same worst
+slacks; the overflow counts the edges of the route stage's congestion
+report. The ECO's sign-off rows give C0, D0 and D1 with the reset term in
+``core_start`` (runs "core start ECO layouts" and "core start ECO
+sign-off"), and the drop row takes C0, D0 and D1 at the supply budget.

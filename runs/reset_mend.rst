@@ -26,7 +26,7 @@ their sign-off (run "reset mend sign-off").
 ``make test-reset-read`` sweeps a 20 ns core reset in 150 ps steps across
 a read of each register (tests notes, section 3). Before and after the
 mend it gave the counts below on A0's RTL, 2,136 reads a register. The
-unmended RTL is kept as ``tests/glt_cmd_cdc_unmended.patch``, and the
+unmended RTL is kept as ``eco/glt_base_rtl.patch``, and the
 target requires that copy to fail.
 
 ==================  ================  ================  ================
