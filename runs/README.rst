@@ -191,6 +191,13 @@ Core start ECO, C0      B        sign-off, PASS  +12.3  0       +6.1  n/a       
 Core start ECO, D0      B        sign-off, PASS  +16.3  0       +3.5  n/a       0    24,444  ``core_start_eco.rst``
 Core start ECO, D1      B        sign-off, PASS  +16.3  0       +3.5  n/a       0    24,444  ``core_start_eco.rst``
 Core start ECO drop     B        power and drop  n/a    n/a     n/a   n/a       n/a  n/a     ``core_start_eco.rst``
+Release 1.7, F0         J        sign-off, PASS  +19.6  0       +3.2  n/a       0    23,953  ``release_1_7.rst``
+Release 1.7, E0         I        sign-off, PASS  +26.8  0       +3.9  n/a       0    24,430  ``release_1_7.rst``
+Release 1.7, A0         H        sign-off, PASS  +30.7  0       +9.4  n/a       0    24,094  ``release_1_7.rst``
+Release 1.7, B0         H        sign-off, PASS  +31.1  0       +4.4  n/a       0    24,094  ``release_1_7.rst``
+Release 1.7, C0         B        sign-off, PASS  +12.3  0       +6.1  n/a       0    24,505  ``release_1_7.rst``
+Release 1.7, D0         B        sign-off, PASS  +16.3  0       +3.5  n/a       0    24,444  ``release_1_7.rst``
+Release 1.7, D1         B        sign-off, PASS  +16.3  0       +3.5  n/a       0    24,444  ``release_1_7.rst``
 ======================  =======  ==============  =====  ======  ====  ========  ===  ======  ======================
 
 The B0, C0, D0 and D1 rows are timed with the B0 constraints, whose hold
@@ -247,3 +254,7 @@ slacks; the overflow counts the edges of the route stage's congestion
 report. The ECO's sign-off rows give C0, D0 and D1 with the reset term in
 ``core_start`` (runs "core start ECO layouts" and "core start ECO
 sign-off"), and the drop row takes C0, D0 and D1 at the supply budget.
+The release 1.7 rows are ``make release`` on a clean clone of these
+layouts with A0, B0, E0 and F0 of the reset mend, whose seven final DEFs
+came out byte for byte those of the sign-off runs and whose seven levels
+passed at the release bars.
