@@ -1129,7 +1129,9 @@ layouts"), and a later metal change of D0 or D1 must take the
 ``spare_map.tsv`` of the new hand-off folder. None of release 1.5's views
 or hand-off folders fits the new layouts. Release 1.6 held other layouts
 of C0, D0 and D1, laid out from the new RTL's netlist, and none of their
-views or hand-off folders fits either. HANDOFF_RELEASE
+views or hand-off folders fits either. The hand-off folders of the new
+layouts are those of release 1.7 (run "release 1.7"), whose DEFs are
+byte for byte those of run "core start ECO sign-off".
 
 15.3 Figures
 ------------
