@@ -838,7 +838,7 @@ the island's centre, the instance, master, lower-left corner in um,
 orientation and tie net. The 36 islands each hold two SDFHx1, two INVx1,
 two NAND2x1, two NOR2x1, one AOI22x1, one OAI22x1, one XOR2x1, one BUFx2,
 a TIEHIx1 and a TIELOx1, and every placed standard cell lies within
-23.94 um of an island or the cluster. The cluster beside the CONTROL and
+23.98 um of an island or the cluster. The cluster beside the CONTROL and
 STATUS registers holds two SDFHx2, eight NAND2x2, four NOR2x2, four OAI22x1,
 four AOI22x1, six INVx2, two XOR2x2, two BUFx4 and its tie cells. Every
 input is tied low, every output is open, and the spare flip-flops are
